@@ -1,0 +1,132 @@
+# ============================================================================
+# Makefile : Fillmore-PSE build, flow and checks
+# ============================================================================
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE   ?= python3
+OPENROAD_EXE ?= $(shell command -v openroad)
+YOSYS_EXE    ?= $(shell command -v yosys)
+
+FLOW_WORK    := build/flow
+RESULTS      := $(FLOW_WORK)/results/asap7/pse/base
+REPORTS      := $(FLOW_WORK)/reports/asap7/pse/base
+STAMPS       := $(FLOW_WORK)/stamps
+GRADE        := build/grade
+
+PSE_MACROS   := fakeram_256x128 fakeram_256x64 fakeram7_2048x39
+
+# The platform sets DONT_USE_CELLS with '=', so the list is given on the
+# command line. DFFHQx4 has no scan twin.
+DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) \
+       OPENROAD_EXE=$(OPENROAD_EXE) YOSYS_EXE=$(YOSYS_EXE) PYTHON_EXE=$(PYTHON_EXE) \
+       NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: all grade synth floorplan place gplace flow-reports check-grade check-floorplan \
+        ci-flow ci clean-flow FORCE
+
+all: place
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stage is redone when the content of its inputs changes, not their time:
+# each stamp is rewritten only when the checksum of its files differs.
+define stamp
+$(STAMPS)/$(1).sum: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+GRADE_INPUTS     := flow/grade/grade_setup.tcl
+SYNTH_INPUTS      = $(sort $(wildcard rtl/*.sv)) flow/synth.tcl flow/config.mk \
+                    constraints/pse_func.sdc constraints/pse_boundary.sdc \
+                    constraints/pse_crossings.sdc
+FLOORPLAN_INPUTS := flow/setup.tcl flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl \
+                    flow/scan/scan_swap.tcl
+PLACE_INPUTS     := flow/setup.tcl flow/scan/scan_stitch.tcl flow/place.tcl
+
+$(eval $(call stamp,grade,$(GRADE_INPUTS)))
+$(eval $(call stamp,synth,$(SYNTH_INPUTS)))
+$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
+$(eval $(call stamp,place,$(PLACE_INPUTS)))
+
+# ============================================================================
+# Grade set-up
+# ============================================================================
+
+grade: $(GRADE)/pse_grade.sdc
+
+$(GRADE)/pse_grade.sdc $(GRADE)/pse_grade.mk: $(STAMPS)/grade.sum
+	tclsh flow/grade/grade_setup.tcl $(PLATFORM_DIR) $(GRADE) $(PSE_MACROS)
+
+# ============================================================================
+# Flow stages
+# ============================================================================
+
+synth: $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum $(GRADE)/pse_grade.sdc $(GRADE)/pse_grade.mk
+	$(ORFS) do-yosys do-1_synth
+	@grep -A3 "Chip area" $(REPORTS)/synth_stat.txt | head -4
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sum
+	$(ORFS) do-floorplan
+
+gplace: $(RESULTS)/3_3_place_gp.odb
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sum
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+clean-flow:
+	rm -rf $(FLOW_WORK) $(GRADE)
+
+# ============================================================================
+# Own checks
+# ============================================================================
+
+ROUTING_SETTINGS = MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+                   $(shell sed -n 's/^export \(M[A-Z_]*CLK_ROUTING_LAYER\) *= *\(.*\)/\1=\2/p' $(GRADE)/pse_grade.mk 2>/dev/null)
+
+check-grade: grade
+	openroad -no_init -no_splash -exit scripts/check_grade.tcl constraints/pse_func.sdc
+	openroad -no_init -no_splash -exit scripts/check_grade.tcl constraints/pse_shift.sdc
+	! openroad -no_init -no_splash -exit scripts/check_grade.tcl tests/cases/grade_without_aging.sdc
+	! openroad -no_init -no_splash -exit scripts/check_grade.tcl tests/cases/grade_without_clock_slew.sdc
+
+check-floorplan: $(RESULTS)/3_3_place_gp.odb
+	env $(ROUTING_SETTINGS) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	    $(RESULTS)/2_1_floorplan.odb $(RESULTS)/3_3_place_gp.odb
+	! env $(ROUTING_SETTINGS) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	    $(RESULTS)/2_1_floorplan.odb tests/cases/floorplan_bad.tcl
+
+# ============================================================================
+# CI: flow through global placement
+# ============================================================================
+
+ci-flow: check-grade $(RESULTS)/3_3_place_gp.odb
+	openroad -no_init -no_splash -exit flow/ci_checks.tcl $(RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory check-floorplan
+	signoff run signoff/pse.toml --early $(RESULTS)/3_3_place_gp.odb
+
+ci: ci-flow
+
+# ============================================================================
+# Model, bench and sign-off
+# ============================================================================

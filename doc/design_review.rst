@@ -1,0 +1,172 @@
+==========================
+Fillmore-PSE design review
+==========================
+
+.. sectnum::
+   :suffix: .
+
+Findings
+========
+
+The plan was reviewed against the requirements before design work began, and the
+changed plan was reviewed a second time. The table below keeps each failing case
+that the two reviews showed, its severity, the fix now in the Fillmore-PSE
+specification or the reason for none, and the test or run that covers it. Rows R1
+to R12 come from the review of the plan and rows S1 to S6 from the second review
+of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Each beat of a delta took a credit while a queue entry held a whole
+       message. At depth 4 with an 8-cycle credit loop only one line every 4
+       cycles flowed, and every two-beat rebuild response lost a credit for good.
+     - serious
+     - One credit stands for one message of one or two beats, and a delta is one
+       two-beat message on consecutive cycles.
+     - workload, credits
+   * - R2
+     - With DELTA_LO and DELTA_HI as separate messages, four members could each
+       land a first half in a depth-4 queue, which then held four halves that
+       could never dispatch.
+     - serious
+     - As R1. The beats of one message are consecutive, so a queue entry always
+       holds a whole message.
+     - credits, protocol model
+   * - R3
+     - A second line of a new slot was looked up before the first line's join
+       answer had written the map, so the slot joined two stripes. A new write
+       after a leave went to the old stripe.
+     - serious
+     - The intake keeps the slots with a join or leave in flight. Their lines wait
+       in a side buffer and are looked up again after the map write, while lines
+       of other slots pass.
+     - joins, protocol model
+   * - R4
+     - The sizing rule could pick depth 2 or 3 to come nearest to 50,000 cells,
+       where the peer rate is 4.0 or 2.67 cycles per line against a goal of 2.0.
+     - serious
+     - The depth is chosen within 4 to 6 only, from a placed-cell estimate with
+       scan, hold buffers and the clock tree. Otherwise the planned size is
+       corrected.
+     - cell count report in runs/, workload at depth 3
+   * - R5
+     - Reads on a fixed clock phase delayed half of the uncontended deltas by one
+       cycle, giving 10 cycles to the acknowledgment with no margin.
+     - minor
+     - An idle bank starts in any cycle, and a read never falls on the edge of an
+       earlier write. The latency is 9 cycles.
+     - latency
+   * - R6
+     - The hub pulsed its first credits on the raw release of ``rst_n`` while the
+       engine's counter was still in synchronized reset, so up to three credits
+       were lost until the next reset.
+     - serious
+     - The engine counts no credit before its own reset is released and
+       advertises its entries after the memory sweep. The hub returns its credits
+       only after that first pulse.
+     - reset_main, reset_both
+   * - R7
+     - A holder's main reset zeroed its parity and membership while the members'
+       maps still named it. Their next deltas were applied to zero parity and
+       acknowledged as good.
+     - serious
+     - A live bit for each stripe, error acknowledgments for deltas to stripes
+       that are not live, and the FAIL_HOLDER command. The hub holds the reset
+       engine's port down until every other controller has run it.
+     - reset_main, errors
+   * - R8
+     - A holder could not report a failed delta. Timed-out tags were never freed
+       and after 32 of them the intake stopped. A late acknowledgment after a
+       reset could match a reused tag.
+     - serious
+     - Error acknowledgment in a NONE message with an error flag. A tag waits
+       until its acknowledgment or FAIL_HOLDER (see S5). After reset no tag is
+       handed out for one age limit.
+     - errors, ecc, reset_main
+   * - R9
+     - In an array of four or fewer controllers every holder could answer full,
+       and the rotation retried forever while leave lines behind it could never
+       free a position.
+     - serious
+     - After one whole round of full answers the line completes with an error and
+       later lines pass.
+     - joins
+   * - R10
+     - The 12 um pair channels had to hold about 863 um2 of bank logic per pair,
+       86% of the channel and more than its rows.
+     - serious
+     - Channels sized from a per-bit count, about 20 um for each pair, the check
+       macro facing the map channel, core about 164 um x 328 um. Channel density
+       is checked at the floorplan.
+     - floorplan and first placement records in runs/
+   * - R11
+     - The 45 ps clock limit was held only at register clock pins at the typical
+       corner, and nothing failed if the SDC lacked the 1.07 aging factor.
+     - minor
+     - The grade script puts both transition limits in the SDC, so sign-off
+       applies them at every corner. A project check fails when the SDC at SS or
+       FF_aged lacks the aging factor or the clock limit.
+     - the grade check in CI, seen to fail once on an SDC without the factor
+   * - R12
+     - The cell ceiling of 100,000 lets the size check pass 150,000 synthesized
+       cells.
+     - minor
+     - No change. The ceiling applies to the synthesized netlist, whose count
+       moves by half with synthesis settings alone. The placed count is held to
+       about 50,000 by the sizing rule of R4 and reported.
+     - cell count report in runs/
+   * - S1
+     - Two engines share the hub's queues and credits. When each engine's peer
+       in queue held requests whose responses needed room in its full peer out
+       queue, neither queue drained and both engines stopped.
+     - serious
+     - Responses are built from reserved stores (join responses, drop notices,
+       rebuild response, acknowledgment bitmaps), peer in never waits for peer
+       out, and each member has at most one join in flight.
+     - credits, protocol model with two nodes that are both member and holder
+   * - S2
+     - After a holder failed, idle dirty slots joined a new stripe with only
+       their latest change, so the new parity did not cover their data.
+     - serious
+     - The failed-holder sweep marks their map entries lost. Deltas of a lost
+       slot fail until CLEAR_LOST, and the first delta after a join is the full
+       line because old data counts as zero.
+     - errors
+   * - S3
+     - A reset engine's old lines stayed in the stripes of other holders, whose
+       parity then covered data that no longer existed.
+     - serious
+     - The PURGE_MEMBER command clears every stripe that lists the member and
+       sends dropped notices to the other members, whose map entries become
+       lost.
+     - errors
+   * - S4
+     - A word with a double error was written back with newly computed check
+       bits, so the error was hidden from every later read.
+     - serious
+     - Write-back and forwarding are suppressed for that operation. A rebuild
+       reports the error in RBLD_MEMBER bits 112 and 113.
+     - ecc
+   * - S5
+     - ``cache_ack_error`` after the age limit did not tell the cache whether the
+       delta had been applied, since the acknowledgment could still arrive.
+     - serious
+     - The age limit only raises an interrupt. A line completes only on its
+       acknowledgment or FAIL_HOLDER, and firmware cannot release a tag, so an
+       error always means that the delta is not in the parity.
+     - errors
+   * - S6
+     - The bank start rule let a bank settle into one update every three cycles,
+       below the peer rate.
+     - serious
+     - With an operation pending, a bank starts only an even number of cycles
+       after its previous start.
+     - workload, latency, bank pipeline model

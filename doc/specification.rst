@@ -1,0 +1,887 @@
+==========================
+Fillmore-PSE specification
+==========================
+
+.. sectnum::
+   :suffix: .
+
+.. contents::
+   :depth: 1
+   :local:
+
+Design
+======
+
+Fillmore-PSE is the parity stripe engine of one cache half in a storage array
+controller. An array has up to eight controllers, numbered 0 to 7, and each
+controller carries two engines, one for each cache half. The engines that serve
+the same cache half reach each other through a fabric hub. Dirty cache lines are
+not mirrored. Each dirty line is instead a member of an XOR stripe with up to six
+lines from other controllers, and an eighth controller, the holder, keeps the
+stripe's 512-bit parity.
+
+Every engine is a member and a holder at once. As a member it takes the cache's
+deltas and sends each one to the holder of its stripe. As a holder it applies the
+deltas that arrive from peers to its parity store and acknowledges them. A holder
+is never a member of its own stripes, so local deltas always leave through the
+peer port and only peer deltas reach the parity store.
+
+The block is one flat level, ``pse``, with about 50,000 placed cells and 13 SRAM
+macros. It runs at 1.0 GHz at the SS corner (0.63 V, 100 C, aged) for a ten-year
+continuous-duty grade on ASAP7. Ports, message formats and registers are given in
+the Fillmore-PSE interface.
+
+Normal operation
+----------------
+
+The cache presents each write as a delta (old data XOR new data) of one 64-byte
+line in two 256-bit beats, both with the line's 11-bit slot. The intake holds the
+line while the local map is read. When the slot's entry is valid, the engine
+allocates one of its 32 tags and sends a DELTA message with the stripe number and
+tag to the holder that the entry names. The holder reads the stripe's parity word,
+corrects it, XORs the delta into it, re-encodes it and writes it back. It then
+returns the tag in the header of its next outgoing beat. The member's tag table
+matches the acknowledgment and reports the line once on the completion port.
+
+The first line of a slot that has no map entry starts a join. The engine sends
+JOIN_REQ to the next holder in the rotation that the register file sets, and that
+holder allocates a position for the controller in one of its stripes and answers
+with JOIN_RSP. The map entry is written from the answer, and the line then goes
+to the holder as above. A line marked with ``cache_leave`` is the final delta of a
+slot that is being cleaned. Its acknowledgment also means that the holder has
+removed the slot from the stripe, and the member then clears the map entry.
+
+Firmware reads a stripe for rebuild through the register file. The holder returns
+the corrected parity and the membership entry, which lists the slot of each member
+controller and the stripe's generation count.
+
+Main figures
+------------
+
+The figures that define the engine are listed below.
+
+===================================  ============================================
+Item                                 Value
+===================================  ============================================
+Main clock ``clk``                   1.0 GHz
+APB clock ``apb_pclk``               100 MHz, asynchronous to ``clk``
+Local delta rate                     one line every 2 cycles (32 GB/s)
+Peer update rate                     one line every 2 cycles (32 GB/s)
+Acknowledgment latency               9 cycles, limit 10
+Stripes per holder                   512, in two banks
+Slots per engine                     2048
+Tags per engine                      32
+``PEER_QUEUE_DEPTH``                 4, legal from 2 to 6
+SRAM macros                          13
+Placed cells                         about 50,000 (estimate)
+===================================  ============================================
+
+Units
+=====
+
+The RTL has one module per file. The units are listed below, the hardest first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Module
+     - Function
+   * - ``pse_bank`` (two)
+     - parity update pipeline, same-stripe forwarding, memory sweep
+   * - ``pse_secded_enc72``
+     - Hsiao (72,64) check-bit encoder
+   * - ``pse_secded_dec72``
+     - Hsiao (72,64) decoder with single-error correction
+   * - ``pse_secded_enc39``
+     - Hsiao (39,32) check-bit encoder
+   * - ``pse_secded_dec39``
+     - Hsiao (39,32) decoder with single-error correction
+   * - ``pse_peer_rx``
+     - input registers, peer in queue, credit return, message decode, rebuild
+       request store, dispatch to banks and membership
+   * - ``pse_peer_tx``
+     - peer out queue, arbiter, acknowledgment stores, join response and drop
+       notice stores, rebuild response buffer, header build, credit count,
+       output registers
+   * - ``pse_intake``
+     - cache handshake, line FIFO, side buffer, join and leave control
+   * - ``pse_map``
+     - map lookup and writes, failed-holder sweep, memory sweep
+   * - ``pse_tags``
+     - 32 tags, acknowledgment matching, completion port, age limit
+   * - ``pse_member``
+     - stripe allocation for joins, member removal on leave, rebuild snapshot,
+       purge, live bits
+   * - ``pse_regs``
+     - APB4 slave, configuration copy, commands, counters, interrupts, error
+       injection, rebuild buffer
+   * - ``pse_cdc_handshake``
+     - qualified transfer between ``apb_pclk`` and ``clk``
+   * - ``pse_sram_2048x39``
+     - map macro wrapper with error injection
+   * - ``pse_sram_256x128``
+     - data and membership macro wrapper with error injection
+   * - ``pse_sram_256x64``
+     - check macro wrapper with error injection
+   * - ``pse_clock_gate``
+     - ICG cell wrapper
+   * - ``pse_sync``
+     - two-stage synchronizer
+   * - ``pse_reset_sync``
+     - reset synchronizer with asynchronous assertion
+
+Parity update pipeline
+======================
+
+Each bank holds 256 stripes. Its four 256x128 data macros and one 256x64 check
+macro are single-port and are read and written together as one 576-bit word. The
+bank is chosen by stripe bit 0 and the row by stripe bits 8 to 1. The parity word
+is eight 64-bit words, each protected by its own (72,64) code.
+
+Cycle table
+-----------
+
+The table below follows one uncontended delta. Cycle 0 is the cycle in which
+DELTA_HI is on the ``peer_in`` pins, and the bank starts the operation in cycle 2.
+
+=====  =====  ===============================================================
+Cycle  Stage  Action
+=====  =====  ===============================================================
+0      pin    DELTA_HI on ``peer_in``
+1      RX     beat registered, queue entry complete, acknowledgments in the
+              header passed to the tag table
+2      IS     dispatch to the bank, row address and enables to its five macros,
+              delta registered into the bank, queue entry freed
+3      RD     576-bit word out of the macros, eight syndromes computed, word and
+              syndromes registered
+4      CR     correction and double-error flag for each 72-bit word, forward
+              select computed from registered stripe numbers and valid bits,
+              corrected word registered
+5      FX     forward select and XOR with the delta (one AO222 and XOR per bit),
+              result registered in ``fx_q``
+6      EN     64 check bits encoded over ``fx_q``, 576-bit write word registered
+7      WR     write word on the macro pins and written at the end of the cycle,
+              ``hold_q`` loaded with the written word, acknowledgment bit set
+8      AK     acknowledgment chosen and built into the next ``peer_out`` header
+9      pin    header with ``ack_valid`` on ``peer_out``
+=====  =====  ===============================================================
+
+An operation started in cycle s therefore reads its row at the end of s and
+writes it at the end of s + 5.
+
+Start rule
+----------
+
+A bank starts at most one operation per cycle. It may start in any cycle when no
+earlier operation of the bank is still before or in its WR cycle. Otherwise it
+starts only an even number of cycles after its previous start. Every pending
+operation then started an even number of cycles before the new one, so reads
+fall at even offsets and writes at odd offsets, and a read never falls on the
+clock edge of an earlier operation's write. An idle bank never waits for a clock
+phase, so an uncontended delta always starts in cycle 2.
+
+With an operation pending, a bank takes a new one every two cycles, which is the
+full peer rate. A head-of-queue operation that arrives in an odd cycle waits one
+cycle, and the queue absorbs that cycle. The peer in queue dispatches at most one
+message per cycle, so the two banks never start in the same cycle.
+
+Forwarding rule
+---------------
+
+Under the start rule, the operations still pending when an operation starts in
+cycle s are those started in s - 2 (called P) and s - 4 (called Q). The operation
+reads its row before either has written it, so it takes the newer value from the
+pipeline. At its FX cycle (s + 3), P's result is still in ``fx_q`` because no
+other operation passed through FX in s + 2, and Q's written word is in
+``hold_q`` because Q wrote at the end of s + 1. The select is computed in CR
+from the registered stripe numbers and valid bits as follows.
+
+=============================================================  ======================
+Condition in CR                                                FX base
+=============================================================  ======================
+CLEAR operation                                                zero
+P exists, same stripe, P not suppressed                        ``fx_q``
+otherwise, ``hold_q`` valid and same stripe                    ``hold_q``
+otherwise                                                      corrected memory word
+=============================================================  ======================
+
+The youngest matching source wins because it already contains every older
+result. ``hold_q`` always holds the last word that was actually written, so it is
+also correct when the matching operation is older than Q. A suppressed operation
+(section `Double errors and leave abort`_) is never a forward source. P's leave
+result arrives in P's EN cycle, which is the CR cycle of the next operation, so
+the select takes that input in the same cycle.
+
+Operation kinds
+---------------
+
+The bank runs three kinds of operation, listed below.
+
+==========  ==================================================================
+Kind        Result written back
+==========  ==================================================================
+DELTA       base XOR delta, acknowledged in the WR cycle
+REBUILD     base with a zero delta, also sent to the rebuild response in the
+            WR cycle together with its double-error flag
+CLEAR       zero, used when a join allocates a stripe that is not live
+==========  ==================================================================
+
+A rebuild is dispatched only when the bank and the membership unit are idle and
+the rebuild response buffer is free. Once a rebuild is pending it goes ahead of
+the next delta. Its parity and its membership snapshot therefore include every
+delta dispatched before it and none after it, and the corrected word is written
+back.
+
+Double errors and leave abort
+-----------------------------
+
+Single-bit errors are corrected and the corrected word is written back. When the
+memory word is used (no forward) and any of its 72-bit words has a double error,
+the operation is suppressed. It writes nothing, it is not a forward source, a
+DELTA gets an error acknowledgment and a REBUILD reports the error in its
+response. A later operation on the same stripe reads the same word and is
+suppressed in turn, so a stripe with an uncorrectable word is never written with
+valid check bits until a CLEAR operation replaces it.
+
+A leave also needs the membership unit, which reports in the operation's EN
+cycle (dispatch + 4) whether the leaving member was listed. When it was not, the
+bank operation is suppressed in the same way and the acknowledgment is an error.
+
+Memories
+========
+
+The 13 macros are the kit's fakeram views, each behind a project wrapper with
+error injection. Their use is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 16 40
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Content
+   * - map
+     - ``fakeram7_2048x39``
+     - 20.33 x 166.6
+     - one entry per slot
+   * - bank0 and bank1, data0 to data3
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - parity bits 128k + 127 to 128k of the bank's stripes
+   * - bank0 and bank1, check
+     - ``fakeram_256x64``
+     - 16.72 x 42
+     - eight check bytes per row
+   * - member0, member1
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - membership entries, macro chosen by stripe bit 0
+
+The kit's behavioural fakeram models OR the write data into the array, so
+simulation uses the project's own models of the three macros.
+
+Parity banks
+------------
+
+Data macro k of a bank holds parity bits 128k + 127 to 128k of each stripe. Check
+byte i of the check macro (bits 8i + 7 to 8i) holds the (72,64) check bits of
+parity word i, which is parity bits 64i + 63 to 64i.
+
+Map entry
+---------
+
+The map entry of each slot has the layout below, protected by a (39,32) code.
+
+========  ==============  =====================================================
+Bits      Field           Meaning
+========  ==============  =====================================================
+0         valid           the slot is in a stripe
+3:1       holder          node that holds the stripe
+12:4      stripe          stripe number at the holder
+28:13     generation      generation from the JOIN_RSP
+29        lost            the slot's stripe was lost, deltas fail
+31:30     zero
+38:32     check           Hsiao (39,32) check bits over bits 31:0
+========  ==============  =====================================================
+
+Membership entry
+----------------
+
+The membership entry of each stripe has the layout below. Controller k is 0 to
+7, and the holder's own position is never used.
+
+==============  =================  ==============================================
+Bits            Field              Meaning
+==============  =================  ==============================================
+12k + 11        valid              controller k is a member
+12k + 10:12k    slot               controller k's slot
+111:96          generation         incremented by every join and leave
+119:112         check A            (72,64) check bits over bits 63:0
+127:120         check B            (72,64) check bits over bits 111:64, zero
+                                   extended to 64 bits
+==============  =================  ==============================================
+
+Each stripe also has a live bit in a flop (512 in all). It is set by a join and
+cleared by reset, by the leave of the last member and by a purge. A delta to a
+stripe that is not live gets an error acknowledgment and starts no bank
+operation.
+
+Check-bit codes
+---------------
+
+Every code is a Hsiao code in which all-zero data has all-zero check bits. The
+decoder outcome depends on the syndrome (stored check bits XOR the check bits of
+the stored data) as follows.
+
+===========================================  ==================================
+Syndrome                                     Outcome
+===========================================  ==================================
+zero                                         no error
+equal to the column of a data bit            that bit is flipped, single error
+equal to the column of a check bit           data unchanged, single error
+any other nonzero value                      double error, data unchanged
+===========================================  ==================================
+
+Memory sweep
+------------
+
+After ``rst_n`` every memory is swept to zero with valid check bits, which takes
+2,048 cycles for the map and 256 cycles for the banks and the membership
+macros. The engine is ready (``main_ready``) when every sweep has ended.
+
+Member side
+===========
+
+The intake takes a line in two beats, holds up to two lines in its line FIFO
+during the lookup and starts one map lookup every two cycles. The other map
+cycles serve map writes and sweeps. A lookup result leads to one of the actions
+below.
+
+===================================  ================================================
+Lookup result                        Action
+===================================  ================================================
+valid, not lost                      allocate a tag (stall while none is free), send
+                                     DELTA with stripe, tag and leave flag
+lost, or uncorrectable entry         complete the line at once with
+                                     ``cache_ack_error``, no tag, no message
+valid, holder declared failed        as lost
+not valid, no join in flight         allocate a tag for the join, send JOIN_REQ to
+                                     the next holder in the rotation, park the line
+not valid, a join in flight          park the line
+slot has a join or leave in flight   park the line
+===================================  ================================================
+
+Parked lines wait in a side buffer of two lines and are looked up again once the
+map has been written for their slot. Lines of other slots pass them, and the
+intake stalls only when a line must park and the side buffer is full.
+
+Joins
+-----
+
+At most one join is in flight per engine. The rotation visits the holders set in
+HOLDERS, skipping the engine's own node and failed holders. The holder keeps one
+join request store per node and one allocation pointer per node, and it scans
+its membership table from that pointer for a stripe in which the node's position
+is free. When it finds one it writes the position as valid with the slot,
+increments the generation and sets the live bit. If the stripe was not live it
+first has the bank clear its parity with a CLEAR operation and waits until that
+operation is dispatched. It then posts JOIN_RSP (joined) with stripe, tag,
+generation and slot. A full table answers JOIN_RSP (full).
+
+The member writes its map entry from a joined answer, frees the join's tag and
+looks up its parked lines again. A full answer sends the join to the next holder.
+After one whole round of full answers, the parked lines of that slot complete
+with ``cache_ack_error`` and the next line of the slot starts a new round.
+
+Leaves
+------
+
+A leave is a DELTA with the leave flag. The slot counts as in flight from the
+leave's lookup until its acknowledgment. At the holder the membership unit runs a
+fixed four-cycle read, correct, clear, re-encode and write on the stripe's entry
+in step with the bank operation. It clears the member's position, increments the
+generation and clears the live bit when no position remains. On a good
+acknowledgment the member clears its map entry. After an error acknowledgment
+the map entry is left as it was.
+
+Tag table
+---------
+
+A tag is free, waiting (holder, slot, leave flag, join flag) or done (status),
+and a done tag waits for the completion port. An acknowledgment from holder H for
+tag T completes T when T is waiting on H, and is otherwise a protocol error. The
+completion port takes one completion per cycle and has no back-pressure, so
+completions wait in the table. Completions of one slot leave in the order in
+which its lines were accepted, and completions of different slots leave in any
+order. Join tags never complete on the port.
+
+Credit loop and peer rate
+=========================
+
+One credit stands for one queue entry, which holds one whole message of one or
+two beats. A two-beat delta with its first beat on the pins in cycle c - 1 and
+its last beat in cycle c is registered in c + 1, reaches the queue head and is
+dispatched in c + 2, which frees its entry at the end of c + 2, and
+``peer_in_credit`` is high in c + 3. The engine's part of the loop is therefore
+four cycles from the first beat. The testbench hub starts the next message on
+the freed entry no earlier than four cycles after the cycle in which it sees the
+credit, so with that hub an entry goes round in 8 cycles from first beat to first
+beat.
+
+An entry carries one line per round trip R, so D entries carry D / R lines per
+cycle, and the port itself caps the rate at one line every two cycles. The table
+below gives the peer rate for each legal depth with R = 8, and the longest round
+trip at which the depth still keeps the full rate (2D cycles).
+
+=====  ================  ===============  ==================================
+Depth  Lines per cycle   Cycles per line  Longest round trip at full rate
+=====  ================  ===============  ==================================
+2      0.25              4.0              not reached
+3      0.375             2.67             not reached
+4      0.5               2.0              8
+5      0.5 (cap)         2.0              10
+6      0.5 (cap)         2.0              12
+=====  ================  ===============  ==================================
+
+Depths 2 and 3 miss the 2.0 cycles per line goal, so the depth is chosen within
+4 to 6. The cells are counted at the first synthesis and estimated as placed
+(scan flops, about five hold buffers on each of the 1,580 macro inputs, tree and
+repair buffers), and the depth is set within 4 to 6 to come nearest to 50,000
+placed cells. If the count at depth 4 is already above 50,000, the planned size
+is corrected and the depth stays at 4. The depth-3 figure is checked by a
+simulation at that depth. The cell counts and the chosen depth are in the run
+records.
+
+The engine counts hub credits for ``peer_out`` in a 4-bit counter that starts at
+0 and saturates at 15. A message leaves only while the counter is above zero.
+
+Acknowledgment latency and throughput
+=====================================
+
+Without contention the acknowledgment of a delta leaves nine cycles after its
+DELTA_HI (section `Cycle table`_), against a limit of ten. This holds for deltas
+that arrive in either clock phase and for both banks, because an idle bank starts
+in any cycle. A normal acknowledgment rides in the header of any outgoing beat,
+and when no message is waiting the engine sends a NONE message that carries it
+(one credit).
+
+The peer stream needs one bank operation every two cycles, which one bank alone
+sustains under the start rule. The local stream needs one map lookup every two
+cycles. Acknowledgments ride in the beats of other messages and need no beats of
+their own while local deltas flow.
+
+The testbench measures these figures in two runs. The workload run prints
+``FIGURE local_cycles_per_line`` and ``FIGURE peer_cycles_per_line`` with both
+streams running at once on distinct stripes, each taken as the cycles between
+the last beat of the first and of the last of at least 256 lines, divided by the
+number of lines less one. The latency run prints ``FIGURE ack_latency_cycles``,
+the largest number of cycles from a DELTA_HI on ``peer_in`` to its
+acknowledgment on ``peer_out`` without contention, over deltas in both clock
+phases and both banks. No other run prints these names. The goals are 2.0 cycles
+per line or less for both rates and 10 cycles or less for the latency.
+
+Error handling
+==============
+
+An error completion on ``cache_ack_error`` always means that the line's delta is
+not in the parity. A good completion means that it is.
+
+Error-correcting codes
+----------------------
+
+Every memory is protected, and a detected error is handled as listed below.
+Every corrected or uncorrectable event is counted and raises its interrupt bit.
+
+==============  ======================================  =================================
+Memory          Single error                            Double error
+==============  ======================================  =================================
+parity banks    corrected, written back                 operation suppressed, error
+                                                        acknowledgment or rebuild error
+map             corrected in the lookup, not written    the line completes with an error
+                back (the next write repairs it)        as for a lost slot
+membership      corrected, written back by a leave or   reported in a rebuild snapshot
+                join                                    (bit 113)
+==============  ======================================  =================================
+
+Error injection (register INJECT) flips bit 0, or bits 0 and 1, of the next word
+written to the selected macro.
+
+Protocol errors
+---------------
+
+A beat or message that a state does not expect is counted in CNT_PROTOCOL,
+raises the protocol interrupt bit and is dropped. A dropped message still frees
+its queue entry and returns its credit. The cases are listed in the Fillmore-PSE
+interface, section Protocol errors.
+
+Error acknowledgments
+---------------------
+
+A holder answers with an error acknowledgment in three cases: a delta to a
+stripe that is not live, a delta whose used parity word has a double error, and a
+leave from a member that the stripe does not list. Each error acknowledgment
+travels alone in a NONE message with the error flag set and completes the
+member's line with ``cache_ack_error``.
+
+Age limit
+---------
+
+Each waiting tag has a 2-bit age that advances on a tick every AGE_TICK cycles.
+At age 3 the tag raises the timeout interrupt bit and counts once in CNT_TIMEOUT.
+It is not completed. It stays waiting until its acknowledgment arrives or its
+holder is declared failed, and firmware has no command to release it. After a
+main reset no tag is handed out until four ticks have passed after
+``main_ready``, so a late acknowledgment of a tag from before the reset finds no
+waiting tag and is dropped as a protocol error.
+
+Failed holder
+-------------
+
+FAIL_HOLDER(H) declares holder H failed. From then on acknowledgments from H are
+dropped and counted as protocol errors, and H is skipped in the join rotation.
+Every tag waiting on H completes with ``cache_ack_error``. A join in flight to H
+is treated as a full answer. The map is then swept in the free map cycles, and
+every valid entry that names H is marked lost. A lookup that finds a valid entry
+naming a failed holder before the sweep reaches it is treated as lost, so no tag
+is ever allocated for H. RESTORE_HOLDER(H) clears the failed mark.
+
+Lost slots
+----------
+
+A slot is marked lost (valid 0, lost 1) by the failed-holder sweep and by a
+dropped notice (JOIN_RSP with status dropped) from a holder that purged the
+stripe. Every marked entry is counted in CNT_LOST and raises the lost interrupt
+bit. Each later line of a lost slot completes at once with ``cache_ack_error``
+until firmware runs CLEAR_LOST for that slot. The next line of the slot then
+joins a stripe again, and as after every join its delta must be the full line.
+
+Purge
+-----
+
+PURGE_MEMBER(E) removes engine E's old lines from every stripe that this engine
+holds. A background sweep over the 512 stripes, at the lowest priority and paused
+by every other membership operation, looks for entries that list E. For each such
+stripe it posts a dropped notice to every other listed member M, naming the
+stripe and M's slot, and waits while the drop notice store for M is busy. It then
+writes the entry to zero with valid check bits and clears the live bit. The
+parity is cleared by the CLEAR operation of the next join to that stripe.
+
+Reset of an engine in the array
+-------------------------------
+
+A main reset loses the parity store, the membership table and the map, so the
+array treats it as the failure of that engine (E). The hub holds E's port down,
+sending it no beats and no credits, until firmware on every other controller has
+run FAIL_HOLDER(E). The lines that those controllers held at E then complete
+with errors and their slots become lost. Each of them also runs
+PURGE_MEMBER(E), so that E's old lines leave the stripes held there. Firmware on
+E's controller writes CTRL, HOLDERS and AGE_TICK again and sets CTRL.enable. The
+other controllers run RESTORE_HOLDER(E) to take E back into the rotation, and
+CLEAR_LOST for each of their lost slots, whose lines then join again with full
+lines.
+
+Clocks and resets
+=================
+
+The engine has two clock domains, and its clocks and resets are listed below.
+
+===============  =============================  ==================================
+Name             Kind                           Value
+===============  =============================  ==================================
+``clk``          main clock                     1.0 ns in mode func, 10 ns in
+                                                mode shift
+``apb_pclk``     APB clock, asynchronous        10 ns in both modes
+``rst_n``        main reset, active low         asserted asynchronously, released
+                                                through two synchronizer stages
+``apb_presetn``  APB reset, active low          asserted asynchronously, released
+                                                through two synchronizer stages
+===============  =============================  ==================================
+
+Functional registers use a synchronous reset from their domain's synchronized
+reset, because the kit's scan flop has no reset pin. Only the reset synchronizers
+use flops with an asynchronous reset, and in ``test_mode`` their outputs are
+bypassed by the raw reset pins so that scan controls the resets. Data-path
+registers have no reset.
+
+Crossings
+---------
+
+Every crossing is either a two-stage synchronizer of a single bit or held data
+qualified by a four-phase handshake (``pse_cdc_handshake``). The source raises
+its request with the data held. The destination synchronizes the request,
+captures the data and raises its acknowledgment. The source synchronizes the
+acknowledgment and lowers its request, and the destination then lowers its
+acknowledgment. A source starts a new transfer only when both request and
+synchronized acknowledgment are low. Data and response registers have no reset.
+
+Configuration (CTRL, HOLDERS, AGE_TICK, INJECT) lives in the APB domain and is
+copied into the main domain on a handshake. Commands are sent in the same way.
+Counters, status and the rebuild response are read from the main domain on a
+handshake. The APB side starts a main-domain transfer only while ``main_ready``,
+synchronized into the APB domain, is 1, and it ends the access with PSLVERR and
+drops its request if ``main_ready`` falls during the transfer.
+
+Each reset alone
+----------------
+
+The effect of each reset, when asserted alone, is listed below.
+
+===============  ====================================  =================================
+Reset            Cleared                               Kept
+===============  ====================================  =================================
+``rst_n``        every memory (swept), live bits,      APB registers, including CTRL,
+                 tags, queues, credits, counters,      HOLDERS, AGE_TICK, INJECT,
+                 failed mask, acknowledgment and       IRQ_STATUS and IRQ_ENABLE
+                 request stores, and the main copy
+                 of the configuration (enable 0)
+``apb_presetn``  APB registers to their reset values,  every main-domain state, which
+                 APB side of every handshake           runs on with its last
+                                                       configuration copy
+===============  ====================================  =================================
+
+After a main reset the configuration is copied again only on the next APB write
+to it, so firmware rewrites CTRL, HOLDERS and AGE_TICK and the engine stays idle
+until it does. After an APB reset alone the APB registers no longer match the
+main copy until firmware writes them again.
+
+While ``rst_n`` or the memory sweep is active, no port behind the main domain
+accepts a transfer. ``cache_ready`` is low, ``peer_in_credit`` gives no pulse,
+``peer_out_valid`` and ``cache_ack_valid`` are low, incoming peer beats are
+ignored and ``peer_out_credit`` pulses are not counted. APB accesses to
+main-domain registers and commands end with PSLVERR. When the sweep ends the
+engine pulses ``peer_in_credit`` once per cycle, ``PEER_QUEUE_DEPTH`` times, to
+advertise its entries. The hub's port is reset with ``rst_n`` and returns its own
+credits only after it has seen that first pulse, so no credit is lost on either
+side. While ``apb_presetn`` or its synchronizer is active, ``apb_pready`` is low.
+
+Minimum reset length
+--------------------
+
+``rst_n`` must stay low for at least 4 ``clk`` cycles and ``apb_presetn`` for at
+least 4 ``apb_pclk`` cycles. The synchronizer output falls at once, every
+functional register of the domain takes its reset value at the first edge of its
+clock that follows, and the remaining cycles are margin.
+
+The handshakes set no longer limit. A main reset lowers the destination's
+acknowledgment at its first edge, and ``main_ready`` then stays low for the whole
+memory sweep (more than 2,048 cycles), far longer than the two ``apb_pclk``
+cycles the APB side needs to see it fall. An APB reset lowers the source's request
+at its first ``apb_pclk`` edge. The main side sees the request fall and lowers
+its acknowledgment within three ``clk`` cycles (3 ns), well inside the 40 ns of
+the shortest APB reset, so the handshake is idle when the APB reset ends.
+
+Handshake recovery
+------------------
+
+A handshake between the domains recovers from a reset of one side in the middle
+of a transfer as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Recovery
+   * - main reset during an APB access to a main-domain register or a command
+     - The APB side sees ``main_ready`` fall, drops its request and ends the
+       access with PSLVERR. After its reset the main side ignores a request
+       that is already high until it has seen it low.
+   * - main reset during a configuration copy
+     - As above, with PSLVERR. The main copy is reset anyway, so firmware
+       writes the register again.
+   * - APB reset during any transfer
+     - The request falls with the reset and the main side lowers its
+       acknowledgment. A command or configuration word that the main side had
+       already captured takes effect, one that it had not captured is lost, and
+       a read response is discarded. Every command can be repeated without
+       harm.
+   * - both resets
+     - Both sides start idle.
+
+Modes
+=====
+
+The engine has two modes, set by the test pins as listed below.
+
+=========  ===============  ============  ======================================
+Mode       ``test_mode``    ``scan_en``   Clocks
+=========  ===============  ============  ======================================
+func       0                0             ``clk`` 1.0 ns, ``apb_pclk`` 10 ns
+shift      1                1             both 10 ns (100 MHz)
+=========  ===============  ============  ======================================
+
+In ``test_mode`` every clock gate is transparent and the reset synchronizers are
+bypassed. Full scan uses 32 chains from ``scan_in`` to ``scan_out``, balanced to
+within one flop.
+
+Floorplan
+=========
+
+The outline is a rectangle twice as tall as wide at 52% starting utilization,
+counted as cell and macro area over the core. The figures below come from the
+per-bit estimate. The outline is recomputed from the first synthesis and fixed at
+RTL freeze, and the measured figures are in the run records.
+
+Outline
+-------
+
+Each bit of a bank carries four registers (CR, FX, EN and hold), its share of the
+syndrome and encoder trees, a correction XOR, a forward select and the FX XOR,
+about 3.0 um2 with the kit's scan flop and XOR2x2. The estimate is built up as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Area (um2)
+   * - two banks, with their hold buffers
+     - 3,800
+   * - two peer queues at depth 4
+     - 1,900
+   * - remaining logic
+     - 3,300
+   * - cells after synthesis and repair
+     - about 9,000
+   * - macros (10 x 1,404.5, 2 x 702.2, 1 x 3,387.0)
+     - 18,836
+   * - core at 52%
+     - about 53,500
+   * - core outline, 164 um x 328 um
+     - 53,792
+
+Tiers
+-----
+
+The core has four horizontal tiers separated by channels of 12 um, with the map
+on the east edge, as listed below.
+
+==============  ======================  ================================================
+Region          Place, height           Content
+==============  ======================  ================================================
+Port band       north, 40 um,           pin registers, peer in queue under the
+                full width              ``peer_in`` pins (west), peer out queue under
+                                        ``peer_out`` (middle), intake, line FIFO and tag
+                                        table under ``cache`` (east)
+Bank 0 tier     below the port band,    data macros in two facing pairs, each pair
+                84 um                   around a 20 um channel with that pair's bank
+                                        logic, check macro facing east into the map
+                                        channel
+Bank 1 tier     below bank 0, 84 um     the same for bank 1
+South tier      south edge, 84 um       membership macros facing a shared channel,
+                                        register file, crossings and rebuild buffer
+                                        next to the west pins
+Map             east edge, top under    ``fakeram7_2048x39`` in R0 with its pins facing
+                the port band channel,  west, beside a 16 um channel with the lookup
+                166.6 um                logic and the check-bit logic of both banks
+==============  ======================  ================================================
+
+The height of a macro tier is the 84 um height of the 256x128 macro. Three tiers
+and three 12 um channels take 288 um of the 328 um core, which leaves 40 um for
+the port band. The map (166.6 um) fits beside the two bank tiers and the channel
+between them (180 um) with 13.4 um to spare.
+
+The width of a bank tier row is built up as follows.
+
+=========================================  ===========
+Item                                       Width (um)
+=========================================  ===========
+five macros, 5 x 16.72                     83.6
+two pair channels, 2 x 20                  40.0
+map channel                                16.0
+map                                        20.33
+total                                      159.93
+margin in the 164 um core                  4.07
+=========================================  ===========
+
+The macros of neighbouring pairs and the check macro stand back to back on their
+edges without pins, so no halo is placed on those edges. Macros are placed in R0
+or MY only, since their pins are on one M4 edge.
+
+Channels and pins
+-----------------
+
+The bank logic of one data pair (256 parity bits at about 3.0 um2, with its share
+of the hold buffers) is about 860 um2. A 20 um x 84 um channel has 1,680 um2, so
+the pair's logic takes about 51% of it against the 65% limit on local density.
+The narrowest channel that meets the limit is about 16 um. The two peer queues
+(1,900 um2) take 29% of the 6,560 um2 port band. The density of every channel and
+of the port band is checked at the floorplan, not only the core utilization.
+
+The north edge carries 848 pins on M5, whose 0.048 um pitch gives 3,416 tracks
+across 164 um, so one track in four carries a pin. The west edge carries 158 pins
+on M4 over 328 um. The pin order is given in the Fillmore-PSE interface, section
+Pin order.
+
+Physical implementation
+=======================
+
+The flow is ORFS on the asap7 platform, driven by the project's make targets and
+Tcl scripts, one for each stage. Its plan is listed below.
+
+=============  ===================================================================
+Item           Plan
+=============  ===================================================================
+Grade set-up   a script run at build time from the installed kit adds the +7% late
+               derate to every cell delay (data and clock) on top of OCV at SS and
+               FF_aged, puts the 75 ps data and 45 ps clock transition limits in
+               the SDC so that sign-off applies them at every corner, and sets the
+               clock routing layers. A project check fails when the SDC read at SS
+               or FF_aged lacks the aging factor or the clock limit.
+Corners        SS (aged, setup), TT, FF (hold without the aging derate), FF_aged
+               (hold with it)
+Derates        5% early and late on cells and nets, 10% on the macros because their
+               Liberty is typical only. Aging multiplies the late cell derate by
+               1.07.
+Routing        signals on M1 to M7, with M1 for pin access and wires on M2 to M7.
+               Clock nets from the root to the last buffer ahead of the flops on M6
+               and M7 only, apart from vias and pin access. A clock-route report
+               lists every such net and its layers.
+Power grid     M1 and M2 rails, M5 and M6 straps over the macros to reach their M4
+               pins, an M8 and M9 mesh with the supply pins on M9. Static drop at
+               most 3% on each rail with 3 mW per 256x128 or 256x64 macro and 5 mW
+               for the map at full activity.
+Clock          clock gates from the wrapper throughout, macros on the register
+               tree, trunks on M6 and M7
+Scan           32 chains balanced to one flop and ordered by placement, a lockup
+               latch where a chain changes clock, no chain ending on the first
+               stage of a synchronizer, shift at 100 MHz
+Threshold      RVT for flops and clock buffers, LVT for repair, SLVT at most 32% of
+               the cells
+=============  ===================================================================
+
+Port budgets, uncertainties, drivers and loads are those of the sign-off limits
+and are listed in the Fillmore-PSE interface, section Port timing.
+
+Protocol models
+===============
+
+The message protocol and the bank pipeline are each described by a small Murphi
+model, checked with ``make model`` before the bank and peer RTL. The protocol
+model has two nodes that are both member and holder, and it covers deltas,
+joins, leaves, rebuild reads, acknowledgments, error acknowledgments, credits,
+failed holders and purges. A message that a state does not expect is an error.
+The bank pipeline model follows one bank cycle by cycle with its forward
+registers, the start rule and the only stalls and bypasses stated in section
+`Parity update pipeline`_. Both models check ownership, data, order and
+deadlock, and every counterexample becomes a testbench run. What the models
+find, and what their writer had to decide, is added to this section.
+
+What the models leave out
+-------------------------
+
+The models are cut down to the smallest size at which requests collide, and they
+leave out the following:
+
+* data widths, since one parity bit stands for every bit of an XOR stripe,
+* more than two nodes, and more slots, tags and stripes than are needed for two
+  requests to meet,
+* the ECC codes themselves, replaced by a flag for an uncorrectable word,
+* the register file, the clock crossings and the APB clock,
+* the age limit's timer, whose tick may occur in any step,
+* the hub's timing, which delivers in any order that its credits allow,
+* in the bank model, the membership contents, replaced by a free choice of the
+  leave result.

@@ -1,0 +1,301 @@
+// ============================================================================
+// pse_map.sv : local slot map with lookup, write and sweep
+// ============================================================================
+
+module pse_map (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+  output logic         init_done,
+
+  // lookup
+  output logic         lookup_ready,
+  input  logic         lookup_valid,
+  input  logic [10:0]  lookup_slot,
+  output logic         result_valid,
+  output logic [10:0]  result_slot,
+  output logic         result_entry_valid,
+  output logic         result_lost,
+  output logic [2:0]   result_holder,
+  output logic [8:0]   result_stripe,
+  output logic [15:0]  result_generation,
+
+  // write
+  output logic         mapw_ready,
+  input  logic         mapw_valid,
+  input  logic [10:0]  mapw_slot,
+  input  logic         mapw_entry_valid,
+  input  logic         mapw_lost,
+  input  logic [2:0]   mapw_holder,
+  input  logic [8:0]   mapw_stripe,
+  input  logic [15:0]  mapw_generation,
+
+  // commands
+  input  logic         fail_start,
+  input  logic [2:0]   fail_holder,
+  input  logic         clear_lost_valid,
+  input  logic [10:0]  clear_lost_slot,
+  output logic         sweep_busy,
+  output logic         lost_marked,
+
+  output logic         ecc_corrected,
+  output logic         ecc_uncorrectable,
+  input  logic         inject_single,
+  input  logic         inject_double,
+  output logic         injected
+);
+
+  localparam int LOST_BIT = 29;
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+
+  logic        init_write;
+  logic [10:0] init_slot;
+
+  assign init_write = !init_done;
+  logic        lookup_last;
+
+  // read in flight, macro output valid this cycle
+  logic        read_lookup;
+  logic        read_modify;
+  logic        read_clear;
+  logic [10:0] read_slot;
+
+  // decoded entry, registered
+  logic        decoded_lookup;
+  logic        decoded_modify;
+  logic        decoded_clear;
+  logic [10:0] decoded_slot;
+  logic [31:0] decoded_data;
+  logic        decoded_double;
+
+  // commands
+  logic        sweep_active;
+  logic [10:0] sweep_slot;
+  logic [7:0]  sweep_mask;
+  logic        clear_pending;
+  logic [10:0] clear_slot;
+
+  // ==========================================================================
+  // Port schedule
+  // ==========================================================================
+
+  // A read-modify-write holds off entry writes from its read until its own
+  // write cycle, so the write-back never overwrites a newer entry.
+  logic        modify_busy;
+  logic        modify_mark;
+  logic        modify_write;
+  logic        lookup_fire;
+  logic        mapw_fire;
+  logic        modify_read;
+  logic [31:0] modify_data;
+
+  assign modify_busy  = read_modify || decoded_modify;
+  assign modify_write = decoded_modify && modify_mark;
+
+  assign lookup_ready = init_done && !lookup_last && !modify_write;
+  assign lookup_fire  = lookup_valid && lookup_ready;
+  assign mapw_ready   = init_done && !lookup_fire && !modify_busy;
+  assign mapw_fire    = mapw_valid && mapw_ready;
+  assign modify_read  = init_done && !lookup_fire && !mapw_valid && !modify_busy && (clear_pending || sweep_active);
+
+  // clear-lost zeroes a lost entry, a failed-holder sweep marks it lost
+  always_comb begin
+    if (decoded_clear) begin
+      modify_mark = decoded_double || decoded_data[LOST_BIT];
+      modify_data = '0;
+    end else begin
+      modify_mark = decoded_double || (decoded_data[0] && sweep_mask[decoded_data[3:1]]);
+      if (decoded_double) begin
+        modify_data = 32'h0000_0000;
+      end else begin
+        modify_data = {decoded_data[31:1], 1'b0};
+      end
+      modify_data[LOST_BIT] = 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Macro
+  // ==========================================================================
+
+  logic        ram_ce;
+  logic        ram_we;
+  logic [10:0] ram_addr;
+  logic [31:0] write_data;
+  logic [6:0]  write_check;
+  logic [38:0] ram_rdata;
+
+  always_comb begin
+    ram_ce     = 1'b1;
+    ram_we     = 1'b1;
+    ram_addr   = mapw_slot;
+    write_data = {2'b00, mapw_lost, mapw_generation, mapw_stripe, mapw_holder, mapw_entry_valid};
+    if (init_write) begin
+      ram_addr   = init_slot;
+      write_data = '0;
+    end else if (modify_write) begin
+      ram_addr   = decoded_slot;
+      write_data = modify_data;
+    end else if (lookup_fire) begin
+      ram_we   = 1'b0;
+      ram_addr = lookup_slot;
+    end else if (modify_read) begin
+      ram_we   = 1'b0;
+      ram_addr = clear_pending ? clear_slot : sweep_slot;
+    end else if (!mapw_fire) begin
+      ram_ce = 1'b0;
+      ram_we = 1'b0;
+    end
+  end
+
+  pse_secded_enc39 u_write_enc (
+    .data  (write_data),
+    .check (write_check)
+  );
+
+  pse_sram_2048x39 u_sram (
+    .clk           (clk),
+    .ce            (ram_ce),
+    .we            (ram_we),
+    .addr          (ram_addr),
+    .wdata         ({write_check, write_data}),
+    .rdata         (ram_rdata),
+    .inject_single (inject_single),
+    .inject_double (inject_double),
+    .injected      (injected)
+  );
+
+  // ==========================================================================
+  // Read decode
+  // ==========================================================================
+
+  logic [6:0]  read_check;
+  logic [31:0] read_corrected;
+  logic        read_single;
+  logic        read_double;
+  logic        read_any;
+
+  assign read_any = read_lookup || read_modify;
+
+  pse_secded_enc39 u_read_enc (
+    .data  (ram_rdata[31:0]),
+    .check (read_check)
+  );
+
+  pse_secded_dec39 u_read_dec (
+    .data         (ram_rdata[31:0]),
+    .syndrome     (ram_rdata[38:32] ^ read_check),
+    .corrected    (read_corrected),
+    .single_error (read_single),
+    .double_error (read_double)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_lookup       <= 1'b0;
+      read_modify       <= 1'b0;
+      decoded_lookup    <= 1'b0;
+      decoded_modify    <= 1'b0;
+      ecc_corrected     <= 1'b0;
+      ecc_uncorrectable <= 1'b0;
+    end else begin
+      read_lookup       <= lookup_fire;
+      read_modify       <= modify_read;
+      decoded_lookup    <= read_lookup;
+      decoded_modify    <= read_modify;
+      ecc_corrected     <= read_any && read_single;
+      ecc_uncorrectable <= read_any && read_double;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_clear    <= clear_pending;
+    read_slot     <= ram_addr;
+    decoded_clear <= read_clear;
+    decoded_slot  <= read_slot;
+  end
+
+  // decoded entry register
+  logic decode_clk;
+
+  pse_clock_gate u_decode_gate (
+    .clk         (clk),
+    .enable      (read_any),
+    .test_enable (test_mode),
+    .gated_clk   (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk) begin
+    decoded_data   <= read_corrected;
+    decoded_double <= read_double;
+  end
+
+  // ==========================================================================
+  // Lookup result
+  // ==========================================================================
+
+  assign result_valid       = decoded_lookup;
+  assign result_slot        = decoded_slot;
+  assign result_entry_valid = decoded_data[0] && !decoded_double;
+  assign result_lost        = decoded_data[LOST_BIT] || decoded_double;
+  assign result_holder      = decoded_data[3:1];
+  assign result_stripe      = decoded_data[12:4];
+  assign result_generation  = decoded_data[28:13];
+
+  // ==========================================================================
+  // Initialization, sweep and clear-lost
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_slot     <= '0;
+      init_done     <= 1'b0;
+      lookup_last   <= 1'b0;
+      sweep_active  <= 1'b0;
+      sweep_slot    <= '0;
+      sweep_mask    <= '0;
+      clear_pending <= 1'b0;
+      clear_slot    <= '0;
+      lost_marked   <= 1'b0;
+    end else begin
+      lookup_last <= lookup_fire;
+      lost_marked <= modify_write && !decoded_clear;
+
+      if (init_write) begin
+        init_slot <= init_slot + 11'd1;
+        if (init_slot == 11'h7ff) begin
+          init_done <= 1'b1;
+        end
+      end
+
+      // a new failed holder restarts the sweep with the holders still pending
+      if (fail_start) begin
+        sweep_active <= 1'b1;
+        sweep_slot   <= '0;
+        if (sweep_active || modify_busy) begin
+          sweep_mask <= sweep_mask | (8'd1 << fail_holder);
+        end else begin
+          sweep_mask <= 8'd1 << fail_holder;
+        end
+      end else if (modify_read && !clear_pending) begin
+        sweep_slot <= sweep_slot + 11'd1;
+        if (sweep_slot == 11'h7ff) begin
+          sweep_active <= 1'b0;
+        end
+      end
+
+      if (clear_lost_valid) begin
+        clear_pending <= 1'b1;
+        clear_slot    <= clear_lost_slot;
+      end else if (modify_read) begin
+        clear_pending <= 1'b0;
+      end
+    end
+  end
+
+  assign sweep_busy = init_write || sweep_active || clear_pending || modify_busy;
+
+endmodule

@@ -1,0 +1,1974 @@
+// ============================================================================
+// pse_tb_env.sv : testbench hub model, agents and runs
+// ============================================================================
+
+import pse_ref::*;
+
+class pse_tb_env;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int OWN_NODE     = 5;
+  localparam int HUB_ENTRIES  = 8;
+  localparam int HUB_RETURN   = 2;
+
+  // A credit high in cycle c lets the hub start a message in cycle c + 4, so a
+  // credit goes round from first beat to first beat in 8 cycles.
+  localparam int CREDIT_TO_BEAT = 4;
+
+  localparam logic [11:0] ADDR_ID             = 12'h000;
+  localparam logic [11:0] ADDR_CTRL           = 12'h004;
+  localparam logic [11:0] ADDR_HOLDERS        = 12'h008;
+  localparam logic [11:0] ADDR_AGE_TICK       = 12'h00C;
+  localparam logic [11:0] ADDR_IRQ_STATUS     = 12'h010;
+  localparam logic [11:0] ADDR_IRQ_ENABLE     = 12'h014;
+  localparam logic [11:0] ADDR_CMD            = 12'h018;
+  localparam logic [11:0] ADDR_CMD_STATUS     = 12'h01C;
+  localparam logic [11:0] ADDR_INJECT         = 12'h020;
+  localparam logic [11:0] ADDR_CNT_PROTOCOL   = 12'h100;
+  localparam logic [11:0] ADDR_CNT_ECC_CORR   = 12'h104;
+  localparam logic [11:0] ADDR_CNT_ECC_UNCORR = 12'h108;
+  localparam logic [11:0] ADDR_CNT_ERR_ACK    = 12'h10C;
+  localparam logic [11:0] ADDR_CNT_ERR_COMPL  = 12'h110;
+  localparam logic [11:0] ADDR_CNT_TIMEOUT    = 12'h114;
+  localparam logic [11:0] ADDR_CNT_LOST       = 12'h118;
+  localparam logic [11:0] ADDR_STATUS         = 12'h11C;
+  localparam logic [11:0] ADDR_RBLD_PARITY    = 12'h200;
+  localparam logic [11:0] ADDR_RBLD_MEMBER    = 12'h240;
+
+  localparam int OP_FAIL_HOLDER    = 1;
+  localparam int OP_RESTORE_HOLDER = 2;
+  localparam int OP_CLEAR_LOST     = 3;
+  localparam int OP_PURGE_MEMBER   = 4;
+  localparam int OP_RBLD_REQ       = 5;
+
+  localparam int MODE_GOOD   = 0;
+  localparam int MODE_ERROR  = 1;
+  localparam int MODE_SILENT = 2;
+  localparam int MODE_FULL   = 1;
+
+  localparam int ACTION_NONE       = 0;
+  localparam int ACTION_DELTA      = 1;
+  localparam int ACTION_JOIN_REQ   = 2;
+  localparam int ACTION_RBLD_REQ   = 3;
+  localparam int ACTION_JOINED     = 4;
+  localparam int ACTION_FULL       = 5;
+  localparam int ACTION_DROPPED    = 6;
+
+  virtual pse_tb_if vif;
+
+  // ==========================================================================
+  // Cycle count and result
+  // ==========================================================================
+
+  real     period_ns;
+  longint  cycle = 0;
+  longint  release_cycle = 0;
+  string   test_name = "workload";
+  int      errors = 0;
+  string   first_error = "";
+  longint  watchdog_ns = 400000;
+  bit      verbose = 1'b0;
+  real     apb_skew_ns = 1.0;
+
+  function void fail(string message);
+    errors++;
+    if (errors == 1)
+      first_error = $sformatf("%s: %s (cycle %0d)", test_name, message, cycle);
+    $display("ERROR %s cycle %0d: %s", test_name, cycle, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL %s", first_error);
+      $finish;
+    end
+  endfunction
+
+  function void report(string message);
+    if (message != "")
+      fail(message);
+  endfunction
+
+  function void check(bit condition, string message);
+    if (!condition)
+      fail(message);
+  endfunction
+
+  task finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s", first_error);
+    $finish;
+  endtask
+  // ==========================================================================
+  // Reference models
+  // ==========================================================================
+
+  pse_holder_model holder;
+  pse_member_model member;
+
+  // ==========================================================================
+  // Hub model
+  // ==========================================================================
+
+  typedef struct {
+    logic [23:0]  header0;
+    logic [255:0] data0;
+    logic [23:0]  header1;
+    logic [255:0] data1;
+    int           beats;
+    longint       not_before;
+    int           action;
+    int           node;
+    int           stripe;
+    int           slot;
+    int           tag;
+    bit           leave;
+  } hub_message_t;
+
+  typedef struct {
+    int     holder;
+    int     tag;
+    longint due;
+  } hub_ack_t;
+
+  hub_message_t hub_queue [$];
+  hub_ack_t     ack_queue [$];
+  hub_message_t tx_current;
+  bit           tx_second = 1'b0;
+
+  bit           hub_started = 1'b0;
+  bit           advertising = 1'b0;
+  int           depth = 0;
+  int           credits_in_use = 0;
+  longint       credit_ready [$];
+
+  longint       out_return_due [$];
+  longint       out_given = 0;
+  longint       out_messages = 0;
+  bit           out_hold = 1'b0;
+  int           out_extra_delay = 0;
+
+  bit           rx_second = 1'b0;
+  logic [23:0]  rx_header0;
+  logic [255:0] rx_data0;
+
+  bit           member_tag_busy [NODES][TAGS];
+  int           join_tag_next = 0;
+  int           joined_q [NODES][$];
+  bit           rbld_busy [NODES];
+
+  int           ack_mode [NODES];
+  int           join_mode [NODES];
+  int           ack_delay_min = 2;
+  int           ack_delay_max = 6;
+  int           join_delay = 3;
+  int           next_stripe [NODES];
+  int           stray_acks = 0;
+  int           error_acks_seen = 0;
+  int           messages_seen [8];
+  int           join_requests_seen = 0;
+  int           deltas_seen = 0;
+
+  longint       delta_hi_cycle [NODES][TAGS];
+  bit           measure = 1'b0;
+  int           latency_max = 0;
+  int           latency_count = 0;
+  longint       peer_hi_cycles [$];
+
+  int           own_rbld_count = 0;
+  logic [511:0] own_rbld_parity;
+  logic [114:0] own_rbld_member;
+  logic [255:0] own_rbld_beat;
+  logic [2:0]   own_rbld_flags = '0;
+  int           member_stripes [NODES][$];
+
+  bit           check_reset_outputs = 1'b0;
+  int           reset_edges = 0;
+
+  function void hub_reset();
+    hub_queue.delete();
+    ack_queue.delete();
+    tx_second          = 1'b0;
+    hub_started        = 1'b0;
+    advertising        = 1'b0;
+    credits_in_use     = 0;
+    depth              = 0;
+    credit_ready.delete();
+    out_return_due.delete();
+    out_given          = 0;
+    out_messages       = 0;
+    rx_second          = 1'b0;
+    for (int n = 0; n < NODES; n++) begin
+      for (int t = 0; t < TAGS; t++)
+        member_tag_busy[n][t] = 1'b0;
+      joined_q[n].delete();
+      rbld_busy[n] = 1'b0;
+    end
+  endfunction
+
+  // credits from the engine's peer in queue
+  task hub_take_credit_pulse();
+    if (!hub_started) begin
+      hub_started        = 1'b1;
+      advertising        = 1'b1;
+      for (int i = 0; i < HUB_ENTRIES; i++)
+        out_return_due.push_back(cycle + 1);
+    end
+    if (advertising)
+      depth++;
+    else if (credits_in_use == 0)
+      fail("peer_in_credit pulse with no peer in entry in use (credit created)");
+    else
+      credits_in_use--;
+    credit_ready.push_back(cycle + CREDIT_TO_BEAT);
+  endtask
+
+  function bit hub_credit_usable();
+    return !advertising && credit_ready.size() != 0 && credit_ready[0] <= cycle + 1;
+  endfunction
+
+  function int free_member_tag(int node);
+    for (int t = 0; t < TAGS; t++)
+      if (!member_tag_busy[node][t] && !holder.ack_outstanding(node, t))
+        return t;
+    return -1;
+  endfunction
+
+  // actions taken when a message's first beat goes on peer_in
+  function void hub_start_message(ref hub_message_t message);
+    case (message.action)
+      ACTION_DELTA: begin
+        int tag;
+        tag = free_member_tag(message.node);
+        message.tag           = tag;
+        message.header1[13:9] = tag[4:0];
+        member_tag_busy[message.node][tag] = 1'b1;
+        holder.delta(message.node, message.stripe, tag, message.leave, {message.data1, message.data0});
+      end
+      ACTION_JOIN_REQ:
+        holder.join_request(message.node, message.tag, message.slot);
+      ACTION_RBLD_REQ:
+        holder.rebuild_request(message.node, message.stripe);
+      ACTION_JOINED:
+        member.join_joined(message.node, message.stripe, message.slot);
+      ACTION_FULL:
+        member.join_full(message.node, message.slot);
+      ACTION_DROPPED:
+        member.drop_notice(message.slot);
+      default: ;
+    endcase
+  endfunction
+
+  function bit hub_can_start(hub_message_t message);
+    if (message.not_before > cycle + 1)
+      return 1'b0;
+    if (message.action == ACTION_DELTA && free_member_tag(message.node) < 0)
+      return 1'b0;
+    return hub_credit_usable();
+  endfunction
+
+  function void hub_attach_ack(ref logic [23:0] header);
+    if (header[8]) begin
+      if (!member.ack_sent(header[7:5], header[4:0], header[23:21] == TYPE_NONE && header[17]))
+        stray_acks++;
+      return;
+    end
+    if (ack_queue.size() == 0 || ack_queue[0].due > cycle + 1)
+      return;
+    header[8]   = 1'b1;
+    header[7:5] = ack_queue[0].holder[2:0];
+    header[4:0] = ack_queue[0].tag[4:0];
+    if (!member.ack_sent(ack_queue[0].holder, ack_queue[0].tag, 1'b0))
+      stray_acks++;
+    void'(ack_queue.pop_front());
+  endfunction
+
+  task hub_drive();
+    logic [23:0]  header;
+    logic [255:0] data;
+    bit           drive;
+    drive  = 1'b0;
+    header = '0;
+    data   = '0;
+    if (tx_second) begin
+      header    = tx_current.header1;
+      data      = tx_current.data1;
+      drive     = 1'b1;
+      tx_second = 1'b0;
+      if (tx_current.action == ACTION_DELTA) begin
+        delta_hi_cycle[tx_current.node][tx_current.tag] = cycle + 1;
+        if (measure)
+          peer_hi_cycles.push_back(cycle + 1);
+      end
+    end else if (hub_started) begin
+      if (hub_queue.size() != 0 && hub_can_start(hub_queue[0])) begin
+        tx_current = hub_queue.pop_front();
+        void'(credit_ready.pop_front());
+        credits_in_use++;
+        hub_start_message(tx_current);
+        header = tx_current.header0;
+        data   = tx_current.data0;
+        drive  = 1'b1;
+        tx_second = tx_current.beats == 2;
+      end else if (hub_queue.size() == 0 && ack_queue.size() != 0 && ack_queue[0].due <= cycle + 1
+                   && hub_credit_usable()) begin
+        void'(credit_ready.pop_front());
+        credits_in_use++;
+        header = make_header(TYPE_NONE, ack_queue[0].holder[2:0], 9'd0, 1'b0, 3'd0, 5'd0);
+        drive  = 1'b1;
+      end
+    end
+    if (drive)
+      hub_attach_ack(header);
+    vif.peer_in_valid  = drive;
+    vif.peer_in_header = header;
+    vif.peer_in_data   = data;
+  endtask
+
+  task hub_return_credits();
+    if (!out_hold && out_return_due.size() != 0 && out_return_due[0] <= cycle + 1) begin
+      void'(out_return_due.pop_front());
+      out_given++;
+      vif.peer_out_credit = 1'b1;
+    end else begin
+      vif.peer_out_credit = 1'b0;
+    end
+  endtask
+
+  function void schedule_return();
+    longint due;
+    due = cycle + HUB_RETURN + (out_extra_delay > 0 ? $urandom_range(out_extra_delay, 0) : 0);
+    if (out_return_due.size() != 0 && out_return_due[$] > due)
+      due = out_return_due[$];
+    out_return_due.push_back(due);
+  endfunction
+
+  function void schedule_ack(int node, int tag);
+    hub_ack_t entry;
+    hub_message_t message;
+    longint due;
+    due = cycle + $urandom_range(ack_delay_max, ack_delay_min);
+    if (ack_mode[node] == MODE_SILENT)
+      return;
+    if (ack_mode[node] == MODE_ERROR) begin
+      message = '{header0: make_header(TYPE_NONE, node[2:0], 9'h100, 1'b1, node[2:0], tag[4:0]),
+                  data0: '0, header1: '0, data1: '0, beats: 1, not_before: due, action: ACTION_NONE,
+                  node: node, stripe: 0, slot: 0, tag: tag, leave: 0};
+      hub_queue.push_back(message);
+      return;
+    end
+    if (ack_queue.size() != 0 && ack_queue[$].due > due)
+      due = ack_queue[$].due;
+    entry.holder = node;
+    entry.tag    = tag;
+    entry.due    = due;
+    ack_queue.push_back(entry);
+  endfunction
+
+  // messages from the engine
+  task hub_message(logic [23:0] header0, logic [255:0] data0, logic [23:0] header1, logic [255:0] data1);
+    int node;
+    int arg;
+    node = header0[20:18];
+    arg  = header0[17:9];
+    messages_seen[header0[23:21]]++;
+    case (header0[23:21])
+      TYPE_DELTA_LO: begin
+        deltas_seen++;
+        check(header1[16:14] == 3'd0, $sformatf("DELTA_HI arg[7:5] = %0d, expected zero", header1[16:14]));
+        check(header1[20:18] == header0[20:18], "DELTA_HI to another node than its DELTA_LO");
+        report(member.delta_sent(node, arg, header1[13:9], header1[17], {data1, data0}));
+        schedule_ack(node, header1[13:9]);
+      end
+      TYPE_JOIN_REQ: begin
+        hub_message_t message;
+        int status;
+        join_requests_seen++;
+        report(member.join_request_sent(node, arg[4:0], data0[10:0]));
+        if (join_mode[node] != MODE_SILENT) begin
+          status = join_mode[node] == MODE_FULL ? STATUS_FULL : STATUS_JOINED;
+          message = '{header0: make_header(TYPE_JOIN_RSP, node[2:0], 9'(next_stripe[node]), 1'b0, 3'd0, 5'd0),
+                      data0: '0, header1: '0, data1: '0, beats: 1, not_before: cycle + join_delay,
+                      action: status == STATUS_FULL ? ACTION_FULL : ACTION_JOINED,
+                      node: node, stripe: next_stripe[node], slot: data0[10:0], tag: arg[4:0], leave: 0};
+          message.data0[4:0]   = arg[4:0];
+          message.data0[9:8]   = status[1:0];
+          message.data0[31:16] = 16'($urandom);
+          message.data0[42:32] = data0[10:0];
+          if (status == STATUS_JOINED)
+            next_stripe[node] = (next_stripe[node] + 1) % STRIPES;
+          hub_queue.push_back(message);
+        end
+      end
+      TYPE_RBLD_REQ: begin
+        hub_message_t message;
+        own_rbld_count++;
+        own_rbld_parity = {random_beat(), random_beat()};
+        own_rbld_beat   = random_beat();
+        own_rbld_member = {own_rbld_flags, own_rbld_beat[111:0]};
+        message = '{header0: make_header(TYPE_RBLD_DATA, node[2:0], arg[8:0], 1'b0, 3'd0, 5'd0),
+                    data0: own_rbld_parity[255:0],
+                    header1: make_header(TYPE_RBLD_DATA, node[2:0], arg[8:0], 1'b0, 3'd0, 5'd0),
+                    data1: own_rbld_parity[511:256], beats: 2, not_before: cycle + 5, action: ACTION_NONE,
+                    node: node, stripe: arg, slot: 0, tag: 0, leave: 0};
+        hub_queue.push_back(message);
+        message.header0 = make_header(TYPE_RBLD_MEMBER, node[2:0], arg[8:0], 1'b0, 3'd0, 5'd0);
+        message.data0   = {141'd0, own_rbld_member};
+        message.beats   = 1;
+        hub_queue.push_back(message);
+      end
+      TYPE_JOIN_RSP: begin
+        report(holder.join_response(node, arg, data0));
+        if (data0[9:8] == STATUS_JOINED)
+          joined_q[node].push_back(arg);
+        else if (data0[9:8] == STATUS_FULL)
+          joined_q[node].push_back(-1);
+      end
+      TYPE_RBLD_DATA:
+        report(holder.rebuild_data(node, arg, {data1, data0}));
+      TYPE_RBLD_MEMBER: begin
+        report(holder.rebuild_member(node, arg, data0));
+        rbld_busy[node] = 1'b0;
+      end
+      default: ;
+    endcase
+  endtask
+
+  task hub_ack_seen(logic [23:0] header);
+    bit error;
+    int node;
+    int tag;
+    if (!header[8])
+      return;
+    node  = header[7:5];
+    tag   = header[4:0];
+    error = header[23:21] == TYPE_NONE && header[17];
+    if (error) begin
+      error_acks_seen++;
+      check(header[20:18] == header[7:5], "error ack NONE whose node is not its ack_node");
+    end
+    if (holder.ack_outstanding(node, tag)) begin
+      if (measure) begin
+        int latency;
+        latency = int'(cycle - delta_hi_cycle[node][tag]);
+        if (latency > latency_max)
+          latency_max = latency;
+        latency_count++;
+      end
+      member_tag_busy[node][tag] = 1'b0;
+    end
+    report(holder.ack(node, tag, error));
+  endtask
+
+  task hub_receive();
+    if (rx_second) begin
+      rx_second = 1'b0;
+      if (!vif.peer_out_valid) begin
+        fail($sformatf("second beat of a message of type %0d missing on peer_out", rx_header0[23:21]));
+        return;
+      end
+      hub_ack_seen(vif.peer_out_header);
+      if (vif.peer_out_header[23:21] != (rx_header0[23:21] == TYPE_DELTA_LO ? TYPE_DELTA_HI : TYPE_RBLD_DATA)) begin
+        fail($sformatf("beat of type %0d after a first beat of type %0d", vif.peer_out_header[23:21], rx_header0[23:21]));
+        return;
+      end
+      schedule_return();
+      hub_message(rx_header0, rx_data0, vif.peer_out_header, vif.peer_out_data);
+    end else if (vif.peer_out_valid) begin
+      hub_ack_seen(vif.peer_out_header);
+      if (out_given - out_messages <= 0)
+        fail("message on peer_out without a hub credit");
+      out_messages++;
+      case (vif.peer_out_header[23:21])
+        TYPE_DELTA_LO, TYPE_RBLD_DATA: begin
+          rx_second  = 1'b1;
+          rx_header0 = vif.peer_out_header;
+          rx_data0   = vif.peer_out_data;
+        end
+        TYPE_DELTA_HI:
+          fail("DELTA_HI on peer_out without DELTA_LO");
+        default: begin
+          schedule_return();
+          hub_message(vif.peer_out_header, vif.peer_out_data, '0, '0);
+        end
+      endcase
+    end
+  endtask
+
+  task hub_step();
+    if (verbose) begin
+      if (vif.peer_out_valid)
+        $display("%0d out %h %h", cycle, vif.peer_out_header, vif.peer_out_data[63:0]);
+      if (vif.peer_in_valid)
+        $display("%0d in  %h %h", cycle, vif.peer_in_header, vif.peer_in_data[63:0]);
+      if (vif.peer_in_credit)
+        $display("%0d in credit", cycle);
+      if (vif.peer_out_credit)
+        $display("%0d out credit", cycle);
+      if (vif.cache_valid && vif.cache_ready)
+        $display("%0d cache beat slot %0d last %0d", cycle, vif.cache_slot, vif.cache_last);
+      if (vif.cache_ack_valid)
+        $display("%0d completion slot %0d error %0d", cycle, vif.cache_ack_slot, vif.cache_ack_error);
+    end
+    if (!vif.rst_n) begin
+      hub_reset();
+      vif.peer_in_valid   = 1'b0;
+      vif.peer_out_credit = 1'b0;
+    end else begin
+      // The advertisement is the run of pulses that starts with the first
+      // one, and the hub sends nothing until it has ended.
+      if (vif.peer_in_credit)
+        hub_take_credit_pulse();
+      else
+        advertising = 1'b0;
+      hub_receive();
+      hub_return_credits();
+      hub_drive();
+    end
+  endtask
+
+  // ==========================================================================
+  // Hub requests played for the other controllers
+  // ==========================================================================
+
+  function hub_message_t blank_message();
+    hub_message_t message;
+    message = '{header0: '0, data0: '0, header1: '0, data1: '0, beats: 1, not_before: 0,
+                action: ACTION_NONE, node: 0, stripe: 0, slot: 0, tag: 0, leave: 0};
+    return message;
+  endfunction
+
+  function void hub_delta(int node, int stripe, bit leave = 1'b0, longint not_before = 0);
+    hub_message_t message;
+    message            = blank_message();
+    message.header0    = make_header(TYPE_DELTA_LO, node[2:0], stripe[8:0], 1'b0, 3'd0, 5'd0);
+    message.header1    = make_header(TYPE_DELTA_HI, node[2:0], {leave, 8'd0}, 1'b0, 3'd0, 5'd0);
+    message.data0      = random_beat();
+    message.data1      = random_beat();
+    message.beats      = 2;
+    message.not_before = not_before;
+    message.action     = ACTION_DELTA;
+    message.node       = node;
+    message.stripe     = stripe;
+    message.leave      = leave;
+    hub_queue.push_back(message);
+  endfunction
+
+  function void hub_join(int node, int slot);
+    hub_message_t message;
+    message         = blank_message();
+    message.tag     = join_tag_next;
+    join_tag_next   = (join_tag_next + 1) % TAGS;
+    message.header0 = make_header(TYPE_JOIN_REQ, node[2:0], 9'(message.tag), 1'b0, 3'd0, 5'd0);
+    message.data0[10:0] = slot[10:0];
+    message.action  = ACTION_JOIN_REQ;
+    message.node    = node;
+    message.slot    = slot;
+    hub_queue.push_back(message);
+  endfunction
+
+  function void hub_raw(logic [23:0] header0, logic [255:0] data0, int beats = 1,
+                                  logic [23:0] header1 = '0, logic [255:0] data1 = '0, longint not_before = 0);
+    hub_message_t message;
+    message            = blank_message();
+    message.header0    = header0;
+    message.data0      = data0;
+    message.header1    = header1;
+    message.data1      = data1;
+    message.beats      = beats;
+    message.not_before = not_before;
+    hub_queue.push_back(message);
+  endfunction
+
+  task hub_rebuild(int node, int stripe);
+    hub_message_t message;
+    int waited;
+    waited = 0;
+    while (rbld_busy[node] && waited < 3000) begin
+      @(posedge vif.clk) #0.01;
+      waited++;
+    end
+    check(!rbld_busy[node], $sformatf("rebuild read of member %0d never answered", node));
+    rbld_busy[node] = 1'b1;
+    message         = blank_message();
+    message.header0 = make_header(TYPE_RBLD_REQ, node[2:0], stripe[8:0], 1'b0, 3'd0, 5'd0);
+    message.action  = ACTION_RBLD_REQ;
+    message.node    = node;
+    message.stripe  = stripe;
+    hub_queue.push_back(message);
+  endtask
+
+  // member nodes join the engine's stripes, one request per node at a time
+  task members_join(int nodes[$], int rounds);
+    for (int r = 0; r < rounds; r++) begin
+      int waited;
+      foreach (nodes[i])
+        hub_join(nodes[i], (8 * r + nodes[i] + 64) % SLOTS);
+      waited = 0;
+      while (waited < 5000) begin
+        bit done;
+        done = 1'b1;
+        foreach (nodes[i])
+          if (joined_q[nodes[i]].size() == 0)
+            done = 1'b0;
+        if (done)
+          break;
+        @(posedge vif.clk) #0.01;
+        waited++;
+      end
+      foreach (nodes[i]) begin
+        if (joined_q[nodes[i]].size() == 0) begin
+          fail($sformatf("JOIN_REQ of member %0d not answered", nodes[i]));
+          return;
+        end
+        member_stripes[nodes[i]].push_back(joined_q[nodes[i]].pop_front());
+      end
+    end
+  endtask
+
+  task rebuild_stripes(int stripes[$]);
+    int node;
+    node = 0;
+    foreach (stripes[i]) begin
+      if (node == OWN_NODE)
+        node = (node + 1) % NODES;
+      hub_rebuild(node, stripes[i]);
+      node = (node + 1) % NODES;
+    end
+  endtask
+
+  // ==========================================================================
+  // Cache intake driver and completion monitor
+  // ==========================================================================
+
+  typedef struct {
+    logic [10:0]  slot;
+    bit           leave;
+    bit           last;
+    logic [255:0] data;
+  } cache_beat_t;
+
+  cache_beat_t  cache_queue [$];
+  logic [255:0] cache_first;
+  longint       line_cycles [$];
+  int           lines_accepted = 0;
+  int           completions_seen = 0;
+  int           error_completions_seen = 0;
+
+  function void send_line(int slot, bit leave = 1'b0);
+    cache_beat_t beat;
+    beat.slot  = slot[10:0];
+    beat.leave = leave;
+    beat.last  = 1'b0;
+    beat.data  = random_beat();
+    cache_queue.push_back(beat);
+    beat.last  = 1'b1;
+    beat.data  = random_beat();
+    cache_queue.push_back(beat);
+  endfunction
+
+  task cache_step();
+    if (!vif.rst_n) begin
+      vif.cache_valid = vif.cache_valid && cache_queue.size() != 0;
+    end else begin
+      if (vif.cache_valid && vif.cache_ready) begin
+        if (vif.cache_last) begin
+          member.line_accepted(vif.cache_slot, {vif.cache_data, cache_first}, vif.cache_leave);
+          lines_accepted++;
+          if (measure)
+            line_cycles.push_back(cycle);
+        end else begin
+          cache_first = vif.cache_data;
+        end
+        if (cache_queue.size() != 0)
+          void'(cache_queue.pop_front());
+      end
+      if (cache_queue.size() != 0) begin
+        vif.cache_valid = 1'b1;
+        vif.cache_slot  = cache_queue[0].slot;
+        vif.cache_leave = cache_queue[0].leave;
+        vif.cache_last  = cache_queue[0].last;
+        vif.cache_data  = cache_queue[0].data;
+      end else begin
+        vif.cache_valid = 1'b0;
+      end
+    end
+  endtask
+
+  task completion_step();
+    if (vif.rst_n && vif.cache_ack_valid) begin
+      completions_seen++;
+      if (vif.cache_ack_error)
+        error_completions_seen++;
+      report(member.completion(vif.cache_ack_slot, vif.cache_ack_error));
+    end
+  endtask
+
+  // outputs while the main domain is in reset or sweeping its memories
+  task reset_output_step();
+    if (check_reset_outputs) begin
+      reset_edges++;
+      if (reset_edges >= 2) begin
+        check(!vif.cache_ready, "cache_ready high during main reset or memory sweep");
+        check(!vif.peer_out_valid, "peer_out_valid high during main reset or memory sweep");
+        check(!vif.cache_ack_valid, "cache_ack_valid high during main reset or memory sweep");
+        check(!(vif.peer_in_credit && !vif.rst_n), "peer_in_credit high during main reset");
+      end
+      if (hub_started)
+        check_reset_outputs = 1'b0;
+    end else begin
+      reset_edges = 0;
+    end
+  endtask
+
+  // ==========================================================================
+  // APB requests
+  // ==========================================================================
+
+  int apb_last_waits = 0;
+
+  // An access starts at the next rising edge of apb_pclk, or at once when now
+  // is set (the first cycle after a reset).
+  task apb_access(bit write, logic [11:0] addr, logic [31:0] wdata, logic [3:0] strb,
+                  output logic [31:0] rdata, output bit error, input bit now = 1'b0);
+    vif.apb_req_write = write;
+    vif.apb_req_addr  = addr;
+    vif.apb_req_wdata = wdata;
+    vif.apb_req_strb  = strb;
+    vif.apb_req_now   = now;
+    vif.apb_request   = ~vif.apb_request;
+    @(vif.apb_done);
+    rdata          = vif.apb_rsp_rdata;
+    error          = vif.apb_rsp_error;
+    apb_last_waits = vif.apb_rsp_waits;
+    if (verbose)
+      $display("%0t apb %s %h %h rdata %h error %0d waits %0d", $realtime, write ? "write" : "read", addr, wdata,
+               rdata, error, apb_last_waits);
+    if (vif.apb_rsp_timeout)
+      fail($sformatf("APB access to %h never completed", addr));
+  endtask
+
+  task apb_write(logic [11:0] addr, logic [31:0] wdata, logic [3:0] strb = 4'hF, bit expect_error = 1'b0);
+    logic [31:0] rdata;
+    bit error;
+    apb_access(1'b1, addr, wdata, strb, rdata, error);
+    check(error == expect_error, $sformatf("APB write %h to %h: PSLVERR %0d, expected %0d", wdata, addr, error, expect_error));
+  endtask
+
+  task apb_read(logic [11:0] addr, output logic [31:0] rdata, input bit expect_error = 1'b0);
+    bit error;
+    apb_access(1'b0, addr, '0, 4'h0, rdata, error);
+    check(error == expect_error, $sformatf("APB read of %h: PSLVERR %0d, expected %0d", addr, error, expect_error));
+  endtask
+
+  task apb_expect(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] value;
+    apb_read(addr, value);
+    check((value & mask) == (expected & mask),
+          $sformatf("register %h reads %h, expected %h (mask %h)", addr, value, expected, mask));
+  endtask
+
+  task apb_idle(int count);
+    repeat (count) @(posedge vif.apb_pclk);
+  endtask
+
+  task command(int opcode, int argument, bit expect_error = 1'b0);
+    logic [31:0] status;
+    int polls;
+    apb_write(ADDR_CMD, {opcode[3:0], argument[27:0]}, 4'hF, expect_error);
+    if (expect_error)
+      return;
+    polls = 0;
+    do begin
+      apb_read(ADDR_CMD_STATUS, status);
+      polls++;
+    end while (status[0] && polls < 2000);
+    check(!status[0], $sformatf("command %0d still busy", opcode));
+  endtask
+
+  // ==========================================================================
+  // Bring-up, configuration and quiet points
+  // ==========================================================================
+
+  logic [7:0] holders_mask = 8'hFF & ~(8'd1 << OWN_NODE);
+  logic [7:0] failed_mask  = '0;
+
+  task wait_main_ready();
+    int waited;
+    logic [31:0] status;
+    waited = 0;
+    while (!hub_started && waited < 20000) begin
+      @(posedge vif.clk) #0.01;
+      waited++;
+    end
+    check(hub_started, "no peer_in_credit after reset");
+    repeat (10) @(posedge vif.clk) #0.01;
+    check(depth >= 2 && depth <= 6, $sformatf("engine advertised %0d peer in entries", depth));
+    waited = 0;
+    do begin
+      apb_read(ADDR_CMD_STATUS, status);
+      waited++;
+    end while (!status[1] && waited < 100);
+    check(status[1], "CMD_STATUS main ready never set");
+  endtask
+
+  task configure();
+    apb_write(ADDR_CTRL, 32'h100 | OWN_NODE);
+    apb_write(ADDR_HOLDERS, {24'd0, holders_mask});
+    member.own_node = OWN_NODE;
+    member.eligible = holders_mask & ~(8'd1 << OWN_NODE) & ~failed_mask;
+    apb_idle(8);
+  endtask
+
+  task bring_up();
+    vif.rst_n       = 1'b0;
+    vif.apb_presetn = 1'b0;
+    repeat (8) @(posedge vif.apb_pclk);
+    @(posedge vif.clk) #0.01;
+    vif.rst_n = 1'b1;
+    @(posedge vif.apb_pclk);
+    vif.apb_presetn = 1'b1;
+    @(posedge vif.clk) #0.01;
+    release_cycle = cycle;
+    wait_main_ready();
+    configure();
+  endtask
+
+  function bit work_quiet();
+    return cache_queue.size() == 0 && member.lines_open == 0 && member.completions_open == 0
+        && member.tags_busy() == 0 && !member.join_active && hub_queue.size() == 0
+        && ack_queue.size() == 0 && !tx_second && !rx_second && holder.acks_pending == 0
+        && holder.rebuilds_pending() == 0 && holder.joins_pending() == 0;
+  endfunction
+
+  task wait_quiet(string where, int limit = 20000, bit allow_busy_tags = 1'b0);
+    int waited;
+    waited = 0;
+    while (waited < limit) begin
+      if (work_quiet() || (allow_busy_tags && cache_queue.size() == 0 && hub_queue.size() == 0
+                           && ack_queue.size() == 0 && holder.acks_pending == 0))
+        break;
+      @(posedge vif.clk) #0.01;
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("%s: traffic did not drain (cache %0d beats, lines %0d, completions %0d, tags %0d, join %0d, hub %0d, acks to engine %0d, acks from engine %0d, rebuilds %0d, joins %0d)",
+                     where, cache_queue.size(), member.lines_open, member.completions_open, member.tags_busy(),
+                     member.join_active, hub_queue.size(), ack_queue.size(), holder.acks_pending,
+                     holder.rebuilds_pending(), holder.joins_pending()));
+      return;
+    end
+    repeat (30) @(posedge vif.clk) #0.01;
+    check_credits(where);
+  endtask
+
+  task check_credits(string where);
+    check(credits_in_use == 0 && credit_ready.size() == depth,
+          $sformatf("%s: hub holds %0d peer in credits and %0d in use, engine advertised %0d",
+                    where, credit_ready.size(), credits_in_use, depth));
+    if (!out_hold)
+      check(out_return_due.size() == 0 && out_given - out_messages == HUB_ENTRIES,
+            $sformatf("%s: engine holds %0d peer out credits, expected %0d", where, out_given - out_messages, HUB_ENTRIES));
+  endtask
+
+  task read_counter(logic [11:0] addr, output int value);
+    logic [31:0] data;
+    apb_read(addr, data);
+    value = data;
+  endtask
+
+  // local slots joined through the hub, one line each
+  task local_join(int slots[$]);
+    foreach (slots[i])
+      send_line(slots[i]);
+    wait_quiet("local joins", 40000);
+  endtask
+
+  function int stripe_in_bank(int node, int bank, int index);
+    int seen;
+    seen = 0;
+    foreach (member_stripes[node][i])
+      if (member_stripes[node][i] >= 0 && member_stripes[node][i] % 2 == bank) begin
+        if (seen == index)
+          return member_stripes[node][i];
+        seen++;
+      end
+    return -1;
+  endfunction
+
+  function int shared_stripe(int node_a, int node_b, int bank);
+    foreach (member_stripes[node_a][i])
+      foreach (member_stripes[node_b][j])
+        if (member_stripes[node_a][i] == member_stripes[node_b][j] && member_stripes[node_a][i] >= 0
+            && member_stripes[node_a][i] % 2 == bank)
+          return member_stripes[node_a][i];
+    return -1;
+  endfunction
+
+  task expect_counter(logic [11:0] addr, int expected, string what);
+    int value;
+    read_counter(addr, value);
+    check(value == expected, $sformatf("%s: counter %h reads %0d, expected %0d", what, addr, value, expected));
+  endtask
+
+  // protocol error counter rises by at least low and at most high
+  task expect_protocol(inout int count, input int low, input int high, input string what);
+    int value;
+    read_counter(ADDR_CNT_PROTOCOL, value);
+    check(value >= count + low && value <= count + high,
+          $sformatf("%s: CNT_PROTOCOL %0d -> %0d, expected a rise of %0d to %0d", what, count, value, low, high));
+    count = value;
+  endtask
+
+  task expect_irq(int bit_index, bit expected, string what);
+    logic [31:0] value;
+    apb_read(ADDR_IRQ_STATUS, value);
+    check(value[bit_index] == expected, $sformatf("%s: IRQ_STATUS[%0d] = %0d, expected %0d", what, bit_index, value[bit_index], expected));
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  task test_workload();
+    int slots[$];
+    int nodes[$];
+    int peer_lines;
+    int local_lines;
+    bring_up();
+    ack_delay_min = 2;
+    ack_delay_max = 4;
+    join_delay    = 2;
+    for (int i = 0; i < 256; i++)
+      slots.push_back(8 * i + 1);
+    local_join(slots);
+    nodes = '{0};
+    members_join(nodes, 256);
+    wait_quiet("peer joins");
+
+    // both streams at full rate
+    line_cycles.delete();
+    peer_hi_cycles.delete();
+    measure = 1'b1;
+    foreach (slots[i])
+      send_line(slots[i]);
+    foreach (member_stripes[0][i])
+      hub_delta(0, member_stripes[0][i]);
+    wait_quiet("workload", 40000);
+    measure = 1'b0;
+    local_lines = line_cycles.size();
+    peer_lines  = peer_hi_cycles.size();
+    check(local_lines == 256 && peer_lines == 256,
+          $sformatf("workload measured %0d local and %0d peer lines", local_lines, peer_lines));
+    if (local_lines > 1)
+      $display("FIGURE local_cycles_per_line %0.3f", real'(line_cycles[$] - line_cycles[0]) / real'(local_lines - 1));
+    if (peer_lines > 1)
+      $display("FIGURE peer_cycles_per_line %0.3f", real'(peer_hi_cycles[$] - peer_hi_cycles[0]) / real'(peer_lines - 1));
+
+    // parity of every stripe
+    rebuild_stripes(member_stripes[0]);
+    wait_quiet("workload rebuild reads");
+    check(holder.rebuilds_checked == 256, $sformatf("%0d rebuild reads checked", holder.rebuilds_checked));
+  endtask
+
+  // ==========================================================================
+  // Run: latency
+  // ==========================================================================
+
+  task test_latency();
+    int nodes[$];
+    bring_up();
+    nodes = '{1};
+    members_join(nodes, 6);
+    wait_quiet("latency joins");
+    measure       = 1'b1;
+    latency_max   = 0;
+    latency_count = 0;
+    for (int i = 0; i < 16; i++) begin
+      int bank;
+      int phase;
+      int stripe;
+      longint start;
+      bank   = i % 2;
+      phase  = (i / 2) % 2;
+      stripe = stripe_in_bank(1, bank, (i / 4) % 2);
+      start  = cycle + 6 + $urandom_range(3, 0);
+      if ((start + 1 - release_cycle) % 2 != phase)
+        start++;
+      hub_delta(1, stripe, 1'b0, start);
+      wait_quiet("latency delta");
+    end
+    measure = 1'b0;
+    check(latency_count == 16, $sformatf("%0d of 16 latency deltas acknowledged", latency_count));
+    $display("FIGURE ack_latency_cycles %0d", latency_max);
+    rebuild_stripes(member_stripes[1]);
+    wait_quiet("latency rebuild reads");
+  endtask
+
+  // ==========================================================================
+  // Run: same-stripe forwarding
+  // ==========================================================================
+
+  task forward_pattern(int stripes[$], int gap);
+    longint start;
+    start = cycle + 8;
+    foreach (stripes[i]) begin
+      hub_delta(2, stripes[i], 1'b0, gap == 0 ? 0 : start);
+      start += 2 + gap;
+    end
+  endtask
+
+  task test_forward();
+    int nodes[$];
+    int a[2];
+    int b[2];
+    int c[2];
+    int all[$];
+    bring_up();
+    nodes = '{2};
+    members_join(nodes, 8);
+    wait_quiet("forward joins");
+    for (int bank = 0; bank < 2; bank++) begin
+      a[bank] = stripe_in_bank(2, bank, 0);
+      b[bank] = stripe_in_bank(2, bank, 1);
+      c[bank] = stripe_in_bank(2, bank, 2);
+      check(a[bank] >= 0 && b[bank] >= 0 && c[bank] >= 0, $sformatf("three stripes in bank %0d", bank));
+    end
+    foreach (member_stripes[2][i])
+      all.push_back(member_stripes[2][i]);
+
+    for (int gap = 0; gap < 5; gap++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        forward_pattern('{a[bank], a[bank]}, gap);
+        forward_pattern('{a[bank], b[bank], a[bank]}, gap);
+        forward_pattern('{a[bank], b[bank], c[bank], a[bank]}, gap);
+        forward_pattern('{a[bank], a[bank], a[bank], a[bank], a[bank]}, gap);
+        forward_pattern('{a[bank], b[bank], a[bank], b[bank], a[bank], b[bank]}, gap);
+        forward_pattern('{a[bank], a[1 - bank], a[bank], b[1 - bank], a[bank]}, gap);
+        forward_pattern('{a[bank], b[bank], b[bank], a[bank], c[bank], a[bank]}, gap);
+      end
+      wait_quiet($sformatf("forward gap %0d", gap));
+      rebuild_stripes(all);
+      wait_quiet($sformatf("forward gap %0d rebuild reads", gap));
+    end
+
+    // random stripes and gaps
+    for (int i = 0; i < 300; i++) begin
+      int pick;
+      pick = $urandom_range(5, 0);
+      hub_delta(2, pick < 3 ? (pick == 0 ? a[0] : pick == 1 ? b[0] : c[0]) : (pick == 3 ? a[1] : pick == 4 ? b[1] : c[1]),
+                1'b0, $urandom_range(3, 0) == 0 ? cycle + 2 * i + $urandom_range(6, 0) : 0);
+    end
+    wait_quiet("forward random", 40000);
+    rebuild_stripes(all);
+    wait_quiet("forward random rebuild reads");
+  endtask
+
+  // ==========================================================================
+  // Run: joins and leaves
+  // ==========================================================================
+
+  task test_joins();
+    int nodes[$];
+    int requests;
+    int protocol;
+    logic [31:0] value;
+    bring_up();
+    local_join('{10, 11, 12});
+
+    // lines of one slot while its join is in flight
+    requests   = join_requests_seen;
+    join_delay = 40;
+    send_line(20);
+    send_line(20);
+    send_line(20);
+    send_line(10);
+    send_line(11);
+    send_line(21);
+    send_line(10);
+    send_line(21);
+    wait_quiet("lines behind a join");
+    check(join_requests_seen - requests == 2,
+          $sformatf("%0d JOIN_REQs for two new slots", join_requests_seen - requests));
+    join_delay = 3;
+
+    // lines of one slot while its leave is in flight
+    requests      = join_requests_seen;
+    ack_delay_min = 30;
+    ack_delay_max = 30;
+    send_line(10, 1'b1);
+    send_line(10);
+    send_line(10);
+    send_line(11);
+    send_line(12, 1'b1);
+    send_line(12);
+    wait_quiet("lines behind a leave");
+    check(join_requests_seen - requests == 2,
+          $sformatf("%0d JOIN_REQs after two leaves", join_requests_seen - requests));
+    ack_delay_min = 2;
+    ack_delay_max = 6;
+
+    // a whole round of full answers
+    for (int n = 0; n < NODES; n++)
+      join_mode[n] = MODE_FULL;
+    requests = join_requests_seen;
+    send_line(30);
+    send_line(30);
+    wait_quiet("full round");
+    check(join_requests_seen - requests == 7, $sformatf("%0d JOIN_REQs in a round of seven holders", join_requests_seen - requests));
+
+    // an array of four controllers
+    holders_mask = 8'b0010_1110;
+    configure();
+    requests = join_requests_seen;
+    send_line(31);
+    send_line(32);
+    wait_quiet("full round of three holders");
+    check(join_requests_seen - requests == 6, $sformatf("%0d JOIN_REQs in two rounds of three holders", join_requests_seen - requests));
+    for (int n = 0; n < NODES; n++)
+      join_mode[n] = MODE_GOOD;
+    send_line(31);
+    wait_quiet("join after a full round");
+    holders_mask = 8'hFF & ~(8'd1 << OWN_NODE);
+    configure();
+
+    // a dropped notice from a holder
+    read_counter(ADDR_CNT_PROTOCOL, protocol);
+    begin
+      hub_message_t message;
+      message = blank_message();
+      message.header0 = make_header(TYPE_JOIN_RSP, member.map_holder[11], member.map_stripe[11], 1'b0, 3'd0, 5'd0);
+      message.data0[9:8]   = STATUS_DROPPED;
+      message.data0[42:32] = 11'd11;
+      message.action = ACTION_DROPPED;
+      message.slot   = 11;
+      hub_queue.push_back(message);
+    end
+    wait_quiet("dropped notice");
+    expect_counter(ADDR_CNT_LOST, 1, "dropped notice");
+    expect_irq(4, 1'b1, "dropped notice");
+    expect_counter(ADDR_CNT_PROTOCOL, protocol, "dropped notice is no protocol error");
+    send_line(11);
+    send_line(11);
+    wait_quiet("lines of a lost slot");
+    command(OP_CLEAR_LOST, 11);
+    member.clear_lost(11);
+    send_line(11);
+    wait_quiet("line after CLEAR_LOST");
+
+    // the engine as holder answers seven members until full
+    nodes = '{};
+    for (int n = 0; n < NODES; n++)
+      if (n != OWN_NODE)
+        nodes.push_back(n);
+    members_join(nodes, STRIPES + 1);
+    wait_quiet("members joined until full");
+    foreach (nodes[i]) begin
+      int joined;
+      joined = 0;
+      foreach (member_stripes[nodes[i]][j])
+        if (member_stripes[nodes[i]][j] >= 0)
+          joined++;
+      check(joined == STRIPES && member_stripes[nodes[i]][$] == -1,
+            $sformatf("member %0d joined %0d stripes before full", nodes[i], joined));
+    end
+    rebuild_stripes('{0, 1, 2, 255, 256, 510, 511});
+    wait_quiet("full table rebuild reads");
+    apb_read(ADDR_IRQ_STATUS, value);
+  endtask
+
+  // ==========================================================================
+  // Run: rebuild reads
+  // ==========================================================================
+
+  task own_rebuild(int target, int stripe, logic [2:0] flags);
+    logic [31:0] value;
+    int polls;
+    int count;
+    count          = own_rbld_count;
+    own_rbld_flags = flags;
+    apb_write(ADDR_IRQ_STATUS, 32'h40);
+    command(OP_RBLD_REQ, (stripe << 4) | target);
+    polls = 0;
+    do begin
+      apb_read(ADDR_CMD_STATUS, value);
+      polls++;
+    end while (value[2] && polls < 500);
+    check(!value[2], "CMD_STATUS rebuild busy never cleared");
+    check(value[3] == (flags[0] | flags[1]), $sformatf("CMD_STATUS rebuild error %0d for flags %b", value[3], flags));
+    check(own_rbld_count == count + 1, "RBLD_REQ of the CMD register not seen on peer_out");
+    expect_irq(6, 1'b1, "own rebuild read");
+    for (int i = 0; i < 16; i++)
+      apb_expect(ADDR_RBLD_PARITY + 12'(4 * i), own_rbld_parity[32 * i +: 32]);
+    for (int i = 0; i < 4; i++) begin
+      logic [127:0] expected;
+      expected = {13'd0, own_rbld_member};
+      apb_expect(ADDR_RBLD_MEMBER + 12'(4 * i), expected[32 * i +: 32], i == 3 ? 32'h0007_FFFF : 32'hFFFF_FFFF);
+    end
+  endtask
+
+  task test_rebuild();
+    int nodes[$];
+    int shared;
+    bring_up();
+    nodes = '{1, 2, 3};
+    members_join(nodes, 4);
+    wait_quiet("rebuild joins");
+
+    // rebuild reads during updates
+    for (int r = 0; r < 40; r++) begin
+      foreach (nodes[i])
+        hub_delta(nodes[i], member_stripes[nodes[i]][r % 4]);
+      if (r % 3 == 0)
+        hub_rebuild(r % 2 == 0 ? 6 : 7, member_stripes[1 + r % 3][(r / 3) % 4]);
+      if (r % 5 == 0)
+        hub_rebuild(0, member_stripes[1][r % 4]);
+      repeat ($urandom_range(6, 0)) @(posedge vif.clk) #0.01;
+    end
+    wait_quiet("rebuild during updates");
+
+    // a leave and a join right behind a rebuild read
+    for (int bank = 0; bank < 2; bank++) begin
+      shared = shared_stripe(1, 2, bank);
+      check(shared >= 0, $sformatf("members 1 and 2 share a stripe in bank %0d", bank));
+      hub_delta(1, shared);
+      hub_rebuild(6, shared);
+      hub_delta(2, shared, 1'b1);
+      hub_delta(1, shared);
+      hub_rebuild(7, shared);
+      hub_join(2, 300 + bank);
+      hub_rebuild(4, shared);
+      hub_delta(1, shared);
+      wait_quiet("leave and join behind rebuild reads");
+      void'(joined_q[2].pop_front());
+    end
+
+    // the engine's own rebuild reads
+    own_rebuild(1, 5, 3'b100);
+    own_rebuild(2, 42, 3'b100);
+    own_rebuild(7, 511, 3'b000);
+    own_rebuild(3, 200, 3'b101);
+    own_rebuild(4, 201, 3'b110);
+    wait_quiet("own rebuild reads");
+  endtask
+
+  // ==========================================================================
+  // Run: ECC injection
+  // ==========================================================================
+
+  task inject(int select, bit double_error);
+    apb_write(ADDR_INJECT, {26'd0, double_error, !double_error, select[3:0]});
+    apb_idle(8);
+  endtask
+
+  task test_ecc();
+    int nodes[$];
+    int corrected;
+    int uncorrected;
+    int value;
+    int stripe;
+    int index[2];
+    bring_up();
+    nodes = '{1};
+    members_join(nodes, 24);
+    wait_quiet("ecc joins");
+    index = '{0, 0};
+
+    // bank data and check macros
+    for (int select = 1; select <= 10; select++) begin
+      int bank;
+      bank = select >= 6;
+
+      read_counter(ADDR_CNT_ECC_CORR, corrected);
+      read_counter(ADDR_CNT_ECC_UNCORR, uncorrected);
+      stripe = stripe_in_bank(1, bank, index[bank]++);
+      inject(select, 1'b0);
+      hub_delta(1, stripe);
+      wait_quiet("single error write");
+      hub_delta(1, stripe);
+      wait_quiet("single error read");
+      rebuild_stripes('{stripe});
+      wait_quiet("single error rebuild read");
+      expect_counter(ADDR_CNT_ECC_CORR, corrected + 1, $sformatf("single error in memory %0d", select));
+      expect_counter(ADDR_CNT_ECC_UNCORR, uncorrected, $sformatf("single error in memory %0d", select));
+
+      stripe = stripe_in_bank(1, bank, index[bank]++);
+      inject(select, 1'b1);
+      hub_delta(1, stripe);
+      wait_quiet("double error write");
+      holder.mark_parity_bad(stripe);
+      hub_delta(1, stripe);
+      wait_quiet("double error read");
+      hub_delta(1, stripe);
+      wait_quiet("double error read again");
+      rebuild_stripes('{stripe, stripe});
+      wait_quiet("double error rebuild reads");
+      read_counter(ADDR_CNT_ECC_UNCORR, value);
+      check(value >= uncorrected + 2, $sformatf("double error in memory %0d: CNT_ECC_UNCORR %0d -> %0d", select, uncorrected, value));
+    end
+    expect_irq(1, 1'b1, "bank single errors");
+    expect_irq(2, 1'b1, "bank double errors");
+    apb_write(ADDR_IRQ_STATUS, 32'h6);
+    expect_irq(1, 1'b0, "IRQ_STATUS cleared");
+
+    // local map
+    local_join('{40});
+    read_counter(ADDR_CNT_ECC_CORR, corrected);
+    inject(0, 1'b0);
+    send_line(41);
+    wait_quiet("map single error");
+    send_line(41);
+    wait_quiet("map single error again");
+    read_counter(ADDR_CNT_ECC_CORR, value);
+    check(value >= corrected + 1, $sformatf("map single error: CNT_ECC_CORR %0d -> %0d", corrected, value));
+    read_counter(ADDR_CNT_ECC_UNCORR, uncorrected);
+    inject(0, 1'b1);
+    send_line(42);
+    wait_quiet("map double error join", 20000, 1'b0);
+    member.error_without_message[42] = 1'b1;
+    send_line(42);
+    wait_quiet("map double error line");
+    read_counter(ADDR_CNT_ECC_UNCORR, value);
+    check(value >= uncorrected + 1, $sformatf("map double error: CNT_ECC_UNCORR %0d -> %0d", uncorrected, value));
+    member.error_without_message[42] = 1'b0;
+
+    // membership macros, written by a leave of a second member
+    nodes = '{2};
+    members_join(nodes, 4);
+    wait_quiet("ecc second member");
+    for (int select = 11; select <= 12; select++) begin
+      int bank;
+      bank   = select - 11;
+      stripe = shared_stripe(1, 2, bank);
+      check(stripe >= 0, $sformatf("members 1 and 2 share a stripe in bank %0d", bank));
+      read_counter(ADDR_CNT_ECC_CORR, corrected);
+      inject(select, 1'b0);
+      hub_delta(2, stripe, 1'b1);
+      wait_quiet("membership single error write");
+      rebuild_stripes('{stripe});
+      wait_quiet("membership single error rebuild read");
+      read_counter(ADDR_CNT_ECC_CORR, value);
+      check(value >= corrected + 1, $sformatf("membership single error: CNT_ECC_CORR %0d -> %0d", corrected, value));
+      hub_join(2, 500 + select);
+      wait_quiet("membership rejoin");
+      void'(joined_q[2].pop_front());
+    end
+    nodes = '{3};
+    members_join(nodes, 4);
+    wait_quiet("ecc third member");
+    for (int select = 11; select <= 12; select++) begin
+      int bank;
+      bank   = select - 11;
+      stripe = shared_stripe(1, 3, bank);
+      check(stripe >= 0, $sformatf("members 1 and 3 share a stripe in bank %0d", bank));
+      read_counter(ADDR_CNT_ECC_UNCORR, uncorrected);
+      inject(select, 1'b1);
+      hub_delta(3, stripe, 1'b1);
+      wait_quiet("membership double error write");
+      holder.mark_member_bad(stripe);
+      rebuild_stripes('{stripe, stripe});
+      wait_quiet("membership double error rebuild reads");
+      hub_delta(1, stripe);
+      wait_quiet("delta to a stripe with a membership double error");
+      read_counter(ADDR_CNT_ECC_UNCORR, value);
+      check(value >= uncorrected + 1, $sformatf("membership double error: CNT_ECC_UNCORR %0d -> %0d", uncorrected, value));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: credits and back-pressure
+  // ==========================================================================
+
+  task test_credits();
+    int nodes[$];
+    int slots[$];
+    int sent;
+    int waited;
+    bring_up();
+    for (int i = 0; i < 48; i++)
+      slots.push_back(3 * i + 700);
+    local_join(slots);
+    for (int n = 0; n < NODES; n++)
+      if (n != OWN_NODE)
+        nodes.push_back(n);
+    members_join(nodes, 4);
+    wait_quiet("credit joins");
+
+    // seven members at once with local lines
+    for (int r = 0; r < 24; r++) begin
+      foreach (nodes[i])
+        hub_delta(nodes[i], member_stripes[nodes[i]][r % 4]);
+      if (r % 4 == 0)
+        foreach (nodes[i])
+          if (!rbld_busy[nodes[i]])
+            hub_rebuild(nodes[i], member_stripes[nodes[(i + 1) % nodes.size()]][r % 4]);
+      send_line(slots[r]);
+      send_line(slots[r + 24]);
+    end
+    wait_quiet("seven members", 40000);
+
+    // peer_out credits withheld with JOIN_REQ and RBLD_REQ at the head of peer in
+    for (int round = 0; round < 2; round++) begin
+      out_hold = 1'b1;
+      foreach (slots[i])
+        send_line(slots[i]);
+      repeat (60) @(posedge vif.clk) #0.01;
+      foreach (nodes[i]) begin
+        hub_join(nodes[i], 900 + 8 * round + nodes[i]);
+        hub_rebuild(nodes[i], member_stripes[nodes[i]][round]);
+      end
+      for (int r = 0; r < 5; r++)
+        foreach (nodes[i])
+          hub_delta(nodes[i], member_stripes[nodes[i]][(r + round) % 4]);
+      waited = 0;
+      while ((hub_queue.size() != 0 || credits_in_use != 0) && waited < 2000) begin
+        @(posedge vif.clk) #0.01;
+        waited++;
+      end
+      check(hub_queue.size() == 0 && credits_in_use == 0,
+            $sformatf("peer in did not drain while peer_out credits were withheld (%0d messages left, %0d entries in use)",
+                      hub_queue.size(), credits_in_use));
+      check(out_messages - out_given <= 0, "engine sent more messages than the hub's credits");
+      repeat (100) @(posedge vif.clk) #0.01;
+      out_hold = 1'b0;
+      wait_quiet("credits released", 40000);
+      foreach (nodes[i])
+        while (joined_q[nodes[i]].size() != 0)
+          member_stripes[nodes[i]].push_back(joined_q[nodes[i]].pop_front());
+    end
+
+    // many rebuild reads with slow hub credits
+    out_extra_delay = 12;
+    for (int r = 0; r < 120; r++) begin
+      hub_rebuild(nodes[r % 7], member_stripes[nodes[(r + 3) % 7]][r % 4]);
+      if (r % 2 == 0)
+        hub_delta(nodes[(r + 1) % 7], member_stripes[nodes[(r + 1) % 7]][r % 4]);
+      if (r % 3 == 0)
+        send_line(slots[r % 48]);
+    end
+    wait_quiet("many rebuild reads", 60000);
+    out_extra_delay = 0;
+    wait_quiet("credits at the end");
+    check(holder.rebuilds_checked >= 120, $sformatf("%0d rebuild reads checked", holder.rebuilds_checked));
+  endtask
+
+  // ==========================================================================
+  // Run: protocol errors, timeouts, failed holders and purge
+  // ==========================================================================
+
+  task test_errors();
+    int nodes[$];
+    int protocol;
+    int value;
+    int lost;
+    int silent_slot;
+    int silent_holder;
+    logic [31:0] status;
+    bring_up();
+    local_join('{50, 51, 52, 53, 54, 55, 56, 57, 58, 59, 60, 61, 62, 63});
+    nodes = '{1, 2};
+    members_join(nodes, 3);
+    wait_quiet("error joins");
+    read_counter(ADDR_CNT_PROTOCOL, protocol);
+    check(protocol == 0, $sformatf("CNT_PROTOCOL %0d before any protocol error", protocol));
+
+    // out-of-sequence beats and unrequested responses
+    hub_raw(make_header(TYPE_DELTA_HI, 3'd1, 9'd0, 1'b0, 3'd0, 5'd0), random_beat());
+    wait_quiet("DELTA_HI alone");
+    expect_protocol(protocol, 1, 1, "DELTA_HI without DELTA_LO");
+    hub_raw(make_header(TYPE_DELTA_LO, 3'd1, 9'(member_stripes[1][0]), 1'b0, 3'd0, 5'd0), random_beat(), 1, '0, '0, cycle + 10);
+    hub_raw(make_header(TYPE_NONE, 3'd1, 9'd0, 1'b0, 3'd0, 5'd0), '0, 1, '0, '0, cycle + 14);
+    wait_quiet("DELTA_LO alone");
+    expect_protocol(protocol, 1, 1, "first beat without its second");
+    hub_raw(make_header(TYPE_RBLD_DATA, 3'd2, 9'd7, 1'b0, 3'd0, 5'd0), random_beat(), 2,
+            make_header(TYPE_RBLD_DATA, 3'd2, 9'd7, 1'b0, 3'd0, 5'd0), random_beat());
+    wait_quiet("RBLD_DATA without request");
+    expect_protocol(protocol, 1, 2, "RBLD_DATA without request");
+    hub_raw(make_header(TYPE_RBLD_MEMBER, 3'd2, 9'd7, 1'b0, 3'd0, 5'd0), random_beat());
+    hub_raw(make_header(TYPE_JOIN_RSP, 3'd2, 9'd7, 1'b0, 3'd0, 5'd0), random_beat() & {245'd0, 11'h0FF});
+    wait_quiet("responses without request");
+    expect_protocol(protocol, 2, 2, "RBLD_MEMBER and JOIN_RSP without request");
+    hub_raw(make_header(TYPE_JOIN_REQ, 3'(OWN_NODE), 9'd3, 1'b0, 3'd0, 5'd0), 256'd77);
+    wait_quiet("JOIN_REQ from own node");
+    expect_protocol(protocol, 1, 1, "JOIN_REQ from own node");
+    hub_join(3, 400);
+    hub_raw(make_header(TYPE_JOIN_REQ, 3'd3, 9'd4, 1'b0, 3'd0, 5'd0), 256'd401);
+    wait_quiet("duplicate JOIN_REQ");
+    check(joined_q[3].size() == 1, $sformatf("%0d JOIN_RSPs for a join and its duplicate", joined_q[3].size()));
+    void'(joined_q[3].pop_front());
+    expect_protocol(protocol, 1, 1, "duplicate JOIN_REQ");
+    hub_rebuild(4, member_stripes[1][0]);
+    hub_raw(make_header(TYPE_RBLD_REQ, 3'd4, 9'(member_stripes[1][0]), 1'b0, 3'd0, 5'd0), '0);
+    wait_quiet("duplicate RBLD_REQ");
+    expect_protocol(protocol, 1, 1, "duplicate RBLD_REQ");
+    hub_raw(make_header(TYPE_NONE, 3'd2, 9'd0, 1'b1, 3'd2, 5'd17), '0);
+    wait_quiet("ack for a tag that is not waiting");
+    expect_protocol(protocol, 1, 1, "ack for a tag that is not waiting");
+    expect_irq(0, 1'b1, "protocol errors");
+
+    // deltas to stripes that are not live
+    read_counter(ADDR_CNT_ERR_ACK, value);
+    hub_delta(1, 490);
+    hub_delta(2, 491);
+    hub_delta(1, 492, 1'b1);
+    wait_quiet("deltas to stripes that are not live");
+    expect_counter(ADDR_CNT_ERR_ACK, value + 3, "error acks for stripes that are not live");
+
+    // a holder that never answers
+    silent_slot   = 50;
+    silent_holder = member.map_holder[silent_slot];
+    apb_write(ADDR_AGE_TICK, 32'd16);
+    apb_idle(8);
+    ack_mode[silent_holder] = MODE_SILENT;
+    send_line(silent_slot);
+    for (int s = 51; s <= 63; s++)
+      if (member.map_holder[s] == silent_holder) begin
+        send_line(s);
+        break;
+      end
+    repeat (400) @(posedge vif.clk) #0.01;
+    expect_irq(3, 1'b1, "silent holder");
+    read_counter(ADDR_CNT_TIMEOUT, value);
+    check(value >= 1, "CNT_TIMEOUT after a silent holder");
+    check(member.tags_busy() >= 1, "silent holder's tags");
+    check(member.completions_open == 0, "no completion of a timed-out line");
+
+    // the silent holder is declared failed
+    lost = member.lost_count(silent_holder);
+    read_counter(ADDR_CNT_ERR_COMPL, value);
+    command(OP_FAIL_HOLDER, silent_holder);
+    member.fail_holder(silent_holder);
+    failed_mask[silent_holder] = 1'b1;
+    wait_quiet("FAIL_HOLDER");
+    expect_counter(ADDR_CNT_LOST, lost, "map entries marked lost by FAIL_HOLDER");
+    apb_read(ADDR_STATUS, status);
+    check(status[16 + silent_holder], $sformatf("STATUS failed holder mask %h", status[23:16]));
+    expect_irq(5, 1'b1, "FAIL_HOLDER done");
+    for (int s = 50; s <= 63; s++)
+      if (member.map_lost[s])
+        send_line(s);
+    wait_quiet("lines of lost slots");
+    read_counter(ADDR_CNT_PROTOCOL, protocol);
+    hub_raw(make_header(TYPE_NONE, 3'(silent_holder), 9'd0, 1'b1, 3'(silent_holder), 5'd0), '0);
+    wait_quiet("late ack from a failed holder");
+    read_counter(ADDR_CNT_PROTOCOL, value);
+    check(value == protocol + 1, $sformatf("ack from a failed holder: CNT_PROTOCOL %0d -> %0d", protocol, value));
+    command(OP_CLEAR_LOST, silent_slot);
+    member.clear_lost(silent_slot);
+    send_line(silent_slot);
+    wait_quiet("line after CLEAR_LOST");
+    check(member.map_valid[silent_slot] && member.map_holder[silent_slot] != silent_holder,
+          "slot rejoined at a holder other than the failed one");
+    command(OP_RESTORE_HOLDER, silent_holder);
+    failed_mask[silent_holder] = 1'b0;
+    member.eligible[silent_holder] = 1'b1;
+    ack_mode[silent_holder] = MODE_GOOD;
+    apb_read(ADDR_STATUS, status);
+    check(!status[16 + silent_holder], "STATUS failed holder mask after RESTORE_HOLDER");
+    apb_write(ADDR_AGE_TICK, 32'h100);
+
+    // purge of a member
+    nodes = '{3, 4};
+    members_join(nodes, 3);
+    wait_quiet("purge joins");
+    holder.purge(1);
+    command(OP_PURGE_MEMBER, 1);
+    begin
+      int polls;
+      polls = 0;
+      do begin
+        apb_read(ADDR_STATUS, status);
+        polls++;
+      end while (status[8] && polls < 500);
+      check(!status[8], "purge still busy");
+    end
+    wait_quiet("purge notices");
+    check(holder.drop_expected.size() == 0, $sformatf("%0d JOIN_RSP dropped notices missing", holder.drop_expected.size()));
+    foreach (member_stripes[2][i])
+      hub_delta(2, member_stripes[2][i]);
+    foreach (member_stripes[4][i])
+      hub_delta(4, member_stripes[4][i]);
+    wait_quiet("deltas after purge");
+    rebuild_stripes(member_stripes[1]);
+    wait_quiet("rebuild reads after purge");
+  endtask
+
+  // ==========================================================================
+  // Run: register access
+  // ==========================================================================
+
+  task test_registers();
+    logic [31:0] value;
+    bit error;
+    bring_up();
+
+    // reset values
+    apb_expect(ADDR_ID, 32'h5053_4501);
+    apb_expect(ADDR_AGE_TICK, 32'h0000_0100, 32'h0000_FFFF);
+    apb_expect(ADDR_IRQ_STATUS, 32'h0, 32'h7F);
+    apb_expect(ADDR_IRQ_ENABLE, 32'h0, 32'h7F);
+    apb_expect(ADDR_INJECT, 32'h0, 32'h3F);
+    apb_expect(ADDR_CMD_STATUS, 32'h2, 32'hF);
+    for (int i = 0; i < 7; i++)
+      apb_expect(ADDR_CNT_PROTOCOL + 12'(4 * i), 32'h0);
+    apb_expect(ADDR_STATUS, 32'h1, 32'h00FF_0301);
+    check(apb_last_waits > 0, "main-domain read without PREADY wait states");
+    apb_read(ADDR_ID, value);
+    check(apb_last_waits == 0, $sformatf("APB-domain read with %0d wait states", apb_last_waits));
+
+    // access types and strobes
+    apb_write(ADDR_ID, 32'hFFFF_FFFF);
+    apb_expect(ADDR_ID, 32'h5053_4501);
+    apb_write(ADDR_HOLDERS, 32'hFFFF_FF5A);
+    apb_expect(ADDR_HOLDERS, 32'h5A, 32'hFF);
+    apb_write(ADDR_HOLDERS, 32'h0000_00A5, 4'b0010);
+    apb_expect(ADDR_HOLDERS, 32'h5A, 32'hFF);
+    apb_write(ADDR_HOLDERS, 32'h0000_00A5, 4'b0001);
+    apb_expect(ADDR_HOLDERS, 32'hA5, 32'hFF);
+    apb_write(ADDR_AGE_TICK, 32'h0000_1234);
+    apb_write(ADDR_AGE_TICK, 32'h0000_5678, 4'b0010);
+    apb_expect(ADDR_AGE_TICK, 32'h5634, 32'hFFFF);
+    apb_write(ADDR_AGE_TICK, 32'h0000_0100);
+    apb_write(ADDR_CTRL, 32'h0000_0007, 4'b0001);
+    apb_expect(ADDR_CTRL, 32'h107, 32'h107);
+    apb_write(ADDR_CTRL, 32'h0000_0000, 4'b0010);
+    apb_expect(ADDR_CTRL, 32'h007, 32'h107);
+    apb_write(ADDR_CTRL, 32'h100 | OWN_NODE);
+    apb_expect(ADDR_CTRL, 32'h100 | OWN_NODE, 32'h107);
+    apb_write(ADDR_IRQ_ENABLE, 32'h7F);
+    apb_expect(ADDR_IRQ_ENABLE, 32'h7F, 32'h7F);
+    apb_write(ADDR_IRQ_ENABLE, 32'h00, 4'b0001);
+    apb_expect(ADDR_IRQ_ENABLE, 32'h00, 32'h7F);
+    apb_write(ADDR_INJECT, 32'h0000_0013);
+    apb_expect(ADDR_INJECT, 32'h13, 32'h3F);
+    apb_write(ADDR_INJECT, 32'h0);
+    apb_expect(ADDR_INJECT, 32'h0, 32'h3F);
+    apb_write(ADDR_CMD_STATUS, 32'hFFFF_FFFF);
+    apb_expect(ADDR_CMD_STATUS, 32'h2, 32'hF);
+    apb_write(ADDR_HOLDERS, {24'd0, holders_mask});
+
+    // write one to clear
+    hub_raw(make_header(TYPE_DELTA_HI, 3'd1, 9'd0, 1'b0, 3'd0, 5'd0), '0);
+    wait_quiet("protocol error for IRQ_STATUS");
+    expect_irq(0, 1'b1, "protocol error");
+    apb_write(ADDR_IRQ_STATUS, 32'h0);
+    expect_irq(0, 1'b1, "IRQ_STATUS after writing zero");
+    apb_write(ADDR_IRQ_STATUS, 32'h1);
+    expect_irq(0, 1'b0, "IRQ_STATUS after writing one");
+    expect_counter(ADDR_CNT_PROTOCOL, 1, "protocol error");
+
+    // commands
+    for (int opcode = 0; opcode < 16; opcode++)
+      if (opcode < 1 || opcode > 5)
+        apb_write(ADDR_CMD, {opcode[3:0], 28'd0}, 4'hF, 1'b1);
+    command(OP_RESTORE_HOLDER, 3);
+    expect_irq(5, 1'b1, "command done");
+    command(OP_CLEAR_LOST, 2000);
+    for (int i = 0; i < 16; i++)
+      apb_read(ADDR_RBLD_PARITY + 12'(4 * i), value);
+    for (int i = 0; i < 4; i++)
+      apb_read(ADDR_RBLD_MEMBER + 12'(4 * i), value);
+
+    // main domain in reset and sweeping
+    @(posedge vif.clk) #0.01;
+    vif.rst_n = 1'b0;
+    check_reset_outputs = 1'b1;
+    repeat (2) @(posedge vif.apb_pclk);
+    apb_access(1'b0, ADDR_CNT_PROTOCOL, '0, 4'h0, value, error);
+    check(error, "main-domain read while rst_n is low without PSLVERR");
+    apb_write(ADDR_CMD, {4'(OP_RESTORE_HOLDER), 28'd1}, 4'hF, 1'b1);
+    @(posedge vif.clk) #0.01;
+    vif.rst_n = 1'b1;
+    member.reset();
+    holder.reset();
+    repeat (20) @(posedge vif.apb_pclk);
+    apb_access(1'b0, ADDR_STATUS, '0, 4'h0, value, error);
+    check(error, "main-domain read during the memory sweep without PSLVERR");
+    apb_write(ADDR_CMD, {4'(OP_RESTORE_HOLDER), 28'd1}, 4'hF, 1'b1);
+    apb_expect(ADDR_CMD_STATUS, 32'h0, 32'h2);
+    apb_expect(ADDR_ID, 32'h5053_4501);
+    apb_expect(ADDR_HOLDERS, {24'd0, holders_mask}, 32'hFF);
+    wait_main_ready();
+    apb_expect(ADDR_CNT_PROTOCOL, 32'h0);
+    apb_expect(ADDR_STATUS, 32'h1, 32'h1);
+    configure();
+    local_join('{5, 6});
+    send_line(5);
+    wait_quiet("traffic after a main reset");
+  endtask
+
+  // ==========================================================================
+  // Runs: resets
+  // ==========================================================================
+
+  // mid-traffic on both streams for a random number of cycles
+  task random_traffic(int slots[$], int node, int cycles);
+    for (int i = 0; i < 12; i++) begin
+      send_line(slots[$urandom_range(slots.size() - 1, 0)]);
+      hub_delta(node, member_stripes[node][$urandom_range(member_stripes[node].size() - 1, 0)]);
+    end
+    repeat (cycles) @(posedge vif.clk) #0.01;
+  endtask
+
+  task main_reset_begin();
+    #(period_ns * real'($urandom_range(90, 10)) / 100.0);
+    vif.rst_n = 1'b0;
+    check_reset_outputs = 1'b1;
+    cache_queue.delete();
+    member.reset();
+    holder.reset();
+  endtask
+
+  // asynchronous release after exactly four clk cycles
+  task main_reset_end();
+    #(4.0 * period_ns);
+    vif.rst_n = 1'b1;
+    release_cycle = cycle;
+  endtask
+
+  task apb_access_now(bit write, logic [11:0] addr, logic [31:0] wdata,
+                      output logic [31:0] rdata, output bit error);
+    apb_access(write, addr, wdata, 4'hF, rdata, error, 1'b1);
+  endtask
+
+  task restart_after_main_reset(string where, int stale_node, int stale_stripes[$]);
+    int error_acks;
+    wait_main_ready();
+    configure();
+    foreach (stale_stripes[i])
+      hub_delta(stale_node, stale_stripes[i]);
+    wait_quiet(where, 40000);
+    expect_counter(ADDR_CNT_ERR_ACK, stale_stripes.size(), "error acks for stale deltas after a main reset");
+  endtask
+
+  task test_reset_main();
+    int slots[$];
+    int nodes[$];
+    int stale[$];
+    int protocol;
+    logic [31:0] value;
+    bring_up();
+    slots = '{100, 101, 102, 103, 104, 105, 106, 107};
+    for (int round = 0; round < 3; round++) begin
+      local_join(slots);
+      nodes = '{1};
+      member_stripes[1].delete();
+      members_join(nodes, 6);
+      wait_quiet("joins before a main reset");
+      stale = member_stripes[1];
+
+      random_traffic(slots, 1, $urandom_range(120, 5));
+      main_reset_begin();
+      main_reset_end();
+
+      // traffic offered in the first cycle after the reset
+      send_line(slots[0]);
+      hub_raw(make_header(TYPE_NONE, 3'(member.map_holder[slots[1]]), 9'd0, 1'b1, 3'd1, 5'(round)), '0);
+      restart_after_main_reset("traffic after a main reset", 1, stale);
+      expect_counter(ADDR_CNT_PROTOCOL, 1, "late ack of a tag from before the main reset");
+      for (int i = 1; i < 4; i++)
+        expect_counter(ADDR_CNT_PROTOCOL + 12'(4 * i), i == 3 ? stale.size() : 0, "counters after a main reset");
+      apb_expect(ADDR_HOLDERS, {24'd0, holders_mask}, 32'hFF);
+    end
+    member_stripes[1].delete();
+    members_join(nodes, 4);
+    foreach (member_stripes[1][i])
+      hub_delta(1, member_stripes[1][i]);
+    rebuild_stripes(member_stripes[1]);
+    wait_quiet("traffic after the last main reset");
+  endtask
+
+  task apb_reset_pulse(int delay);
+    repeat (delay) @(posedge vif.apb_pclk);
+    #1.7;
+    vif.apb_presetn = 1'b0;
+    #40.0;
+    vif.apb_presetn = 1'b1;
+  endtask
+
+  task test_reset_apb();
+    int slots[$];
+    int nodes[$];
+    logic [31:0] value;
+    bit error;
+    bring_up();
+    slots = '{200, 201, 202};
+    local_join(slots);
+    nodes = '{1};
+    members_join(nodes, 2);
+    wait_quiet("joins before APB resets");
+
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int delay = 0; delay < 10; delay++) begin
+        fork
+          begin
+            case (kind)
+              0: apb_access(1'b1, ADDR_CTRL, 32'h100 | OWN_NODE, 4'hF, value, error);
+              1: apb_access(1'b1, ADDR_CMD, {4'(OP_RESTORE_HOLDER), 28'd0}, 4'hF, value, error);
+              default: apb_access(1'b0, ADDR_CNT_PROTOCOL, '0, 4'h0, value, error);
+            endcase
+          end
+          apb_reset_pulse(delay);
+        join
+        if (!vif.apb_presetn)
+          @(posedge vif.apb_presetn);
+
+        // an access in the first cycle after the reset
+        apb_access_now(1'b1, ADDR_CTRL, 32'h100 | OWN_NODE, value, error);
+        check(!error, "CTRL write in the first cycle after an APB reset answered PSLVERR");
+        apb_expect(ADDR_CTRL, 32'h100 | OWN_NODE, 32'h107);
+        apb_expect(ADDR_HOLDERS, 32'h0, 32'hFF);
+        apb_expect(ADDR_AGE_TICK, 32'h100, 32'hFFFF);
+        configure();
+        command(OP_RESTORE_HOLDER, 0);
+        expect_counter(ADDR_CNT_PROTOCOL, 0, $sformatf("main-domain read after an APB reset in phase %0d of kind %0d", delay, kind));
+
+        // the main domain keeps running
+        send_line(slots[delay % 3]);
+        hub_delta(1, member_stripes[1][delay % 2]);
+        wait_quiet($sformatf("traffic after an APB reset in phase %0d of kind %0d", delay, kind));
+      end
+    end
+
+    // an APB reset in mid-traffic
+    random_traffic(slots, 1, 3);
+    apb_reset_pulse(0);
+    apb_access_now(1'b0, ADDR_ID, '0, value, error);
+    check(!error && value == 32'h5053_4501, $sformatf("ID read in the first cycle after an APB reset: %h", value));
+    configure();
+    wait_quiet("traffic across an APB reset");
+    rebuild_stripes(member_stripes[1]);
+    wait_quiet("rebuild reads after APB resets");
+  endtask
+
+  task test_reset_both();
+    int slots[$];
+    int nodes[$];
+    int stale[$];
+    logic [31:0] value;
+    bit error;
+    bring_up();
+    slots = '{300, 301, 302, 303};
+    for (int round = 0; round < 2; round++) begin
+      local_join(slots);
+      nodes = '{2};
+      member_stripes[2].delete();
+      members_join(nodes, 4);
+      wait_quiet("joins before both resets");
+      stale = member_stripes[2];
+      random_traffic(slots, 2, $urandom_range(150, 5));
+
+      // both resets from one instant, each for its minimum length
+      #(period_ns * real'($urandom_range(90, 10)) / 100.0);
+      vif.rst_n       = 1'b0;
+      vif.apb_presetn = 1'b0;
+      check_reset_outputs = 1'b1;
+      cache_queue.delete();
+      member.reset();
+      holder.reset();
+      #(4.0 * period_ns);
+      vif.rst_n = 1'b1;
+      release_cycle = cycle;
+      send_line(slots[0]);
+      #(40.0 - 4.0 * period_ns);
+      vif.apb_presetn = 1'b1;
+      apb_access_now(1'b0, ADDR_CMD_STATUS, '0, value, error);
+      check(!error && value[1] == 1'b0, $sformatf("CMD_STATUS in the first cycle after both resets: %h error %0d", value, error));
+      apb_access(1'b0, ADDR_CNT_PROTOCOL, '0, 4'h0, value, error);
+      check(error, "main-domain read during the memory sweep without PSLVERR");
+      apb_expect(ADDR_HOLDERS, 32'h0, 32'hFF);
+      apb_expect(ADDR_CTRL, 32'h0, 32'h107);
+      restart_after_main_reset("traffic after both resets", 2, stale);
+      expect_counter(ADDR_CNT_PROTOCOL, 0, "CNT_PROTOCOL after both resets");
+    end
+    member_stripes[2].delete();
+    members_join(nodes, 4);
+    foreach (member_stripes[2][i])
+      hub_delta(2, member_stripes[2][i]);
+    rebuild_stripes(member_stripes[2]);
+    wait_quiet("traffic after both resets");
+  endtask
+
+  // ==========================================================================
+  // Construction
+  // ==========================================================================
+
+  function new(virtual pse_tb_if bus, real period);
+    vif       = bus;
+    period_ns = period;
+    holder    = new();
+    member    = new();
+    for (int n = 0; n < NODES; n++) begin
+      ack_mode[n]    = MODE_GOOD;
+      join_mode[n]   = MODE_GOOD;
+      next_stripe[n] = 3 + 17 * n;
+    end
+    hub_reset();
+  endfunction
+
+  // ==========================================================================
+  // Clock loop and watchdog
+  // ==========================================================================
+
+  // Every per-cycle agent runs in one fixed order at each edge, so they all
+  // see the same cycle number.
+  task clock_loop();
+    forever begin
+      @(posedge vif.clk) #0.01;
+      hub_step();
+      cache_step();
+      completion_step();
+      reset_output_step();
+      cycle++;
+    end
+  endtask
+
+  task watchdog();
+    forever begin
+      #1000;
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog at %0t ns", $realtime));
+        finish_run();
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  task run();
+    int seed;
+    void'($value$plusargs("test=%s", test_name));
+    verbose = $test$plusargs("verbose");
+    void'($value$plusargs("apb_skew_ns=%f", apb_skew_ns));
+    vif.apb_skew_ns = apb_skew_ns;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    fork
+      clock_loop();
+      watchdog();
+    join_none
+    $display("TEST %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload":   test_workload();
+      "latency":    test_latency();
+      "forward":    test_forward();
+      "joins":      test_joins();
+      "rebuild":    test_rebuild();
+      "ecc":        test_ecc();
+      "credits":    test_credits();
+      "errors":     test_errors();
+      "registers":  test_registers();
+      "reset_main": test_reset_main();
+      "reset_apb":  test_reset_apb();
+      "reset_both": test_reset_both();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  endtask
+
+endclass
