@@ -94,6 +94,20 @@ place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+# Pictures and short excerpts of the placement reports for runs/place
+flow-reports: $(RESULTS)/3_place.odb
+	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_DIR=$(FLOW_WORK)/pictures $(OPENROAD_RUN) flow/pictures.tcl
+	$(PYTHON_EXE) flow/pictures.py $(FLOW_WORK)/pictures
+	mkdir -p runs/place
+	cp $(FLOW_WORK)/pictures/layout.png $(FLOW_WORK)/pictures/density.png runs/place/
+	{ echo "# written by make flow-reports from the synthesis report"; \
+	  sed -n '/=== design hierarchy ===/,/^$$/p' $(REPORTS)/synth_cells_by_module.txt | head -20; \
+	  grep -E "cells$$|Chip area for top" $(REPORTS)/synth_stat.txt | tail -2; } > runs/place/synth_cells.txt
+	{ echo "# written by make flow-reports from the placement reports"; \
+	  cat $(REPORTS)/place_summary.txt; echo; cat $(REPORTS)/scan_chains.txt | tail -3; } > runs/place/summary.txt
+	{ echo "# written by make flow-reports: worst setup paths at placement (slow corner, aged)"; \
+	  head -c 12000 $(REPORTS)/place_paths.txt; } > runs/place/worst_paths.txt
+
 clean-flow:
 	rm -rf $(FLOW_WORK) $(GRADE)
 
@@ -104,24 +118,28 @@ clean-flow:
 ROUTING_SETTINGS = MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
                    $(shell sed -n 's/^export \(M[A-Z_]*CLK_ROUTING_LAYER\) *= *\(.*\)/\1=\2/p' $(GRADE)/pse_grade.mk 2>/dev/null)
 
-check-grade: grade
-	openroad -no_init -no_splash -exit scripts/check_grade.tcl constraints/pse_func.sdc
-	openroad -no_init -no_splash -exit scripts/check_grade.tcl constraints/pse_shift.sdc
-	! openroad -no_init -no_splash -exit scripts/check_grade.tcl tests/cases/grade_without_aging.sdc
-	! openroad -no_init -no_splash -exit scripts/check_grade.tcl tests/cases/grade_without_clock_slew.sdc
+OPENROAD_RUN = openroad -no_init -no_splash -exit
+
+check-grade: grade $(RESULTS)/1_synth.odb
+	CHECK_SDC=constraints/pse_func.sdc $(OPENROAD_RUN) scripts/check_grade.tcl
+	CHECK_SDC=constraints/pse_shift.sdc $(OPENROAD_RUN) scripts/check_grade.tcl
+	! CHECK_SDC=tests/cases/grade_without_aging.sdc $(OPENROAD_RUN) scripts/check_grade.tcl
+	! CHECK_SDC=tests/cases/grade_without_clock_slew.sdc $(OPENROAD_RUN) scripts/check_grade.tcl
 
 check-floorplan: $(RESULTS)/3_3_place_gp.odb
-	env $(ROUTING_SETTINGS) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
-	    $(RESULTS)/2_1_floorplan.odb $(RESULTS)/3_3_place_gp.odb
-	! env $(ROUTING_SETTINGS) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
-	    $(RESULTS)/2_1_floorplan.odb tests/cases/floorplan_bad.tcl
+	env $(ROUTING_SETTINGS) CHECK_SYNTH_STAT=$(REPORTS)/synth_stat.txt CHECK_ODB=$(RESULTS)/3_3_place_gp.odb \
+	    $(OPENROAD_RUN) scripts/check_floorplan.tcl
+	CHECK_ODB=$(RESULTS)/3_3_place_gp.odb CHECK_OUTPUT=$(FLOW_WORK)/floorplan_bad.odb \
+	    $(OPENROAD_RUN) tests/cases/floorplan_bad.tcl
+	! env $(ROUTING_SETTINGS) CHECK_SYNTH_STAT=$(REPORTS)/synth_stat.txt CHECK_ODB=$(FLOW_WORK)/floorplan_bad.odb \
+	    $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
 # ============================================================================
 # CI: flow through global placement
 # ============================================================================
 
 ci-flow: check-grade $(RESULTS)/3_3_place_gp.odb
-	openroad -no_init -no_splash -exit flow/ci_checks.tcl $(RESULTS)/3_3_place_gp.odb
+	CHECK_ODB=$(RESULTS)/3_3_place_gp.odb $(OPENROAD_RUN) flow/ci_checks.tcl
 	$(MAKE) --no-print-directory check-floorplan
 	signoff run signoff/pse.toml --early $(RESULTS)/3_3_place_gp.odb
 

@@ -44,6 +44,10 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # ============================================================================
 
+# Synthesis buffers are removed at the floorplan in place of the stock setup
+# repair there, which took minutes per hundred moves on unplaced logic.
+export REMOVE_ABC_BUFFERS = 1
+
 export CORE_UTILIZATION  = 52
 export CORE_ASPECT_RATIO = 2
 export CORE_MARGIN       = 2

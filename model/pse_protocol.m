@@ -183,8 +183,8 @@ begin
   return exists s : slot_t do node[n].sweep[s] end;
 end;
 
--- A protocol error is tolerated only after a reset, where the contract drops
--- stale traffic. Before any reset it means the protocol itself is broken.
+-- Stale traffic after a reset is dropped and counted. Before any reset a
+-- protocol error means the protocol itself is broken.
 procedure protocol_error();
 begin
   if resets_left = RESETS then
@@ -689,7 +689,7 @@ ruleset n : node_t do
 -- Hub
 -- ----------------------------------------------------------------------------
 
-  -- The hub frees its entry when it forwards (or discards) the message.
+  -- The hub frees its entry, and returns the credit, when it forwards.
   rule "hub forward"
     node[n].hub.count > 0 & !node[other(n)].port_down & node[other(n)].in_credit > 0
   ==>

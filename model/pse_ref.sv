@@ -333,6 +333,7 @@ package pse_ref;
     line_t        lines      [SLOTS][$];
     bit           completions[SLOTS][$];
     logic         error_without_message [SLOTS];
+    logic         map_corrupt           [SLOTS];
     logic         leave_in_flight [SLOTS];
     int           lines_open;
     int           completions_open;
@@ -360,6 +361,7 @@ package pse_ref;
         map_stripe[s]            = '0;
         lines[s].delete();
         completions[s].delete();
+        map_corrupt[s]           = 1'b0;
         error_without_message[s] = 1'b0;
         leave_in_flight[s]       = 1'b0;
       end
@@ -435,6 +437,14 @@ package pse_ref;
       map_holder[slot]  = holder[2:0];
       map_stripe[slot]  = s[8:0];
       slot_of[{holder[2:0], s[8:0]}] = slot;
+
+      // an entry stored with a double error reads back as lost
+      if (map_corrupt[slot]) begin
+        map_valid[slot]             = 1'b0;
+        map_lost[slot]              = 1'b1;
+        error_without_message[slot] = 1'b1;
+        slot_of.delete({holder[2:0], s[8:0]});
+      end
     endfunction
 
     function void join_full(int holder, int slot);
@@ -469,6 +479,11 @@ package pse_ref;
       if (tag_leave[tag] && !error && map_valid[slot]) begin
         slot_of.delete({map_holder[slot], map_stripe[slot]});
         map_valid[slot] = 1'b0;
+      end
+
+      // an error acknowledgment leaves the parity without the delta, so the slot is lost
+      if (error && map_valid[slot]) begin
+        drop_notice(slot);
       end
       return 1'b1;
     endfunction

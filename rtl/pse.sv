@@ -210,6 +210,7 @@ module pse #(
   logic         done_leave;
   logic         done_join;
   logic         done_error;
+  logic [2:0]   done_holder;
   logic         direct_ready;
   logic         direct_valid;
   logic [10:0]  direct_slot;
@@ -530,6 +531,7 @@ module pse #(
     .done_leave          (done_leave),
     .done_join           (done_join),
     .done_error          (done_error),
+    .done_holder         (done_holder),
     .direct_ready        (direct_ready),
     .direct_valid        (direct_valid),
     .direct_slot         (direct_slot),
@@ -613,6 +615,7 @@ module pse #(
     .done_leave       (done_leave),
     .done_join        (done_join),
     .done_error       (done_error),
+    .done_holder      (done_holder),
     .direct_ready     (direct_ready),
     .direct_valid     (direct_valid),
     .direct_slot      (direct_slot),

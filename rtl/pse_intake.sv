@@ -60,6 +60,7 @@ module pse_intake (
   input  logic         done_leave,
   input  logic         done_join,
   input  logic         done_error,
+  input  logic [2:0]   done_holder,
 
   // completions without a tag
   input  logic         direct_ready,
@@ -476,12 +477,13 @@ module pse_intake (
   logic        drop_pop;
   logic        drop_overflow;
 
-  // an error completion means the parity lacks that delta, so the slot is lost too
+  // An error acknowledgment means the parity lacks that delta, so the slot is
+  // lost too. Completions of a failed holder are left to the map sweep.
   logic        error_done;
   logic [2:0]  drop_push;
   logic [2:0]  drop_space;
 
-  assign error_done    = done_valid && done_error && !done_join;
+  assign error_done    = done_valid && done_error && !done_join && !failed_mask[done_holder];
   assign drop_push     = 3'(rsp_dropped) + 3'(error_done);
   assign drop_pending  = drop_count != 3'd0;
   assign drop_space    = 3'd4 - drop_count + 3'(drop_pop);

@@ -562,9 +562,9 @@ module pse_peer_rx #(
   // Credit return
   // ==========================================================================
 
-  // Credits follow first beats and one-beat messages, so a stray second beat
-  // returns none. Up to three are freed in one cycle (head, a lost first beat
-  // and a NONE), and owed credits wait in a counter.
+  // The hub spends a credit on every message it sends, a stray second beat
+  // included, so each one is returned. Up to four are freed in one cycle, and
+  // owed credits wait in a counter.
   logic       advertised;
   logic [3:0] credit_owed;
   logic [3:0] credit_total;
@@ -574,6 +574,7 @@ module pse_peer_rx #(
     credit_total = credit_total + {3'd0, head_free};
     credit_total = credit_total + {3'd0, partial_lost};
     credit_total = credit_total + {3'd0, beat_none};
+    credit_total = credit_total + {3'd0, beat_stray};
     if (main_ready & !advertised) begin
       credit_total = credit_total + QUEUE_DEPTH;
     end

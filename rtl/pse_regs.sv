@@ -182,6 +182,12 @@ module pse_regs (
     end else if (access) begin
       apb_pslverr = !(is_local | is_counter | is_rebuild) | (is_command & !opcode_valid);
     end
+
+    // an access in the release cycles of the reset waits for its end
+    if (!apb_rst_n) begin
+      apb_pready  = 1'b0;
+      apb_pslverr = 1'b0;
+    end
   end
 
   assign request_start  = access & needs_transfer & main_ready_sync & !transfer_active & !request_busy;

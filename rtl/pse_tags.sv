@@ -32,6 +32,7 @@ module pse_tags (
   output logic         done_leave,
   output logic         done_join,
   output logic         done_error,
+  output logic [2:0]   done_holder,
 
   // completions without a tag
   output logic         direct_ready,
@@ -166,11 +167,12 @@ module pse_tags (
       cache_ack_slot <= tag_slot[pick];
     end
 
-    done_tag   <= pick;
-    done_slot  <= tag_slot[pick];
-    done_leave <= tag_leave[pick];
-    done_join  <= tag_join[pick];
-    done_error <= done_status[pick];
+    done_tag    <= pick;
+    done_slot   <= tag_slot[pick];
+    done_leave  <= tag_leave[pick];
+    done_join   <= tag_join[pick];
+    done_error  <= done_status[pick];
+    done_holder <= tag_holder[pick];
   end
 
   // ==========================================================================

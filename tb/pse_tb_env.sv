@@ -710,7 +710,9 @@ class pse_tb_env;
   task reset_output_step();
     if (check_reset_outputs) begin
       reset_edges++;
-      if (reset_edges >= 2) begin
+      // Registers clear at the first edge after the synchronizer asserts;
+      // one more edge is allowed for the asynchronous assertion itself.
+      if (reset_edges >= 3) begin
         check(!vif.cache_ready, "cache_ready high during main reset or memory sweep");
         check(!vif.peer_out_valid, "peer_out_valid high during main reset or memory sweep");
         check(!vif.cache_ack_valid, "cache_ack_valid high during main reset or memory sweep");
@@ -815,8 +817,9 @@ class pse_tb_env;
   endtask
 
   task configure();
-    apb_write(ADDR_CTRL, 32'h100 | OWN_NODE);
+    // the rotation must reach the main domain before lines are taken
     apb_write(ADDR_HOLDERS, {24'd0, holders_mask});
+    apb_write(ADDR_CTRL, 32'h100 | OWN_NODE);
     member.own_node = OWN_NODE;
     member.eligible = holders_mask & ~(8'd1 << OWN_NODE) & ~failed_mask;
     apb_idle(8);
@@ -1324,15 +1327,18 @@ class pse_tb_env;
     read_counter(ADDR_CNT_ECC_CORR, value);
     check(value >= corrected + 1, $sformatf("map single error: CNT_ECC_CORR %0d -> %0d", corrected, value));
     read_counter(ADDR_CNT_ECC_UNCORR, uncorrected);
+    // the join writes the corrupted entry, and the parked line's second lookup
+    // finds it uncorrectable, so that line already completes with an error
     inject(0, 1'b1);
+    member.map_corrupt[42] = 1'b1;
     send_line(42);
     wait_quiet("map double error join", 20000, 1'b0);
-    member.error_without_message[42] = 1'b1;
     send_line(42);
     wait_quiet("map double error line");
     read_counter(ADDR_CNT_ECC_UNCORR, value);
     check(value >= uncorrected + 1, $sformatf("map double error: CNT_ECC_UNCORR %0d -> %0d", uncorrected, value));
-    member.error_without_message[42] = 1'b0;
+    member.map_corrupt[42] = 1'b0;
+    member.clear_lost(42);
 
     // membership macros, written by a leave of a second member
     nodes = '{2};
@@ -1538,8 +1544,8 @@ class pse_tb_env;
     // the silent holder is declared failed
     lost = member.lost_count(silent_holder);
     read_counter(ADDR_CNT_ERR_COMPL, value);
-    command(OP_FAIL_HOLDER, silent_holder);
     member.fail_holder(silent_holder);
+    command(OP_FAIL_HOLDER, silent_holder);
     failed_mask[silent_holder] = 1'b1;
     wait_quiet("FAIL_HOLDER");
     expect_counter(ADDR_CNT_LOST, lost, "map entries marked lost by FAIL_HOLDER");
