@@ -348,8 +348,8 @@ parity without knowing the data:
 Each line is reported exactly once on the completion port, with
 ``cache_ack_valid`` high for one cycle. ``cache_ack_error`` = 0 means that the
 delta is in the parity, and ``cache_ack_error`` = 1 means that it is not.
-Completions of one slot come in the order in which its lines were taken.
-Completions of different slots come in any order. The engine reports at most one
+Completions come in any order, also for lines of one slot, because holders
+acknowledge deltas in any order. The cache counts the completions of a slot. The engine reports at most one
 completion per cycle, and a completion can follow its line by any time, since it
 waits for the holder's acknowledgment.
 
@@ -358,6 +358,11 @@ when its holder is declared failed while the line waits, when its slot is lost
 or its map entry cannot be corrected, and when every holder in one round of the
 rotation answered its join with full. An acknowledgment that takes longer than
 the age limit does not complete the line.
+
+An error acknowledgment also marks the slot lost in the map, because the stripe's
+parity then lacks that delta. Later lines of the slot complete with an error until
+firmware clears the mark with CLEAR_LOST, and the next line then joins as the full
+line.
 
 Registers
 =========
@@ -463,10 +468,11 @@ Access                                      Outcome
 ==========================================  ==================================================
 read of a register at 0x000 to 0x020        no wait state
 write to IRQ_STATUS or IRQ_ENABLE           no wait state
-write to CTRL, HOLDERS, AGE_TICK or INJECT  ``apb_pready`` low until the main domain has taken
-                                            the copy of the written register. PSLVERR if
-                                            ``main_ready`` is 0 at the start or falls during
-                                            the copy, and the register is then unchanged.
+write to CTRL, HOLDERS, AGE_TICK or INJECT  no wait state. CTRL, HOLDERS, AGE_TICK and INJECT
+                                            are then copied together into the main domain
+                                            once ``main_ready`` is 1. A main reset discards
+                                            a copy not yet taken, so firmware writes
+                                            HOLDERS, AGE_TICK and then CTRL after it.
 write to CMD                                ``apb_pready`` low until the main domain has taken
                                             the command. PSLVERR, with no effect, if busy,
                                             if ``main_ready`` is 0 or falls during the

@@ -550,9 +550,10 @@ is ever allocated for H. RESTORE_HOLDER(H) clears the failed mark.
 Lost slots
 ----------
 
-A slot is marked lost (valid 0, lost 1) by the failed-holder sweep and by a
+A slot is marked lost (valid 0, lost 1) by the failed-holder sweep, by a
 dropped notice (JOIN_RSP with status dropped) from a holder that purged the
-stripe. Every marked entry is counted in CNT_LOST and raises the lost interrupt
+stripe, and by an error acknowledgment of one of its deltas, since the parity then
+lacks that delta. Completions of a holder declared failed are left to the sweep. Every marked entry is counted in CNT_LOST and raises the lost interrupt
 bit. Each later line of a lost slot completes at once with ``cache_ack_error``
 until firmware runs CLEAR_LOST for that slot. The next line of the slot then
 joins a stripe again, and as after every join its delta must be the full line.
@@ -689,8 +690,8 @@ of a transfer as listed below.
        access with PSLVERR. After its reset the main side ignores a request
        that is already high until it has seen it low.
    * - main reset during a configuration copy
-     - As above, with PSLVERR. The main copy is reset anyway, so firmware
-       writes the register again.
+     - The copy is discarded. The main copy is reset anyway, so firmware
+       writes HOLDERS, AGE_TICK and then CTRL again.
    * - APB reset during any transfer
      - The request falls with the reset and the main side lowers its
        acknowledgment. A command or configuration word that the main side had

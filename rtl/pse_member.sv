@@ -530,6 +530,7 @@ module pse_member (
   logic [ENTRY_BITS-1:0] modified;
   logic                  write_now;
   logic                  listed_now;
+  logic [7:0]            base_members;
   logic                  remaining;
   logic                  live_now;
   logic [7:0]            check_low;
@@ -542,18 +543,27 @@ module pse_member (
                      : s3_match_hold2 ? hold2_entry
                      :                  s3_entry;
   assign base_double = !forwarded & s3_double;
-  assign base_listed = base[12*s3_node+11];
+  assign base_members = member_valid(base);
+  assign base_listed  = base_members[s3_node];
 
   always_comb begin
     modified = base;
     case (s3_kind)
       KIND_LEAVE: begin
-        modified[12*s3_node +: 12] = 12'd0;
-        modified[111:96]           = base[111:96] + 16'd1;
+        for (int k = 0; k < 8; k++) begin
+          if (s3_node == 3'(k)) begin
+            modified[12*k +: 12] = 12'd0;
+          end
+        end
+        modified[111:96] = base[111:96] + 16'd1;
       end
       KIND_JOIN: begin
-        modified[12*s3_node +: 12] = {1'b1, join_slot_store[s3_node]};
-        modified[111:96]           = base[111:96] + 16'd1;
+        for (int k = 0; k < 8; k++) begin
+          if (s3_node == 3'(k)) begin
+            modified[12*k +: 12] = {1'b1, join_slot_store[k]};
+          end
+        end
+        modified[111:96] = base[111:96] + 16'd1;
       end
       KIND_PURGE: begin
         modified = '0;
@@ -902,7 +912,12 @@ module pse_member (
       notice_stripe     = purge_stripe;
       notice_tag        = 5'd0;
       notice_generation = purge_entry[111:96];
-      notice_slot       = purge_entry[12*drop_node +: 11];
+      notice_slot       = '0;
+      for (int k = 0; k < 8; k++) begin
+        if (drop_node == 3'(k)) begin
+          notice_slot = purge_entry[12*k +: 11];
+        end
+      end
     end
   end
 

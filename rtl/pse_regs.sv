@@ -784,7 +784,7 @@ module pse_regs (
         default: read_data = {13'd0, rebuild_member[114:96]};
       endcase
     end else begin
-      read_data = rebuild_parity[request_address[3:0]*32 +: 32];
+      read_data = rebuild_parity[{request_address[3:0], 5'd0} +: 32];
     end
   end
 
