@@ -101,8 +101,8 @@ flow-reports: $(RESULTS)/3_place.odb
 	mkdir -p runs/place
 	cp $(FLOW_WORK)/pictures/layout.png $(FLOW_WORK)/pictures/density.png runs/place/
 	{ echo "# written by make flow-reports from the synthesis report"; \
-	  sed -n '/=== design hierarchy ===/,/^$$/p' $(REPORTS)/synth_cells_by_module.txt | head -20; \
-	  grep -E "cells$$|Chip area for top" $(REPORTS)/synth_stat.txt | tail -2; } > runs/place/synth_cells.txt
+	  grep -m1 -A14 "=== design hierarchy ===" $(REPORTS)/synth_cells_by_module.txt; \
+	  grep "Chip area for top" $(REPORTS)/synth_cells_by_module.txt; } > runs/place/synth_cells.txt
 	{ echo "# written by make flow-reports from the placement reports"; \
 	  cat $(REPORTS)/place_summary.txt; echo; cat $(REPORTS)/scan_chains.txt | tail -3; } > runs/place/summary.txt
 	{ echo "# written by make flow-reports: worst setup paths at placement (slow corner, aged)"; \
@@ -127,11 +127,11 @@ check-grade: grade $(RESULTS)/1_synth.odb
 	! CHECK_SDC=tests/cases/grade_without_clock_slew.sdc $(OPENROAD_RUN) scripts/check_grade.tcl
 
 check-floorplan: $(RESULTS)/3_3_place_gp.odb
-	env $(ROUTING_SETTINGS) CHECK_SYNTH_STAT=$(REPORTS)/synth_stat.txt CHECK_ODB=$(RESULTS)/3_3_place_gp.odb \
+	env $(ROUTING_SETTINGS) CHECK_SYNTH_STAT=$(REPORTS)/synth_cells_by_module.txt CHECK_ODB=$(RESULTS)/3_3_place_gp.odb \
 	    $(OPENROAD_RUN) scripts/check_floorplan.tcl
 	CHECK_ODB=$(RESULTS)/3_3_place_gp.odb CHECK_OUTPUT=$(FLOW_WORK)/floorplan_bad.odb \
 	    $(OPENROAD_RUN) tests/cases/floorplan_bad.tcl
-	! env $(ROUTING_SETTINGS) CHECK_SYNTH_STAT=$(REPORTS)/synth_stat.txt CHECK_ODB=$(FLOW_WORK)/floorplan_bad.odb \
+	! env $(ROUTING_SETTINGS) CHECK_SYNTH_STAT=$(REPORTS)/synth_cells_by_module.txt CHECK_ODB=$(FLOW_WORK)/floorplan_bad.odb \
 	    $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
 # ============================================================================

@@ -23,11 +23,8 @@ set_clock_uncertainty -hold  10  [get_clocks apb_pclk]
 # Functional mode: clock gates and reset synchronizers out of test.
 set_case_analysis 0 [get_ports test_mode]
 
-# Scan shift is off in functional mode. The flow leaves scan_en free so that
-# the scan enable tree is buffered and the shift paths get hold repair.
-if {[info exists ::env(SIGNOFF_MODE)] || [info exists ::SIGNOFF_MODE]} {
-    set_case_analysis 0 [get_ports scan_en]
-}
+# Scan shift is off in functional mode.
+set_case_analysis 0 [get_ports scan_en]
 
 # ============================================================================
 # Drivers, loads, grade

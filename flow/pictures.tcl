@@ -26,6 +26,7 @@ foreach inst [$block getInsts] {
     puts $handle [format "%.3f,%.3f,%.3f,%.3f,%s" $bx0 $by0 $bx1 $by1 $kind]
 }
 foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
     foreach pin [$bterm getBPins] {
         set box [$pin getBBox]
         puts $handle [format "%.3f,%.3f,%.3f,%.3f,pin" [pse_microns [$box xMin]] [pse_microns [$box yMin]] \

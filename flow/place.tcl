@@ -7,6 +7,9 @@ source [file join [file dirname [info script]] setup.tcl]
 set block   [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 
+# Buffers added by placement join the supplies.
+global_connect
+
 # ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------

@@ -75,6 +75,7 @@ if {abs($aspect - $target_aspect) > 0.02} {
 # ----------------------------------------------------------------------------
 
 set macro_count 0
+set failures_before $failures
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     incr macro_count
@@ -98,7 +99,7 @@ foreach inst [$block getInsts] {
 }
 if {$macro_count != 13} {
     fail "$macro_count macros, not 13"
-} else {
+} elseif {$failures == $failures_before} {
     pass "13 macros in R0 or MY, fixed, inside the core, with keep-outs"
 }
 
@@ -163,25 +164,59 @@ proc pse_check_edge {groups edge} {
 }
 
 set placed [expr {[pse_check_edge $::pse_north_pins north] + [pse_check_edge $::pse_west_pins west]}]
-if {$placed != [llength [$block getBTerms]]} {
-    fail "$placed of [llength [$block getBTerms]] ports are checked for a side"
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        incr signal_ports
+    }
+}
+if {$placed != $signal_ports} {
+    fail "$placed of $signal_ports signal ports are checked for a side"
 }
 
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
+# Scan inputs reached from a net, through the buffers and inverters that
+# placement added
 proc pse_scan_next {net} {
     set next {}
     foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
         set pin [[$iterm getMTerm] getName]
-        if {([string match SDFH* [$master getName]] && $pin eq "SI") ||
-            ([string match DLL* [$master getName]] && $pin eq "D")} {
+        if {([string match SDFH* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
             lappend next $iterm
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            set output [$inst findITerm Y]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend next {*}[pse_scan_next [$output getNet]]
+            }
         }
     }
     return $next
+}
+
+# Whether a net reaches the port, through buffers and inverters
+proc pse_reaches_port {net name} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $name} {
+            return 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            set output [$inst findITerm Y]
+            if {$output ne "NULL" && [$output getNet] ne "NULL" && [pse_reaches_port [$output getNet] $name]} {
+                return 1
+            }
+        }
+    }
+    return 0
 }
 
 set lengths {}
@@ -195,10 +230,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             fail "chain $chain is open after $length flops"
             break
         }
-        if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$chain\]"] >= 0} {
+        set next [pse_scan_next $net]
+        if {![llength $next] && [pse_reaches_port $net "scan_out\[$chain\]"]} {
             break
         }
-        set next [pse_scan_next $net]
         if {[llength $next] != 1} {
             fail "chain $chain has [llength $next] scan inputs on net [$net getName]"
             break

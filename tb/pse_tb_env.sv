@@ -10,7 +10,6 @@ class pse_tb_env;
   // Constants
   // ==========================================================================
 
-  localparam int OWN_NODE     = 5;
   localparam int HUB_ENTRIES  = 8;
   localparam int HUB_RETURN   = 2;
 
@@ -47,6 +46,7 @@ class pse_tb_env;
   localparam int MODE_GOOD   = 0;
   localparam int MODE_ERROR  = 1;
   localparam int MODE_SILENT = 2;
+  localparam int MODE_MIXED  = 3;
   localparam int MODE_FULL   = 1;
 
   localparam int ACTION_NONE       = 0;
@@ -58,6 +58,8 @@ class pse_tb_env;
   localparam int ACTION_DROPPED    = 6;
 
   virtual pse_tb_if vif;
+
+  int own_node = 5;
 
   // ==========================================================================
   // Cycle count and result
@@ -155,6 +157,7 @@ class pse_tb_env;
   logic [255:0] rx_data0;
 
   bit           member_tag_busy [NODES][TAGS];
+  int           member_tag_next [NODES];
   int           join_tag_next = 0;
   int           joined_q [NODES][$];
   bit           rbld_busy [NODES];
@@ -169,6 +172,10 @@ class pse_tb_env;
   int           error_acks_seen = 0;
   int           messages_seen [8];
   int           join_requests_seen = 0;
+  int           join_last_node = -1;
+  longint       ack_not_before = 0;
+  int           carrier_node = 1;
+  int           carrier_stripe = 0;
   int           deltas_seen = 0;
 
   longint       delta_hi_cycle [NODES][TAGS];
@@ -203,6 +210,7 @@ class pse_tb_env;
     for (int n = 0; n < NODES; n++) begin
       for (int t = 0; t < TAGS; t++)
         member_tag_busy[n][t] = 1'b0;
+      member_tag_next[n] = 0;
       joined_q[n].delete();
       rbld_busy[n] = 1'b0;
     end
@@ -229,10 +237,14 @@ class pse_tb_env;
     return !advertising && credit_ready.size() != 0 && credit_ready[0] <= cycle + 1;
   endfunction
 
+  // member engines hand out their tags in rotation, so every tag is used
   function int free_member_tag(int node);
-    for (int t = 0; t < TAGS; t++)
+    for (int i = 0; i < TAGS; i++) begin
+      int t;
+      t = (member_tag_next[node] + i) % TAGS;
       if (!member_tag_busy[node][t] && !holder.ack_outstanding(node, t))
         return t;
+    end
     return -1;
   endfunction
 
@@ -245,6 +257,7 @@ class pse_tb_env;
         message.tag           = tag;
         message.header1[13:9] = tag[4:0];
         member_tag_busy[message.node][tag] = 1'b1;
+        member_tag_next[message.node]      = (tag + 1) % TAGS;
         holder.delta(message.node, message.stripe, tag, message.leave, {message.data1, message.data0});
       end
       ACTION_JOIN_REQ:
@@ -345,18 +358,25 @@ class pse_tb_env;
     out_return_due.push_back(due);
   endfunction
 
-  function void schedule_ack(int node, int tag);
+  function void schedule_ack(int node, int tag, bit leave);
     hub_ack_t entry;
     hub_message_t message;
     longint due;
     due = cycle + $urandom_range(ack_delay_max, ack_delay_min);
+    if (due < ack_not_before)
+      due = ack_not_before;
     if (ack_mode[node] == MODE_SILENT)
       return;
-    if (ack_mode[node] == MODE_ERROR) begin
+    if (ack_mode[node] == MODE_ERROR || (ack_mode[node] == MODE_MIXED && tag % 3 == 0 && !leave)) begin
       message = '{header0: make_header(TYPE_NONE, node[2:0], 9'h100, 1'b1, node[2:0], tag[4:0]),
                   data0: '0, header1: '0, data1: '0, beats: 1, not_before: due, action: ACTION_NONE,
                   node: node, stripe: 0, slot: 0, tag: tag, leave: 0};
       hub_queue.push_back(message);
+
+      // A member delta right behind each error ack carries good acks in both
+      // beats, so acks arrive in consecutive cycles.
+      if (ack_mode[node] == MODE_MIXED)
+        hub_delta(carrier_node, carrier_stripe, 1'b0, due);
       return;
     end
     if (ack_queue.size() != 0 && ack_queue[$].due > due)
@@ -380,12 +400,13 @@ class pse_tb_env;
         check(header1[16:14] == 3'd0, $sformatf("DELTA_HI arg[7:5] = %0d, expected zero", header1[16:14]));
         check(header1[20:18] == header0[20:18], "DELTA_HI to another node than its DELTA_LO");
         report(member.delta_sent(node, arg, header1[13:9], header1[17], {data1, data0}));
-        schedule_ack(node, header1[13:9]);
+        schedule_ack(node, header1[13:9], header1[17]);
       end
       TYPE_JOIN_REQ: begin
         hub_message_t message;
         int status;
         join_requests_seen++;
+        join_last_node = node;
         report(member.join_request_sent(node, arg[4:0], data0[10:0]));
         if (join_mode[node] != MODE_SILENT) begin
           status = join_mode[node] == MODE_FULL ? STATUS_FULL : STATUS_JOINED;
@@ -632,7 +653,7 @@ class pse_tb_env;
     int node;
     node = 0;
     foreach (stripes[i]) begin
-      if (node == OWN_NODE)
+      if (node == own_node)
         node = (node + 1) % NODES;
       hub_rebuild(node, stripes[i]);
       node = (node + 1) % NODES;
@@ -656,6 +677,7 @@ class pse_tb_env;
   int           lines_accepted = 0;
   int           completions_seen = 0;
   int           error_completions_seen = 0;
+  int           slot_completions [SLOTS];
 
   function void send_line(int slot, bit leave = 1'b0);
     cache_beat_t beat;
@@ -700,6 +722,7 @@ class pse_tb_env;
   task completion_step();
     if (vif.rst_n && vif.cache_ack_valid) begin
       completions_seen++;
+      slot_completions[vif.cache_ack_slot]++;
       if (vif.cache_ack_error)
         error_completions_seen++;
       report(member.completion(vif.cache_ack_slot, vif.cache_ack_error));
@@ -790,12 +813,38 @@ class pse_tb_env;
     check(!status[0], $sformatf("command %0d still busy", opcode));
   endtask
 
+  // A sweep command outlasts these reads, so busy must read 1 in every one.
+  task command_sweep(int opcode, int argument, int reads);
+    logic [31:0] status;
+    int polls;
+    apb_write(ADDR_CMD, {opcode[3:0], argument[27:0]});
+    for (int i = 0; i < reads; i++) begin
+      apb_read(ADDR_CMD_STATUS, status);
+      check(status[0], $sformatf("CMD_STATUS.busy 0 in read %0d after command %0d was accepted", i, opcode));
+    end
+    polls = 0;
+    do begin
+      apb_read(ADDR_CMD_STATUS, status);
+      polls++;
+    end while (status[0] && polls < 2000);
+    check(!status[0], $sformatf("command %0d still busy", opcode));
+  endtask
+
   // ==========================================================================
   // Bring-up, configuration and quiet points
   // ==========================================================================
 
-  logic [7:0] holders_mask = 8'hFF & ~(8'd1 << OWN_NODE);
+  logic [7:0] holders_mask = 8'hFF & ~(8'd1 << own_node);
   logic [7:0] failed_mask  = '0;
+
+  task wait_cycles_until_completions(int slot, int count, int limit);
+    int waited;
+    waited = 0;
+    while (slot_completions[slot] < count && waited < limit) begin
+      @(posedge vif.clk) #0.01;
+      waited++;
+    end
+  endtask
 
   task wait_main_ready();
     int waited;
@@ -819,9 +868,9 @@ class pse_tb_env;
   task configure();
     // the rotation must reach the main domain before lines are taken
     apb_write(ADDR_HOLDERS, {24'd0, holders_mask});
-    apb_write(ADDR_CTRL, 32'h100 | OWN_NODE);
-    member.own_node = OWN_NODE;
-    member.eligible = holders_mask & ~(8'd1 << OWN_NODE) & ~failed_mask;
+    apb_write(ADDR_CTRL, 32'h100 | own_node);
+    member.own_node = own_node;
+    member.eligible = holders_mask & ~(8'd1 << own_node) & ~failed_mask;
     apb_idle(8);
   endtask
 
@@ -1134,7 +1183,7 @@ class pse_tb_env;
       join_mode[n] = MODE_GOOD;
     send_line(31);
     wait_quiet("join after a full round");
-    holders_mask = 8'hFF & ~(8'd1 << OWN_NODE);
+    holders_mask = 8'hFF & ~(8'd1 << own_node);
     configure();
 
     // a dropped notice from a holder
@@ -1164,7 +1213,7 @@ class pse_tb_env;
     // the engine as holder answers seven members until full
     nodes = '{};
     for (int n = 0; n < NODES; n++)
-      if (n != OWN_NODE)
+      if (n != own_node)
         nodes.push_back(n);
     members_join(nodes, STRIPES + 1);
     wait_quiet("members joined until full");
@@ -1392,12 +1441,14 @@ class pse_tb_env;
     int slots[$];
     int sent;
     int waited;
+    own_node     = 2;
+    holders_mask = 8'hFF & ~(8'd1 << own_node);
     bring_up();
     for (int i = 0; i < 48; i++)
       slots.push_back(3 * i + 700);
     local_join(slots);
     for (int n = 0; n < NODES; n++)
-      if (n != OWN_NODE)
+      if (n != own_node)
         nodes.push_back(n);
     members_join(nodes, 4);
     wait_quiet("credit joins");
@@ -1428,6 +1479,10 @@ class pse_tb_env;
       for (int r = 0; r < 5; r++)
         foreach (nodes[i])
           hub_delta(nodes[i], member_stripes[nodes[i]][(r + round) % 4]);
+
+      // error acks pile up in the store while no credit is free
+      foreach (nodes[i])
+        hub_delta(nodes[i], 400 + 8 * round + nodes[i]);
       waited = 0;
       while ((hub_queue.size() != 0 || credits_in_use != 0) && waited < 2000) begin
         @(posedge vif.clk) #0.01;
@@ -1496,7 +1551,7 @@ class pse_tb_env;
     hub_raw(make_header(TYPE_JOIN_RSP, 3'd2, 9'd7, 1'b0, 3'd0, 5'd0), random_beat() & {245'd0, 11'h0FF});
     wait_quiet("responses without request");
     expect_protocol(protocol, 2, 2, "RBLD_MEMBER and JOIN_RSP without request");
-    hub_raw(make_header(TYPE_JOIN_REQ, 3'(OWN_NODE), 9'd3, 1'b0, 3'd0, 5'd0), 256'd77);
+    hub_raw(make_header(TYPE_JOIN_REQ, 3'(own_node), 9'd3, 1'b0, 3'd0, 5'd0), 256'd77);
     wait_quiet("JOIN_REQ from own node");
     expect_protocol(protocol, 1, 1, "JOIN_REQ from own node");
     hub_join(3, 400);
@@ -1575,12 +1630,15 @@ class pse_tb_env;
     check(!status[16 + silent_holder], "STATUS failed holder mask after RESTORE_HOLDER");
     apb_write(ADDR_AGE_TICK, 32'h100);
 
-    // purge of a member
-    nodes = '{3, 4};
+    deep_tags();
+    mixed_acks();
+
+    // purge of a member listed with three others
+    nodes = '{3, 4, 6};
     members_join(nodes, 3);
     wait_quiet("purge joins");
     holder.purge(1);
-    command(OP_PURGE_MEMBER, 1);
+    command_sweep(OP_PURGE_MEMBER, 1, 3);
     begin
       int polls;
       polls = 0;
@@ -1596,9 +1654,190 @@ class pse_tb_env;
       hub_delta(2, member_stripes[2][i]);
     foreach (member_stripes[4][i])
       hub_delta(4, member_stripes[4][i]);
+    foreach (member_stripes[6][i])
+      hub_delta(6, member_stripes[6][i]);
     wait_quiet("deltas after purge");
     rebuild_stripes(member_stripes[1]);
     wait_quiet("rebuild reads after purge");
+  endtask
+
+  // ==========================================================================
+  // Errors run: every tag at a silent holder, then the holder fails
+  // ==========================================================================
+
+  localparam int DEEP_HOLDER = 6;
+  localparam int LEAVE_SLOT  = 1024;
+  localparam int BESIDE_SLOT = LEAVE_SLOT ^ 16;
+
+  int deep_slots[$];
+
+  task set_holders(logic [7:0] mask);
+    holders_mask = mask;
+    configure();
+  endtask
+
+  // lines wait until tags_busy lines hold a tag
+  task wait_tags_busy(int count, string where);
+    int waited;
+    waited = 0;
+    while ((member.tags_busy() != count || cache_queue.size() != 0) && waited < 3000) begin
+      @(posedge vif.clk) #0.01;
+      waited++;
+    end
+    check(member.tags_busy() == count, $sformatf("%s: %0d tags waiting, expected %0d", where, member.tags_busy(), count));
+  endtask
+
+  task deep_tags();
+    logic [7:0]  all_holders;
+    logic [31:0] status;
+    int          timeouts;
+    int          lost;
+    int          lost_before;
+    int          error_count;
+    int          error_seen;
+    int          done;
+    int          slot;
+    int          requests;
+    int          waited;
+
+    // slots of the deep holder, and a slot one bit 4 away at another holder
+    all_holders = 8'hFF & ~(8'd1 << own_node);
+    set_holders(8'd1 << 2);
+    local_join('{BESIDE_SLOT});
+    deep_slots.delete();
+    deep_slots.push_back(LEAVE_SLOT);
+    for (int i = 0; i < 300; i++)
+      deep_slots.push_back(1100 + i);
+    set_holders(8'd1 << DEEP_HOLDER);
+    local_join(deep_slots);
+    set_holders(all_holders);
+    check(member.map_holder[BESIDE_SLOT] != DEEP_HOLDER, "slot beside the leave joined at the deep holder");
+
+    // 27 lines and one leave wait at the silent holder
+    apb_write(ADDR_AGE_TICK, 32'd16);
+    apb_idle(8);
+    read_counter(ADDR_CNT_TIMEOUT, timeouts);
+    ack_mode[DEEP_HOLDER]  = MODE_SILENT;
+    join_mode[DEEP_HOLDER] = MODE_SILENT;
+    for (int i = 1; i <= 27; i++)
+      send_line(deep_slots[i]);
+    send_line(LEAVE_SLOT, 1'b1);
+    wait_tags_busy(28, "lines at a silent holder");
+
+    // a line of another slot passes the waiting leave
+    done = slot_completions[BESIDE_SLOT];
+    send_line(BESIDE_SLOT);
+    wait_cycles_until_completions(BESIDE_SLOT, done + 1, 400);
+    check(slot_completions[BESIDE_SLOT] == done + 1,
+          $sformatf("line of slot %0d held behind the leave of slot %0d", BESIDE_SLOT, LEAVE_SLOT));
+    check(member.leave_in_flight[LEAVE_SLOT], "leave at the silent holder no longer waiting");
+
+    // a join with 28 tags busy, kept away from the silent holder
+    set_holders(all_holders & ~(8'd1 << DEEP_HOLDER));
+    slot = 1600;
+    done = slot_completions[slot];
+    send_line(slot);
+    wait_cycles_until_completions(slot, done + 1, 400);
+    check(slot_completions[slot] == done + 1, "join with 28 tags busy did not complete");
+    set_holders(all_holders);
+
+    // new slots join until one join waits at the silent holder
+    for (int i = 0; i < 8; i++) begin
+      slot++;
+      requests = join_requests_seen;
+      done     = slot_completions[slot];
+      send_line(slot);
+      waited = 0;
+      while (join_requests_seen == requests && waited < 400) begin
+        @(posedge vif.clk) #0.01;
+        waited++;
+      end
+      if (join_last_node == DEEP_HOLDER)
+        break;
+      wait_cycles_until_completions(slot, done + 1, 400);
+      check(slot_completions[slot] == done + 1, $sformatf("line of new slot %0d did not complete", slot));
+    end
+    check(join_last_node == DEEP_HOLDER, "no join reached the silent holder");
+
+    // the last three tags
+    for (int i = 28; i <= 30; i++)
+      send_line(deep_slots[i]);
+    wait_tags_busy(31, "every tag at a silent holder");
+    repeat (400) @(posedge vif.clk) #0.01;
+    expect_counter(ADDR_CNT_TIMEOUT, timeouts + 32, "32 tags at a silent holder");
+    expect_irq(3, 1'b1, "32 tags at a silent holder");
+    check(member.completions_open == 0 && member.tags_busy() == 31, "tags at a silent holder completed without an ack");
+
+    // the holder fails during joins, parked lines and leaves of other slots
+    lost = member.lost_count(DEEP_HOLDER);
+    read_counter(ADDR_CNT_LOST, lost_before);
+    read_counter(ADDR_CNT_ERR_COMPL, error_count);
+    error_seen = error_completions_seen;
+    for (int i = 0; i < 360; i++) begin
+      send_line(1640 + i);
+      send_line(1640 + i);
+      send_line(1640 + i, 1'b1);
+      send_line(1640 + i);
+    end
+    member.fail_holder(DEEP_HOLDER);
+    failed_mask[DEEP_HOLDER] = 1'b1;
+    requests = join_requests_seen;
+    command_sweep(OP_FAIL_HOLDER, DEEP_HOLDER, 6);
+    check(join_requests_seen - requests >= 100,
+          $sformatf("%0d joins during the FAIL_HOLDER sweep", join_requests_seen - requests));
+    wait_quiet("traffic during a FAIL_HOLDER sweep", 60000);
+    expect_counter(ADDR_CNT_LOST, lost_before + lost, "map entries marked lost by FAIL_HOLDER during traffic");
+    expect_counter(ADDR_CNT_ERR_COMPL, error_count + error_completions_seen - error_seen,
+                   "error completions after FAIL_HOLDER of 31 waiting lines");
+    check(error_completions_seen - error_seen == 31,
+          $sformatf("%0d error completions after FAIL_HOLDER of 31 waiting lines", error_completions_seen - error_seen));
+    apb_read(ADDR_STATUS, status);
+    check(status[16 + DEEP_HOLDER], $sformatf("STATUS failed holder mask %h", status[23:16]));
+
+    command(OP_RESTORE_HOLDER, DEEP_HOLDER);
+    failed_mask[DEEP_HOLDER] = 1'b0;
+    member.eligible[DEEP_HOLDER] = 1'b1;
+    ack_mode[DEEP_HOLDER]  = MODE_GOOD;
+    join_mode[DEEP_HOLDER] = MODE_GOOD;
+    apb_write(ADDR_AGE_TICK, 32'h100);
+  endtask
+
+  // ==========================================================================
+  // Errors run: error and good acks of one holder in consecutive cycles
+  // ==========================================================================
+
+  task mixed_acks();
+    int slots[$];
+    int leaves[$];
+    logic [7:0] all_holders;
+    all_holders = holders_mask;
+    for (int i = 0; i < 30; i++)
+      slots.push_back(200 + i);
+    set_holders(8'd1 << 2);
+    local_join(slots);
+    set_holders(all_holders);
+
+    // Lines of lost slots complete at once and take half of the completion
+    // port, so the acked tags queue up behind them.
+    ack_mode[2]    = MODE_MIXED;
+    carrier_node   = 1;
+    carrier_stripe = member_stripes[1][0];
+    ack_not_before = cycle + 90;
+    foreach (slots[i]) begin
+      send_line(slots[i], i % 5 == 4);
+      if (i % 5 == 4)
+        leaves.push_back(slots[i]);
+    end
+    for (int i = 0; i < 100; i++)
+      send_line(deep_slots[1 + i]);
+    wait_quiet("error and good acks of one holder", 40000);
+
+    // slots after their good leave join again
+    foreach (leaves[i])
+      send_line(leaves[i]);
+    wait_quiet("lines after leaves among error acks");
+    ack_mode[2]    = MODE_GOOD;
+    ack_not_before = 0;
   endtask
 
   // ==========================================================================
@@ -1641,8 +1880,8 @@ class pse_tb_env;
     apb_expect(ADDR_CTRL, 32'h107, 32'h107);
     apb_write(ADDR_CTRL, 32'h0000_0000, 4'b0010);
     apb_expect(ADDR_CTRL, 32'h007, 32'h107);
-    apb_write(ADDR_CTRL, 32'h100 | OWN_NODE);
-    apb_expect(ADDR_CTRL, 32'h100 | OWN_NODE, 32'h107);
+    apb_write(ADDR_CTRL, 32'h100 | own_node);
+    apb_expect(ADDR_CTRL, 32'h100 | own_node, 32'h107);
     apb_write(ADDR_IRQ_ENABLE, 32'h7F);
     apb_expect(ADDR_IRQ_ENABLE, 32'h7F, 32'h7F);
     apb_write(ADDR_IRQ_ENABLE, 32'h00, 4'b0001);
@@ -1811,7 +2050,7 @@ class pse_tb_env;
         fork
           begin
             case (kind)
-              0: apb_access(1'b1, ADDR_CTRL, 32'h100 | OWN_NODE, 4'hF, value, error);
+              0: apb_access(1'b1, ADDR_CTRL, 32'h100 | own_node, 4'hF, value, error);
               1: apb_access(1'b1, ADDR_CMD, {4'(OP_RESTORE_HOLDER), 28'd0}, 4'hF, value, error);
               default: apb_access(1'b0, ADDR_CNT_PROTOCOL, '0, 4'h0, value, error);
             endcase
@@ -1822,9 +2061,9 @@ class pse_tb_env;
           @(posedge vif.apb_presetn);
 
         // an access in the first cycle after the reset
-        apb_access_now(1'b1, ADDR_CTRL, 32'h100 | OWN_NODE, value, error);
+        apb_access_now(1'b1, ADDR_CTRL, 32'h100 | own_node, value, error);
         check(!error, "CTRL write in the first cycle after an APB reset answered PSLVERR");
-        apb_expect(ADDR_CTRL, 32'h100 | OWN_NODE, 32'h107);
+        apb_expect(ADDR_CTRL, 32'h100 | own_node, 32'h107);
         apb_expect(ADDR_HOLDERS, 32'h0, 32'hFF);
         apb_expect(ADDR_AGE_TICK, 32'h100, 32'hFFFF);
         configure();

@@ -193,4 +193,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 puts $report "scan flops $total, chains $chain_count, lockup latches $lockups"
 close $report
+# The lockup latches and the port buffers of global placement join the
+# supplies.
+global_connect
+
 puts "scan_stitch: $total scan flops in $chain_count chains of $length to [expr {$length + ($longer ? 1 : 0)}], $lockups lockup latches"
