@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: all grade synth floorplan place gplace flow-reports check-grade check-floorplan \
-        ci-flow ci clean-flow FORCE
+        ci-flow ci clean-flow bench sim depth-rate signoff FORCE
 
 all: place
 
@@ -143,8 +143,39 @@ ci-flow: check-grade $(RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory check-floorplan
 	signoff run signoff/pse.toml --early $(RESULTS)/3_3_place_gp.odb
 
-ci: ci-flow
+ci: bench ci-flow
 
 # ============================================================================
 # Model, bench and sign-off
 # ============================================================================
+
+include model/model.mk
+
+# Bench, coverage and mutants of the RTL through the sign-off command
+bench:
+	signoff run signoff/pse.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+# The bench alone in Verilator, outside the sign-off command
+SIM_DIR   := build/sim
+SIM_FILES := $(shell $(PYTHON_EXE) -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+SIM_RUNS  := $(shell $(PYTHON_EXE) -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+
+# The bench does not override parameters, so another depth is simulated from a
+# copy of the top level with a changed default.
+$(SIM_DIR)/depth$(DEPTH)/Vpse_tb: $(SIM_FILES)
+	mkdir -p $(SIM_DIR)/depth$(DEPTH)
+	sed 's/parameter int PEER_QUEUE_DEPTH = 4/parameter int PEER_QUEUE_DEPTH = $(DEPTH)/' rtl/pse.sv > $(SIM_DIR)/depth$(DEPTH)/pse.sv
+	grep -q 'PEER_QUEUE_DEPTH = $(DEPTH)' $(SIM_DIR)/depth$(DEPTH)/pse.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
+	    --top-module pse_tb -Mdir $(SIM_DIR)/depth$(DEPTH) -j 8 \
+	    $(filter-out rtl/pse.sv,$(SIM_FILES)) $(SIM_DIR)/depth$(DEPTH)/pse.sv > $(SIM_DIR)/depth$(DEPTH).log 2>&1
+
+DEPTH ?= 4
+sim: $(SIM_DIR)/depth$(DEPTH)/Vpse_tb
+	for run in $(SIM_RUNS); do $(SIM_DIR)/depth$(DEPTH)/Vpse_tb +test=$$run +period_ns=1 | tail -1; done
+
+# The peer rate at the depths below the plan (three entries must give 2.67 cycles per line)
+depth-rate:
+	$(MAKE) --no-print-directory DEPTH=3 $(SIM_DIR)/depth3/Vpse_tb
+	$(PYTHON_EXE) scripts/depth_rate.py $(SIM_DIR)/depth3/Vpse_tb 2.67
+	! $(PYTHON_EXE) scripts/depth_rate.py $(SIM_DIR)/depth3/Vpse_tb 2.00

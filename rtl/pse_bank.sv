@@ -172,7 +172,6 @@ module pse_bank (
   // IS: start registers
   // ==========================================================================
 
-  logic [511:0] rd_delta;
   logic [1:0]   rd_kind;
   logic [7:0]   rd_row;
   logic [2:0]   rd_node;
@@ -180,7 +179,6 @@ module pse_bank (
   logic         rd_leave;
 
   always_ff @(posedge rd_clk) begin
-    rd_delta <= start_delta;
     rd_kind  <= start_kind;
     rd_row   <= start_row;
     rd_node  <= start_node;
@@ -299,12 +297,13 @@ module pse_bank (
     cr_leave    <= rd_leave;
   end
 
+  // The delta arrives from peer_rx's register in RD, one cycle after the start.
   // REBUILD and CLEAR carry a zero delta. The delta register also loads zero
   // during initialization, which clears the path to the write word.
   assign delta_keep = rd_valid & (rd_kind == KIND_DELTA);
 
   always_ff @(posedge delta_clk) begin
-    fx_delta <= rd_delta & {512{delta_keep}};
+    fx_delta <= start_delta & {512{delta_keep}};
   end
 
   // ==========================================================================

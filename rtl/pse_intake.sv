@@ -216,6 +216,22 @@ module pse_intake (
 
   assign leave_full = &leave_valid;
 
+  // Slot equality between the line buffers is registered when a line is
+  // written, because the slot of a busy line never changes.
+  logic [3:0] same_slot [4];
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      same_slot[b][b] <= 1'b1;
+      for (int c = 0; c < 4; c++) begin
+        if (c != b && first_beat && free_index == 2'(b)) begin
+          same_slot[b][c] <= cache_slot == line_slot[c];
+          same_slot[c][b] <= cache_slot == line_slot[c];
+        end
+      end
+    end
+  end
+
   logic [3:0] line_in_flight;
   logic [3:0] line_in_side;
   logic [3:0] line_side_match;
@@ -232,8 +248,8 @@ module pse_intake (
       line_in_side[b] = (side_count != 2'd0 && side_index[0] == 2'(b)) ||
                         (side_count == 2'd2 && side_index[1] == 2'(b));
 
-      line_side_match[b] = (side_count != 2'd0 && line_slot[side_index[0]] == line_slot[b]) ||
-                           (side_count == 2'd2 && line_slot[side_index[1]] == line_slot[b]);
+      line_side_match[b] = (side_count != 2'd0 && same_slot[b][side_index[0]]) ||
+                           (side_count == 2'd2 && same_slot[b][side_index[1]]);
     end
   end
 
@@ -278,7 +294,7 @@ module pse_intake (
   logic       drop_pending;
   logic [1:0] lookup_index;
 
-  assign side_second_free = line_slot[side_index[1]] != line_slot[side_index[0]];
+  assign side_second_free = !same_slot[side_index[1]][side_index[0]];
 
   always_comb begin
     lookup_valid = 1'b0;
@@ -355,7 +371,13 @@ module pse_intake (
   logic       fifo_join;
   logic       send_room;
 
-  assign send_room = alloc_ready && local_ready;
+  // A message is loaded into the output stage when the stage is empty or is
+  // handed to peer_tx this cycle, and only with a tag ready.
+  logic out_valid;
+  logic out_free;
+
+  assign out_free  = !out_valid || local_ready;
+  assign send_room = alloc_ready && out_free;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -426,22 +448,77 @@ module pse_intake (
   end
 
   // ==========================================================================
-  // Messages, tags and direct completions
+  // Output stage
   // ==========================================================================
 
-  assign local_valid  = join_send || act_send;
-  assign local_type   = join_send ? TYPE_JOIN_REQ : TYPE_DELTA;
-  assign local_node   = join_send ? join_target : line_result_holder[act_index];
-  assign local_stripe = line_result_stripe[act_index];
-  assign local_tag    = alloc_tag;
-  assign local_leave  = !join_send && line_leave[act_index];
-  assign local_slot   = join_send ? join_slot : line_slot[act_index];
-  assign local_data   = {line_high[act_index], line_low[act_index]};
+  logic         out_load;
+  logic         out_header_clk;
+  logic         out_data_clk;
+  logic [2:0]   out_type;
+  logic [2:0]   out_node;
+  logic [8:0]   out_stripe;
+  logic [4:0]   out_tag;
+  logic         out_leave;
+  logic [10:0]  out_slot;
+  logic [511:0] out_data;
 
-  assign alloc_valid  = local_valid;
-  assign alloc_holder = local_node;
-  assign alloc_slot   = local_slot;
-  assign alloc_leave  = local_leave;
+  assign out_load = join_send || act_send;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (out_load) begin
+      out_valid <= 1'b1;
+    end else if (local_ready) begin
+      out_valid <= 1'b0;
+    end
+  end
+
+  pse_clock_gate u_out_header_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (test_mode),
+    .gated_clk   (out_header_clk)
+  );
+
+  pse_clock_gate u_out_data_gate (
+    .clk         (clk),
+    .enable      (act_send),
+    .test_enable (test_mode),
+    .gated_clk   (out_data_clk)
+  );
+
+  always_ff @(posedge out_header_clk) begin
+    out_type   <= alloc_join ? TYPE_JOIN_REQ : TYPE_DELTA;
+    out_node   <= alloc_holder;
+    out_stripe <= line_result_stripe[act_index];
+    out_tag    <= alloc_tag;
+    out_leave  <= alloc_leave;
+    out_slot   <= alloc_slot;
+  end
+
+  always_ff @(posedge out_data_clk) begin
+    out_data <= {line_high[act_index], line_low[act_index]};
+  end
+
+  assign local_valid  = out_valid;
+  assign local_type   = out_type;
+  assign local_node   = out_node;
+  assign local_stripe = out_stripe;
+  assign local_tag    = out_tag;
+  assign local_leave  = out_leave;
+  assign local_slot   = out_slot;
+  assign local_data   = out_data;
+
+  // ==========================================================================
+  // Tags and direct completions
+  // ==========================================================================
+
+  // The tag is taken when the message enters the output stage.
+  assign alloc_valid  = out_load;
+  assign alloc_holder = join_send ? join_target : line_result_holder[act_index];
+  assign alloc_slot   = join_send ? join_slot : line_slot[act_index];
+  assign alloc_leave  = !join_send && line_leave[act_index];
   assign alloc_join   = join_send;
 
   assign direct_valid = act_direct;

@@ -144,7 +144,8 @@ module pse_member (
   logic [ENTRY_BITS-1:0]   s3_entry;
   logic                    s3_single;
   logic                    s3_double;
-  logic                    s3_match_s4;
+  logic                    s3_forward_s4;
+  logic                    s3_live;
   logic                    s3_match_hold1;
   logic                    s3_match_hold2;
 
@@ -153,7 +154,9 @@ module pse_member (
   logic [1:0]              s4_kind;
   logic [8:0]              s4_stripe;
   logic                    s4_write;
-  logic [127:0]            s4_word;
+  logic [ENTRY_BITS-1:0]   s4_entry;
+  logic [7:0]              s4_check_low;
+  logic [7:0]              s4_check_high;
   logic                    s4_listed;
   logic                    s4_double;
   logic                    s4_live;
@@ -233,7 +236,19 @@ module pse_member (
                           :              issue_row;
   end
 
-  assign macro_wdata = init_done ? s4_word : 128'd0;
+  // The check bits are encoded in the write cycle, to keep the encoder out
+  // of the modify stage.
+  pse_secded_enc72 u_enc_low (
+    .data  (s4_entry[63:0]),
+    .check (s4_check_low)
+  );
+
+  pse_secded_enc72 u_enc_high (
+    .data  ({16'd0, s4_entry[111:64]}),
+    .check (s4_check_high)
+  );
+
+  assign macro_wdata = init_done ? {s4_check_high, s4_check_low, s4_entry} : 128'd0;
 
   pse_sram_256x128 u_sram0 (
     .clk           (clk),
@@ -513,9 +528,13 @@ module pse_member (
     s3_entry       <= corrected[s2_stripe[0]];
     s3_single      <= single_error[s2_stripe[0]];
     s3_double      <= double_error[s2_stripe[0]];
-    s3_match_s4    <= s3_may_write & (s3_stripe == s2_stripe);
     s3_match_hold1 <= next_hold1_valid & (next_hold1_stripe == s2_stripe);
     s3_match_hold2 <= next_hold2_valid & (hold1_stripe == s2_stripe);
+  end
+
+  // live bit read one stage early, with the update of the operation now in S4
+  always_ff @(posedge clk) begin
+    s3_live <= (s4_live_update & (s4_stripe == s2_stripe)) ? s4_live_value : stripe_live[s2_stripe];
   end
 
   // ==========================================================================
@@ -533,12 +552,10 @@ module pse_member (
   logic [7:0]            base_members;
   logic                  remaining;
   logic                  live_now;
-  logic [7:0]            check_low;
-  logic [7:0]            check_high;
 
-  assign forward_s4  = s3_match_s4 & s4_write;
+  assign forward_s4  = s3_forward_s4;
   assign forwarded   = forward_s4 | s3_match_hold1 | s3_match_hold2;
-  assign base        = forward_s4     ? s4_word[ENTRY_BITS-1:0]
+  assign base        = forward_s4     ? s4_entry
                      : s3_match_hold1 ? hold1_entry
                      : s3_match_hold2 ? hold2_entry
                      :                  s3_entry;
@@ -584,28 +601,20 @@ module pse_member (
 
   assign listed_now = base_listed & !base_double;
   assign remaining  = member_valid(modified) != 8'd0;
-  assign live_now   = (s4_live_update & (s4_stripe == s3_stripe)) ? s4_live_value : stripe_live[s3_stripe];
-
-  pse_secded_enc72 u_enc_low (
-    .data  (modified[63:0]),
-    .check (check_low)
-  );
-
-  pse_secded_enc72 u_enc_high (
-    .data  ({16'd0, modified[111:64]}),
-    .check (check_high)
-  );
+  assign live_now   = (s4_live_update & (s4_stripe == s3_stripe)) ? s4_live_value : s3_live;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s4_op            <= 1'b0;
       s4_write         <= 1'b0;
+      s3_forward_s4    <= 1'b0;
       s4_live_update   <= 1'b0;
       s4_corrected     <= 1'b0;
       s4_uncorrectable <= 1'b0;
     end else begin
       s4_op            <= s3_op;
       s4_write         <= s3_op & write_now;
+      s3_forward_s4    <= s3_op & write_now & s3_may_write & (s3_stripe == s2_stripe);
       s4_live_update   <= s3_op & write_now & ((s3_kind != KIND_LEAVE) | !remaining);
       s4_corrected     <= s3_op & !forwarded & s3_single & !s3_double;
       s4_uncorrectable <= s3_op & base_double;
@@ -615,7 +624,7 @@ module pse_member (
   always_ff @(posedge clk) begin
     s4_kind       <= s3_kind;
     s4_stripe     <= s3_stripe;
-    s4_word       <= {check_high, check_low, modified};
+    s4_entry      <= modified;
     s4_listed     <= listed_now;
     s4_double     <= base_double;
     s4_live       <= live_now;
@@ -637,7 +646,7 @@ module pse_member (
   always_ff @(posedge clk) begin
     if (s4_write) begin
       hold1_stripe <= s4_stripe;
-      hold1_entry  <= s4_word[ENTRY_BITS-1:0];
+      hold1_entry  <= s4_entry;
       hold2_stripe <= hold1_stripe;
       hold2_entry  <= hold1_entry;
     end
@@ -654,7 +663,7 @@ module pse_member (
   assign leave_result_valid = s4_op & (s4_kind == KIND_LEAVE);
   assign leave_listed       = s4_listed;
   assign snap_valid         = s4_op & (s4_kind == KIND_SNAPSHOT);
-  assign snap_entry         = s4_word[ENTRY_BITS-1:0];
+  assign snap_entry         = s4_entry;
   assign snap_double_error  = s4_double;
   assign snap_live          = s4_live;
   assign ecc_corrected      = s4_corrected;
@@ -664,11 +673,41 @@ module pse_member (
   // Join requests
   // ==========================================================================
 
-  logic join_accept;
-  logic join_reject;
+  // A request is registered before it is checked, because join_valid comes
+  // from the peer dispatch late in the cycle.
+  logic        request_valid;
+  logic [2:0]  request_node;
+  logic [10:0] request_slot;
+  logic [4:0]  request_tag;
+  logic        request_pending;
+  logic        join_accept;
+  logic        join_reject;
 
-  assign join_accept = join_valid & (join_node != cfg_node_id) & !join_pending[join_node];
-  assign join_reject = join_valid & !join_accept;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= join_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_node <= join_node;
+    request_slot <= join_slot;
+    request_tag  <= join_tag;
+  end
+
+  always_comb begin
+    request_pending = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      if (request_node == 3'(k)) begin
+        request_pending = join_pending[k];
+      end
+    end
+  end
+
+  assign join_accept = request_valid & (request_node != cfg_node_id) & !request_pending;
+  assign join_reject = request_valid & !join_accept;
 
   logic join_response_sent;
 
@@ -679,7 +718,7 @@ module pse_member (
     end else begin
       protocol_error <= join_reject;
       for (int k = 0; k < 8; k++) begin
-        if (join_accept & (join_node == k[2:0])) begin
+        if (join_accept & (request_node == k[2:0])) begin
           join_pending[k] <= 1'b1;
         end else if (join_response_sent & (join_current == k[2:0])) begin
           join_pending[k] <= 1'b0;
@@ -689,9 +728,11 @@ module pse_member (
   end
 
   always_ff @(posedge clk) begin
-    if (join_accept) begin
-      join_slot_store[join_node] <= join_slot;
-      join_tag_store[join_node]  <= join_tag;
+    for (int k = 0; k < 8; k++) begin
+      if (join_accept & (request_node == 3'(k))) begin
+        join_slot_store[k] <= request_slot;
+        join_tag_store[k]  <= request_tag;
+      end
     end
   end
 
@@ -798,7 +839,7 @@ module pse_member (
 
     if ((join_state == JOIN_OP_WAIT) & join_op_done & s4_write) begin
       join_joined     <= 1'b1;
-      join_generation <= s4_word[111:96];
+      join_generation <= s4_entry[111:96];
     end
   end
 

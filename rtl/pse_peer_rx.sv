@@ -515,8 +515,22 @@ module pse_peer_rx #(
   assign bank_start_node  = head_node;
   assign bank_start_tag   = head_tag;
   assign bank_start_leave = head_leave;
-  assign bank_start_delta = {head_high, head_low};
   assign clear_ready      = clear_go;
+
+  // The 512-bit delta crosses the block to the bank tiers, so it is sent from a
+  // register one cycle after the start. The bank needs it only at the end of RD.
+  logic delta_clk;
+
+  pse_clock_gate u_gate_delta (
+    .clk         (clk),
+    .enable      (delta_go),
+    .test_enable (test_mode),
+    .gated_clk   (delta_clk)
+  );
+
+  always_ff @(posedge delta_clk) begin
+    bank_start_delta <= {head_high, head_low};
+  end
 
   assign reject_valid = delta_reject;
   assign reject_node  = head_node;

@@ -186,7 +186,6 @@ module pse_tags (
   logic [31:0] timeout_lowest;
   logic [31:0] waiting_next;
   logic [31:0] done_next;
-  logic [31:0] free_next;
 
   assign alloc_fire = alloc_valid && alloc_ready;
   assign ack_take   = rx_ack_valid && !ack_failed && ack_match;
@@ -215,7 +214,6 @@ module pse_tags (
         done_next[i] = 1'b0;
       end
     end
-    free_next = ~(waiting_next | done_next);
   end
 
   assign timeout_lowest = timeout_pending & (~timeout_pending + 32'd1);
@@ -259,20 +257,40 @@ module pse_tags (
   // Allocation
   // ==========================================================================
 
-  // The lowest free tag is found from the next state and registered, so the
-  // intake sees a settled tag at the start of each cycle.
+  // The next tag is chosen one cycle ahead from the registered table, with
+  // the tag handed out this cycle removed. A tag freed this cycle becomes a
+  // candidate one cycle later.
+  logic [31:0] free_now;
+  logic [31:0] free_after;
+  logic [4:0]  lowest_now;
+  logic [4:0]  lowest_after;
+
+  assign free_now   = ~(waiting | done);
+  assign free_after = free_now & ~(32'd1 << alloc_tag);
+
+  always_comb begin
+    lowest_now   = '0;
+    lowest_after = '0;
+    for (int i = 31; i >= 0; i--) begin
+      if (free_now[i]) begin
+        lowest_now = 5'(i);
+      end
+      if (free_after[i]) begin
+        lowest_after = 5'(i);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_ready <= 1'b0;
       alloc_tag   <= '0;
+    end else if (alloc_fire) begin
+      alloc_ready <= main_ready && startup_done && (|free_after);
+      alloc_tag   <= lowest_after;
     end else begin
-      alloc_ready <= main_ready && startup_done && (|free_next);
-      alloc_tag   <= '0;
-      for (int i = 31; i >= 0; i--) begin
-        if (free_next[i]) begin
-          alloc_tag <= 5'(i);
-        end
-      end
+      alloc_ready <= main_ready && startup_done && (|free_now);
+      alloc_tag   <= lowest_now;
     end
   end
 

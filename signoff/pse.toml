@@ -69,3 +69,17 @@ model = ["tb/models/fakeram_256x64.v"]
 [[macro]]
 name  = "fakeram7_2048x39"
 model = ["tb/models/fakeram7_2048x39.v"]
+
+# ------------------------------------------------------------------------------
+# Port budgets beyond the locked ones
+# ------------------------------------------------------------------------------
+
+# Scan ports carry no functional data in mode func, where scan_en is held at 0;
+# half the period is given to each side.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0

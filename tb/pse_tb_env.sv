@@ -174,8 +174,8 @@ class pse_tb_env;
   int           join_requests_seen = 0;
   int           join_last_node = -1;
   longint       ack_not_before = 0;
-  int           carrier_node = 1;
-  int           carrier_stripe = 0;
+  int           mixed_phase = 0;
+  hub_ack_t     mixed_held [int];
   int           deltas_seen = 0;
 
   longint       delta_hi_cycle [NODES][TAGS];
@@ -367,16 +367,15 @@ class pse_tb_env;
       due = ack_not_before;
     if (ack_mode[node] == MODE_SILENT)
       return;
-    if (ack_mode[node] == MODE_ERROR || (ack_mode[node] == MODE_MIXED && tag % 3 == 0 && !leave)) begin
+    if (ack_mode[node] == MODE_MIXED) begin
+      mixed_held[tag] = '{holder: node, tag: tag, due: (tag + mixed_phase) % 3 == 0 && !leave};
+      return;
+    end
+    if (ack_mode[node] == MODE_ERROR) begin
       message = '{header0: make_header(TYPE_NONE, node[2:0], 9'h100, 1'b1, node[2:0], tag[4:0]),
                   data0: '0, header1: '0, data1: '0, beats: 1, not_before: due, action: ACTION_NONE,
                   node: node, stripe: 0, slot: 0, tag: tag, leave: 0};
       hub_queue.push_back(message);
-
-      // A member delta right behind each error ack carries good acks in both
-      // beats, so acks arrive in consecutive cycles.
-      if (ack_mode[node] == MODE_MIXED)
-        hub_delta(carrier_node, carrier_stripe, 1'b0, due);
       return;
     end
     if (ack_queue.size() != 0 && ack_queue[$].due > due)
@@ -819,8 +818,9 @@ class pse_tb_env;
     int polls;
     apb_write(ADDR_CMD, {opcode[3:0], argument[27:0]});
     for (int i = 0; i < reads; i++) begin
-      apb_read(ADDR_CMD_STATUS, status);
-      check(status[0], $sformatf("CMD_STATUS.busy 0 in read %0d after command %0d was accepted", i, opcode));
+      bit error;
+      apb_access(1'b0, ADDR_CMD_STATUS, '0, 4'h0, status, error, 1'b1);
+      check(status[0] && !error, $sformatf("CMD_STATUS.busy 0 in read %0d after command %0d was accepted", i, opcode));
     end
     polls = 0;
     do begin
@@ -1666,10 +1666,11 @@ class pse_tb_env;
   // ==========================================================================
 
   localparam int DEEP_HOLDER = 6;
-  localparam int LEAVE_SLOT  = 1024;
-  localparam int BESIDE_SLOT = LEAVE_SLOT ^ 16;
+  localparam int LEAVES      = 8;
 
   int deep_slots[$];
+  int leave_slots[$];
+  int beside_slots[$];
 
   task set_holders(logic [7:0] mask);
     holders_mask = mask;
@@ -1700,37 +1701,56 @@ class pse_tb_env;
     int          requests;
     int          waited;
 
-    // slots of the deep holder, and a slot one bit 4 away at another holder
+    // Slots of the deep holder, eight of them to leave, and for each of
+    // those a slot that differs only in bit 4 at another holder
     all_holders = 8'hFF & ~(8'd1 << own_node);
-    set_holders(8'd1 << 2);
-    local_join('{BESIDE_SLOT});
+    leave_slots.delete();
+    beside_slots.delete();
     deep_slots.delete();
-    deep_slots.push_back(LEAVE_SLOT);
+    for (int i = 0; i < LEAVES; i++) begin
+      leave_slots.push_back(1024 + 32 * i);
+      beside_slots.push_back((1024 + 32 * i) ^ 16);
+    end
     for (int i = 0; i < 300; i++)
-      deep_slots.push_back(1100 + i);
+      deep_slots.push_back(1300 + i);
+    set_holders(8'd1 << 2);
+    local_join(beside_slots);
     set_holders(8'd1 << DEEP_HOLDER);
+    local_join(leave_slots);
     local_join(deep_slots);
     set_holders(all_holders);
-    check(member.map_holder[BESIDE_SLOT] != DEEP_HOLDER, "slot beside the leave joined at the deep holder");
 
-    // 27 lines and one leave wait at the silent holder
+    // every tag once with a good ack
+    ack_not_before = cycle + 100;
+    foreach (beside_slots[i])
+      for (int j = 0; j < 4; j++)
+        send_line(beside_slots[i]);
+    wait_quiet("every tag with a good ack");
+    ack_not_before = 0;
+
+    // 20 lines and eight leaves wait at the silent holder
     apb_write(ADDR_AGE_TICK, 32'd16);
     apb_idle(8);
     read_counter(ADDR_CNT_TIMEOUT, timeouts);
     ack_mode[DEEP_HOLDER]  = MODE_SILENT;
     join_mode[DEEP_HOLDER] = MODE_SILENT;
-    for (int i = 1; i <= 27; i++)
+    for (int i = 0; i < 20; i++)
       send_line(deep_slots[i]);
-    send_line(LEAVE_SLOT, 1'b1);
+    foreach (leave_slots[i])
+      send_line(leave_slots[i], 1'b1);
     wait_tags_busy(28, "lines at a silent holder");
 
-    // a line of another slot passes the waiting leave
-    done = slot_completions[BESIDE_SLOT];
-    send_line(BESIDE_SLOT);
-    wait_cycles_until_completions(BESIDE_SLOT, done + 1, 400);
-    check(slot_completions[BESIDE_SLOT] == done + 1,
-          $sformatf("line of slot %0d held behind the leave of slot %0d", BESIDE_SLOT, LEAVE_SLOT));
-    check(member.leave_in_flight[LEAVE_SLOT], "leave at the silent holder no longer waiting");
+    // lines of other slots pass the waiting leaves
+    foreach (beside_slots[i]) begin
+      done = slot_completions[beside_slots[i]];
+      for (int j = 0; j < 4; j++)
+        send_line(beside_slots[i]);
+      wait_cycles_until_completions(beside_slots[i], done + 4, 400);
+      check(slot_completions[beside_slots[i]] == done + 4,
+            $sformatf("lines of slot %0d held behind the leave of slot %0d", beside_slots[i], leave_slots[i]));
+    end
+    foreach (leave_slots[i])
+      check(member.leave_in_flight[leave_slots[i]], $sformatf("leave of slot %0d no longer waiting", leave_slots[i]));
 
     // a join with 28 tags busy, kept away from the silent holder
     set_holders(all_holders & ~(8'd1 << DEEP_HOLDER));
@@ -1760,7 +1780,7 @@ class pse_tb_env;
     check(join_last_node == DEEP_HOLDER, "no join reached the silent holder");
 
     // the last three tags
-    for (int i = 28; i <= 30; i++)
+    for (int i = 20; i < 23; i++)
       send_line(deep_slots[i]);
     wait_tags_busy(31, "every tag at a silent holder");
     repeat (400) @(posedge vif.clk) #0.01;
@@ -1806,38 +1826,82 @@ class pse_tb_env;
   // Errors run: error and good acks of one holder in consecutive cycles
   // ==========================================================================
 
+  // Held acks go out from the lowest tag up, an error ack alone in a
+  // NONE and good acks in pairs in the beats of a member's delta.
+  task release_mixed(int carrier_node, int carrier_stripe);
+    hub_message_t message;
+    int tags[$];
+    int good[$];
+    foreach (mixed_held[t])
+      tags.push_back(t);
+    foreach (tags[i]) begin
+      hub_ack_t held;
+      held = mixed_held[tags[i]];
+      if (held.due) begin
+        message = blank_message();
+        message.header0 = make_header(TYPE_NONE, held.holder[2:0], 9'h100, 1'b1, held.holder[2:0], held.tag[4:0]);
+        hub_queue.push_back(message);
+      end else begin
+        good.push_back(i);
+      end
+      if (good.size() == 2 || (good.size() == 1 && (held.due || i == tags.size() - 1))) begin
+        hub_delta(carrier_node, carrier_stripe);
+        foreach (good[g]) begin
+          hub_ack_t pick;
+          pick = mixed_held[tags[good[g]]];
+          if (g == 0)
+            hub_queue[$].header0[8:0] = {1'b1, pick.holder[2:0], pick.tag[4:0]};
+          else
+            hub_queue[$].header1[8:0] = {1'b1, pick.holder[2:0], pick.tag[4:0]};
+        end
+        good.delete();
+      end
+    end
+    mixed_held.delete();
+  endtask
+
   task mixed_acks();
     int slots[$];
     int leaves[$];
+    int waited;
     logic [7:0] all_holders;
     all_holders = holders_mask;
-    for (int i = 0; i < 30; i++)
+    for (int i = 0; i < 90; i++)
       slots.push_back(200 + i);
     set_holders(8'd1 << 2);
     local_join(slots);
     set_holders(all_holders);
 
     // Lines of lost slots complete at once and take half of the completion
-    // port, so the acked tags queue up behind them.
-    ack_mode[2]    = MODE_MIXED;
-    carrier_node   = 1;
-    carrier_stripe = member_stripes[1][0];
-    ack_not_before = cycle + 90;
-    foreach (slots[i]) begin
-      send_line(slots[i], i % 5 == 4);
-      if (i % 5 == 4)
-        leaves.push_back(slots[i]);
-    end
-    for (int i = 0; i < 100; i++)
-      send_line(deep_slots[1 + i]);
-    wait_quiet("error and good acks of one holder", 40000);
+    // port, so acked tags wait in the engine while later acks arrive. Each
+    // round gives the error acks to other tags.
+    for (int round = 0; round < 3; round++) begin
+      ack_mode[2] = MODE_MIXED;
+      mixed_phase = round;
+      leaves.delete();
+      for (int i = 30 * round; i < 30 * round + 30; i++) begin
+        send_line(slots[i], i % 5 == 0);
+        if (i % 5 == 0)
+          leaves.push_back(slots[i]);
+      end
+      for (int i = 0; i < 100; i++)
+        send_line(deep_slots[100 * round + i]);
+      waited = 0;
+      while (mixed_held.size() < 30 && waited < 2000) begin
+        @(posedge vif.clk) #0.01;
+        waited++;
+      end
+      check(mixed_held.size() == 30, $sformatf("%0d of 30 deltas to a holder with mixed acks", mixed_held.size()));
+      check(cache_queue.size() > 100, "lines of lost slots done before the acks");
+      release_mixed(1, member_stripes[1][0]);
+      wait_quiet($sformatf("error and good acks of one holder, round %0d", round), 40000);
 
-    // slots after their good leave join again
-    foreach (leaves[i])
-      send_line(leaves[i]);
-    wait_quiet("lines after leaves among error acks");
-    ack_mode[2]    = MODE_GOOD;
-    ack_not_before = 0;
+      // slots after their good leave join again
+      ack_mode[2] = MODE_GOOD;
+      foreach (leaves[i])
+        send_line(leaves[i]);
+      wait_quiet("lines after leaves among error acks");
+    end
   endtask
 
   // ==========================================================================
@@ -1911,6 +1975,14 @@ class pse_tb_env;
     command(OP_RESTORE_HOLDER, 3);
     expect_irq(5, 1'b1, "command done");
     command(OP_CLEAR_LOST, 2000);
+
+    // Busy right after a sweep command, from each phase of the status poll.
+    // The own node names no map entry and no tag, so the sweep changes nothing.
+    for (int phase = 0; phase < 8; phase++) begin
+      apb_idle(phase);
+      command_sweep(OP_FAIL_HOLDER, own_node, 4);
+      command(OP_RESTORE_HOLDER, own_node);
+    end
     for (int i = 0; i < 16; i++)
       apb_read(ADDR_RBLD_PARITY + 12'(4 * i), value);
     for (int i = 0; i < 4; i++)

@@ -1,0 +1,37 @@
+=================
+Fillmore-PSE runs
+=================
+
+Each run that decided something has a short record in this folder. The table
+below lists them in order. Slack is the worst setup slack at SS with the aging
+derate in mode ``func``, hold the worst hold slack at the fast corner, both from
+the flow's own timing at the stage reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - place-1
+     - 9b2c565
+     - detailed placement
+     - -1265.1
+     - -3,925,524
+     - -12.2
+     - 0.099 (global placement)
+     - not routed
+     - 15,997
+     - `place-1 <place-1.rst>`_
+
+The bench figures come from ``signoff run signoff/pse.toml --only
+lock,design,bench`` on commit 9de2f12: local and peer 2.000 cycles per line and an
+acknowledgment latency of 9 cycles. The depth-3 figure comes from ``make
+depth-rate``: 2.667 cycles per line, as derived in the specification.
