@@ -349,9 +349,9 @@ Each line is reported exactly once on the completion port, with
 ``cache_ack_valid`` high for one cycle. ``cache_ack_error`` = 0 means that the
 delta is in the parity, and ``cache_ack_error`` = 1 means that it is not.
 Completions come in any order, also for lines of one slot, because holders
-acknowledge deltas in any order. The cache counts the completions of a slot. The engine reports at most one
-completion per cycle, and a completion can follow its line by any time, since it
-waits for the holder's acknowledgment.
+acknowledge deltas in any order. The cache counts the completions of a slot.
+The engine reports at most one completion per cycle, and a completion can follow
+its line by any time, since it waits for the holder's acknowledgment.
 
 A line completes with an error when its holder sends an error acknowledgment,
 when its holder is declared failed while the line waits, when its slot is lost
@@ -579,8 +579,8 @@ The cases on one slot are listed below.
    * - Case
      - Outcome
    * - two lines of one slot back to back with a valid entry
-     - Both go to the holder, each with its own tag, and complete in line
-       order.
+     - Both go to the holder in line order, each with its own tag. Their
+       completions come in a free order.
    * - a second line while the slot's join is in flight
      - The line waits in the side buffer and is looked up again after the map
        write.

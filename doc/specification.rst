@@ -152,9 +152,9 @@ Cycle  Stage  Action
 1      RX     beat registered, queue entry complete, acknowledgments in the
               header passed to the tag table
 2      IS     dispatch to the bank, row address and enables to its five macros,
-              delta registered into the bank, queue entry freed
+              delta registered in peer_rx, queue entry freed
 3      RD     576-bit word out of the macros, eight syndromes computed, word and
-              syndromes registered
+              syndromes registered, delta registered into the bank
 4      CR     correction and double-error flag for each 72-bit word, forward
               select computed from registered stripe numbers and valid bits,
               corrected word registered
@@ -861,15 +861,53 @@ Protocol models
 ===============
 
 The message protocol and the bank pipeline are each described by a small Murphi
-model, checked with ``make model`` before the bank and peer RTL. The protocol
-model has two nodes that are both member and holder, and it covers deltas,
-joins, leaves, rebuild reads, acknowledgments, error acknowledgments, credits,
-failed holders and purges. A message that a state does not expect is an error.
-The bank pipeline model follows one bank cycle by cycle with its forward
-registers, the start rule and the only stalls and bypasses stated in section
-`Parity update pipeline`_. Both models check ownership, data, order and
-deadlock, and every counterexample becomes a testbench run. What the models
-find, and what their writer had to decide, is added to this section.
+model, checked with ``make model`` (outside CI, about six minutes). The protocol
+model has two engines that are both member and holder, one slot each, one stripe
+per holder, a peer in queue of two entries and a hub with one buffer for each
+port. It covers deltas, joins, leaves, rebuild reads, normal and error
+acknowledgments, credits, a main reset with FAIL_HOLDER and PURGE_MEMBER, and a
+message that a state does not expect is an error. It runs at two sizes: one tag
+and one main reset (22.8 million states), and two tags without reset (13.6
+million states). The bank pipeline model follows one bank cycle by cycle with two
+rows and one-bit words, the start rule, ``fx_q``, ``hold_q``, the select computed
+in CR, double-error suppression and leave abort (7.9 million states). Both check
+ownership, data (parity equals the XOR of the members' lines), order and
+deadlock. Each model was seen to fail on a deliberate fault: the pipeline without
+the hold register source, and a holder whose delta dispatch waits for a peer out
+entry, which deadlocks.
+
+Counterexamples and decisions
+-----------------------------
+
+The protocol model found three faults in the recovery after a main reset. Each
+decision is listed below with its status.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - Counterexample
+     - Decision
+     - Status
+   * - A JOIN_RSP posted before engine E's reset reaches E after it restarts and
+       completes a new join with the same tag and slot.
+     - The hub discards messages to a port that it holds down. PURGE_MEMBER(E)
+       also drops queued messages from and to E and clears E's stores.
+     - hub rule stated; the engine-side flush is not built and is listed open
+   * - RESTORE_HOLDER(E) issued before the hub releases E's port leaves a join
+       tag waiting forever.
+     - Firmware order on every other engine: FAIL_HOLDER(E) with its sweep
+       finished, PURGE_MEMBER(E), release of the port by the hub, then
+       RESTORE_HOLDER(E).
+     - procedure stated
+   * - A lookup that finds an entry still naming a failed holder, before the
+       sweep reaches it, takes a tag that never completes.
+     - Such an entry is treated as lost and the line completes at once with an
+       error and no tag.
+     - built, covered by the errors run
+
+The model also fixed the hub's credit return (when it forwards a message) and its
+flush of both directions on a main reset of an engine.
 
 What the models leave out
 -------------------------
@@ -878,11 +916,14 @@ The models are cut down to the smallest size at which requests collide, and they
 leave out the following:
 
 * data widths, since one parity bit stands for every bit of an XOR stripe,
-* more than two nodes, and more slots, tags and stripes than are needed for two
-  requests to meet,
+* more than two engines, so dropped notices of a purge (which need a third
+  member) are not reached,
+* ``full`` join answers and parked lines, reached only with two slots per engine
+  (50 million states, 266 seconds, outside ``make model``),
+* the second acknowledgment of a two-beat message,
 * the ECC codes themselves, replaced by a flag for an uncorrectable word,
+* generation counts, the age limit, the tag wait after reset and the completion
+  port's timing,
 * the register file, the clock crossings and the APB clock,
-* the age limit's timer, whose tick may occur in any step,
-* the hub's timing, which delivers in any order that its credits allow,
 * in the bank model, the membership contents, replaced by a free choice of the
   leave result.

@@ -58,6 +58,11 @@ define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeram_256x64 faker
 add_pdn_stripe -grid macros -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 1.0
 
+# The mesh's M7 straps are 21.6 um apart, wider than a 16.72 um macro, so each
+# macro gets M7 straps of its own to reach M8.
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.544 -pitch 8.0 -offset 2.0
+
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers {M7 M8}

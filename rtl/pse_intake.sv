@@ -219,32 +219,46 @@ module pse_intake (
   // Slot equality between the line buffers is registered when a line is
   // written, because the slot of a busy line never changes.
   logic [3:0] same_slot [4];
+  logic [3:0] cache_same;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      cache_same[c] = cache_slot == line_slot[c];
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       same_slot[b][b] <= 1'b1;
       for (int c = 0; c < 4; c++) begin
         if (c != b && first_beat && free_index == 2'(b)) begin
-          same_slot[b][c] <= cache_slot == line_slot[c];
-          same_slot[c][b] <= cache_slot == line_slot[c];
+          same_slot[b][c] <= cache_same[c];
+          same_slot[c][b] <= cache_same[c];
         end
       end
     end
   end
 
+  // Matches of each line against the join slot and the leave slots are kept
+  // as flags, set when either side is written, to keep the slot compares off
+  // the decision path.
+  logic [3:0] join_match;
+  logic [7:0] leave_match [4];
   logic [3:0] line_in_flight;
+  logic       leave_start;
+  logic [2:0] leave_free_index;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      line_in_flight[b] = (join_state != JOIN_IDLE && join_match[b]) || |(leave_valid & leave_match[b]);
+    end
+  end
+
   logic [3:0] line_in_side;
   logic [3:0] line_side_match;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      line_in_flight[b] = join_state != JOIN_IDLE && join_slot == line_slot[b];
-      for (int i = 0; i < 8; i++) begin
-        if (leave_valid[i] && leave_slot[i] == line_slot[b]) begin
-          line_in_flight[b] = 1'b1;
-        end
-      end
-
       line_in_side[b] = (side_count != 2'd0 && side_index[0] == 2'(b)) ||
                         (side_count == 2'd2 && side_index[1] == 2'(b));
 
@@ -330,10 +344,17 @@ module pse_intake (
   // Join target
   // ==========================================================================
 
+  logic [7:0] join_rotation;
   logic [7:0] join_eligible;
   logic [2:0] join_target;
 
-  assign join_eligible = cfg_holders & ~failed_mask & ~join_tried & ~(8'd1 << cfg_node_id);
+  // The failed mask stays unregistered, so a holder is skipped from the
+  // cycle it is declared failed.
+  always_ff @(posedge clk) begin
+    join_rotation <= cfg_holders & ~(8'd1 << cfg_node_id);
+  end
+
+  assign join_eligible = join_rotation & ~failed_mask & ~join_tried;
 
   always_comb begin
     join_target = join_pointer;
@@ -379,42 +400,58 @@ module pse_intake (
   assign out_free  = !out_valid || local_ready;
   assign send_room = alloc_ready && out_free;
 
+  // Line conditions are formed for every buffer in parallel and selected by
+  // position afterwards, to keep the buffer muxes off the decision path.
+  logic       result_usable;
+  logic [3:0] line_valid_entry;
+  logic [3:0] line_open;
+  logic [3:0] line_send_ok;
+  logic [3:0] line_direct_ok;
+  logic [3:0] line_join_ok;
+  logic [3:0] line_park_ok;
+
+  assign result_usable = result_kind == KIND_VALID && !failed_mask[result_holder];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      if (result_here[b]) begin
+        line_valid_entry[b] = result_usable;
+      end else begin
+        line_valid_entry[b] = line_kind[b] == KIND_VALID && !failed_mask[line_holder[b]];
+      end
+      line_open[b]      = line_complete[b] && !line_in_flight[b];
+      line_send_ok[b]   = line_open[b] && line_ready[b] && line_valid_entry[b] && !(line_leave[b] && leave_full);
+      line_direct_ok[b] = line_open[b] && line_ready[b] && !line_valid_entry[b] &&
+                          (line_result_kind[b] != KIND_NONE || line_leave[b]);
+      line_join_ok[b]   = line_open[b] && line_ready[b] && line_result_kind[b] == KIND_NONE && !line_leave[b];
+      line_park_ok[b]   = line_complete[b] &&
+                          (line_in_flight[b] || line_side_match[b] ||
+                           (line_ready[b] && line_result_kind[b] == KIND_NONE && !line_leave[b]));
+    end
+  end
+
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       logic [1:0] b;
-      logic       eligible;
-      logic       valid_entry;
-      b           = side_index[p];
-      eligible    = 2'(p) < side_count && line_complete[b] && !line_in_flight[b] &&
-                    (p == 0 || side_second_free);
-      valid_entry = line_result_kind[b] == KIND_VALID && !failed_mask[line_result_holder[b]];
-      side_send[p]   = eligible && !line_fail[b] && line_ready[b] && valid_entry &&
-                       !(line_leave[b] && leave_full) && send_room;
-      side_direct[p] = eligible && direct_ready &&
-                       (line_fail[b] || (line_ready[b] && !valid_entry &&
-                                         (line_result_kind[b] != KIND_NONE || line_leave[b])));
-      side_join[p]   = eligible && !line_fail[b] && line_ready[b] && line_result_kind[b] == KIND_NONE &&
-                       !line_leave[b] && join_state == JOIN_IDLE;
+      logic       position_ok;
+      b              = side_index[p];
+      position_ok    = 2'(p) < side_count && (p == 0 || side_second_free);
+      side_send[p]   = position_ok && !line_fail[b] && line_send_ok[b] && send_room;
+      side_direct[p] = position_ok && direct_ready && (line_direct_ok[b] || (line_open[b] && line_fail[b]));
+      side_join[p]   = position_ok && !line_fail[b] && line_join_ok[b] && join_state == JOIN_IDLE;
       side_can[p]    = side_send[p] || side_direct[p] || side_join[p];
     end
   end
 
   always_comb begin
     logic [1:0] b;
-    logic       eligible;
-    logic       blocked;
-    logic       valid_entry;
+    logic       head_ok;
     b           = fifo_index[0];
-    eligible    = fifo_count != 2'd0 && line_complete[b];
-    blocked     = line_in_flight[b] || line_side_match[b];
-    valid_entry = line_result_kind[b] == KIND_VALID && !failed_mask[line_result_holder[b]];
-    fifo_park   = eligible && side_count != 2'd2 &&
-                  (blocked || (line_ready[b] && line_result_kind[b] == KIND_NONE && !line_leave[b]));
-    fifo_join   = fifo_park && !blocked && join_state == JOIN_IDLE;
-    fifo_send   = eligible && !blocked && line_ready[b] && valid_entry &&
-                  !(line_leave[b] && leave_full) && send_room;
-    fifo_direct = eligible && !blocked && line_ready[b] && !valid_entry && direct_ready &&
-                  (line_result_kind[b] != KIND_NONE || line_leave[b]);
+    head_ok     = fifo_count != 2'd0;
+    fifo_park   = head_ok && side_count != 2'd2 && line_park_ok[b];
+    fifo_join   = head_ok && side_count != 2'd2 && line_join_ok[b] && !line_side_match[b] && join_state == JOIN_IDLE;
+    fifo_send   = head_ok && line_send_ok[b] && !line_side_match[b] && send_room;
+    fifo_direct = head_ok && line_direct_ok[b] && !line_side_match[b] && direct_ready;
   end
 
   assign join_round_failed = join_state == JOIN_REQ && join_eligible == 8'd0;
@@ -474,16 +511,24 @@ module pse_intake (
     end
   end
 
+  // The output gates open for any free stage with a tag ready, a superset of
+  // the load, to keep the line decision off the gate enables.
+  logic out_header_enable;
+  logic out_data_enable;
+
+  assign out_header_enable = send_room;
+  assign out_data_enable   = send_room && (side_count != 2'd0 || fifo_count != 2'd0);
+
   pse_clock_gate u_out_header_gate (
     .clk         (clk),
-    .enable      (out_load),
+    .enable      (out_header_enable),
     .test_enable (test_mode),
     .gated_clk   (out_header_clk)
   );
 
   pse_clock_gate u_out_data_gate (
     .clk         (clk),
-    .enable      (act_send),
+    .enable      (out_data_enable),
     .test_enable (test_mode),
     .gated_clk   (out_data_clk)
   );
@@ -702,7 +747,7 @@ module pse_intake (
   // Leaves in flight
   // ==========================================================================
 
-  logic [2:0] leave_free_index;
+  assign leave_start = act_send && line_leave[act_index];
 
   always_comb begin
     leave_free_index = '0;
@@ -728,7 +773,7 @@ module pse_intake (
           leave_valid[i] <= 1'b0;
           leave_clear[i] <= 1'b0;
         end
-        if (act_send && line_leave[act_index] && leave_free_index == 3'(i)) begin
+        if (leave_start && leave_free_index == 3'(i)) begin
           leave_valid[i] <= 1'b1;
           leave_clear[i] <= 1'b0;
         end
@@ -736,9 +781,52 @@ module pse_intake (
     end
   end
 
+  // The slot of a new leave is written one cycle late from the registered
+  // buffer index, to keep the line decision off the leave slot enables. The
+  // buffer keeps its slot during that cycle, and no ack or map write can use
+  // the entry yet.
+  logic       leave_pending;
+  logic [2:0] leave_pending_entry;
+  logic [1:0] leave_pending_line;
+
   always_ff @(posedge clk) begin
-    if (act_send && line_leave[act_index]) begin
-      leave_slot[leave_free_index] <= line_slot[act_index];
+    if (!rst_n) begin
+      leave_pending <= 1'b0;
+    end else begin
+      leave_pending <= leave_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    leave_pending_entry <= leave_free_index;
+    leave_pending_line  <= act_index;
+    if (leave_pending) begin
+      leave_slot[leave_pending_entry] <= line_slot[leave_pending_line];
+    end
+  end
+
+  // slot match flags
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (first_beat && free_index == 2'(b)) begin
+        join_match[b] <= act_start_join ? cache_same[act_index] : cache_slot == join_slot;
+        for (int i = 0; i < 8; i++) begin
+          if (leave_start && leave_free_index == 3'(i)) begin
+            leave_match[b][i] <= cache_same[act_index];
+          end else if (leave_pending && leave_pending_entry == 3'(i)) begin
+            leave_match[b][i] <= cache_same[leave_pending_line];
+          end else begin
+            leave_match[b][i] <= cache_slot == leave_slot[i];
+          end
+        end
+      end else begin
+        if (act_start_join) begin
+          join_match[b] <= same_slot[b][act_index];
+        end
+        if (leave_start) begin
+          leave_match[b][leave_free_index] <= same_slot[b][act_index];
+        end
+      end
     end
   end
 
@@ -790,7 +878,7 @@ module pse_intake (
           line_leave[b]    <= line_leave[b] || cache_leave;
           line_complete[b] <= cache_last;
         end
-        if (join_round_failed && line_in_side[b] && line_slot[b] == join_slot) begin
+        if (join_round_failed && line_in_side[b] && join_match[b]) begin
           line_fail[b] <= 1'b1;
         end
       end

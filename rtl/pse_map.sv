@@ -61,7 +61,8 @@ module pse_map (
   logic        read_lookup;
   logic        read_modify;
   logic        read_clear;
-  logic [10:0] read_slot;
+  logic [10:0] read_lookup_slot;
+  logic [10:0] read_modify_slot;
 
   // decoded entry, registered
   logic        decoded_lookup;
@@ -211,11 +212,14 @@ module pse_map (
     end
   end
 
+  // Both slot candidates of a read are registered and chosen by the read
+  // kind a cycle later, to keep the late lookup_valid off the slot flops.
   always_ff @(posedge clk) begin
-    read_clear    <= clear_pending;
-    read_slot     <= ram_addr;
-    decoded_clear <= read_clear;
-    decoded_slot  <= read_slot;
+    read_clear       <= clear_pending;
+    read_lookup_slot <= lookup_slot;
+    read_modify_slot <= clear_pending ? clear_slot : sweep_slot;
+    decoded_clear    <= read_clear;
+    decoded_slot     <= read_lookup ? read_lookup_slot : read_modify_slot;
   end
 
   // decoded entry register

@@ -485,19 +485,37 @@ module pse_member (
   logic       purge_odd_hit;
   logic       purge_found;
 
-  assign scan_evaluate  = s2_scan & (s2_scan_mode == scan_mode) & (scan_mode == scan_mode_last);
   assign even_members   = member_valid(corrected[0]);
   assign odd_members    = member_valid(corrected[1]);
   assign even_usable    = !double_error[0];
   assign odd_usable     = !double_error[1];
 
-  assign join_even_free = even_usable & !even_members[join_current];
-  assign join_odd_free  = odd_usable & !odd_members[join_current];
+  // The position flags of a scanned row are registered, and the scan
+  // decision is taken from them one cycle later.
+  logic       scan_done;
+  logic [1:0] scan_done_mode;
+  logic [7:0] scan_done_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_done <= 1'b0;
+    end else begin
+      scan_done <= s2_scan;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scan_done_mode <= s2_scan_mode;
+    scan_done_row  <= s2_scan_row;
+    join_even_free <= even_usable & !even_members[join_current];
+    join_odd_free  <= odd_usable & !odd_members[join_current];
+    purge_even_hit <= even_usable & even_members[purge_target];
+    purge_odd_hit  <= odd_usable & odd_members[purge_target];
+  end
+
+  assign scan_evaluate  = scan_done & (scan_done_mode == scan_mode) & (scan_mode == scan_mode_last);
   assign join_found     = scan_evaluate & (scan_mode == SCAN_JOIN) & (join_even_free | join_odd_free);
   assign join_found_odd = (join_prefer_odd & (join_eval_left == 9'd256)) ? join_odd_free : !join_even_free;
-
-  assign purge_even_hit = even_usable & even_members[purge_target];
-  assign purge_odd_hit  = odd_usable & odd_members[purge_target];
   assign purge_found    = scan_evaluate & (scan_mode == SCAN_PURGE) & (purge_even_hit | purge_odd_hit);
 
   // Forward selection. A read can miss only the writes of the two cycles
@@ -737,19 +755,36 @@ module pse_member (
   end
 
   // next pending node after the last one served
+  logic       join_search;
+  logic [2:0] join_search_node;
   logic       join_waiting;
   logic [2:0] join_next;
+  logic       join_start;
 
   always_comb begin
-    join_waiting  = 1'b0;
-    join_next = join_last;
+    join_search      = 1'b0;
+    join_search_node = join_last;
     for (int i = 1; i <= 8; i++) begin
-      if (!join_waiting & join_pending[3'(join_last + i[2:0])]) begin
-        join_waiting  = 1'b1;
-        join_next = 3'(join_last + i[2:0]);
+      if (!join_search & join_pending[3'(join_last + i[2:0])]) begin
+        join_search      = 1'b1;
+        join_search_node = 3'(join_last + i[2:0]);
       end
     end
   end
+
+  // The choice is registered. A node whose response went out in the same
+  // cycle is caught by checking its pending bit again at the start.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      join_waiting <= 1'b0;
+      join_next    <= 3'd0;
+    end else begin
+      join_waiting <= join_search;
+      join_next    <= join_search_node;
+    end
+  end
+
+  assign join_start = (join_state == JOIN_IDLE) & init_done & join_waiting & join_pending[join_next];
 
   // ==========================================================================
   // Join sequence
@@ -772,7 +807,7 @@ module pse_member (
     end else begin
       case (join_state)
         JOIN_IDLE: begin
-          if (init_done & join_waiting) begin
+          if (join_start) begin
             join_state <= JOIN_SCAN;
             join_last  <= join_next;
           end
@@ -821,7 +856,7 @@ module pse_member (
   end
 
   always_ff @(posedge clk) begin
-    if ((join_state == JOIN_IDLE) & init_done & join_waiting) begin
+    if (join_start) begin
       join_current    <= join_next;
       join_eval_row   <= join_pointer[join_next][8:1];
       join_eval_left  <= 9'd256;
@@ -831,7 +866,7 @@ module pse_member (
       join_eval_row  <= join_pointer[join_current][8:1];
       join_eval_left <= 9'd256;
     end else if (join_found) begin
-      join_stripe <= {s2_scan_row, join_found_odd};
+      join_stripe <= {scan_done_row, join_found_odd};
     end else if (scan_evaluate & (scan_mode == SCAN_JOIN)) begin
       join_eval_row  <= join_eval_row + 8'd1;
       join_eval_left <= join_eval_left - 9'd1;
@@ -923,7 +958,7 @@ module pse_member (
       purge_eval_row  <= 8'd0;
       purge_eval_left <= 9'd256;
     end else if (purge_found) begin
-      purge_stripe <= {s2_scan_row, !purge_even_hit};
+      purge_stripe <= {scan_done_row, !purge_even_hit};
     end else if (scan_evaluate & (scan_mode == SCAN_PURGE)) begin
       purge_eval_row  <= purge_eval_row + 8'd1;
       purge_eval_left <= purge_eval_left - 9'd1;

@@ -193,35 +193,73 @@ module pse_peer_tx #(
     logic [255:0] remaining;
     logic [7:0]   node_any;
     logic [4:0]   node_lowest [8];
+    logic [31:0]  node_lowest_hot [8];
     logic [7:0]   node_grant;
     logic [4:0]   grant_tag;
+    logic [31:0]  grant_tag_hot;
+    logic [7:0]   fresh_node_hot;
+    logic [31:0]  fresh_tag_hot;
+    logic [7:0]   pick_node_hot;
+    logic [31:0]  pick_tag_hot;
+    logic [7:0]   offer_node_hot;
+    logic [31:0]  offer_tag_hot;
 
     assign offer_valid[s] = pick_valid[s] | fresh_valid[s];
     assign offer_index[s] = pick_valid[s] ? pick_index[s] : fresh_index[s];
 
+    // The offer is also kept in one-hot form, so the offer mask needs no
+    // 256-way decode ahead of the next pick.
+    assign offer_node_hot = pick_valid[s] ? pick_node_hot : fresh_node_hot;
+    assign offer_tag_hot  = pick_valid[s] ? pick_tag_hot : fresh_tag_hot;
+
     always_comb begin
-      offer_mask = '0;
-      offer_mask[offer_index[s]] = offer_valid[s];
+      for (int n = 0; n < 8; n++) begin
+        offer_mask[32*n +: 32] = offer_tag_hot & {32{offer_valid[s] & offer_node_hot[n]}};
+      end
     end
 
     // The next pick assumes that the current offer is taken. An offer that
     // is not taken stays in the map and is picked again one cycle later.
     assign remaining = ack_map[s] & ~offer_mask;
 
+    // Whether a node keeps a request after the offer is formed for both
+    // offer sources from the map alone, so the offer select comes last.
     always_comb begin
       for (int n = 0; n < 8; n++) begin
-        node_any[n]    = remaining[32*n +: 32] != 32'd0;
-        node_lowest[n] = lowest32(remaining[32*n +: 32]);
+        logic map_any;
+        logic pick_rest;
+        logic fresh_rest;
+        map_any    = ack_map[s][32*n +: 32] != 32'd0;
+        pick_rest  = (ack_map[s][32*n +: 32] & ~pick_tag_hot) != 32'd0;
+        fresh_rest = (ack_map[s][32*n +: 32] & ~fresh_tag_hot) != 32'd0;
+        if (pick_node_hot[n]) begin
+          node_any[n] = pick_rest;
+        end else if (!pick_valid[s] && fresh_node_hot[n]) begin
+          node_any[n] = fresh_rest;
+        end else begin
+          node_any[n] = map_any;
+        end
+        node_lowest[n]     = lowest32(remaining[32*n +: 32]);
+        node_lowest_hot[n] = remaining[32*n +: 32] & (~remaining[32*n +: 32] + 32'd1);
       end
     end
 
     assign node_grant = grant_round_robin(node_any, pick_first[s]);
 
     always_comb begin
-      grant_tag = '0;
+      grant_tag     = '0;
+      grant_tag_hot = '0;
       for (int n = 0; n < 8; n++) begin
-        grant_tag = grant_tag | (node_lowest[n] & {5{node_grant[n]}});
+        grant_tag     = grant_tag | (node_lowest[n] & {5{node_grant[n]}});
+        grant_tag_hot = grant_tag_hot | (node_lowest_hot[n] & {32{node_grant[n]}});
       end
+    end
+
+    always_ff @(posedge clk) begin
+      fresh_node_hot <= {7'd0, fresh_next[s]} << fresh_next_index[s][7:5];
+      fresh_tag_hot  <= 32'd1 << fresh_next_index[s][4:0];
+      pick_node_hot  <= node_grant;
+      pick_tag_hot   <= grant_tag_hot;
     end
 
     always_ff @(posedge clk) begin
@@ -417,7 +455,7 @@ module pse_peer_tx #(
   end
 
   assign source_grant = grant_round_robin(source_request, source_first) & {8{queue_room}};
-  assign queue_write  = source_grant != 8'd0;
+  assign queue_write  = queue_room & (source_request != 8'd0);
   // The intake raises local_valid only after it sees local_ready, so the
   // ready is the grant that local would get if it asked.
   logic [7:0] local_view;
@@ -444,7 +482,6 @@ module pse_peer_tx #(
   logic [8:0]   write_second_arg;
   logic [255:0] write_low;
   logic [255:0] write_high;
-  logic         write_two_beats;
   logic         local_delta;
   logic [2:0]   join_node;
   logic [42:0]  join_fields;
@@ -481,7 +518,6 @@ module pse_peer_tx #(
     write_second_arg = '0;
     write_low        = '0;
     write_high       = '0;
-    write_two_beats  = 1'b0;
     if (source_grant[SOURCE_LOCAL]) begin
       write_node = local_node;
       if (local_delta) begin
@@ -490,7 +526,6 @@ module pse_peer_tx #(
         write_second_arg = {local_leave, 3'd0, local_tag};
         write_low        = local_data[255:0];
         write_high       = local_data[511:256];
-        write_two_beats  = 1'b1;
       end else begin
         write_type = TYPE_JOIN_REQ;
         write_arg  = {4'd0, local_tag};
@@ -525,7 +560,6 @@ module pse_peer_tx #(
         write_type      = TYPE_RBLD_DATA;
         write_low       = rebuild_word[255:0];
         write_high      = rebuild_word[511:256];
-        write_two_beats = 1'b1;
       end
     end
   end
@@ -545,8 +579,14 @@ module pse_peer_tx #(
   logic [DEPTH-1:0] low_clk;
   logic [DEPTH-1:0] high_clk;
 
-  assign low_enable  = write_pointer & {DEPTH{queue_write}};
-  assign high_enable = write_pointer & {DEPTH{queue_write & write_two_beats}};
+  logic two_beat_request;
+
+  // The high half is enabled whenever a two-beat source asks, even when a
+  // one-beat message wins the grant, to keep the arbiter off the clock gate
+  // enable. A one-beat entry never reads its high half.
+  assign two_beat_request = (local_valid & local_delta) | (rebuild_ready & !rebuild_data_sent);
+  assign low_enable       = write_pointer & {DEPTH{queue_write}};
+  assign high_enable      = write_pointer & {DEPTH{queue_room & two_beat_request}};
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     pse_clock_gate u_gate_low (

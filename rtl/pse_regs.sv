@@ -600,9 +600,33 @@ module pse_regs (
   logic [511:0] rebuild_parity;
   logic [114:0] rebuild_member;
 
+  // A response is registered before it is matched, because the fields come
+  // from the peer dispatch late in the cycle.
+  logic         response_valid;
+  logic [1:0]   response_kind;
+  logic [2:0]   response_holder;
+  logic [8:0]   response_stripe;
+  logic [255:0] response_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_valid <= 1'b0;
+    end else begin
+      response_valid <= rbld_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    response_kind   <= rbld_rsp_kind;
+    response_holder <= rbld_rsp_holder;
+    response_stripe <= rbld_rsp_stripe;
+    response_data   <= rbld_rsp_data;
+  end
+
   assign rebuild_match  = rebuild_busy & !rreq_valid
-                        & (rbld_rsp_holder == rreq_holder) & (rbld_rsp_stripe == rreq_stripe)
-                        & (rbld_rsp_kind == rebuild_expect);
+                        & (response_holder == rreq_holder) & (response_stripe == rreq_stripe)
+                        & (response_kind == rebuild_expect);
+  assign rebuild_protocol_error = response_valid & !rebuild_match;
   assign rebuild_cancel = start_fail & rebuild_busy & (request_argument[2:0] == rreq_holder);
 
   always_ff @(posedge clk) begin
@@ -611,11 +635,9 @@ module pse_regs (
       rebuild_busy           <= 1'b0;
       rebuild_error          <= 1'b0;
       rebuild_expect         <= 2'd0;
-      rebuild_protocol_error <= 1'b0;
       rebuild_done           <= 1'b0;
     end else begin
-      rebuild_protocol_error <= rbld_rsp_valid & !rebuild_match;
-      rebuild_done           <= (rbld_rsp_valid & rebuild_match & (rbld_rsp_kind == 2'd2)) | rebuild_cancel;
+      rebuild_done           <= (response_valid & rebuild_match & (response_kind == 2'd2)) | rebuild_cancel;
       if (start_rebuild) begin
         rreq_valid <= 1'b1;
       end else if (rreq_ready) begin
@@ -628,11 +650,11 @@ module pse_regs (
       end else if (rebuild_cancel) begin
         rebuild_busy  <= 1'b0;
         rebuild_error <= 1'b1;
-      end else if (rbld_rsp_valid & rebuild_match) begin
+      end else if (response_valid & rebuild_match) begin
         rebuild_expect <= rebuild_expect + 2'd1;
-        if (rbld_rsp_kind == 2'd2) begin
+        if (response_kind == 2'd2) begin
           rebuild_busy  <= 1'b0;
-          rebuild_error <= rbld_rsp_data[112] | rbld_rsp_data[113];
+          rebuild_error <= response_data[112] | response_data[113];
         end
       end
     end
@@ -646,11 +668,11 @@ module pse_regs (
   end
 
   always_ff @(posedge clk) begin
-    if (rbld_rsp_valid & rebuild_match) begin
-      case (rbld_rsp_kind)
-        2'd0:    rebuild_parity[255:0]   <= rbld_rsp_data;
-        2'd1:    rebuild_parity[511:256] <= rbld_rsp_data;
-        default: rebuild_member          <= rbld_rsp_data[114:0];
+    if (response_valid & rebuild_match) begin
+      case (response_kind)
+        2'd0:    rebuild_parity[255:0]   <= response_data;
+        2'd1:    rebuild_parity[511:256] <= response_data;
+        default: rebuild_member          <= response_data[114:0];
       endcase
     end
   end
@@ -677,14 +699,8 @@ module pse_regs (
   logic [31:0] counter_timeout;
   logic [31:0] counter_lost;
 
-  function automatic logic [2:0] ones(input logic [3:0] bits);
-    ones = {2'd0, bits[0]} + {2'd0, bits[1]} + {2'd0, bits[2]} + {2'd0, bits[3]};
-  endfunction
-
-  function automatic logic [31:0] saturating_add(input logic [31:0] count, input logic [2:0] increment);
-    logic [32:0] sum;
-    sum = {1'b0, count} + {30'd0, increment};
-    saturating_add = sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+  function automatic logic [2:0] ones(input logic [4:0] bits);
+    ones = {2'd0, bits[0]} + {2'd0, bits[1]} + {2'd0, bits[2]} + {2'd0, bits[3]} + {2'd0, bits[4]};
   endfunction
 
   always_ff @(posedge clk) begin
@@ -697,9 +713,9 @@ module pse_regs (
       count_timeout          <= 1'b0;
       count_lost             <= 2'd0;
     end else begin
-      count_protocol         <= ones(ev_protocol);
-      count_corrected        <= ones(ev_ecc_corrected);
-      count_uncorrectable    <= ones(ev_ecc_uncorrectable);
+      count_protocol         <= ones({rebuild_protocol_error, ev_protocol});
+      count_corrected        <= ones({1'b0, ev_ecc_corrected});
+      count_uncorrectable    <= ones({1'b0, ev_ecc_uncorrectable});
       count_error_ack        <= ev_error_ack_sent;
       count_error_completion <= ev_error_completion;
       count_timeout          <= ev_timeout;
@@ -707,25 +723,57 @@ module pse_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      counter_protocol         <= 32'd0;
-      counter_corrected        <= 32'd0;
-      counter_uncorrectable    <= 32'd0;
-      counter_error_ack        <= 32'd0;
-      counter_error_completion <= 32'd0;
-      counter_timeout          <= 32'd0;
-      counter_lost             <= 32'd0;
-    end else begin
-      counter_protocol         <= saturating_add(counter_protocol, count_protocol + {2'd0, rebuild_protocol_error});
-      counter_corrected        <= saturating_add(counter_corrected, count_corrected);
-      counter_uncorrectable    <= saturating_add(counter_uncorrectable, count_uncorrectable);
-      counter_error_ack        <= saturating_add(counter_error_ack, {2'd0, count_error_ack});
-      counter_error_completion <= saturating_add(counter_error_completion, {2'd0, count_error_completion});
-      counter_timeout          <= saturating_add(counter_timeout, {2'd0, count_timeout});
-      counter_lost             <= saturating_add(counter_lost, {1'b0, count_lost});
+  // Each counter is split after bit 7. The upper part and its successor are
+  // both held in registers, so a carry out of the low byte only selects
+  // between them and no 32-bit carry chain is left in one cycle.
+  logic [2:0]  increment [7];
+  logic [31:0] counter   [7];
+
+  assign increment[0] = count_protocol;
+  assign increment[1] = count_corrected;
+  assign increment[2] = count_uncorrectable;
+  assign increment[3] = {2'd0, count_error_ack};
+  assign increment[4] = {2'd0, count_error_completion};
+  assign increment[5] = {2'd0, count_timeout};
+  assign increment[6] = {1'b0, count_lost};
+
+  for (genvar n = 0; n < 7; n++) begin : g_counter
+    logic [7:0]  low;
+    logic [23:0] high;
+    logic [23:0] high_next;
+    logic        high_full;
+    logic [8:0]  low_sum;
+
+    assign low_sum = {1'b0, low} + {6'd0, increment[n]};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        low       <= 8'd0;
+        high      <= 24'd0;
+        high_next <= 24'd1;
+        high_full <= 1'b0;
+      end else if (low_sum[8] & high_full) begin
+        low <= 8'hFF;
+      end else if (low_sum[8]) begin
+        low       <= low_sum[7:0];
+        high      <= high_next;
+        high_next <= high_next + 24'd1;
+        high_full <= high_next == 24'hFF_FFFF;
+      end else begin
+        low <= low_sum[7:0];
+      end
     end
+
+    assign counter[n] = {high, low};
   end
+
+  assign counter_protocol         = counter[0];
+  assign counter_corrected        = counter[1];
+  assign counter_uncorrectable    = counter[2];
+  assign counter_error_ack        = counter[3];
+  assign counter_error_completion = counter[4];
+  assign counter_timeout          = counter[5];
+  assign counter_lost             = counter[6];
 
   // ==========================================================================
   // Main domain: events for the status poll
@@ -734,7 +782,7 @@ module pse_regs (
   logic [6:0] events_now;
   logic [6:0] events_held;
 
-  assign events_now[EV_PROTOCOL]      = (count_protocol != 3'd0) | rebuild_protocol_error;
+  assign events_now[EV_PROTOCOL]      = count_protocol != 3'd0;
   assign events_now[EV_CORRECTED]     = count_corrected != 3'd0;
   assign events_now[EV_UNCORRECTABLE] = count_uncorrectable != 3'd0;
   assign events_now[EV_TIMEOUT]       = count_timeout;

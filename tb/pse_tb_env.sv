@@ -135,6 +135,12 @@ class pse_tb_env;
     longint due;
   } hub_ack_t;
 
+  typedef struct {
+    int holder;
+    int tag;
+    bit error;
+  } held_ack_t;
+
   hub_message_t hub_queue [$];
   hub_ack_t     ack_queue [$];
   hub_message_t tx_current;
@@ -175,7 +181,7 @@ class pse_tb_env;
   int           join_last_node = -1;
   longint       ack_not_before = 0;
   int           mixed_phase = 0;
-  hub_ack_t     mixed_held [int];
+  held_ack_t    mixed_held [int];
   int           deltas_seen = 0;
 
   longint       delta_hi_cycle [NODES][TAGS];
@@ -368,7 +374,7 @@ class pse_tb_env;
     if (ack_mode[node] == MODE_SILENT)
       return;
     if (ack_mode[node] == MODE_MIXED) begin
-      mixed_held[tag] = '{holder: node, tag: tag, due: (tag + mixed_phase) % 3 == 0 && !leave};
+      mixed_held[tag] = '{holder: node, tag: tag, error: (tag + mixed_phase) % 3 == 0 && !leave};
       return;
     end
     if (ack_mode[node] == MODE_ERROR) begin
@@ -1159,6 +1165,15 @@ class pse_tb_env;
     wait_quiet("lines behind a leave");
     check(join_requests_seen - requests == 2,
           $sformatf("%0d JOIN_REQs after two leaves", join_requests_seen - requests));
+
+    // a line right behind its leave, from each entry of the line FIFO
+    for (int k = 0; k < 8; k++) begin
+      for (int i = 0; i < k; i++)
+        send_line(11);
+      send_line(12, 1'b1);
+      send_line(12);
+      wait_quiet($sformatf("line right behind its leave after %0d lines", k));
+    end
     ack_delay_min = 2;
     ack_delay_max = 6;
 
@@ -1677,7 +1692,7 @@ class pse_tb_env;
     configure();
   endtask
 
-  // lines wait until tags_busy lines hold a tag
+  // wait until count lines hold a tag
   task wait_tags_busy(int count, string where);
     int waited;
     waited = 0;
@@ -1835,19 +1850,19 @@ class pse_tb_env;
     foreach (mixed_held[t])
       tags.push_back(t);
     foreach (tags[i]) begin
-      hub_ack_t held;
+      held_ack_t held;
       held = mixed_held[tags[i]];
-      if (held.due) begin
+      if (held.error) begin
         message = blank_message();
         message.header0 = make_header(TYPE_NONE, held.holder[2:0], 9'h100, 1'b1, held.holder[2:0], held.tag[4:0]);
         hub_queue.push_back(message);
       end else begin
         good.push_back(i);
       end
-      if (good.size() == 2 || (good.size() == 1 && (held.due || i == tags.size() - 1))) begin
+      if (good.size() == 2 || (good.size() == 1 && (held.error || i == tags.size() - 1))) begin
         hub_delta(carrier_node, carrier_stripe);
         foreach (good[g]) begin
-          hub_ack_t pick;
+          held_ack_t pick;
           pick = mixed_held[tags[good[g]]];
           if (g == 0)
             hub_queue[$].header0[8:0] = {1'b1, pick.holder[2:0], pick.tag[4:0]};
