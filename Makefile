@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: all grade synth floorplan place gplace flow-reports check-grade check-floorplan \
-        ci-flow ci clean-flow bench sim depth-rate signoff FORCE
+        ci-flow ci clean-flow bench sim depth-rate four-state slvt-share FORCE
 
 all: place
 
@@ -143,7 +143,7 @@ ci-flow: check-grade $(RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory check-floorplan
 	signoff run signoff/pse.toml --early $(RESULTS)/3_3_place_gp.odb
 
-ci: bench ci-flow
+ci: bench four-state ci-flow
 
 # ============================================================================
 # Model, bench and sign-off
@@ -179,3 +179,15 @@ depth-rate:
 	$(MAKE) --no-print-directory DEPTH=3 $(SIM_DIR)/depth3/Vpse_tb
 	$(PYTHON_EXE) scripts/depth_rate.py $(SIM_DIR)/depth3/Vpse_tb 2.67
 	! $(PYTHON_EXE) scripts/depth_rate.py $(SIM_DIR)/depth3/Vpse_tb 2.00
+
+# No control output may be unknown after reset (Icarus, four-state)
+four-state:
+	scripts/four_state.sh
+	! scripts/four_state.sh --bench tests/cases/four_state_undriven_reset_tb.sv
+
+# SLVT share of the placed cells, at most 32 %
+slvt-share: $(RESULTS)/3_place.odb
+	CHECK_ODB=$(RESULTS)/3_place.odb $(OPENROAD_RUN) scripts/slvt_share.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_ODB=$(RESULTS)/3_place.odb CHECK_OUTPUT=$(FLOW_WORK)/slvt_share_bad.odb \
+	    $(OPENROAD_RUN) tests/cases/slvt_share_bad.tcl
+	! CHECK_ODB=$(FLOW_WORK)/slvt_share_bad.odb $(OPENROAD_RUN) scripts/slvt_share.tcl

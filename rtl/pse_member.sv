@@ -933,9 +933,12 @@ module pse_member (
           end
         end
         PURGE_OP_WAIT: begin
-          if (purge_op_done) begin
-            purge_state     <= s4_write ? PURGE_NOTICE : PURGE_SCAN;
-            purge_remaining <= s4_write ? member_valid(purge_entry) & ~(8'd1 << purge_target) : 8'd0;
+          if (purge_op_done & s4_write) begin
+            purge_state     <= PURGE_NOTICE;
+            purge_remaining <= member_valid(purge_entry) & ~(8'd1 << purge_target);
+          end else if (purge_op_done) begin
+            purge_state     <= PURGE_SCAN;
+            purge_remaining <= 8'd0;
           end
         end
         PURGE_NOTICE: begin
