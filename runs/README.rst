@@ -30,6 +30,16 @@ the flow's own timing at the stage reached.
      - not routed
      - 15,997
      - `place-1 <place-1.rst>`_
+   * - place-2
+     - 5b3b8e7
+     - detailed placement
+     - -699.3
+     - -1,456,674
+     - -10.5
+     - 0.099 (global placement)
+     - not routed
+     - 16,377
+     - `place-2 <place-2.rst>`_
 
 The bench figures come from ``signoff run signoff/pse.toml --only
 lock,design,bench`` on commit 9de2f12: local and peer 2.000 cycles per line and an

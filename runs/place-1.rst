@@ -58,11 +58,11 @@ Fix that followed
 =================
 
 The intake now sends each message from a registered stage, and the transmit
-unit's ready depends on its own state only. Tag allocation leaves the long path.
-The delta reaches the banks from a register in peer_rx one cycle after the start,
-which the bank needs only at the end of RD, and the bank's own copy of the delta
-at IS is removed. The member, register file and map paths were shortened by
-registering their decisions.
+unit's ready depends on its own state only. The next free tag is picked a cycle
+ahead. The delta reaches the banks from a register in peer_rx one cycle after the
+start, and the bank's own copy of the delta at IS is removed. The member,
+register file and map decisions were registered where the contract's cycle
+numbers allowed it. Run place-2 has the result.
 
 Not checked in this run: clock tree, routing, antennas, IR drop, DRC and LVS.
 Test nets (``test_mode``, ``scan_en``) were not buffered, because the flow holds

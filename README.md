@@ -8,33 +8,36 @@ write-back pipeline. It is one flat level, `pse`, with 13 SRAM macros, built on
 ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C with a ten-year aging derate.
 
 The design is **not signed off**. The RTL passes its bench, and the full-size
-design has been placed once, with the worst setup slack 1.27 ns short of the
-period. Routing and the whole sign-off run have not been done yet.
+design has been placed twice. At the second placement the worst setup slack is
+still 0.70 ns short of the period. Routing and the whole sign-off run have not
+been done yet.
 
-![Placement of the first full-size run](runs/place/layout.png)
+![Placement of run place-2](runs/place2/layout.png)
 
 ## Targets and results
 
-The figures below come from commit c5fa780 and earlier, each from the run named.
+The figures below come from the runs named; the records are in `runs/`. Run
+place-2 and the `make ci` figures are on commit 5b3b8e7.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock at SS aged | 1.0 GHz, WNS >= 0 | WNS -1265.1 ps at placement (not routed) | place-1 |
-| Placed slack within 5% of the period (trial netlist) | WNS >= -50 ps | -1265.1 ps, missed | place-1 |
+| Main clock at SS aged | 1.0 GHz, WNS >= 0 | WNS -699.3 ps at placement (not routed) | place-2 |
+| Placed slack within 5% of the period (trial netlist) | WNS >= -50 ps | -699.3 ps, missed (-1265.1 ps at place-1) | place-2 |
 | Local delta rate | <= 2.0 cycles per line | 2.000 | bench, workload |
 | Peer update rate | <= 2.0 cycles per line | 2.000 | bench, workload |
 | Acknowledgment latency | <= 10 cycles | 9 | bench, latency |
 | Peer rate at depth 3 | 2.67 cycles per line (derived) | 2.667 | make depth-rate |
-| Placed cells | about 50,000 (estimate) | 102,312 at depth 4 | place-1 |
-| Utilization at the floorplan | 52 % | 51.5 % | place-1 |
-| Outline | 2:1 rectangle | 171.45 x 342.90 um core | place-1 |
-| Scan | 32 balanced chains | 32 chains of 647 or 648 flops | place-1 |
-| Hold, fast corner | >= 0 | -12.2 ps before the clock tree | place-1 |
-| Bench coverage | 90 % lines and branches | passed | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 19 of 30, control passed | signoff mutants |
-| SLVT share | <= 32 % of cells | not measured | none |
+| Placed cells | about 50,000 (estimate) | 105,532 at depth 4 | place-2 |
+| Utilization at the floorplan | 52 % | 51.5 % | place-2 |
+| Outline | 2:1 rectangle | 172.75 x 345.33 um core, aspect 1.999 | place-2 |
+| Scan | 32 balanced chains | 32 chains of 670 or 671 flops | place-2 |
+| Hold, fast corner | >= 0 | -10.5 ps before the clock tree | place-2 |
+| SLVT share | <= 32 % of cells | 0.00 % | place-2, scripts/slvt_share.tcl |
+| No control output unknown after reset | none | none | make four-state |
+| Bench coverage | 90 % lines and branches | passed | make ci, signoff coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 24 of 30, control passed | make ci, signoff mutants |
 | Static IR drop | <= 3 % per rail | not measured | none |
-| Maximum transition | 75 ps data, 45 ps clock | not met at placement | place-1 |
+| Maximum transition | 75 ps data, 45 ps clock | not met at placement | place-2 |
 | Clock routing on M6 and M7 | every net ahead of the last buffer | not routed | none |
 | DRC, LVS, antennas | clean | not run | none |
 
@@ -51,10 +54,12 @@ command, which the project needs), Yosys, OpenROAD with ORFS in
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` with an empty home folder |
-| `make ci` | bench, coverage and mutants through `signoff`, then the flow through global placement, its checks and `signoff run --early` |
+| `make ci` | bench, coverage and mutants through `signoff`, the four-state check, then the flow through global placement, its checks and `signoff run --early` |
 | `make bench` | `signoff run signoff/pse.toml --only lock,design,bench,coverage,mutants` |
 | `make sim` | the twelve bench runs in Verilator alone |
 | `make depth-rate` | the workload at depth 3 (2.67 cycles per line expected) |
+| `make four-state` | Icarus from reset: no control output may be X or Z |
+| `make slvt-share` | the SLVT share of the placed cells |
 | `make model` | the two Murphi models (Debian package rumur; about six minutes; outside CI) |
 | `make place` | synthesis, floorplan, power grid and placement |
 | `make flow-reports` | the pictures and report excerpts in `runs/place/` |
@@ -69,7 +74,7 @@ command, which the project needs), Yosys, OpenROAD with ORFS in
 | `tb/`, `model/` | the self-checking testbench, the reference model and the Murphi models |
 | `constraints/` | the SDC of the modes `func` and `shift` |
 | `flow/` | synthesis, grade set-up, floorplan, power grid, scan and placement scripts |
-| `scripts/` | own checks (grade, floorplan, depth rate) |
+| `scripts/` | own checks (grade, floorplan, depth rate, four-state, SLVT share) |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface and design review |
 | `runs/` | run records, pictures and report excerpts |
@@ -77,7 +82,8 @@ command, which the project needs), Yosys, OpenROAD with ORFS in
 ## Open items
 
 Each miss stands in `signoff/pending`. The main ones are the setup slack (the
-RTL's handshake between the intake and the peer transmit unit set the first
-placement), the cell count, mutants at 19 of 30, and everything after placement:
-clock tree, routing, the whole sign-off run, the own scan-shift, four-state and
-clock-route scripts, and RTL freeze.
+credit return, the acknowledgment path into the tag table and the row address
+to the bank macros each cross the die in one cycle), the cell count, mutants at
+24 of 30, the purge's flush of queued messages found by the protocol model, and
+everything after placement: clock tree, routing, the whole sign-off run, the own
+scan-shift, clock-route and IR scripts, and RTL freeze.
