@@ -227,6 +227,7 @@ module pse #(
   logic         rreq_ready;
   logic [2:0]   rreq_holder;
   logic [8:0]   rreq_stripe;
+  logic         rreq_sent;
 
   logic         fail_valid;
   logic [2:0]   fail_holder;
@@ -636,6 +637,8 @@ module pse #(
   // Register file
   // ==========================================================================
 
+  assign rreq_sent = peer_out_valid & (peer_out_header[23:21] == 3'd5);
+
   pse_regs u_regs (
     .apb_pclk             (apb_pclk),
     .apb_rst_n            (apb_rst_n),
@@ -669,6 +672,7 @@ module pse #(
     .purge_node           (purge_node),
     .rreq_valid           (rreq_valid),
     .rreq_ready           (rreq_ready),
+    .rreq_sent            (rreq_sent),
     .rreq_holder          (rreq_holder),
     .rreq_stripe          (rreq_stripe),
     .sweep_busy           (sweep_busy),

@@ -42,6 +42,7 @@ module pse_regs (
   output logic [2:0]   purge_node,
   output logic         rreq_valid,
   input  logic         rreq_ready,
+  input  logic         rreq_sent,
   output logic [2:0]   rreq_holder,
   output logic [8:0]   rreq_stripe,
   input  logic         sweep_busy,
@@ -500,6 +501,7 @@ module pse_regs (
   logic        rebuild_busy;
   logic        rebuild_error;
   logic        rebuild_cancel;
+  logic        rreq_pending;
   logic        command_done;
 
   assign request_is_command = request_word[32];
@@ -560,6 +562,18 @@ module pse_regs (
     end
   end
 
+  // The request ends when its header leaves on peer_out, not when the
+  // transmit queue takes it, because the queue waits for a hub credit.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rreq_pending <= 1'b0;
+    end else if (start_rebuild) begin
+      rreq_pending <= 1'b1;
+    end else if (rreq_sent) begin
+      rreq_pending <= 1'b0;
+    end
+  end
+
   // A command that starts a sweep is running until the sweep's busy is low.
   // The busy of the unit rises a few cycles after the command pulse, so a
   // short grace count covers that gap.
@@ -583,7 +597,7 @@ module pse_regs (
       purge_running <= purge_running_next;
       fail_grace    <= start_fail ? 2'd3 : fail_grace - {1'b0, fail_grace != 2'd0};
       purge_grace   <= start_purge ? 2'd3 : purge_grace - {1'b0, purge_grace != 2'd0};
-      command_done  <= start_restore | start_clear_lost
+      command_done  <= start_restore | start_clear_lost | (rreq_pending & rreq_sent)
                      | (fail_running & !fail_running_next)
                      | (purge_running & !purge_running_next);
     end
@@ -800,7 +814,7 @@ module pse_regs (
     end
   end
 
-  assign poll_answer = {events_held | events_now, fail_running | purge_running, rebuild_busy, rebuild_error};
+  assign poll_answer = {events_held | events_now, fail_running | purge_running | rreq_pending, rebuild_busy, rebuild_error};
 
   // ==========================================================================
   // Main domain: read data

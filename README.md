@@ -80,7 +80,7 @@ command, which the project needs), Yosys, OpenROAD with ORFS in
 | `make signoff` | every result rebuilt from the committed files to GDS, the whole `signoff run signoff/pse.toml`, then the own checks, each with its verdict (hours; outside CI) |
 | `make bench` | `signoff run signoff/pse.toml --only lock,design,bench,coverage,mutants` |
 | `make sim` | the twelve bench runs in Verilator alone |
-| `make command-status` | the directed run of the command status, a listed miss (outside CI) |
+| `make command-status` | the directed run of the command status (outside CI) |
 | `make depth-rate` | the workload at depth 3 (2.67 cycles per line expected) |
 | `make four-state` | Icarus from reset: no control output may be X or Z |
 | `make slvt-share` | the SLVT share of the placed cells (`SLVT_ODB` for another database) |
@@ -106,7 +106,7 @@ the rest, and each has been seen to fail on a bad input in `tests/cases/`.
 | SLVT share at most 32 % | `make slvt-share` | passed: 0.00 % of 127,427 cells |
 | Utilization, aspect, keep-outs, pin sides and order, macro orientation, chains, layers | `make check-floorplan` | passed on a clean build (`make ci` on commit 29119af) |
 | Grade derates and clock limit in the SDC at SS and FF_aged | `make check-grade` | passed (`make ci` on commit 29119af) |
-| CMD_STATUS.busy and command_done of RBLD_REQ (interface, Commands) | `make command-status` | fails on the frozen RTL (listed miss `command_status`) |
+| CMD_STATUS.busy and command_done of RBLD_REQ (interface, Commands) | `make command-status` | passes since the fix of this miss; it failed on the RTL of commit 9d2c28e |
 | Peer rate at depth 3 | `make depth-rate` | 2.667 cycles per line, as derived |
 
 ## Contents
@@ -149,11 +149,9 @@ route-1 and route-2 give the causes. The main ones are:
 - Clock routing. The detailed router leaves M6 and M7 near the pins on 324
   clock trunk nets.
 - DRC. Three V1.S.2 markers on the sampled windows.
-- RTL against the interface document. An RBLD_REQ lets CMD_STATUS.busy fall
-  before the request is sent and never sets IRQ_STATUS.command_done
-  (`make command-status` fails; listed as `command_status`). RESTORE_HOLDER is
-  accepted while another command is busy, which was seen in the RTL and is not
-  tested.
+- RTL against the interface document. RESTORE_HOLDER is accepted while
+  another command is busy, which was seen in the RTL and is not tested (listed
+  as `restore_busy`).
 - Mutants. Three survive the bench of commit 37ca102: 21 and 106 look
   equivalent from a reading of the RTL (bits of a lost map entry that are never
   read, and membership reads whose data no output uses), and 4 lets
