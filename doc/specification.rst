@@ -361,7 +361,7 @@ macros. The engine is ready (``main_ready``) when every sweep has ended.
 Member side
 ===========
 
-The intake takes a line in two beats, holds up to two lines in its line FIFO
+The intake takes a line in two beats, holds up to three lines in its line FIFO
 during the lookup and starts one map lookup every two cycles. The other map
 cycles serve map writes and sweeps. A lookup result leads to one of the actions
 below.
@@ -382,13 +382,43 @@ slot has a join or leave in flight   park the line
 
 Parked lines wait in a side buffer of two lines and are looked up again once the
 map has been written for their slot. Lines of other slots pass them, and the
-intake stalls only when a line must park and the side buffer is full.
+intake stalls only when a line must park and the side buffer is full. The FIFO
+and the side buffer share four line buffers.
 
-A DELTA or JOIN_REQ leaves the intake through an output stage of two entries,
-and ``pse_peer_tx`` takes it from the registers of the head entry. A message is
-loaded, and its tag allocated, in any cycle in which the second entry is free,
-which keeps the ready of ``pse_peer_tx`` off the line decision and the tag
-allocation.
+A DELTA or JOIN_REQ leaves the intake through a load register and an output
+stage of two entries, and ``pse_peer_tx`` takes it from the registers of the
+entry that is read next. A message is decided, and its tag allocated, in any
+cycle in which the output stage will still have an entry free when the message
+reaches it, which keeps the ready of ``pse_peer_tx`` off the line decision and
+the tag allocation.
+
+Line pipeline
+-------------
+
+The table below follows the first line of a joined slot without contention.
+Cycle 0 is the cycle in which its first beat is taken on the cache pins.
+
+=====  ==============================================================
+Cycle  Action
+=====  ==============================================================
+0      first beat taken, ``cache_ready`` for the next beat computed
+       with this line counted
+1      first beat in the entry register, line buffer allocated, lookup
+       request registered
+2      second beat in the entry register, lookup on the map port
+3      map read
+4      entry registered in the map, line decision, tag handed out
+5      message and tag in the load register, tag written into the table
+6      message in the output stage, ``local_valid`` to ``pse_peer_tx``
+8      DELTA_LO on ``peer_out``
+=====  ==============================================================
+
+``cache_ready`` is computed one cycle ahead without knowing the next decision,
+so a first beat is taken only when the FIFO will have a position and a line
+buffer free for it after the line still in the entry register. With three FIFO
+positions this keeps one line every two cycles. A line that completes without a
+tag (lost slot, uncorrectable entry, failed holder) waits one cycle in the tag
+table's direct register and is on ``cache_ack_valid`` in cycle 6.
 
 Joins
 -----
@@ -429,6 +459,13 @@ completion port takes one completion per cycle and has no back-pressure, so
 completions wait in the table. Completions of one slot leave in the order in
 which its lines were accepted, and completions of different slots leave in any
 order. Join tags never complete on the port.
+
+An acknowledgment is registered as it enters the tag table, so a line whose
+acknowledgment is in the header of a ``peer_in`` beat in cycle a is on
+``cache_ack_valid`` in cycle a + 4 when the port is free. A tag handed out in
+cycle t is written into the table in cycle t + 1 and is neither free nor waiting
+during that cycle. If its holder is declared failed by then, the tag completes
+with ``cache_ack_error`` at once, as a waiting tag of that holder does.
 
 Credit loop and peer rate
 =========================
@@ -614,6 +651,7 @@ Name             Kind                           Value
 ``apb_pclk``     APB clock, asynchronous        10 ns in both modes
 ``rst_n``        main reset, active low         asserted asynchronously, released
                                                 through two synchronizer stages
+                                                and one registered copy per unit
 ``apb_presetn``  APB reset, active low          asserted asynchronously, released
                                                 through two synchronizer stages
 ===============  =============================  ==================================
@@ -623,6 +661,12 @@ reset, because the kit's scan flop has no reset pin. Only the reset synchronizer
 use flops with an asynchronous reset, and in ``test_mode`` their outputs are
 bypassed by the raw reset pins so that scan controls the resets. Data-path
 registers have no reset.
+
+The synchronized main reset is registered once more for each unit, so that no
+single flop drives the reset across the whole die. Every copy samples the same
+synchronizer stage, so all units enter and leave reset in the same cycle, one
+cycle after the synchronizer output. The copies are bypassed by ``rst_n`` in
+``test_mode`` like the synchronizer.
 
 Crossings
 ---------
@@ -679,12 +723,18 @@ Minimum reset length
 --------------------
 
 ``rst_n`` must stay low for at least 4 ``clk`` cycles and ``apb_presetn`` for at
-least 4 ``apb_pclk`` cycles. The synchronizer output falls at once, every
-functional register of the domain takes its reset value at the first edge of its
-clock that follows, and the remaining cycles are margin.
+least 4 ``apb_pclk`` cycles. The synchronizer output falls at once. Every
+functional register of the APB domain takes its reset value at the first edge of
+``apb_pclk`` that follows, and every functional register of the main domain at
+the second edge of ``clk``, after the unit copies have fallen at the first. The
+remaining cycles are margin. The forward-select, double-error, ECC event and
+acknowledgment-valid flags of a bank have no reset of their own, because the
+reset tree reaches the banks too late for their decode. They follow the stage
+valid bits and are zero from the fourth edge of a main reset on, within the
+minimum length.
 
 The handshakes set no longer limit. A main reset lowers the destination's
-acknowledgment at its first edge, and ``main_ready`` then stays low for the whole
+acknowledgment at its second edge, and ``main_ready`` then stays low for the whole
 memory sweep (more than 2,048 cycles), far longer than the two ``apb_pclk``
 cycles the APB side needs to see it fall. An APB reset lowers the source's request
 at its first ``apb_pclk`` edge. The main side sees the request fall and lowers
@@ -794,6 +844,13 @@ Placed cells                112,802 (run place-4)
 The port band is 72.0 um tall and the pair channels are 26.43 um wide on this
 outline. The placed count is about twice the plan's estimate at
 ``PEER_QUEUE_DEPTH`` 4, the smallest depth that keeps the peer rate.
+
+Two RTL changes followed the freeze, each with its reason in its commit. The
+command status of a rebuild read was fixed for a failing test, and the units
+were retimed for the placed timing report of run route-2, in which 4,150
+endpoints failed. The outline stays as above. The flow gives it as fixed die and
+core boxes (the die snapped to 178.125 um x 352.25 um), so the retimed netlist
+(85,818 cells and 31,459 um2 after synthesis) stands at 51.9% utilization.
 
 Tiers
 -----

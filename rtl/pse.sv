@@ -76,6 +76,39 @@ module pse #(
     .rst_n_out (apb_rst_n)
   );
 
+  // Reset copies
+  // The synchronized main reset is registered once more for each unit, so
+  // that no single flop drives the resets of the whole die. Every copy
+  // samples the same stage, so all units leave reset in the same cycle. In
+  // test_mode the pin bypasses the copies as it bypasses the synchronizer.
+  localparam int RESET_COPIES = 10;
+
+  logic [RESET_COPIES-1:0] unit_rst_n;
+  logic                    top_rst_n;
+  logic                    peer_rx_rst_n;
+  logic                    bank0_rst_n;
+  logic                    bank1_rst_n;
+  logic                    member_rst_n;
+  logic                    peer_tx_rst_n;
+  logic                    intake_rst_n;
+  logic                    map_rst_n;
+  logic                    tags_rst_n;
+  logic                    regs_rst_n;
+
+  for (genvar u = 0; u < RESET_COPIES; u++) begin : g_reset_copy
+    logic copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      copy <= main_rst_n;
+    end
+
+    assign unit_rst_n[u] = test_mode ? rst_n : copy;
+  end
+
+  assign {regs_rst_n, tags_rst_n, map_rst_n, intake_rst_n, peer_tx_rst_n,
+          member_rst_n, bank1_rst_n, bank0_rst_n, peer_rx_rst_n, top_rst_n} = unit_rst_n;
+
   // scan chains are stitched after placement
   assign scan_out = '0;
 
@@ -90,6 +123,7 @@ module pse #(
   logic         member_init_done;
 
   logic [2:0]   cfg_node_id;
+  logic [7:0]   cfg_node_hot;
   logic         cfg_enable;
   logic [7:0]   cfg_holders;
   logic [15:0]  cfg_age_tick;
@@ -253,12 +287,30 @@ module pse #(
   logic         map_lost_marked;
 
   // The init flags lie in four units across the die, so their AND is
-  // registered once before it fans out to the units that wait for it.
+  // registered before it fans out to the units that wait for it. The
+  // transmit unit has a copy of its own, placed by its loads in the north
+  // band, because its start decision reaches the peer_out registers in the
+  // same cycle. Both copies change in the same cycle.
+  logic main_ready_next;
+  logic main_ready_tx;
+
+  assign main_ready_next = bank0_init_done & bank1_init_done & map_init_done & member_init_done;
+
+  (* keep *)
   always_ff @(posedge clk) begin
-    if (!main_rst_n) begin
+    if (!top_rst_n) begin
       main_ready <= 1'b0;
     end else begin
-      main_ready <= bank0_init_done & bank1_init_done & map_init_done & member_init_done;
+      main_ready <= main_ready_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!peer_tx_rst_n) begin
+      main_ready_tx <= 1'b0;
+    end else begin
+      main_ready_tx <= main_ready_next;
     end
   end
 
@@ -270,7 +322,7 @@ module pse #(
     .DEPTH (PEER_QUEUE_DEPTH)
   ) u_peer_rx (
     .clk                 (clk),
-    .rst_n               (main_rst_n),
+    .rst_n               (peer_rx_rst_n),
     .test_mode           (test_mode),
     .main_ready          (main_ready),
     .cfg_node_id         (cfg_node_id),
@@ -326,7 +378,7 @@ module pse #(
 
   pse_bank u_bank0 (
     .clk                  (clk),
-    .rst_n                (main_rst_n),
+    .rst_n                (bank0_rst_n),
     .test_mode            (test_mode),
     .start_valid          (bank_start_valid[0]),
     .start_kind           (bank_start_kind),
@@ -354,7 +406,7 @@ module pse #(
 
   pse_bank u_bank1 (
     .clk                  (clk),
-    .rst_n                (main_rst_n),
+    .rst_n                (bank1_rst_n),
     .test_mode            (test_mode),
     .start_valid          (bank_start_valid[1]),
     .start_kind           (bank_start_kind),
@@ -382,9 +434,9 @@ module pse #(
 
   pse_member u_member (
     .clk                (clk),
-    .rst_n              (main_rst_n),
+    .rst_n              (member_rst_n),
     .test_mode          (test_mode),
-    .cfg_node_id        (cfg_node_id),
+    .cfg_node_hot       (cfg_node_hot),
     .init_done          (member_init_done),
     .stripe_live        (stripe_live),
     .op_ready           (member_op_ready),
@@ -429,9 +481,9 @@ module pse #(
     .DEPTH (PEER_QUEUE_DEPTH)
   ) u_peer_tx (
     .clk                  (clk),
-    .rst_n                (main_rst_n),
+    .rst_n                (peer_tx_rst_n),
     .test_mode           (test_mode),
-    .main_ready           (main_ready),
+    .main_ready           (main_ready_tx),
     .cfg_node_id          (cfg_node_id),
     .peer_out_valid       (peer_out_valid),
     .peer_out_header      (peer_out_header),
@@ -486,7 +538,7 @@ module pse #(
 
   pse_intake u_intake (
     .clk                 (clk),
-    .rst_n               (main_rst_n),
+    .rst_n               (intake_rst_n),
     .test_mode           (test_mode),
     .main_ready          (main_ready),
     .cfg_enable          (cfg_enable),
@@ -558,7 +610,7 @@ module pse #(
 
   pse_map u_map (
     .clk                (clk),
-    .rst_n              (main_rst_n),
+    .rst_n              (map_rst_n),
     .test_mode          (test_mode),
     .init_done          (map_init_done),
     .lookup_ready       (lookup_ready),
@@ -594,7 +646,7 @@ module pse #(
 
   pse_tags u_tags (
     .clk              (clk),
-    .rst_n            (main_rst_n),
+    .rst_n            (tags_rst_n),
     .main_ready       (main_ready),
     .cfg_age_tick     (cfg_age_tick),
     .alloc_ready      (alloc_ready),
@@ -653,9 +705,10 @@ module pse #(
     .apb_pready           (apb_pready),
     .apb_pslverr          (apb_pslverr),
     .clk                  (clk),
-    .rst_n                (main_rst_n),
+    .rst_n                (regs_rst_n),
     .main_ready           (main_ready),
     .cfg_node_id          (cfg_node_id),
+    .cfg_node_hot         (cfg_node_hot),
     .cfg_enable           (cfg_enable),
     .cfg_holders          (cfg_holders),
     .cfg_age_tick         (cfg_age_tick),

@@ -114,8 +114,9 @@ module pse_intake (
   // Line buffers
   // ==========================================================================
 
-  // Four line buffers hold the line FIFO (two lines) and the side buffer
-  // (two lines). Lines move between the two by index only.
+  // Four line buffers hold the line FIFO (up to three lines) and the side
+  // buffer (two lines), four lines at most together. Lines move between the
+  // two by index only.
   logic [3:0]   line_busy;
   logic [3:0]   line_complete;
   logic [3:0]   line_leave;
@@ -128,15 +129,14 @@ module pse_intake (
   logic [255:0] line_low     [4];
   logic [255:0] line_high    [4];
 
-  logic [1:0]   fifo_index   [2];
+  logic [1:0]   fifo_index   [3];
   logic [1:0]   fifo_count;
   logic [1:0]   side_index   [2];
   logic [1:0]   side_count;
 
-  logic         receiving;
-  logic         receiving_next;
   logic [1:0]   receive_index;
   logic [1:0]   fifo_count_next;
+  logic [1:0]   side_count_next;
   logic         fifo_pop;
   logic         side_remove;
 
@@ -144,14 +144,61 @@ module pse_intake (
   // Beat intake
   // ==========================================================================
 
-  logic       beat_fire;
+  // The beat is registered on entry, because the cache pins arrive half a
+  // period late. The buffers work from the registered beat one cycle later.
+  logic         pin_fire;
+  logic         pin_first;
+  logic         pin_receiving;
+  logic         pin_receiving_next;
+  logic         beat_valid;
+  logic         beat_first;
+  logic         beat_last;
+  logic         beat_leave;
+  logic [10:0]  beat_slot;
+  logic [255:0] beat_data;
+
+  assign pin_fire           = cache_valid && cache_ready;
+  assign pin_first          = pin_fire && !pin_receiving;
+  assign pin_receiving_next = pin_first ? !cache_last : (pin_receiving && !(pin_fire && cache_last));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid    <= 1'b0;
+      pin_receiving <= 1'b0;
+    end else begin
+      beat_valid    <= pin_fire;
+      pin_receiving <= pin_receiving_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_first <= !pin_receiving;
+    beat_last  <= cache_last;
+    beat_leave <= cache_leave;
+    beat_slot  <= cache_slot;
+  end
+
+  // The entry data register loads in every cycle of cache_ready, so its gate
+  // enable comes from a flop.
+  logic entry_clk;
+
+  pse_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (cache_ready),
+    .test_enable (test_mode),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    beat_data <= cache_data;
+  end
+
   logic       first_beat;
   logic       last_beat;
   logic [1:0] free_index;
 
-  assign beat_fire  = cache_valid && cache_ready;
-  assign first_beat = beat_fire && !receiving;
-  assign last_beat  = beat_fire && receiving;
+  assign first_beat = beat_valid && beat_first;
+  assign last_beat  = beat_valid && !beat_first;
 
   always_comb begin
     free_index = 2'd0;
@@ -185,11 +232,11 @@ module pse_intake (
     logic [255:0] high_data;
 
     always_ff @(posedge low_clk) begin
-      low_data <= cache_data;
+      low_data <= beat_data;
     end
 
     always_ff @(posedge high_clk) begin
-      high_data <= cache_data;
+      high_data <= beat_data;
     end
 
     assign line_low[b]  = low_data;
@@ -223,7 +270,7 @@ module pse_intake (
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      cache_same[c] = cache_slot == line_slot[c];
+      cache_same[c] = beat_slot == line_slot[c];
     end
   end
 
@@ -279,8 +326,6 @@ module pse_intake (
   logic [3:0] result_here;
   logic [3:0] line_ready;
   logic [1:0] line_result_kind [4];
-  logic [2:0] line_result_holder [4];
-  logic [8:0] line_result_stripe [4];
   logic [1:0] result_kind;
 
   assign result_kind = result_lost        ? KIND_LOST  :
@@ -291,51 +336,71 @@ module pse_intake (
       result_here[b] = result_valid && pipe2_valid && pipe2_index == 2'(b) && line_lookup[b] == LOOKUP_SENT;
       line_ready[b]  = result_here[b] || line_lookup[b] == LOOKUP_READY;
       if (result_here[b]) begin
-        line_result_kind[b]   = result_kind;
-        line_result_holder[b] = result_holder;
-        line_result_stripe[b] = result_stripe;
+        line_result_kind[b] = result_kind;
       end else begin
-        line_result_kind[b]   = line_kind[b];
-        line_result_holder[b] = line_holder[b];
-        line_result_stripe[b] = line_stripe[b];
+        line_result_kind[b] = line_kind[b];
       end
     end
   end
 
   // A parked line is eligible only when its slot is out of flight and no
-  // older parked line of the same slot remains.
+  // older parked line of the same slot remains. The request is chosen from
+  // the registers of one cycle and issued from a register in the next, so
+  // the map address does not wait for the line state. A line that changes in
+  // that cycle is harmless to read, because every map write of a slot sends
+  // its lines back to a new lookup. The slot is taken from the buffer in the
+  // cycle of issue.
   logic       side_second_free;
   logic       drop_pending;
+  logic       drop_pending_next;
+  logic       lookup_fire;
+  logic       request_valid;
+  logic [1:0] request_index;
   logic [1:0] lookup_index;
 
   assign side_second_free = !same_slot[side_index[1]][side_index[0]];
+  assign lookup_fire      = lookup_valid && lookup_ready;
 
   always_comb begin
-    lookup_valid = 1'b0;
-    lookup_index = fifo_index[0];
-    if (fifo_count == 2'd2 && line_lookup[fifo_index[1]] == LOOKUP_NEED) begin
-      lookup_valid = 1'b1;
-      lookup_index = fifo_index[1];
+    request_valid = 1'b0;
+    request_index = free_index;
+    if (first_beat) begin
+      request_valid = 1'b1;
+      request_index = free_index;
     end
-    if (fifo_count != 2'd0 && line_lookup[fifo_index[0]] == LOOKUP_NEED) begin
-      lookup_valid = 1'b1;
-      lookup_index = fifo_index[0];
+    for (int p = 2; p >= 0; p--) begin
+      if (2'(p) < fifo_count && line_lookup[fifo_index[p]] == LOOKUP_NEED) begin
+        request_valid = 1'b1;
+        request_index = fifo_index[p];
+      end
     end
     if (side_count == 2'd2 && side_second_free && line_lookup[side_index[1]] == LOOKUP_NEED &&
         !line_fail[side_index[1]] && !line_in_flight[side_index[1]]) begin
-      lookup_valid = 1'b1;
-      lookup_index = side_index[1];
+      request_valid = 1'b1;
+      request_index = side_index[1];
     end
     if (side_count != 2'd0 && line_lookup[side_index[0]] == LOOKUP_NEED &&
         !line_fail[side_index[0]] && !line_in_flight[side_index[0]]) begin
-      lookup_valid = 1'b1;
-      lookup_index = side_index[0];
+      request_valid = 1'b1;
+      request_index = side_index[0];
     end
 
-    // drop notices take the map port first
-    if (drop_pending) begin
-      lookup_valid = 1'b0;
+    // the map port takes one lookup every two cycles, and drop notices first
+    if (lookup_fire || drop_pending_next) begin
+      request_valid = 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_valid <= 1'b0;
+    end else begin
+      lookup_valid <= request_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_index <= request_index;
   end
 
   assign lookup_slot = line_slot[lookup_index];
@@ -392,15 +457,15 @@ module pse_intake (
   logic       fifo_join;
   logic       send_room;
 
-  // A message is loaded into the two-entry output stage while its second
-  // entry is free and a tag is ready. The decision uses the registered entry
-  // state only, to keep local_ready off the line decision and the tag
+  // A message is decided while the output stage will have an entry free for
+  // it one cycle later and a tag is ready. The room is counted from
+  // registers only, to keep local_ready off the line decision and the tag
   // allocation.
-  logic out_valid;
-  logic skid_valid;
-  logic out_free;
+  logic       load_valid;
+  logic [1:0] out_count;
+  logic       out_free;
 
-  assign out_free  = !skid_valid;
+  assign out_free  = 3'(out_count) + 3'(load_valid) <= 3'd1;
   assign send_room = alloc_ready && out_free;
 
   // Line conditions are formed for every buffer in parallel and selected by
@@ -491,11 +556,14 @@ module pse_intake (
   // Output stage
   // ==========================================================================
 
-  // The head entry drives the local port from its registers. The second
-  // (skid) entry takes a message that arrives while the head waits, and moves
-  // to the head when peer_tx takes it.
+  // A decided message is registered in the load stage with its buffer
+  // index, and its line and fields are copied into the output stage in the
+  // next cycle, so the wide selects come from registers. The line buffer is
+  // freed by the decision but cannot be written again before the end of
+  // that next cycle, and the join fields are stable by then.
   logic         out_load;
-  logic         out_take;
+  logic [1:0]   load_index;
+  logic         load_join;
   logic [2:0]   load_type;
   logic [2:0]   load_node;
   logic [8:0]   load_stripe;
@@ -504,140 +572,126 @@ module pse_intake (
   logic [10:0]  load_slot;
   logic [511:0] load_data;
 
-  assign out_load    = join_send || act_send;
-  assign out_take    = !out_valid || local_ready;
-  assign load_type   = alloc_join ? TYPE_JOIN_REQ : TYPE_DELTA;
-  assign load_node   = alloc_holder;
-  assign load_stripe = line_result_stripe[act_index];
-  assign load_tag    = alloc_tag;
-  assign load_leave  = alloc_leave;
-  assign load_slot   = alloc_slot;
-  assign load_data   = {line_high[act_index], line_low[act_index]};
+  assign out_load = join_send || act_send;
 
-  // entry state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid  <= 1'b0;
-      skid_valid <= 1'b0;
+      load_valid <= 1'b0;
     end else begin
-      out_valid  <= out_load || skid_valid || (out_valid && !local_ready);
-      skid_valid <= (out_load || skid_valid) && out_valid && !local_ready;
+      load_valid <= out_load;
     end
   end
 
-  // The gates open for any free entry with a tag ready, a superset of the
-  // load, to keep the line decision off the gate enables. Only the head
-  // gates see local_ready.
-  logic line_data_enable;
-  logic out_header_enable;
-  logic out_data_enable;
-  logic skid_header_enable;
-  logic skid_data_enable;
-
-  assign line_data_enable   = send_room && (side_count != 2'd0 || fifo_count != 2'd0);
-  assign out_header_enable  = out_take && (skid_valid || send_room);
-  assign out_data_enable    = out_take && (skid_valid || line_data_enable);
-  assign skid_header_enable = out_valid && send_room;
-  assign skid_data_enable   = out_valid && line_data_enable;
-
-  logic out_header_clk;
-  logic out_data_clk;
-  logic skid_header_clk;
-  logic skid_data_clk;
-
-  pse_clock_gate u_out_header_gate (
-    .clk         (clk),
-    .enable      (out_header_enable),
-    .test_enable (test_mode),
-    .gated_clk   (out_header_clk)
-  );
-
-  pse_clock_gate u_out_data_gate (
-    .clk         (clk),
-    .enable      (out_data_enable),
-    .test_enable (test_mode),
-    .gated_clk   (out_data_clk)
-  );
-
-  pse_clock_gate u_skid_header_gate (
-    .clk         (clk),
-    .enable      (skid_header_enable),
-    .test_enable (test_mode),
-    .gated_clk   (skid_header_clk)
-  );
-
-  pse_clock_gate u_skid_data_gate (
-    .clk         (clk),
-    .enable      (skid_data_enable),
-    .test_enable (test_mode),
-    .gated_clk   (skid_data_clk)
-  );
-
-  // skid entry
-  logic [2:0]   skid_type;
-  logic [2:0]   skid_node;
-  logic [8:0]   skid_stripe;
-  logic [4:0]   skid_tag;
-  logic         skid_leave;
-  logic [10:0]  skid_slot;
-  logic [511:0] skid_data;
-
-  always_ff @(posedge skid_header_clk) begin
-    skid_type   <= load_type;
-    skid_node   <= load_node;
-    skid_stripe <= load_stripe;
-    skid_tag    <= load_tag;
-    skid_leave  <= load_leave;
-    skid_slot   <= load_slot;
+  always_ff @(posedge clk) begin
+    load_index <= act_index;
+    load_join  <= join_send;
+    load_tag   <= alloc_tag;
   end
 
-  always_ff @(posedge skid_data_clk) begin
-    skid_data <= load_data;
-  end
+  assign load_type   = load_join ? TYPE_JOIN_REQ : TYPE_DELTA;
+  assign load_node   = load_join ? join_holder : line_holder[load_index];
+  assign load_stripe = line_stripe[load_index];
+  assign load_leave  = !load_join && line_leave[load_index];
+  assign load_slot   = load_join ? join_slot : line_slot[load_index];
+  assign load_data   = {line_high[load_index], line_low[load_index]};
 
-  // head entry
-  logic [2:0]   out_type;
-  logic [2:0]   out_node;
-  logic [8:0]   out_stripe;
-  logic [4:0]   out_tag;
-  logic         out_leave;
-  logic [10:0]  out_slot;
-  logic [511:0] out_data;
+  // Two entries are written in turn and read in turn. The write enables
+  // come from registers and never see local_ready, which only moves the read
+  // side.
+  logic       write_entry;
+  logic       read_entry;
+  logic       out_take;
+  logic       out_valid;
+  logic [1:0] out_count_next;
 
-  always_ff @(posedge out_header_clk) begin
-    if (skid_valid) begin
-      out_type   <= skid_type;
-      out_node   <= skid_node;
-      out_stripe <= skid_stripe;
-      out_tag    <= skid_tag;
-      out_leave  <= skid_leave;
-      out_slot   <= skid_slot;
+  assign out_take       = out_valid && local_ready;
+  assign out_count_next = out_count + 2'(load_valid) - 2'(out_take);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_count   <= '0;
+      out_valid   <= 1'b0;
+      write_entry <= 1'b0;
+      read_entry  <= 1'b0;
     end else begin
-      out_type   <= load_type;
-      out_node   <= load_node;
-      out_stripe <= load_stripe;
-      out_tag    <= load_tag;
-      out_leave  <= load_leave;
-      out_slot   <= load_slot;
+      out_count <= out_count_next;
+      out_valid <= out_count_next != 2'd0;
+      if (load_valid) begin
+        write_entry <= !write_entry;
+      end
+      if (out_take) begin
+        read_entry <= !read_entry;
+      end
     end
   end
 
-  always_ff @(posedge out_data_clk) begin
-    if (skid_valid) begin
-      out_data <= skid_data;
-    end else begin
-      out_data <= load_data;
+  logic [2:0]   entry_type   [2];
+  logic [2:0]   entry_node   [2];
+  logic [8:0]   entry_stripe [2];
+  logic [4:0]   entry_tag    [2];
+  logic         entry_leave  [2];
+  logic [10:0]  entry_slot   [2];
+  logic [511:0] entry_data   [2];
+
+  for (genvar e = 0; e < 2; e++) begin : g_out
+    logic entry_write;
+    logic header_clk;
+    logic data_clk;
+
+    assign entry_write = load_valid && write_entry == 1'(e);
+
+    pse_clock_gate u_header_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (test_mode),
+      .gated_clk   (header_clk)
+    );
+
+    pse_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (test_mode),
+      .gated_clk   (data_clk)
+    );
+
+    logic [2:0]   type_q;
+    logic [2:0]   node_q;
+    logic [8:0]   stripe_q;
+    logic [4:0]   tag_q;
+    logic         leave_q;
+    logic [10:0]  slot_q;
+    logic [511:0] data_q;
+
+    always_ff @(posedge header_clk) begin
+      type_q   <= load_type;
+      node_q   <= load_node;
+      stripe_q <= load_stripe;
+      tag_q    <= load_tag;
+      leave_q  <= load_leave;
+      slot_q   <= load_slot;
     end
+
+    always_ff @(posedge data_clk) begin
+      data_q <= load_data;
+    end
+
+    assign entry_type[e]   = type_q;
+    assign entry_node[e]   = node_q;
+    assign entry_stripe[e] = stripe_q;
+    assign entry_tag[e]    = tag_q;
+    assign entry_leave[e]  = leave_q;
+    assign entry_slot[e]   = slot_q;
+    assign entry_data[e]   = data_q;
   end
 
   assign local_valid  = out_valid;
-  assign local_type   = out_type;
-  assign local_node   = out_node;
-  assign local_stripe = out_stripe;
-  assign local_tag    = out_tag;
-  assign local_leave  = out_leave;
-  assign local_slot   = out_slot;
-  assign local_data   = out_data;
+  assign local_type   = entry_type[read_entry];
+  assign local_node   = entry_node[read_entry];
+  assign local_stripe = entry_stripe[read_entry];
+  assign local_tag    = entry_tag[read_entry];
+  assign local_leave  = entry_leave[read_entry];
+  assign local_slot   = entry_slot[read_entry];
+  assign local_data   = entry_data[read_entry];
 
   // ==========================================================================
   // Tags and direct completions
@@ -645,13 +699,13 @@ module pse_intake (
 
   // The tag is taken when the message enters the output stage.
   assign alloc_valid  = out_load;
-  assign alloc_holder = join_send ? join_target : line_result_holder[act_index];
-  assign alloc_slot   = join_send ? join_slot : line_slot[act_index];
-  assign alloc_leave  = !join_send && line_leave[act_index];
-  assign alloc_join   = join_send;
+  assign alloc_holder = load_node;
+  assign alloc_slot   = load_slot;
+  assign alloc_leave  = load_leave;
+  assign alloc_join   = load_join;
 
   assign direct_valid = act_direct;
-  assign direct_slot  = line_slot[act_index];
+  assign direct_slot  = line_slot[load_index];
 
   // ==========================================================================
   // Join responses
@@ -715,6 +769,7 @@ module pse_intake (
   // drop notice queue
   logic [10:0] drop_slot [4];
   logic [2:0]  drop_count;
+  logic [2:0]  drop_count_next;
   logic        drop_pop;
   logic        drop_overflow;
 
@@ -729,6 +784,9 @@ module pse_intake (
   assign drop_pending  = drop_count != 3'd0;
   assign drop_space    = 3'd4 - drop_count + 3'(drop_pop);
   assign drop_overflow = drop_push > drop_space;
+
+  assign drop_count_next   = drop_overflow ? drop_count - 3'(drop_pop) : drop_count + drop_push - 3'(drop_pop);
+  assign drop_pending_next = drop_count_next != 3'd0;
 
   logic       leave_write;
   logic [2:0] leave_write_index;
@@ -773,11 +831,7 @@ module pse_intake (
     if (!rst_n) begin
       drop_count <= '0;
     end else begin
-      if (!drop_overflow) begin
-        drop_count <= drop_count + drop_push - 3'(drop_pop);
-      end else begin
-        drop_count <= drop_count - 3'(drop_pop);
-      end
+      drop_count <= drop_count_next;
     end
   end
 
@@ -844,9 +898,25 @@ module pse_intake (
     end
   end
 
+  // The join slot is written one cycle after the start from the registered
+  // buffer index, to keep the line decision off its enables. Nothing reads
+  // it in that cycle except the compare of a new first beat, which takes
+  // the buffer's slot instead.
+  logic join_started;
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      join_started <= 1'b0;
+    end else begin
+      join_started <= act_start_join;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (join_started) begin
+      join_slot <= line_slot[load_index];
+    end
     if (act_start_join) begin
-      join_slot  <= line_slot[act_index];
       join_tried <= '0;
     end
     if (join_send) begin
@@ -928,14 +998,20 @@ module pse_intake (
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       if (first_beat && free_index == 2'(b)) begin
-        join_match[b] <= act_start_join ? cache_same[act_index] : cache_slot == join_slot;
+        if (act_start_join) begin
+          join_match[b] <= cache_same[act_index];
+        end else if (join_started) begin
+          join_match[b] <= cache_same[load_index];
+        end else begin
+          join_match[b] <= beat_slot == join_slot;
+        end
         for (int i = 0; i < 8; i++) begin
           if (leave_start && leave_free_index == 3'(i)) begin
             leave_match[b][i] <= cache_same[act_index];
           end else if (leave_pending && leave_pending_entry == 3'(i)) begin
             leave_match[b][i] <= cache_same[leave_pending_line];
           end else begin
-            leave_match[b][i] <= cache_slot == leave_slot[i];
+            leave_match[b][i] <= beat_slot == leave_slot[i];
           end
         end
       end else begin
@@ -962,11 +1038,9 @@ module pse_intake (
       line_busy   <= '0;
       pipe1_valid <= 1'b0;
       pipe2_valid <= 1'b0;
-      receiving   <= 1'b0;
     end else begin
-      pipe1_valid <= lookup_valid && lookup_ready;
+      pipe1_valid <= lookup_fire;
       pipe2_valid <= pipe1_valid;
-      receiving   <= receiving_next;
 
       for (int b = 0; b < 4; b++) begin
         if (first_beat && free_index == 2'(b)) begin
@@ -988,14 +1062,14 @@ module pse_intake (
 
     for (int b = 0; b < 4; b++) begin
       if (first_beat && free_index == 2'(b)) begin
-        line_slot[b]     <= cache_slot;
-        line_leave[b]    <= cache_leave;
-        line_complete[b] <= cache_last;
+        line_slot[b]     <= beat_slot;
+        line_leave[b]    <= beat_leave;
+        line_complete[b] <= beat_last;
         line_fail[b]     <= 1'b0;
       end else begin
         if (last_beat && receive_index == 2'(b)) begin
-          line_leave[b]    <= line_leave[b] || cache_leave;
-          line_complete[b] <= cache_last;
+          line_leave[b]    <= line_leave[b] || beat_leave;
+          line_complete[b] <= beat_last;
         end
         if (join_round_failed && line_in_side[b] && join_match[b]) begin
           line_fail[b] <= 1'b1;
@@ -1006,7 +1080,7 @@ module pse_intake (
         line_lookup[b] <= LOOKUP_NEED;
       end else if (mapw_fire && line_slot[b] == mapw_slot) begin
         line_lookup[b] <= LOOKUP_NEED;
-      end else if (lookup_valid && lookup_ready && lookup_index == 2'(b)) begin
+      end else if (lookup_fire && lookup_index == 2'(b)) begin
         line_lookup[b] <= LOOKUP_SENT;
       end else if (result_here[b]) begin
         line_lookup[b] <= LOOKUP_READY;
@@ -1027,7 +1101,26 @@ module pse_intake (
   assign fifo_pop        = act_fifo;
   assign side_remove     = act_side && act_free;
   assign fifo_count_next = fifo_count + 2'(first_beat) - 2'(fifo_pop);
-  assign receiving_next  = first_beat ? !cache_last : (receiving && !(last_beat && cache_last));
+  assign side_count_next = side_count + 2'(act_park) - 2'(side_remove);
+
+  // A first beat taken in the next cycle reaches the buffers one cycle after
+  // that, with the line taken in this cycle (pin_first) ahead of it. It needs
+  // a FIFO position and a free buffer then, counted without any later
+  // decision. The counts are formed from registers for each outcome of this
+  // cycle's decision, which selects among them at the end, and the pin terms
+  // enter only at the last gate.
+  logic [2:0] fifo_held;
+  logic [2:0] lines_held;
+  logic       room_after_first;
+  logic       room_without_first;
+
+  assign fifo_held  = 3'(fifo_count) + 3'(first_beat);
+  assign lines_held = 3'(fifo_count) + 3'(side_count) + 3'(first_beat);
+
+  assign room_after_first   = (fifo_pop ? fifo_held <= 3'd2 : fifo_held <= 3'd1) &&
+                              (act_free ? lines_held <= 3'd3 : lines_held <= 3'd2);
+  assign room_without_first = (fifo_pop || fifo_held <= 3'd2) &&
+                              (act_free || lines_held <= 3'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1036,17 +1129,19 @@ module pse_intake (
       cache_ready <= 1'b0;
     end else begin
       fifo_count  <= fifo_count_next;
-      side_count  <= side_count + 2'(act_park) - 2'(side_remove);
-      cache_ready <= main_ready && cfg_enable && (receiving_next || fifo_count_next != 2'd2);
+      side_count  <= side_count_next;
+      cache_ready <= main_ready && cfg_enable &&
+                     (pin_receiving_next || (pin_first ? room_after_first : room_without_first));
     end
   end
 
   always_ff @(posedge clk) begin
     if (fifo_pop) begin
       fifo_index[0] <= fifo_index[1];
+      fifo_index[1] <= fifo_index[2];
     end
     if (first_beat) begin
-      fifo_index[1'(fifo_count - 2'(fifo_pop))] <= free_index;
+      fifo_index[fifo_count - 2'(fifo_pop)] <= free_index;
     end
 
     if (side_remove && !act_position) begin

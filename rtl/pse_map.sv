@@ -92,15 +92,26 @@ module pse_map (
   logic        mapw_fire;
   logic        modify_read;
   logic [31:0] modify_data;
+  logic        port_fixed;
+  logic        mapw_open;
+  logic        modify_wanted;
+  logic        sweep_wanted;
 
   assign modify_busy  = read_modify || decoded_modify;
   assign modify_write = decoded_modify && modify_mark;
 
+  // lookup_valid and mapw_valid arrive late from the intake, so every term
+  // that does not depend on them is formed from registers first.
+  assign port_fixed    = init_write || modify_write;
+  assign mapw_open     = init_done && !modify_busy;
+  assign modify_wanted = mapw_open && (clear_pending || sweep_active);
+  assign sweep_wanted  = mapw_open && sweep_active && !clear_pending;
+
   assign lookup_ready = init_done && !lookup_last && !modify_write;
   assign lookup_fire  = lookup_valid && lookup_ready;
-  assign mapw_ready   = init_done && !lookup_fire && !modify_busy;
+  assign mapw_ready   = mapw_open && !lookup_fire;
   assign mapw_fire    = mapw_valid && mapw_ready;
-  assign modify_read  = init_done && !lookup_fire && !mapw_valid && !modify_busy && (clear_pending || sweep_active);
+  assign modify_read  = modify_wanted && !lookup_fire && !mapw_valid;
 
   // clear-lost zeroes a lost entry, a failed-holder sweep marks it lost
   always_comb begin
@@ -129,26 +140,42 @@ module pse_map (
   logic [6:0]  write_check;
   logic [38:0] ram_rdata;
 
+  logic [10:0] modify_slot;
+  logic [10:0] idle_addr;
+
+  assign modify_slot = clear_pending ? clear_slot : sweep_slot;
+
+  // Port order: sweep of the memory, modify write, lookup, modify read, map
+  // write. The fixed cycles and an idle cycle's read are chosen first, and
+  // the two requests from the intake select last.
   always_comb begin
-    ram_ce     = 1'b1;
-    ram_we     = 1'b1;
-    ram_addr   = mapw_slot;
-    write_data = {2'b00, mapw_lost, mapw_generation, mapw_stripe, mapw_holder, mapw_entry_valid};
     if (init_write) begin
-      ram_addr   = init_slot;
+      idle_addr = init_slot;
+    end else if (modify_write) begin
+      idle_addr = decoded_slot;
+    end else if (modify_wanted) begin
+      idle_addr = modify_slot;
+    end else begin
+      idle_addr = mapw_slot;
+    end
+
+    if (lookup_fire) begin
+      ram_addr = lookup_slot;
+    end else if (mapw_valid && !port_fixed) begin
+      ram_addr = mapw_slot;
+    end else begin
+      ram_addr = idle_addr;
+    end
+
+    ram_ce = port_fixed || lookup_fire || (mapw_valid ? mapw_open : modify_wanted);
+    ram_we = port_fixed || mapw_fire;
+
+    if (init_write) begin
       write_data = '0;
     end else if (modify_write) begin
-      ram_addr   = decoded_slot;
       write_data = modify_data;
-    end else if (lookup_fire) begin
-      ram_we   = 1'b0;
-      ram_addr = lookup_slot;
-    end else if (modify_read) begin
-      ram_we   = 1'b0;
-      ram_addr = clear_pending ? clear_slot : sweep_slot;
-    end else if (!mapw_fire) begin
-      ram_ce = 1'b0;
-      ram_we = 1'b0;
+    end else begin
+      write_data = {2'b00, mapw_lost, mapw_generation, mapw_stripe, mapw_holder, mapw_entry_valid};
     end
   end
 
@@ -284,7 +311,7 @@ module pse_map (
         end else begin
           sweep_mask <= 8'd1 << fail_holder;
         end
-      end else if (modify_read && !clear_pending) begin
+      end else if (sweep_wanted && !lookup_fire && !mapw_valid) begin
         sweep_slot <= sweep_slot + 11'd1;
         if (sweep_slot == 11'h7ff) begin
           sweep_active <= 1'b0;

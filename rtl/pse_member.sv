@@ -6,7 +6,7 @@ module pse_member (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
-  input  logic [2:0]   cfg_node_id,
+  input  logic [7:0]   cfg_node_hot,
   output logic         init_done,
   output logic [511:0] stripe_live,
 
@@ -206,6 +206,10 @@ module pse_member (
     PURGE_OP_WAIT,
     PURGE_NOTICE
   } purge_state_t;
+
+  // stores of the transmit unit as seen here
+  logic [7:0]              join_free_seen;
+  logic [7:0]              drop_free_seen;
 
   purge_state_t            purge_state;
   logic [2:0]              purge_target;
@@ -697,7 +701,8 @@ module pse_member (
   logic [2:0]  request_node;
   logic [10:0] request_slot;
   logic [4:0]  request_tag;
-  logic        request_pending;
+  logic [7:0]  request_node_hot;
+  logic [7:0]  join_accept_node;
   logic        join_accept;
   logic        join_reject;
 
@@ -715,17 +720,12 @@ module pse_member (
     request_tag  <= join_tag;
   end
 
-  always_comb begin
-    request_pending = 1'b0;
-    for (int k = 0; k < 8; k++) begin
-      if (request_node == 3'(k)) begin
-        request_pending = join_pending[k];
-      end
-    end
-  end
-
-  assign join_accept = request_valid & (request_node != cfg_node_id) & !request_pending;
-  assign join_reject = request_valid & !join_accept;
+  // The own node comes in one-hot form from a register of its own, so each
+  // store enable is an AND of flops.
+  assign request_node_hot = 8'd1 << request_node;
+  assign join_accept_node = {8{request_valid}} & request_node_hot & ~cfg_node_hot & ~join_pending;
+  assign join_accept      = join_accept_node != 8'd0;
+  assign join_reject      = request_valid & !join_accept;
 
   logic join_response_sent;
 
@@ -736,7 +736,7 @@ module pse_member (
     end else begin
       protocol_error <= join_reject;
       for (int k = 0; k < 8; k++) begin
-        if (join_accept & (request_node == k[2:0])) begin
+        if (join_accept_node[k]) begin
           join_pending[k] <= 1'b1;
         end else if (join_response_sent & (join_current == k[2:0])) begin
           join_pending[k] <= 1'b0;
@@ -747,7 +747,7 @@ module pse_member (
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
-      if (join_accept & (request_node == 3'(k))) begin
+      if (join_accept_node[k]) begin
         join_slot_store[k] <= request_slot;
         join_tag_store[k]  <= request_tag;
       end
@@ -794,7 +794,7 @@ module pse_member (
   logic join_notice;
 
   assign join_op_done       = s4_op & (s4_kind == KIND_JOIN);
-  assign join_notice        = (join_state == JOIN_RESPOND) & join_rsp_free[join_current];
+  assign join_notice        = (join_state == JOIN_RESPOND) & join_free_seen[join_current];
   assign join_response_sent = join_notice;
 
   always_ff @(posedge clk) begin
@@ -895,10 +895,9 @@ module pse_member (
   logic       drop_notice;
 
   assign purge_op_done = s4_op & (s4_kind == KIND_PURGE);
-  assign drop_ready    = purge_remaining & drop_free;
+  assign drop_ready    = purge_remaining & drop_free_seen;
   assign drop_any      = (purge_state == PURGE_NOTICE) & (drop_ready != 8'd0);
   assign drop_notice   = drop_any & !join_notice;
-  assign purge_busy    = purge_state != PURGE_IDLE;
 
   always_comb begin
     drop_node = 3'd0;
@@ -906,6 +905,24 @@ module pse_member (
       if (drop_ready[k]) begin
         drop_node = 3'(k);
       end
+    end
+  end
+
+  // The busy flag for the register file is a flop that follows the state
+  // into and out of PURGE_IDLE in the same edge, so the crossing to the
+  // register file starts from a flop.
+  logic purge_end;
+
+  assign purge_end = (purge_state == PURGE_SCAN) & !purge_found & scan_evaluate
+                   & (scan_mode == SCAN_PURGE) & (purge_eval_left == 9'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      purge_busy <= 1'b0;
+    end else if (purge_state == PURGE_IDLE) begin
+      purge_busy <= purge_start & init_done;
+    end else if (purge_end) begin
+      purge_busy <= 1'b0;
     end
   end
 
@@ -923,7 +940,7 @@ module pse_member (
         PURGE_SCAN: begin
           if (purge_found) begin
             purge_state <= PURGE_OP_REQUEST;
-          end else if (scan_evaluate & (scan_mode == SCAN_PURGE) & (purge_eval_left == 9'd1)) begin
+          end else if (purge_end) begin
             purge_state <= PURGE_IDLE;
           end
         end
@@ -976,27 +993,67 @@ module pse_member (
   // Notices
   // ==========================================================================
 
+  // The notice is registered here and crosses to the transmit unit's stores
+  // in the next cycle, so the member logic and the crossing are not in one
+  // cycle. A store that the registered notice is about to fill counts as
+  // busy until the transmit unit shows it so.
+  logic        notice_next_valid;
+  logic [2:0]  notice_next_node;
+  logic [1:0]  notice_next_status;
+  logic [8:0]  notice_next_stripe;
+  logic [4:0]  notice_next_tag;
+  logic [15:0] notice_next_generation;
+  logic [10:0] notice_next_slot;
+
   always_comb begin
-    notice_valid = join_notice | drop_notice;
+    notice_next_valid = join_notice | drop_notice;
     if (join_notice) begin
-      notice_node       = join_current;
-      notice_status     = join_joined ? STATUS_JOINED : STATUS_FULL;
-      notice_stripe     = join_joined ? join_stripe : 9'd0;
-      notice_tag        = join_tag_store[join_current];
-      notice_generation = join_joined ? join_generation : 16'd0;
-      notice_slot       = join_slot_store[join_current];
+      notice_next_node       = join_current;
+      notice_next_status     = join_joined ? STATUS_JOINED : STATUS_FULL;
+      notice_next_stripe     = join_joined ? join_stripe : 9'd0;
+      notice_next_tag        = join_tag_store[join_current];
+      notice_next_generation = join_joined ? join_generation : 16'd0;
+      notice_next_slot       = join_slot_store[join_current];
     end else begin
-      notice_node       = drop_node;
-      notice_status     = STATUS_DROPPED;
-      notice_stripe     = purge_stripe;
-      notice_tag        = 5'd0;
-      notice_generation = purge_entry[111:96];
-      notice_slot       = '0;
+      notice_next_node       = drop_node;
+      notice_next_status     = STATUS_DROPPED;
+      notice_next_stripe     = purge_stripe;
+      notice_next_tag        = 5'd0;
+      notice_next_generation = purge_entry[111:96];
+      notice_next_slot       = '0;
       for (int k = 0; k < 8; k++) begin
         if (drop_node == 3'(k)) begin
-          notice_slot = purge_entry[12*k +: 11];
+          notice_next_slot = purge_entry[12*k +: 11];
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      notice_valid <= 1'b0;
+    end else begin
+      notice_valid <= notice_next_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    notice_node       <= notice_next_node;
+    notice_status     <= notice_next_status;
+    notice_stripe     <= notice_next_stripe;
+    notice_tag        <= notice_next_tag;
+    notice_generation <= notice_next_generation;
+    notice_slot       <= notice_next_slot;
+  end
+
+  always_comb begin
+    join_free_seen = join_rsp_free;
+    drop_free_seen = drop_free;
+    if (notice_valid & (notice_status == STATUS_DROPPED)) begin
+      drop_free_seen[notice_node] = 1'b0;
+    end
+    if (notice_valid & (notice_status != STATUS_DROPPED)) begin
+      join_free_seen[notice_node] = 1'b0;
     end
   end
 

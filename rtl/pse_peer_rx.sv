@@ -177,6 +177,7 @@ module pse_peer_rx #(
   logic [DEPTH-1:0] entry_valid;
   logic [DEPTH-1:0] delta_source;
   logic [DEPTH-1:0] write_pointer;
+  logic [DEPTH-1:0] read_pointer;
 
   logic beat_second;
   logic beat_first;
@@ -234,28 +235,49 @@ module pse_peer_rx #(
   logic [255:0] entry_low   [DEPTH];
   logic [255:0] entry_high  [DEPTH];
 
-  logic [DEPTH-1:0] write_low;
-  logic [DEPTH-1:0] write_high;
-  logic [DEPTH-1:0] low_clk;
-  logic [DEPTH-1:0] high_clk;
+  // The write enables reach every clone of their gates across the width of
+  // the entry, so they are flops, one per data slice. Each is decoded a cycle
+  // ahead from the peer_in pins and the next state of the beat sequence, and
+  // is high in exactly the cycle in which the registered beat is stored. The
+  // copies carry keep, so that synthesis does not merge them.
+  localparam int SLICES      = 4;
+  localparam int SLICE_WIDTH = 256 / SLICES;
 
-  assign write_low  = write_pointer & {DEPTH{store_first | store_single}};
-  assign write_high = write_pointer & {DEPTH{complete}};
+  logic [2:0]       pin_type;
+  logic             pin_valid;
+  logic             pin_second;
+  logic             pin_first;
+  logic             pin_single;
+  logic             head_release;
+  logic [DEPTH-1:0] next_write_pointer;
+  logic [DEPTH-1:0] next_occupied;
+  logic             next_slot_free;
+  logic [DEPTH-1:0] write_low_next;
+  logic [DEPTH-1:0] write_high_next;
+  logic [DEPTH-1:0] arg_write;
+
+  assign pin_type   = peer_in_header[23:21];
+  assign pin_valid  = peer_in_valid & main_ready;
+  assign pin_second = pin_valid & beat_first &
+                      ((in_type == TYPE_RBLD_DATA) ? (pin_type == TYPE_RBLD_DATA) : (pin_type == TYPE_DELTA_HI));
+  assign pin_first  = pin_valid & !pin_second & ((pin_type == TYPE_DELTA_LO) | (pin_type == TYPE_RBLD_DATA));
+  assign pin_single = pin_valid & ((pin_type == TYPE_JOIN_REQ) | (pin_type == TYPE_JOIN_RSP) |
+                                   (pin_type == TYPE_RBLD_REQ) | (pin_type == TYPE_RBLD_MEMBER));
+
+  // A started delta stays the delta source of its entry, so only the other
+  // releases of the head free a slot for the next beat. This keeps the
+  // membership ready off the enables.
+  assign next_write_pointer = entry_done ? {write_pointer[DEPTH-2:0], write_pointer[DEPTH-1]} : write_pointer;
+  assign next_occupied      = (entry_valid & ~(read_pointer & {DEPTH{head_release}})) |
+                              (write_pointer & {DEPTH{entry_done}});
+  assign next_slot_free     = (next_occupied & next_write_pointer) == '0;
+
+  assign write_low_next  = next_write_pointer & {DEPTH{(pin_first | pin_single) & next_slot_free}};
+  assign write_high_next = next_write_pointer & {DEPTH{pin_second & slot_free}};
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    pse_clock_gate u_gate_low (
-      .clk         (clk),
-      .enable      (write_low[i]),
-      .test_enable (test_mode),
-      .gated_clk   (low_clk[i])
-    );
-
-    pse_clock_gate u_gate_high (
-      .clk         (clk),
-      .enable      (write_high[i]),
-      .test_enable (test_mode),
-      .gated_clk   (high_clk[i])
-    );
+    logic [SLICES-1:0] low_clk;
+    logic [SLICES-1:0] high_clk;
 
     logic [2:0]   type_q;
     logic [2:0]   node_q;
@@ -265,19 +287,63 @@ module pse_peer_rx #(
     logic [255:0] low_q;
     logic [255:0] high_q;
 
-    always_ff @(posedge low_clk[i]) begin
+    for (genvar s = 0; s < SLICES; s++) begin : g_slice
+      logic write_low;
+      logic write_high;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          write_low  <= 1'b0;
+          write_high <= 1'b0;
+        end else begin
+          write_low  <= write_low_next[i];
+          write_high <= write_high_next[i];
+        end
+      end
+
+      pse_clock_gate u_gate_low (
+        .clk         (clk),
+        .enable      (write_low),
+        .test_enable (test_mode),
+        .gated_clk   (low_clk[s])
+      );
+
+      pse_clock_gate u_gate_high (
+        .clk         (clk),
+        .enable      (write_high),
+        .test_enable (test_mode),
+        .gated_clk   (high_clk[s])
+      );
+
+      logic [SLICE_WIDTH-1:0] low_part;
+      logic [SLICE_WIDTH-1:0] high_part;
+
+      always_ff @(posedge low_clk[s]) begin
+        low_part <= in_data[SLICE_WIDTH*s +: SLICE_WIDTH];
+      end
+
+      always_ff @(posedge high_clk[s]) begin
+        high_part <= in_data[SLICE_WIDTH*s +: SLICE_WIDTH];
+      end
+
+      assign low_q[SLICE_WIDTH*s +: SLICE_WIDTH]  = low_part;
+      assign high_q[SLICE_WIDTH*s +: SLICE_WIDTH] = high_part;
+    end
+
+    // header fields with the first data slice
+    always_ff @(posedge low_clk[0]) begin
       type_q <= in_type;
       node_q <= in_node;
       arg_q  <= in_arg;
-      low_q  <= in_data;
     end
 
-    always_ff @(posedge high_clk[i]) begin
+    always_ff @(posedge high_clk[0]) begin
       leave_q <= in_arg[8];
       tag_q   <= in_arg[4:0];
-      high_q  <= in_data;
     end
 
+    assign arg_write[i]   = g_slice[0].write_low;
     assign entry_type[i]  = type_q;
     assign entry_node[i]  = node_q;
     assign entry_arg[i]   = arg_q;
@@ -294,7 +360,6 @@ module pse_peer_rx #(
   // The read pointer is one-hot and registered, so the head is one AND-OR
   // level. A copy of it selects the wide data above the join fields, so that
   // the control fields and bits 42:0 see a light select net.
-  logic [DEPTH-1:0] read_pointer;
   logic [DEPTH-1:0] read_next;
   logic [DEPTH-1:0] data_pointer;
   logic             head_valid;
@@ -305,8 +370,6 @@ module pse_peer_rx #(
   logic [4:0]       head_tag;
   logic [255:0]     head_low;
   logic [255:0]     head_high;
-  logic [8:0]       stripe_at_head;
-  logic [8:0]       stripe_after_head;
 
   assign read_next = {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
 
@@ -319,8 +382,6 @@ module pse_peer_rx #(
     head_tag          = '0;
     head_low          = '0;
     head_high         = '0;
-    stripe_at_head    = '0;
-    stripe_after_head = '0;
     for (int i = 0; i < DEPTH; i++) begin
       head_valid        = head_valid | (read_pointer[i] & entry_valid[i]);
       head_type         = head_type | (entry_type[i] & {3{read_pointer[i]}});
@@ -331,8 +392,6 @@ module pse_peer_rx #(
       head_low[42:0]    = head_low[42:0] | (entry_low[i][42:0] & {43{read_pointer[i]}});
       head_low[255:43]  = head_low[255:43] | (entry_low[i][255:43] & {213{data_pointer[i]}});
       head_high         = head_high | (entry_high[i] & {256{data_pointer[i]}});
-      stripe_at_head    = stripe_at_head | (entry_arg[i] & {9{read_pointer[i]}});
-      stripe_after_head = stripe_after_head | (entry_arg[i] & {9{read_next[i]}});
     end
   end
 
@@ -342,17 +401,53 @@ module pse_peer_rx #(
 
   // The live bit of the next head is looked up one cycle ahead so that the
   // 512-way select stays off the dispatch path. A delta's stripe is stored
-  // with its first beat, a cycle before the entry becomes valid.
-  logic head_live;
-  logic head_free;
+  // with its first beat, a cycle before the entry becomes valid. The stripe
+  // numbers of the head and of the entry after it are registered as well, so
+  // the select is driven from flops.
+  logic       head_live;
+  logic       head_free;
+  logic [8:0] arg_next       [DEPTH];
+  logic [8:0] arg_at_head;
+  logic [8:0] arg_after_head;
+  logic [8:0] arg_at_stay;
+  logic [8:0] arg_at_move;
+  logic [8:0] arg_after_stay;
+  logic [8:0] arg_after_move;
+
+  always_comb begin
+    arg_at_stay    = '0;
+    arg_at_move    = '0;
+    arg_after_stay = '0;
+    arg_after_move = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      arg_next[i]    = arg_write[i] ? in_arg : entry_arg[i];
+      arg_at_stay    = arg_at_stay | (arg_next[i] & {9{read_pointer[i]}});
+      arg_at_move    = arg_at_move | (arg_next[i] & {9{read_next[i]}});
+      arg_after_stay = arg_after_stay | (arg_next[i] & {9{read_next[i]}});
+      arg_after_move = arg_after_move | (arg_next[i] & {9{read_next[(i + DEPTH - 1) % DEPTH]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arg_at_head    <= arg_next[0];
+      arg_after_head <= arg_next[1];
+    end else if (head_free) begin
+      arg_at_head    <= arg_at_move;
+      arg_after_head <= arg_after_move;
+    end else begin
+      arg_at_head    <= arg_at_stay;
+      arg_after_head <= arg_after_stay;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_live <= 1'b0;
     end else if (head_free) begin
-      head_live <= stripe_live[stripe_after_head];
+      head_live <= stripe_live[arg_after_head];
     end else begin
-      head_live <= stripe_live[stripe_at_head];
+      head_live <= stripe_live[arg_at_head];
     end
   end
 
@@ -363,37 +458,47 @@ module pse_peer_rx #(
   logic [7:0] rebuild_pending;
   logic [8:0] rebuild_request [8];
   logic [7:0] rebuild_set;
-  logic [7:0] rebuild_done;
-  logic [7:0] rebuild_pending_next;
-  logic [7:0] rebuild_grant;
+  logic [7:0] rebuild_kept;
+  logic [7:0] rebuild_left;
+  logic [7:0] grant_kept;
+  logic [7:0] grant_left;
+  logic [8:0] stripe_kept;
+  logic [8:0] stripe_left;
   logic [2:0] rebuild_pointer;
   logic       pick_valid;
   logic [2:0] pick_node;
   logic [8:0] pick_stripe;
   logic       pick_bank;
-  logic [8:0] pick_stripe_next;
   logic       request_rebuild;
   logic       duplicate_rebuild;
+  logic       rebuild_able;
   logic       rebuild_go;
 
   assign request_rebuild   = head_valid & (head_type == TYPE_RBLD_REQ);
   assign duplicate_rebuild = request_rebuild & rebuild_pending[head_node];
 
   always_comb begin
-    rebuild_set  = '0;
-    rebuild_done = '0;
-    rebuild_set[head_node]  = request_rebuild & !rebuild_pending[head_node];
-    rebuild_done[pick_node] = rebuild_go;
+    rebuild_set            = '0;
+    rebuild_set[head_node] = request_rebuild & !rebuild_pending[head_node];
   end
 
-  assign rebuild_pending_next = (rebuild_pending & ~rebuild_done) | rebuild_set;
-  assign rebuild_grant        = grant_round_robin(rebuild_pending_next, rebuild_pointer);
+  // The next pick is formed both without and with a rebuild start in this
+  // cycle, and the start chooses between them, because it waits on the
+  // membership unit's ready from the far side of the block.
+  assign rebuild_kept = rebuild_pending | rebuild_set;
+  assign rebuild_left = (rebuild_pending & ~(8'd1 << pick_node)) | rebuild_set;
+  assign grant_kept   = grant_round_robin(rebuild_kept, rebuild_pointer);
+  assign grant_left   = grant_round_robin(rebuild_left, rebuild_pointer);
 
   always_comb begin
-    pick_stripe_next = '0;
+    stripe_kept = '0;
+    stripe_left = '0;
     for (int n = 0; n < 8; n++) begin
-      if (rebuild_grant[n]) begin
-        pick_stripe_next = pick_stripe_next | (rebuild_set[n] ? head_arg : rebuild_request[n]);
+      if (grant_kept[n]) begin
+        stripe_kept = stripe_kept | (rebuild_set[n] ? head_arg : rebuild_request[n]);
+      end
+      if (grant_left[n]) begin
+        stripe_left = stripe_left | (rebuild_set[n] ? head_arg : rebuild_request[n]);
       end
     end
   end
@@ -405,14 +510,17 @@ module pse_peer_rx #(
       pick_valid      <= 1'b0;
       pick_node       <= '0;
       pick_stripe     <= '0;
+    end else if (rebuild_go) begin
+      rebuild_pending <= rebuild_left;
+      rebuild_pointer <= pick_node + 3'd1;
+      pick_valid      <= rebuild_left != 8'd0;
+      pick_node       <= encode8(grant_left);
+      pick_stripe     <= stripe_left;
     end else begin
-      rebuild_pending <= rebuild_pending_next;
-      if (rebuild_go) begin
-        rebuild_pointer <= pick_node + 3'd1;
-      end
-      pick_valid  <= rebuild_pending_next != 8'd0;
-      pick_node   <= encode8(rebuild_grant);
-      pick_stripe <= pick_stripe_next;
+      rebuild_pending <= rebuild_kept;
+      pick_valid      <= rebuild_kept != 8'd0;
+      pick_node       <= encode8(grant_kept);
+      pick_stripe     <= stripe_kept;
     end
   end
 
@@ -433,8 +541,8 @@ module pse_peer_rx #(
   logic       head_bank;
   logic       head_delta;
   logic [1:0] bank_hold;
-  logic       bank_open;
   logic       clear_go;
+  logic       delta_able;
   logic       delta_go;
   logic       delta_reject;
   logic       join_go;
@@ -477,9 +585,9 @@ module pse_peer_rx #(
   end
 
   // clear first, then a pending rebuild, then the queue head
-  assign clear_go   = clear_valid & bank_start_ready[clear_stripe[0]];
-  assign rebuild_go = !clear_go & pick_valid & tx_rebuild_free & member_op_ready &
-                      bank_idle[pick_bank] & bank_start_ready[pick_bank];
+  assign clear_go     = clear_valid & bank_start_ready[clear_stripe[0]];
+  assign rebuild_able = !clear_go & pick_valid & tx_rebuild_free & bank_idle[pick_bank] & bank_start_ready[pick_bank];
+  assign rebuild_go   = rebuild_able & member_op_ready;
 
   // A waiting rebuild holds new starts on its bank so that the bank drains.
   // The hold lapses while the rebuild buffer is busy, because that buffer
@@ -487,16 +595,20 @@ module pse_peer_rx #(
   assign bank_hold[0] = pick_valid & tx_rebuild_free & !pick_bank;
   assign bank_hold[1] = pick_valid & tx_rebuild_free & pick_bank;
 
-  assign bank_open         = bank_start_ready[head_bank] & !bank_hold[head_bank] & !clear_go & !rebuild_go;
-  assign delta_go          = head_delta & head_live & bank_open & (!head_leave | member_op_ready);
+  // The membership ready comes from the south edge and is used last. With
+  // it a delta yields to a rebuild that can start, and without it a leave
+  // waits.
+  assign delta_able        = head_delta & head_live & bank_start_ready[head_bank] & !bank_hold[head_bank] & !clear_go;
+  assign delta_go          = member_op_ready ? (delta_able & !rebuild_able) : (delta_able & !head_leave);
   assign delta_reject      = head_delta & !head_live;
   assign join_go           = head_valid & (head_type == TYPE_JOIN_REQ);
   assign answer_go         = head_valid & (head_type == TYPE_JOIN_RSP);
   assign rebuild_data_go   = head_valid & (head_type == TYPE_RBLD_DATA);
   assign rebuild_member_go = head_valid & (head_type == TYPE_RBLD_MEMBER);
 
-  assign head_free = delta_go | delta_reject | join_go | answer_go | request_rebuild |
-                     (rebuild_data_go & rebuild_phase) | rebuild_member_go;
+  assign head_release = delta_reject | join_go | answer_go | request_rebuild |
+                        (rebuild_data_go & rebuild_phase) | rebuild_member_go;
+  assign head_free    = delta_go | head_release;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -558,12 +670,13 @@ module pse_peer_rx #(
   // The 512-bit delta crosses the block to the bank tiers, so it is sent from a
   // register. The bank needs it only at the end of its RD stage, two cycles
   // after the start is decided, so the register loads from the started entry
-  // in the cycle after the start, while the entry still holds it.
-  logic             delta_clk;
+  // in the cycle after the start, while the entry still holds it. Each slice
+  // of a data macro's width has its own copy of the load flag.
   logic             delta_load;
   logic [DEPTH-1:0] delta_pointer;
   logic [255:0]     delta_low;
   logic [255:0]     delta_high;
+  logic [511:0]     delta_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -586,15 +699,34 @@ module pse_peer_rx #(
     end
   end
 
-  pse_clock_gate u_gate_delta (
-    .clk         (clk),
-    .enable      (delta_load),
-    .test_enable (test_mode),
-    .gated_clk   (delta_clk)
-  );
+  assign delta_word = {delta_high, delta_low};
 
-  always_ff @(posedge delta_clk) begin
-    bank_start_delta <= {delta_high, delta_low};
+  for (genvar s = 0; s < 4; s++) begin : g_delta
+    logic         delta_copy;
+    logic         delta_clk;
+    logic [127:0] delta_part;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        delta_copy <= 1'b0;
+      end else begin
+        delta_copy <= delta_go;
+      end
+    end
+
+    pse_clock_gate u_gate_delta (
+      .clk         (clk),
+      .enable      (delta_copy),
+      .test_enable (test_mode),
+      .gated_clk   (delta_clk)
+    );
+
+    always_ff @(posedge delta_clk) begin
+      delta_part <= delta_word[128*s +: 128];
+    end
+
+    assign bank_start_delta[128*s +: 128] = delta_part;
   end
 
   assign reject_valid = delta_reject;
@@ -648,7 +780,7 @@ module pse_peer_rx #(
   // credit register next to the pins.
   logic       advertised;
   logic [3:0] credit_owed;
-  logic [3:0] credit_total;
+  logic [3:0] credit_base;
   logic       lost_late;
   logic       none_late;
   logic       stray_late;
@@ -669,16 +801,17 @@ module pse_peer_rx #(
   end
 
   always_comb begin
-    credit_total = credit_owed;
-    credit_total = credit_total + {3'd0, head_free};
-    credit_total = credit_total + {3'd0, lost_late};
-    credit_total = credit_total + {3'd0, none_late};
-    credit_total = credit_total + {3'd0, stray_late};
+    credit_base = credit_owed;
+    credit_base = credit_base + {3'd0, lost_late};
+    credit_base = credit_base + {3'd0, none_late};
+    credit_base = credit_base + {3'd0, stray_late};
     if (main_ready & !advertised) begin
-      credit_total = credit_total + QUEUE_DEPTH;
+      credit_base = credit_base + QUEUE_DEPTH;
     end
   end
 
+  // The head's release arrives late through the dispatch decision, so it is
+  // added last. A released head sends one credit and owes the rest.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       advertised     <= 1'b0;
@@ -686,9 +819,11 @@ module pse_peer_rx #(
       peer_in_credit <= 1'b0;
     end else begin
       advertised     <= advertised | main_ready;
-      peer_in_credit <= credit_total != 4'd0;
-      if (credit_total != 4'd0) begin
-        credit_owed <= credit_total - 4'd1;
+      peer_in_credit <= head_free | (credit_base != 4'd0);
+      if (head_free) begin
+        credit_owed <= credit_base;
+      end else if (credit_base != 4'd0) begin
+        credit_owed <= credit_base - 4'd1;
       end
     end
   end

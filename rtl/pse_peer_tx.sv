@@ -201,20 +201,21 @@ module pse_peer_tx #(
     logic [31:0]  fresh_tag_hot;
     logic [7:0]   pick_node_hot;
     logic [31:0]  pick_tag_hot;
-    logic [7:0]   offer_node_hot;
-    logic [31:0]  offer_tag_hot;
+    logic [7:0]   fresh_offer_hot;
 
     assign offer_valid[s] = pick_valid[s] | fresh_valid[s];
     assign offer_index[s] = pick_valid[s] ? pick_index[s] : fresh_index[s];
 
     // The offer is also kept in one-hot form, so the offer mask needs no
-    // 256-way decode ahead of the next pick.
-    assign offer_node_hot = pick_valid[s] ? pick_node_hot : fresh_node_hot;
-    assign offer_tag_hot  = pick_valid[s] ? pick_tag_hot : fresh_tag_hot;
+    // 256-way decode ahead of the next pick. Both node vectors are zero
+    // when their source is empty, so the mask is an AND-OR of the two and
+    // pick_valid reaches only the eight node terms, not the 256 mask bits.
+    assign fresh_offer_hot = fresh_node_hot & {8{!pick_valid[s]}};
 
     always_comb begin
       for (int n = 0; n < 8; n++) begin
-        offer_mask[32*n +: 32] = offer_tag_hot & {32{offer_valid[s] & offer_node_hot[n]}};
+        offer_mask[32*n +: 32] = (pick_tag_hot & {32{pick_node_hot[n]}}) |
+                                 (fresh_tag_hot & {32{fresh_offer_hot[n]}});
       end
     end
 
@@ -234,7 +235,7 @@ module pse_peer_tx #(
         fresh_rest = (ack_map[s][32*n +: 32] & ~fresh_tag_hot) != 32'd0;
         if (pick_node_hot[n]) begin
           node_any[n] = pick_rest;
-        end else if (!pick_valid[s] && fresh_node_hot[n]) begin
+        end else if (fresh_offer_hot[n]) begin
           node_any[n] = fresh_rest;
         end else begin
           node_any[n] = map_any;
@@ -304,9 +305,6 @@ module pse_peer_tx #(
   logic [7:0]  join_post;
   logic [7:0]  drop_post;
 
-  assign join_grant = grant_round_robin(join_waiting, join_first);
-  assign drop_grant = grant_round_robin(drop_waiting, drop_first);
-
   always_comb begin
     join_post = '0;
     drop_post = '0;
@@ -314,21 +312,34 @@ module pse_peer_tx #(
     drop_post[notice_node] = notice_valid & (notice_status == STATUS_DROPPED);
   end
 
+  // The grants are registered from the next state of the waiting bits and
+  // the round-robin pointers, so the store selects ahead of the queue entry
+  // data start from flops.
+  logic [7:0] join_waiting_next;
+  logic [7:0] drop_waiting_next;
+  logic [2:0] join_first_next;
+  logic [2:0] drop_first_next;
+
+  assign join_waiting_next = (join_waiting & ~(join_grant & {8{source_grant[SOURCE_JOIN]}})) | join_post;
+  assign drop_waiting_next = (drop_waiting & ~(drop_grant & {8{source_grant[SOURCE_DROP]}})) | drop_post;
+  assign join_first_next   = source_grant[SOURCE_JOIN] ? encode8(join_grant) + 3'd1 : join_first;
+  assign drop_first_next   = source_grant[SOURCE_DROP] ? encode8(drop_grant) + 3'd1 : drop_first;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       join_waiting <= '0;
       drop_waiting <= '0;
       join_first   <= '0;
       drop_first   <= '0;
+      join_grant   <= '0;
+      drop_grant   <= '0;
     end else begin
-      join_waiting <= (join_waiting & ~(join_grant & {8{source_grant[SOURCE_JOIN]}})) | join_post;
-      drop_waiting <= (drop_waiting & ~(drop_grant & {8{source_grant[SOURCE_DROP]}})) | drop_post;
-      if (source_grant[SOURCE_JOIN]) begin
-        join_first <= encode8(join_grant) + 3'd1;
-      end
-      if (source_grant[SOURCE_DROP]) begin
-        drop_first <= encode8(drop_grant) + 3'd1;
-      end
+      join_waiting <= join_waiting_next;
+      drop_waiting <= drop_waiting_next;
+      join_first   <= join_first_next;
+      drop_first   <= drop_first_next;
+      join_grant   <= grant_round_robin(join_waiting_next, join_first_next);
+      drop_grant   <= grant_round_robin(drop_waiting_next, drop_first_next);
     end
   end
 
@@ -374,7 +385,35 @@ module pse_peer_tx #(
 
   assign parity_capture = rebuild_busy & !rebuild_have_parity & rebuild_parity_valid;
   assign member_capture = rebuild_busy & !rebuild_have_member & rebuild_member_valid;
-  assign rebuild_ready  = rebuild_busy & rebuild_have_parity & rebuild_have_member;
+
+  // The response is ready when busy and both halves are held. The flag is
+  // registered from the next state of those three, so the arbiter and the
+  // wide data select start from flops. Each use has its own copy.
+  logic rebuild_ready_next;
+  logic rebuild_ready_wide;
+
+  assign rebuild_ready_next = rebuild_busy
+                            & (rebuild_have_parity | rebuild_parity_valid)
+                            & (rebuild_have_member | rebuild_member_valid)
+                            & !(source_grant[SOURCE_REBUILD] & rebuild_data_sent);
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rebuild_ready <= 1'b0;
+    end else begin
+      rebuild_ready <= rebuild_ready_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rebuild_ready_wide <= 1'b0;
+    end else begin
+      rebuild_ready_wide <= rebuild_ready_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -521,7 +560,7 @@ module pse_peer_tx #(
   logic wide_from_rebuild;
 
   assign local_two_beats   = local_valid & local_delta;
-  assign rebuild_two_beats = rebuild_ready & !rebuild_data_sent;
+  assign rebuild_two_beats = rebuild_ready_wide & !rebuild_data_sent;
   assign wide_from_rebuild = rebuild_two_beats & (!local_two_beats | ((source_first >= 3'd1) & (source_first <= 3'd4)));
   assign write_low  = {wide_from_rebuild ? rebuild_word[255:141] : local_data[255:141], write_fields};
   assign write_high = wide_from_rebuild ? rebuild_word[511:256] : local_data[511:256];
@@ -586,33 +625,22 @@ module pse_peer_tx #(
   logic [8:0]   entry_second_arg [DEPTH];
   logic [255:0] entry_low        [DEPTH];
   logic [255:0] entry_high       [DEPTH];
-  logic [DEPTH-1:0] low_enable;
-  logic [DEPTH-1:0] high_enable;
-  logic [DEPTH-1:0] low_clk;
-  logic [DEPTH-1:0] high_clk;
+  logic [DEPTH-1:0] entry_enable;
+  logic [DEPTH-1:0] entry_clk;
 
-  logic two_beat_request;
-
-  // The high half is enabled whenever a two-beat source asks, even when a
-  // one-beat message wins the grant, to keep the arbiter off the clock gate
-  // enable. A one-beat entry never reads its high half.
-  assign two_beat_request = (local_valid & local_delta) | (rebuild_ready & !rebuild_data_sent);
-  assign low_enable       = write_pointer & {DEPTH{queue_write}};
-  assign high_enable      = write_pointer & {DEPTH{queue_room & two_beat_request}};
+  // The entry at the write pointer is clocked in every cycle in which it is
+  // free, whether or not a message is written, so that the gate enable comes
+  // from two flops and not from the arbiter. A free entry is never read, and
+  // only queue_write marks it valid. A one-beat entry never reads its high
+  // half.
+  assign entry_enable = write_pointer & ~entry_valid;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    pse_clock_gate u_gate_low (
+    pse_clock_gate u_gate (
       .clk         (clk),
-      .enable      (low_enable[i]),
+      .enable      (entry_enable[i]),
       .test_enable (test_mode),
-      .gated_clk   (low_clk[i])
-    );
-
-    pse_clock_gate u_gate_high (
-      .clk         (clk),
-      .enable      (high_enable[i]),
-      .test_enable (test_mode),
-      .gated_clk   (high_clk[i])
+      .gated_clk   (entry_clk[i])
     );
 
     logic [2:0]   type_q;
@@ -622,15 +650,12 @@ module pse_peer_tx #(
     logic [255:0] low_q;
     logic [255:0] high_q;
 
-    always_ff @(posedge low_clk[i]) begin
-      type_q <= write_type;
-      node_q <= write_node;
-      arg_q  <= write_arg;
-      low_q  <= write_low;
-    end
-
-    always_ff @(posedge high_clk[i]) begin
+    always_ff @(posedge entry_clk[i]) begin
+      type_q       <= write_type;
+      node_q       <= write_node;
+      arg_q        <= write_arg;
       second_arg_q <= write_second_arg;
+      low_q        <= write_low;
       high_q       <= write_high;
     end
 

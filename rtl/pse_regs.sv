@@ -24,6 +24,7 @@ module pse_regs (
 
   // configuration copy
   output logic [2:0]   cfg_node_id,
+  output logic [7:0]   cfg_node_hot,
   output logic         cfg_enable,
   output logic [7:0]   cfg_holders,
   output logic [15:0]  cfg_age_tick,
@@ -463,14 +464,18 @@ module pse_regs (
   assign config_inject_select = config_word[31:28];
   assign inject_target        = (config_valid & config_inject_new) ? 13'd1 << config_inject_select : 13'd0;
 
+  // The membership unit at the south edge takes the node in one-hot form
+  // from its own register, loaded in the same cycle as the others.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_node_id  <= 3'd0;
+      cfg_node_hot <= 8'd1;
       cfg_enable   <= 1'b0;
       cfg_holders  <= 8'd0;
       cfg_age_tick <= 16'h0100;
     end else if (config_valid) begin
       cfg_node_id  <= config_word[2:0];
+      cfg_node_hot <= 8'd1 << config_word[2:0];
       cfg_enable   <= config_word[3];
       cfg_holders  <= config_word[11:4];
       cfg_age_tick <= config_word[27:12];
@@ -607,19 +612,23 @@ module pse_regs (
   // Main domain: rebuild buffer
   // ==========================================================================
 
-  logic [1:0]   rebuild_expect;
+  logic [2:0]   rebuild_wait;
   logic         rebuild_match;
+  logic [2:0]   rebuild_take;
   logic         rebuild_protocol_error;
   logic         rebuild_done;
   logic [511:0] rebuild_parity;
   logic [114:0] rebuild_member;
 
   // A response is registered before it is matched, because the fields come
-  // from the peer dispatch late in the cycle.
+  // from the peer dispatch late in the cycle. Its kind is registered one-hot
+  // and its holder and stripe are compared on the way in, so that the
+  // capture enables of the buffer are ANDs of flops. The request registers
+  // change only with rreq_valid rising, which blocks the match in the next
+  // cycle anyway.
   logic         response_valid;
-  logic [1:0]   response_kind;
-  logic [2:0]   response_holder;
-  logic [8:0]   response_stripe;
+  logic [2:0]   response_kind_hot;
+  logic         response_for_request;
   logic [255:0] response_data;
 
   always_ff @(posedge clk) begin
@@ -631,43 +640,40 @@ module pse_regs (
   end
 
   always_ff @(posedge clk) begin
-    response_kind   <= rbld_rsp_kind;
-    response_holder <= rbld_rsp_holder;
-    response_stripe <= rbld_rsp_stripe;
-    response_data   <= rbld_rsp_data;
+    response_kind_hot    <= 3'(4'd1 << rbld_rsp_kind);
+    response_for_request <= (rbld_rsp_holder == rreq_holder) & (rbld_rsp_stripe == rreq_stripe);
+    response_data        <= rbld_rsp_data;
   end
 
-  assign rebuild_match  = rebuild_busy & !rreq_valid
-                        & (response_holder == rreq_holder) & (response_stripe == rreq_stripe)
-                        & (response_kind == rebuild_expect);
+  // The expected kind is held one-hot and is zero while no rebuild is busy.
+  assign rebuild_busy   = rebuild_wait != 3'd0;
+  assign rebuild_take   = {3{response_valid & response_for_request & !rreq_valid}} & response_kind_hot & rebuild_wait;
+  assign rebuild_match  = rebuild_take != 3'd0;
   assign rebuild_protocol_error = response_valid & !rebuild_match;
   assign rebuild_cancel = start_fail & rebuild_busy & (request_argument[2:0] == rreq_holder);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rreq_valid             <= 1'b0;
-      rebuild_busy           <= 1'b0;
-      rebuild_error          <= 1'b0;
-      rebuild_expect         <= 2'd0;
-      rebuild_done           <= 1'b0;
+      rreq_valid    <= 1'b0;
+      rebuild_wait  <= 3'd0;
+      rebuild_error <= 1'b0;
+      rebuild_done  <= 1'b0;
     end else begin
-      rebuild_done           <= (response_valid & rebuild_match & (response_kind == 2'd2)) | rebuild_cancel;
+      rebuild_done <= rebuild_take[2] | rebuild_cancel;
       if (start_rebuild) begin
         rreq_valid <= 1'b1;
       end else if (rreq_ready) begin
         rreq_valid <= 1'b0;
       end
       if (start_rebuild) begin
-        rebuild_busy   <= 1'b1;
-        rebuild_error  <= 1'b0;
-        rebuild_expect <= 2'd0;
+        rebuild_wait  <= 3'b001;
+        rebuild_error <= 1'b0;
       end else if (rebuild_cancel) begin
-        rebuild_busy  <= 1'b0;
+        rebuild_wait  <= 3'd0;
         rebuild_error <= 1'b1;
-      end else if (response_valid & rebuild_match) begin
-        rebuild_expect <= rebuild_expect + 2'd1;
-        if (response_kind == 2'd2) begin
-          rebuild_busy  <= 1'b0;
+      end else if (rebuild_match) begin
+        rebuild_wait <= {rebuild_wait[1:0], 1'b0};
+        if (rebuild_take[2]) begin
           rebuild_error <= response_data[112] | response_data[113];
         end
       end
@@ -682,12 +688,14 @@ module pse_regs (
   end
 
   always_ff @(posedge clk) begin
-    if (response_valid & rebuild_match) begin
-      case (response_kind)
-        2'd0:    rebuild_parity[255:0]   <= response_data;
-        2'd1:    rebuild_parity[511:256] <= response_data;
-        default: rebuild_member          <= response_data[114:0];
-      endcase
+    if (rebuild_take[0]) begin
+      rebuild_parity[255:0] <= response_data;
+    end
+    if (rebuild_take[1]) begin
+      rebuild_parity[511:256] <= response_data;
+    end
+    if (rebuild_take[2]) begin
+      rebuild_member <= response_data[114:0];
     end
   end
 

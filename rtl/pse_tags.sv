@@ -76,17 +76,24 @@ module pse_tags (
 
   logic [15:0] tick_count;
   logic        tick;
+  logic        tick_next;
   logic [2:0]  startup_ticks;
   logic        startup_done;
 
-  assign tick = ({1'b0, tick_count} + 17'd1) >= {1'b0, cfg_age_tick};
+  // The tick is registered, so the count compare stays off the 32 age
+  // counters. It is formed from the count that the next cycle will hold.
+  assign tick_next = tick ? (17'd1 >= {1'b0, cfg_age_tick}) :
+                            (({1'b0, tick_count} + 17'd2) >= {1'b0, cfg_age_tick});
   assign startup_done = startup_ticks[2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tick_count    <= '0;
+      tick          <= 17'd1 >= {1'b0, cfg_age_tick};
       startup_ticks <= '0;
     end else begin
+      tick <= tick_next;
+
       if (tick) begin
         tick_count <= '0;
       end else begin
@@ -103,17 +110,37 @@ module pse_tags (
   // Acknowledgment match
   // ==========================================================================
 
-  logic ack_failed;
-  logic ack_match;
+  // Acknowledgments are registered on entry, because peer_rx drives them from
+  // its input registers at the far end of the port band.
+  logic       ack_valid;
+  logic       ack_error;
+  logic [2:0] ack_node;
+  logic [4:0] ack_tag;
+  logic       ack_failed;
+  logic       ack_match;
 
-  assign ack_failed = failed_mask[rx_ack_node] || (fail_valid && fail_holder == rx_ack_node);
-  assign ack_match  = waiting[rx_ack_tag] && !tag_join[rx_ack_tag] && tag_holder[rx_ack_tag] == rx_ack_node;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_valid <= 1'b0;
+    end else begin
+      ack_valid <= rx_ack_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ack_error <= rx_ack_error;
+    ack_node  <= rx_ack_node;
+    ack_tag   <= rx_ack_tag;
+  end
+
+  assign ack_failed = failed_mask[ack_node] || (fail_valid && fail_holder == ack_node);
+  assign ack_match  = waiting[ack_tag] && !tag_join[ack_tag] && tag_holder[ack_tag] == ack_node;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       protocol_error <= 1'b0;
     end else begin
-      protocol_error <= rx_ack_valid && (ack_failed || !ack_match);
+      protocol_error <= ack_valid && (ack_failed || !ack_match);
     end
   end
 
@@ -122,17 +149,26 @@ module pse_tags (
   // ==========================================================================
 
   // Direct completions alternate with tag completions so that neither side
-  // starves the other while both are busy.
+  // starves the other while both are busy. A direct completion waits in its
+  // own register, and the choice is made from registers only, to keep the
+  // intake's line decision off the completion port and the done bits.
+  logic        any_done;
   logic        last_direct;
+  logic        held_valid;
+  logic        held_valid_next;
+  logic [10:0] held_slot;
+  logic        direct_fire;
   logic        take_direct;
   logic        take_tag;
   logic [31:0] done_lowest;
   logic [4:0]  pick;
+  logic [31:0] done_next;
 
-  assign done_lowest  = done & (~done + 32'd1);
-  assign direct_ready = !(last_direct && (|done));
-  assign take_direct  = direct_valid && direct_ready;
-  assign take_tag     = !take_direct && (|done);
+  assign done_lowest     = done & (~done + 32'd1);
+  assign take_direct     = held_valid && !(last_direct && any_done);
+  assign take_tag        = !take_direct && any_done;
+  assign direct_fire     = direct_valid && direct_ready;
+  assign held_valid_next = direct_fire || (held_valid && !take_direct);
 
   always_comb begin
     pick = '0;
@@ -145,24 +181,52 @@ module pse_tags (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      any_done         <= 1'b0;
       last_direct      <= 1'b0;
+      held_valid       <= 1'b0;
+      direct_ready     <= 1'b1;
       cache_ack_valid  <= 1'b0;
       cache_ack_error  <= 1'b0;
       done_valid       <= 1'b0;
     end else begin
+      any_done         <= |done_next;
       last_direct      <= take_direct;
+      held_valid       <= held_valid_next;
+      direct_ready     <= !held_valid_next || !(take_direct && (|done_next));
       cache_ack_valid  <= take_direct || (take_tag && !tag_join[pick]);
       cache_ack_error  <= take_direct || (take_tag && !tag_join[pick] && done_status[pick]);
       done_valid       <= take_tag;
     end
   end
 
+  // The intake presents the slot of a direct completion one cycle after
+  // direct_valid, from registers. It is kept in the cycle after the handshake
+  // and used directly if the completion leaves in that cycle.
+  logic        held_fresh;
+  logic [10:0] take_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_fresh <= 1'b0;
+    end else begin
+      held_fresh <= direct_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (held_fresh) begin
+      held_slot <= direct_slot;
+    end
+  end
+
+  assign take_slot = held_fresh ? direct_slot : held_slot;
+
   assign error_completion = cache_ack_error;
 
   // completion fields
   always_ff @(posedge clk) begin
     if (take_direct) begin
-      cache_ack_slot <= direct_slot;
+      cache_ack_slot <= take_slot;
     end else begin
       cache_ack_slot <= tag_slot[pick];
     end
@@ -179,16 +243,48 @@ module pse_tags (
   // Tag state
   // ==========================================================================
 
+  // A tag handed out is written into the table one cycle later, when the
+  // intake presents its holder, slot and flags from registers. The intake's
+  // line decision thus reaches only the pending flops and the next-tag
+  // choice. The pending tag is neither free nor waiting for that cycle, and
+  // no acknowledgment or join response can name it yet.
   logic        alloc_fire;
+  logic        pend_valid;
+  logic [4:0]  pend_tag;
+  logic        pend_failed;
+  logic [31:0] pend_hit;
+
+  assign alloc_fire = alloc_valid && alloc_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pend_valid <= 1'b0;
+    end else begin
+      pend_valid <= alloc_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pend_tag <= alloc_tag;
+  end
+
+  // A tag for a holder declared failed while it was pending completes with
+  // an error at once, as a waiting tag of that holder does.
+  assign pend_failed = failed_mask[alloc_holder] || (fail_valid && fail_holder == alloc_holder);
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      pend_hit[i] = pend_valid && pend_tag == 5'(i);
+    end
+  end
+
   logic        ack_take;
   logic [31:0] fail_hit;
   logic [31:0] age_hit;
   logic [31:0] timeout_lowest;
   logic [31:0] waiting_next;
-  logic [31:0] done_next;
 
-  assign alloc_fire = alloc_valid && alloc_ready;
-  assign ack_take   = rx_ack_valid && !ack_failed && ack_match;
+  assign ack_take = ack_valid && !ack_failed && ack_match;
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
@@ -201,11 +297,12 @@ module pse_tags (
     waiting_next = waiting;
     done_next    = done;
     for (int i = 0; i < 32; i++) begin
-      if (alloc_fire && alloc_tag == 5'(i)) begin
-        waiting_next[i] = 1'b1;
+      if (pend_hit[i]) begin
+        waiting_next[i] = !pend_failed;
+        done_next[i]    = pend_failed;
       end else if (release_valid && release_tag == 5'(i)) begin
         waiting_next[i] = 1'b0;
-      end else if (fail_hit[i] || (ack_take && rx_ack_tag == 5'(i))) begin
+      end else if (fail_hit[i] || (ack_take && ack_tag == 5'(i))) begin
         waiting_next[i] = 1'b0;
         done_next[i]    = 1'b1;
       end
@@ -235,7 +332,7 @@ module pse_tags (
   // per-tag fields
   always_ff @(posedge clk) begin
     for (int i = 0; i < 32; i++) begin
-      if (alloc_fire && alloc_tag == 5'(i)) begin
+      if (pend_hit[i]) begin
         tag_holder[i] <= alloc_holder;
         tag_slot[i]   <= alloc_slot;
         tag_leave[i]  <= alloc_leave;
@@ -245,10 +342,10 @@ module pse_tags (
         age[i] <= age[i] + 2'd1;
       end
 
-      if (fail_hit[i]) begin
+      if ((pend_hit[i] && pend_failed) || fail_hit[i]) begin
         done_status[i] <= 1'b1;
-      end else if (ack_take && rx_ack_tag == 5'(i)) begin
-        done_status[i] <= rx_ack_error;
+      end else if (ack_take && ack_tag == 5'(i)) begin
+        done_status[i] <= ack_error;
       end
     end
   end
@@ -258,14 +355,14 @@ module pse_tags (
   // ==========================================================================
 
   // The next tag is chosen one cycle ahead from the registered table, with
-  // the tag handed out this cycle removed. A tag freed this cycle becomes a
-  // candidate one cycle later.
+  // the pending tag and the tag handed out this cycle removed. A tag freed
+  // this cycle becomes a candidate one cycle later.
   logic [31:0] free_now;
   logic [31:0] free_after;
   logic [4:0]  lowest_now;
   logic [4:0]  lowest_after;
 
-  assign free_now   = ~(waiting | done);
+  assign free_now   = ~(waiting | done | pend_hit);
   assign free_after = free_now & ~(32'd1 << alloc_tag);
 
   always_comb begin
