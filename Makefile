@@ -22,8 +22,10 @@ FLOW_CORES   ?= 8
 PSE_MACROS   := fakeram_256x128 fakeram_256x64 fakeram7_2048x39
 
 # The platform sets DONT_USE_CELLS with '=', so the list is given on the
-# command line. DFFHQx4 has no scan twin.
-DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# command line. DFFHQx4 has no scan twin. SLVT cells are freed only for the
+# setup repair (flow/place.tcl), which keeps them to cells on failing paths,
+# for leakage and aging at this grade.
+DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) \

@@ -26,7 +26,7 @@ if {![file exists $odb_file]} {
 # Design at SS
 # ----------------------------------------------------------------------------
 
-foreach flavour {RVT LVT} {
+foreach flavour {RVT LVT SLVT} {
     foreach lib [glob -directory $library_dir asap7sc7p5t_*_${flavour}_SS_nldm_2*.lib*] {
         read_liberty $lib
     }

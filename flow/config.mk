@@ -25,7 +25,7 @@ export ADDITIONAL_LIBS  = $(foreach m,$(PSE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m
 # ============================================================================
 
 export CORNER                   = WC
-export ASAP7_USE_VT             = RVT LVT
+export ASAP7_USE_VT             = RVT LVT SLVT
 export SYNTH_SCRIPT             = $(abspath flow/synth.tcl)
 export ABC_CLOCK_PERIOD_IN_PS   = 1000
 export PSE_CLOCK_GATE_MIN_FLOPS = 8
@@ -48,9 +48,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # repair there, which took minutes per hundred moves on unplaced logic.
 export REMOVE_ABC_BUFFERS = 1
 
-export CORE_UTILIZATION  = 52
-export CORE_ASPECT_RATIO = 2
-export CORE_MARGIN       = 2
+# The outline is fixed at RTL freeze: 52 % utilization of the frozen netlist
+# and an aspect ratio of 2 gave this core, 2 um inside the die and snapped to
+# the rows.
+export DIE_AREA          = 0 0 178.125 352.25
+export CORE_AREA         = 2.052 2.16 176.094 350.19
 export FOOTPRINT_TCL     = $(abspath flow/pins.tcl)
 export POST_FLOORPLAN_TCL = $(abspath flow/scan/scan_swap.tcl)
 export MACRO_PLACEMENT_TCL = $(abspath flow/floorplan.tcl)

@@ -38,8 +38,11 @@ global_connect
 # give the placed slack that the RTL is judged by, and a legal start for the
 # tree. A tenth of the failing endpoints beyond the worst is enough to show
 # what sizing cannot mend.
+set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
+unset_dont_use $slvt_cells
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(PSE_PLACE_TNS_PERCENT) -verbose
+set_dont_use $slvt_cells
 detailed_placement
 check_placement -verbose
 

@@ -66,8 +66,11 @@ clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(PS
 # Mapping
 # ----------------------------------------------------------------------------
 
+# SLVT is left to the timing repair, which swaps it in on critical cells only
+# (at most 32% of cells may be SLVT).
 set liberty_args {}
 foreach lib $::env(LIB_FILES) {
+    if {[string match *_SLVT_* [file tail $lib]]} continue
     lappend liberty_args -liberty $lib
 }
 set dont_use_args {}

@@ -40,7 +40,7 @@ foreach path [list $sdc_file $odb_file] {
 read_db $odb_file
 define_corners SS FF_aged
 foreach {corner kit} {SS SS FF_aged FF} {
-    foreach flavour {RVT LVT} {
+    foreach flavour {RVT LVT SLVT} {
         foreach lib [glob -directory $library_dir asap7sc7p5t_*_${flavour}_${kit}_nldm_2*.lib*] {
             read_liberty -corner $corner $lib
         }

@@ -8,7 +8,6 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 
 set chain_count 32
-set band_count  16
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
 
 # ----------------------------------------------------------------------------
@@ -48,12 +47,13 @@ proc pse_clock_port {iterm} {
 # Order
 # ----------------------------------------------------------------------------
 
-# Flops are ordered by a serpentine over horizontal bands of the core, the
-# APB clock's flops first, then the main clock's, so that only one chain
-# changes clock and every scan_out leaves a flop of clk, the clock its port
-# is timed against in mode func.
-set core [$block getCoreArea]
-set band_height [expr {double([$core dy]) / $band_count}]
+# The APB clock's flops come first, then the main clock's, so that only one
+# chain changes clock and every scan_out leaves a flop of clk, the clock its
+# port is timed against in mode func. The flops are cut by x into 32 strips of
+# equal count, and each chain runs down its strip from north to south. Every
+# chain so ends in the south, near the scan_out pins at the south end of the
+# west edge: chains cut from horizontal bands ended up to 400 um from their
+# pins, and 27 wire buffers missed the port budget by 163 ps (run route-2).
 
 set flops [dict create clk {} apb_pclk {}]
 foreach inst [$block getInsts] {
@@ -63,15 +63,13 @@ foreach inst [$block getInsts] {
         error "scan_stitch: [$inst getName] is clocked from '$clock'"
     }
     lassign [$inst getLocation] x y
-    set band [expr {min($band_count - 1, int(($y - [$core yMin]) / $band_height))}]
-    set key [expr {$band % 2 ? -$x : $x}]
-    dict lappend flops $clock [list $band $key $inst]
+    dict lappend flops $clock [list $x $y $inst [$inst getName]]
 }
 
 set order {}
 foreach clock {apb_pclk clk} {
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops $clock]]] {
-        lappend order [list [lindex $entry 2] $clock]
+    foreach entry [lsort -integer -index 0 [lsort -dictionary -index 3 [dict get $flops $clock]]] {
+        lappend order [list [lindex $entry 2] $clock [lindex $entry 1]]
     }
 }
 
@@ -79,7 +77,8 @@ foreach clock {apb_pclk clk} {
 # Chains
 # ----------------------------------------------------------------------------
 
-# Chain lengths differ by one flop at most.
+# Chain lengths differ by one flop at most. Within a chain the APB flops stay
+# ahead, and each clock's flops run from north to south.
 set total  [llength $order]
 set length [expr {$total / $chain_count}]
 set longer [expr {$total % $chain_count}]
@@ -88,7 +87,19 @@ set chains {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set size [expr {$length + ($chain < $longer ? 1 : 0)}]
-    lappend chains [lrange $order $start [expr {$start + $size - 1}]]
+    set members {}
+    foreach clock {apb_pclk clk} {
+        set group {}
+        foreach entry [lrange $order $start [expr {$start + $size - 1}]] {
+            if {[lindex $entry 1] eq $clock} {
+                lappend group $entry
+            }
+        }
+        foreach entry [lsort -integer -decreasing -index 2 $group] {
+            lappend members [lrange $entry 0 1]
+        }
+    }
+    lappend chains $members
     set start [expr {$start + $size}]
 }
 
