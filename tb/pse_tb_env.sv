@@ -198,6 +198,8 @@ class pse_tb_env;
   logic [114:0] own_rbld_member;
   logic [255:0] own_rbld_beat;
   logic [2:0]   own_rbld_flags = '0;
+  int           own_rbld_decoy_node = -1;
+  int           own_rbld_decoy_stripe = 0;
   int           member_stripes [NODES][$];
 
   bit           check_reset_outputs = 1'b0;
@@ -351,8 +353,9 @@ class pse_tb_env;
   endtask
 
   task hub_return_credits();
-    // a pulse that the engine must not count, sampled at the second edge after the release
-    if (out_stray && cycle == release_cycle) begin
+    // The unit copies leave reset at the third clk edge after the release, so
+    // a pulse sampled up to that edge must not be counted.
+    if (out_stray && cycle >= release_cycle && cycle <= release_cycle + 1) begin
       vif.peer_out_credit = 1'b1;
     end else if (!out_hold && out_return_due.size() != 0 && out_return_due[0] <= cycle + 1) begin
       void'(out_return_due.pop_front());
@@ -444,6 +447,23 @@ class pse_tb_env;
         own_rbld_parity = {random_beat(), random_beat()};
         own_rbld_beat   = random_beat();
         own_rbld_member = {own_rbld_flags, own_rbld_beat[111:0]};
+
+        // a whole response from a holder or for a stripe that was not asked
+        if (own_rbld_decoy_node >= 0) begin
+          logic [8:0] decoy_stripe;
+          decoy_stripe = 9'(arg + own_rbld_decoy_stripe);
+          message = '{header0: make_header(TYPE_RBLD_DATA, 3'(own_rbld_decoy_node), decoy_stripe, 1'b0, 3'd0, 5'd0),
+                      data0: random_beat(),
+                      header1: make_header(TYPE_RBLD_DATA, 3'(own_rbld_decoy_node), decoy_stripe, 1'b0, 3'd0, 5'd0),
+                      data1: random_beat(), beats: 2, not_before: cycle + 3, action: ACTION_NONE,
+                      node: own_rbld_decoy_node, stripe: decoy_stripe, slot: 0, tag: 0, leave: 0};
+          hub_queue.push_back(message);
+          message.header0 = make_header(TYPE_RBLD_MEMBER, 3'(own_rbld_decoy_node), decoy_stripe, 1'b0, 3'd0, 5'd0);
+          message.data0   = {141'd0, 3'b100, own_rbld_beat[255:144]};
+          message.beats   = 1;
+          hub_queue.push_back(message);
+        end
+
         message = '{header0: make_header(TYPE_RBLD_DATA, node[2:0], arg[8:0], 1'b0, 3'd0, 5'd0),
                     data0: own_rbld_parity[255:0],
                     header1: make_header(TYPE_RBLD_DATA, node[2:0], arg[8:0], 1'b0, 3'd0, 5'd0),
@@ -1399,6 +1419,7 @@ class pse_tb_env;
   task test_rebuild();
     int nodes[$];
     int shared;
+    int protocol;
     bring_up();
     nodes = '{1, 2, 3};
     members_join(nodes, 4);
@@ -1439,6 +1460,20 @@ class pse_tb_env;
     own_rebuild(3, 200, 3'b101);
     own_rebuild(4, 201, 3'b110);
     wait_quiet("own rebuild reads");
+
+    // a response from another holder, then one for another stripe, each
+    // ahead of the requested one
+    read_counter(ADDR_CNT_PROTOCOL, protocol);
+    own_rbld_decoy_node   = 6;
+    own_rbld_decoy_stripe = 0;
+    own_rebuild(2, 77, 3'b100);
+    expect_protocol(protocol, 2, 3, "RBLD_DATA and RBLD_MEMBER from a holder that was not asked");
+    own_rbld_decoy_node   = 3;
+    own_rbld_decoy_stripe = 1;
+    own_rebuild(3, 130, 3'b100);
+    expect_protocol(protocol, 2, 3, "RBLD_DATA and RBLD_MEMBER for a stripe that was not asked");
+    own_rbld_decoy_node = -1;
+    wait_quiet("rebuild responses that match no request");
   endtask
 
   // ==========================================================================
@@ -1663,6 +1698,7 @@ class pse_tb_env;
     int lost;
     int silent_slot;
     int silent_holder;
+    int other_slot;
     int error_acks;
     logic [31:0] status;
     bring_up();
@@ -1774,12 +1810,28 @@ class pse_tb_env;
     check(member.tags_busy() >= 1, "silent holder's tags");
     check(member.completions_open == 0, "no completion of a timed-out line");
 
+    // a line of another holder, its acknowledgment held back until the
+    // silent holder has been declared failed
+    other_slot = -1;
+    for (int s = 51; s <= 63; s++)
+      if (other_slot < 0 && member.map_valid[s] && member.map_holder[s] != silent_holder)
+        other_slot = s;
+    check(other_slot >= 0, "a joined slot at a holder other than the silent one");
+    ack_not_before = cycle + 1000000;
+    if (other_slot >= 0)
+      send_line(other_slot);
+    repeat (60) @(posedge vif.clk) #0.01;
+    check(ack_queue.size() == 1, $sformatf("%0d acknowledgments held back for the other holder's line", ack_queue.size()));
+
     // the silent holder is declared failed
     lost = member.lost_count(silent_holder);
     read_counter(ADDR_CNT_ERR_COMPL, value);
     member.fail_holder(silent_holder);
     command(OP_FAIL_HOLDER, silent_holder);
     failed_mask[silent_holder] = 1'b1;
+    ack_not_before = 0;
+    foreach (ack_queue[i])
+      ack_queue[i].due = cycle + 2;
     wait_quiet("FAIL_HOLDER");
     expect_counter(ADDR_CNT_LOST, lost, "map entries marked lost by FAIL_HOLDER");
     apb_read(ADDR_STATUS, status);
@@ -2393,7 +2445,7 @@ class pse_tb_env;
       wait_quiet("joins before a main reset");
       stale = member_stripes[1];
 
-      // peer_out_credit held high through the reset and both release edges
+      // peer_out_credit held high through the reset and the three release edges
       random_traffic(slots, 1, $urandom_range(120, 5));
       out_stray = 1'b1;
       main_reset_begin();
