@@ -80,6 +80,36 @@ the flow's own timing at the stage reached.
      - 0 router violations, 3 sampled DRC markers
      - 20,055
      - `route-2 <route-2.rst>`_
+   * - place-5
+     - 9d2c28e (flow with SLVT)
+     - detailed placement and setup repair
+     - -70.1
+     - -19,508
+     - -9.9
+     - not recorded
+     - not routed
+     - 18,893
+     - `place-7 <place-7.rst>`_
+   * - place-6
+     - f5b1363 (core sized from utilization)
+     - detailed placement and setup repair
+     - -14.2
+     - -247
+     - -11.1
+     - not recorded
+     - not routed
+     - 18,572
+     - `place-7 <place-7.rst>`_
+   * - place-7
+     - f5b1363 (flow 433d809)
+     - detailed placement and setup repair
+     - -141.1
+     - -3,529
+     - -10.7
+     - not recorded
+     - not routed
+     - 18,586
+     - `place-7 <place-7.rst>`_
 
 On the frozen RTL (commit 9d2c28e) the bench gives local and peer rates of
 2.000 cycles per line and an acknowledgment latency of 10 cycles (``make sim``);

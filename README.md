@@ -7,9 +7,11 @@ peers send it to its own parity store with a read, correct, XOR, re-encode and
 write-back pipeline. It is one flat level, `pse`, with 13 SRAM macros, built on
 ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C with a ten-year aging derate.
 
-The design is **not signed off**. The RTL is frozen at commit 9d2c28e and
-passes its bench at the full rates. It has been placed, given a clock tree,
-routed and streamed to GDS twice (runs route-1 and route-2). Route-2 routes
+The design is **not signed off**. The RTL was frozen at commit 9d2c28e and
+retimed since for placed timing (commit f5b1363); it passes its bench at the
+full rates. The frozen RTL has been placed, given a clock tree, routed and
+streamed to GDS twice (runs route-1 and route-2); the retimed RTL has been
+placed (runs place-6 and place-7). Route-2 routes
 with no router violation and passes LVS and the rtl check, and its whole
 sign-off run ended with SIGNOFF FAIL: setup misses the period by 474 ps at SS,
 hold by 85 ps, and the IR drop, transitions and clock port skew are over their
@@ -26,20 +28,20 @@ uses the flow of commit 63664f7 and was signed off at commit d3a9e64.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Main clock at SS aged | 1.0 GHz, setup slack >= 0 | setup -474.0 ps at SS, TNS -884.1 ns (routed, sign-off; -726.0 ps in route-1) | route-2 |
-| Placed slack within 5% of the period | WNS >= -50 ps | -134.7 ps, missed (-699.3, -239.3 in earlier runs) | place-4 |
+| Placed slack within 5% of the period | WNS >= -50 ps | -141.1 ps on the frozen outline, missed (-14.2 ps in place-6 on a core 0.8 % larger; -134.7 ps in place-4 before the retiming) | place-7 |
 | Hold, every corner | >= 0 | -84.9 ps at SS, -69.2 ps at FF_aged (routed, sign-off; -321.0 ps in route-1) | route-2 |
 | Local delta rate | <= 2.0 cycles per line | 2.000 | bench, workload (`make sim`, frozen RTL) |
 | Peer update rate | <= 2.0 cycles per line | 2.000 | bench, workload |
 | Acknowledgment latency | <= 10 cycles | 10 | bench, latency |
 | Peer rate at depth 3 | 2.67 cycles per line (derived) | 2.667 | `make depth-rate` |
-| Placed cells | about 50,000 (estimate) | 112,802 at depth 4 (route-2: 120,941 placed with the clock gate clones, 127,427 routed) | place-4, route-2 |
+| Placed cells | about 50,000 (estimate) | 114,562 at depth 4 (route-2: 120,941 placed, 127,427 routed, on the RTL of commit 9d2c28e) | place-7, route-2 |
 | Utilization at the floorplan | 52 % | 52.0 % | place-4 |
 | Outline | 2:1 rectangle | core 174.04 x 348.03 um, die 178.11 x 352.21 um | place-4 |
 | Scan | 32 chains within one flop, lockup latch at the clock change | 32 chains of 690 or 691 flops, one lockup latch, shift passes | route-2, `make scan-shift` |
 | Bench coverage | 90 % lines and branches | passed | `make ci` on commit 29119af |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff --only mutants` on the frozen RTL with the bench of commit 37ca102 |
 | Crossings | every crossing listed | 7 of 7 items passed | route-2 (sign-off) |
-| SLVT share | <= 32 % of cells | 0.00 % of 127,427 cells | route-2, `make slvt-share` |
+| SLVT share | <= 32 % of cells | 0.88 % of 114,562 placed cells (0.00 % of 127,427 routed cells in route-2) | place-7, `make slvt-share` |
 | No control output unknown after reset | none | none | `make four-state` |
 | Static IR drop | <= 3 % per rail | VDD 3.74 %, missed (2.02 % in route-1), ideal supplies at the M9 pins | route-2 (sign-off ir) |
 | Maximum transition | 75 ps data, 45 ps clock | 4,663 pins over 75 ps at SS, worst 548 ps at `scan_out[24]`; one clock pin at 68 ps at TT | route-2 (sign-off) |
@@ -66,6 +68,14 @@ its section Floorplan. From run route-2 on, synthesis maps register
 arrays to flops first (a flow change for the rtl check), which gives 83,523
 cells and 31,186 um2; the core is the same, and the die, snapped from it, is
 178.13 x 352.25 um (62,744 um2).
+
+Two RTL changes followed the freeze, each with its reason in its commit: the
+command status of a rebuild read (commit c73ca2c, for the failing `make
+command-status`) and the retiming of the units (commit f5b1363, for the placed
+timing report of route-2). The flow now gives the outline as fixed die and core
+boxes, so the retimed netlist (85,818 cells, 31,459 um2) stands at 51.9 %
+utilization. Runs route-1 and route-2 are on the RTL of commit 9d2c28e, and no
+run has yet taken the retimed RTL past placement.
 
 ## Use
 
@@ -132,12 +142,11 @@ route-1 and route-2 give the causes. The main ones are:
   400 ps above them in route-1), and what is left is the insertion delay of
   about 500 ps under OCV and aging, the cache inputs' half-period budget into
   the intake's leave compare, and hold repair capped at 4% of the instances,
-  mostly at input ports with a minimum input delay of 0. At placement the RTL
-  is 85 ps short of the issue's -50 ps (place-4, the fourth attempt after
-  -1265, -699 and -239 ps); the cache slot compare from the pins, the peer_tx
-  acknowledgment pick and the credit register each need one more register
-  stage, which changes handshakes after the RTL freeze and needs a reason from
-  these reports.
+  mostly at input ports with a minimum input delay of 0. At placement the
+  retimed RTL with SLVT in the setup repair reaches -141.1 ps on the frozen
+  outline (place-7) and -14.2 ps on a core 0.8 % larger (place-6), against
+  -50 ps. Only the peer_rx entry enables, decoded from the `peer_in` pins in
+  the cycle of the beat, still miss (see `runs/place-7.rst`).
 - In shift mode the two reset synchronizers miss removal by up to 82 ps at SS;
   the flow repairs mode func only.
 - Transition. 4,663 pins exceed 75 ps at SS, the worst at the `scan_out` ports,
