@@ -7,6 +7,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE   ?= python3
 OPENROAD_EXE ?= $(shell command -v openroad)
