@@ -39,7 +39,7 @@ uses the flow of commit 63664f7 and was signed off at commit d3a9e64.
 | Outline | 2:1 rectangle | core 174.04 x 348.03 um, die 178.11 x 352.21 um | place-4 |
 | Scan | 32 chains within one flop, lockup latch at the clock change | 32 chains of 690 or 691 flops, one lockup latch, shift passes | route-2, `make scan-shift` |
 | Bench coverage | 90 % lines and branches | passed | `make ci` on commit 29119af |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff --only mutants` on the frozen RTL with the bench of commit 37ca102 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `make ci` (mutants item) on the retimed RTL with the bench of commit 82ac2e0 |
 | Crossings | every crossing listed | 7 of 7 items passed | route-2 (sign-off) |
 | SLVT share | <= 32 % of cells | 0.88 % of 114,562 placed cells (0.00 % of 127,427 routed cells in route-2) | place-7, `make slvt-share` |
 | No control output unknown after reset | none | none | `make four-state` |
@@ -161,11 +161,12 @@ route-1 and route-2 give the causes. The main ones are:
 - RTL against the interface document. RESTORE_HOLDER is accepted while
   another command is busy, which was seen in the RTL and is not tested (listed
   as `restore_busy`).
-- Mutants. Three survive the bench of commit 37ca102: 21 and 106 look
-  equivalent from a reading of the RTL (bits of a lost map entry that are never
-  read, and membership reads whose data no output uses), and 4 lets
-  CMD_STATUS.busy fall one status poll earlier, which the specification does not
-  bound. None of this is proved.
+- Mutants. On the retimed RTL three of the full draw survive the bench of
+  commit 82ac2e0: 7 (the enable of bank 0's slice-2 hold gate inverted), 21
+  (bits of a lost map entry that look unread) and 22 (CMD_STATUS.busy may fall
+  one status poll earlier, which the specification does not bound). In the
+  control draw 95, 98, 107 and 110 survive. No better test was written for them
+  in this round, and none is proved equivalent.
 - The cell count is about twice the plan's estimate at depth 4.
 - The purge does not yet flush queued messages of the purged engine (protocol
   model counterexample).
