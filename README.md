@@ -167,6 +167,10 @@ route-1 and route-2 give the causes. The main ones are:
   one status poll earlier, which the specification does not bound). In the
   control draw 95, 98, 107 and 110 survive. No better test was written for them
   in this round, and none is proved equivalent.
+- Documents. The specification's section on each reset alone says that hub
+  credit pulses are not counted during the memory sweep, while the interface
+  document and the RTL count them once reset is released; the bench checks
+  only the release edge.
 - The cell count is about twice the plan's estimate at depth 4.
 - The purge does not yet flush queued messages of the purged engine (protocol
   model counterexample).
