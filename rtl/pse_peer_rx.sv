@@ -236,9 +236,13 @@ module pse_peer_rx #(
   logic [255:0] entry_high  [DEPTH];
 
   // The write enables reach every clone of their gates across the width of
-  // the entry, so they are flops, one per data slice. Each is decoded a cycle
-  // ahead from the peer_in pins and the next state of the beat sequence, and
-  // is high in exactly the cycle in which the registered beat is stored. The
+  // the entry. Each enable is the AND of two flops that are loaded in the
+  // cycle before the registered beat is stored. The target flop, one per data
+  // slice, is decoded from registers only (the next write pointer and whether
+  // that entry is free), so that it can sit by its slice. The beat flop, one
+  // for the first beat or single message and one for the second beat, is
+  // decoded from the peer_in pins with the fewest terms, so that the path from
+  // the pins is short; it has a whole cycle to reach the slices. The target
   // copies carry keep, so that synthesis does not merge them.
   localparam int SLICES      = 4;
   localparam int SLICE_WIDTH = 256 / SLICES;
@@ -252,8 +256,12 @@ module pse_peer_rx #(
   logic [DEPTH-1:0] next_write_pointer;
   logic [DEPTH-1:0] next_occupied;
   logic             next_slot_free;
-  logic [DEPTH-1:0] write_low_next;
-  logic [DEPTH-1:0] write_high_next;
+  logic [DEPTH-1:0] target_low_next;
+  logic [DEPTH-1:0] target_high_next;
+  logic             beat_low_next;
+  logic             beat_high_next;
+  logic             beat_low;
+  logic             beat_high;
   logic [DEPTH-1:0] arg_write;
 
   assign pin_type   = peer_in_header[23:21];
@@ -272,8 +280,20 @@ module pse_peer_rx #(
                               (write_pointer & {DEPTH{entry_done}});
   assign next_slot_free     = (next_occupied & next_write_pointer) == '0;
 
-  assign write_low_next  = next_write_pointer & {DEPTH{(pin_first | pin_single) & next_slot_free}};
-  assign write_high_next = next_write_pointer & {DEPTH{pin_second & slot_free}};
+  assign target_low_next  = next_write_pointer & {DEPTH{next_slot_free}};
+  assign target_high_next = next_write_pointer & {DEPTH{slot_free}};
+  assign beat_low_next    = pin_first | pin_single;
+  assign beat_high_next   = pin_second;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_low  <= 1'b0;
+      beat_high <= 1'b0;
+    end else begin
+      beat_low  <= beat_low_next;
+      beat_high <= beat_high_next;
+    end
+  end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic [SLICES-1:0] low_clk;
@@ -288,19 +308,24 @@ module pse_peer_rx #(
     logic [255:0] high_q;
 
     for (genvar s = 0; s < SLICES; s++) begin : g_slice
+      logic target_low;
+      logic target_high;
       logic write_low;
       logic write_high;
 
       (* keep *)
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          write_low  <= 1'b0;
-          write_high <= 1'b0;
+          target_low  <= 1'b0;
+          target_high <= 1'b0;
         end else begin
-          write_low  <= write_low_next[i];
-          write_high <= write_high_next[i];
+          target_low  <= target_low_next[i];
+          target_high <= target_high_next[i];
         end
       end
+
+      assign write_low  = target_low & beat_low;
+      assign write_high = target_high & beat_high;
 
       pse_clock_gate u_gate_low (
         .clk         (clk),
