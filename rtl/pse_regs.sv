@@ -513,17 +513,22 @@ module pse_regs (
   assign request_opcode     = request_word[31:28];
   assign request_argument   = request_word[27:0];
 
+  // A command is refused while another is running, whatever its opcode.
+  logic command_busy;
+
+  assign command_busy = fail_running | purge_running | rreq_pending;
+
   always_comb begin
     command_accept = 1'b0;
     case (request_opcode)
-      OP_FAIL_HOLDER: command_accept = !sweep_busy & !fail_running;
+      OP_FAIL_HOLDER: command_accept = !sweep_busy;
       OP_RESTORE:     command_accept = 1'b1;
-      OP_CLEAR_LOST:  command_accept = !sweep_busy & !fail_running;
-      OP_PURGE:       command_accept = !purge_busy & !purge_running;
+      OP_CLEAR_LOST:  command_accept = !sweep_busy;
+      OP_PURGE:       command_accept = !purge_busy;
       OP_RBLD_REQ:    command_accept = !rebuild_busy;
       default:        command_accept = 1'b0;
     endcase
-    command_accept = command_accept & main_ready;
+    command_accept = command_accept & !command_busy & main_ready;
   end
 
   logic start_fail;
