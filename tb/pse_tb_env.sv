@@ -198,6 +198,7 @@ class pse_tb_env;
   logic [114:0] own_rbld_member;
   logic [255:0] own_rbld_beat;
   logic [2:0]   own_rbld_flags = '0;
+  int           own_rbld_wait = 5;
   int           own_rbld_decoy_node = -1;
   int           own_rbld_decoy_stripe = 0;
   int           member_stripes [NODES][$];
@@ -467,7 +468,7 @@ class pse_tb_env;
         message = '{header0: make_header(TYPE_RBLD_DATA, node[2:0], arg[8:0], 1'b0, 3'd0, 5'd0),
                     data0: own_rbld_parity[255:0],
                     header1: make_header(TYPE_RBLD_DATA, node[2:0], arg[8:0], 1'b0, 3'd0, 5'd0),
-                    data1: own_rbld_parity[511:256], beats: 2, not_before: cycle + 5, action: ACTION_NONE,
+                    data1: own_rbld_parity[511:256], beats: 2, not_before: cycle + own_rbld_wait, action: ACTION_NONE,
                     node: node, stripe: arg, slot: 0, tag: 0, leave: 0};
         hub_queue.push_back(message);
         message.header0 = make_header(TYPE_RBLD_MEMBER, node[2:0], arg[8:0], 1'b0, 3'd0, 5'd0);
@@ -1889,6 +1890,9 @@ class pse_tb_env;
     wait_quiet("deltas after purge");
     rebuild_stripes(member_stripes[1]);
     wait_quiet("rebuild reads after purge");
+
+    fail_beside_held_tags();
+    commands_while_busy();
   endtask
 
   // ==========================================================================
@@ -2160,6 +2164,258 @@ class pse_tb_env;
         send_line(leaves[i]);
       wait_quiet("lines after leaves among error acks");
     end
+  endtask
+
+  // ==========================================================================
+  // Errors run: FAIL_HOLDER beside waiting tags, commands during its sweep
+  // ==========================================================================
+
+  localparam int HELD_HOLDER   = 2;
+  localparam int CREDIT_HOLDER = 1;
+  localparam int FIRST_FAILED  = 0;
+  localparam int SECOND_FAILED = 7;
+  localparam int PURGED_NODE   = 3;
+
+  int held_slots[$];
+  int first_failed_slots[$];
+  int second_failed_slots[$];
+  int credit_slots[$];
+
+  // the hub keeps the acks of these lines until release_held_acks
+  task send_held_lines(int count);
+    ack_not_before = cycle + 1000000;
+    for (int i = 0; i < count; i++)
+      send_line(held_slots[i]);
+  endtask
+
+  task release_held_acks();
+    ack_not_before = 0;
+    foreach (ack_queue[i])
+      ack_queue[i].due = cycle + 2;
+  endtask
+
+  task expect_failed_mask(logic [7:0] expected, string what);
+    logic [31:0] status;
+    apb_read(ADDR_STATUS, status);
+    check(status[23:16] == expected, $sformatf("%s: STATUS failed %h, expected %h", what, status[23:16], expected));
+  endtask
+
+  task expect_busy(int bit_index, string what);
+    logic [31:0] status;
+    apb_read(ADDR_CMD_STATUS, status);
+    check(status[bit_index], $sformatf("%s: CMD_STATUS[%0d] already 0, so the window was missed", what, bit_index));
+  endtask
+
+  task wait_error_completions(int count, string what);
+    int waited;
+    waited = 0;
+    while (error_completions_seen < count && waited < 2000) begin
+      @(posedge vif.clk) #0.01;
+      waited++;
+    end
+    check(error_completions_seen == count, $sformatf("%s: %0d error completions, expected %0d", what,
+                                                     error_completions_seen, count));
+  endtask
+
+  task fail_beside_held_tags();
+    logic [7:0] all_holders;
+    int         done[$];
+    int         errors_before;
+    int         requests;
+    int         lost_slot;
+
+    // slots at each holder, and stripes shared with the member to purge
+    all_holders = holders_mask;
+    for (int i = 0; i < TAGS; i++)
+      held_slots.push_back(100 + i);
+    for (int i = 0; i < 8; i++)
+      first_failed_slots.push_back(140 + i);
+    for (int i = 0; i < TAGS / 2; i++)
+      second_failed_slots.push_back(160 + i);
+    for (int i = 0; i < HUB_ENTRIES; i++)
+      credit_slots.push_back(180 + i);
+    set_holders(8'd1 << HELD_HOLDER);
+    local_join(held_slots);
+    set_holders(8'd1 << FIRST_FAILED);
+    local_join(first_failed_slots);
+    set_holders(8'd1 << SECOND_FAILED);
+    local_join(second_failed_slots);
+    set_holders(8'd1 << CREDIT_HOLDER);
+    local_join(credit_slots);
+    set_holders(all_holders);
+    members_join('{PURGED_NODE, 4, 6}, 3);
+    wait_quiet("members joined before the purge");
+
+    // Every tag waits at another holder while a holder without tags fails,
+    // so that each tag index meets the sweep's holder compare.
+    foreach (held_slots[i])
+      done.push_back(slot_completions[held_slots[i]]);
+    errors_before = error_completions_seen;
+    send_held_lines(TAGS);
+    wait_tags_busy(TAGS, "every tag at a holder that keeps its acks");
+    lost_slot = deep_slots[deep_slots.size() - 1];
+    check(member.map_lost[lost_slot], $sformatf("slot %0d is not lost before the refused CLEAR_LOST", lost_slot));
+    member.fail_holder(FIRST_FAILED);
+    failed_mask[FIRST_FAILED] = 1'b1;
+    apb_write(ADDR_CMD, {4'(OP_FAIL_HOLDER), 28'(FIRST_FAILED)});
+
+    // commands refused during the map sweep
+    command(OP_RESTORE_HOLDER, FIRST_FAILED, 1'b1);
+    command(OP_CLEAR_LOST, lost_slot, 1'b1);
+    command(OP_PURGE_MEMBER, PURGED_NODE, 1'b1);
+    command(OP_FAIL_HOLDER, HELD_HOLDER, 1'b1);
+    expect_busy(0, "commands during a FAIL_HOLDER sweep");
+    wait_command_end("FAIL_HOLDER with every tag at another holder");
+    expect_failed_mask(8'd1 << FIRST_FAILED, "RESTORE_HOLDER and FAIL_HOLDER refused during a sweep");
+    apb_write(ADDR_IRQ_STATUS, 32'h20);
+    apb_idle(40);
+    expect_irq(5, 1'b0, "after commands refused during a FAIL_HOLDER sweep");
+
+    // the held lines complete once each, without error
+    foreach (held_slots[i])
+      check(slot_completions[held_slots[i]] == done[i],
+            $sformatf("line of slot %0d at holder %0d completed before its ack", held_slots[i], HELD_HOLDER));
+    release_held_acks();
+    wait_quiet("acks released after FAIL_HOLDER of another holder");
+    foreach (held_slots[i])
+      check(slot_completions[held_slots[i]] == done[i] + 1,
+            $sformatf("slot %0d: %0d completions after FAIL_HOLDER of another holder, expected one",
+                      held_slots[i], slot_completions[held_slots[i]] - done[i]));
+    check(error_completions_seen == errors_before,
+          $sformatf("%0d error completions of lines at holder %0d after FAIL_HOLDER of holder %0d",
+                    error_completions_seen - errors_before, HELD_HOLDER, FIRST_FAILED));
+
+    // the refused CLEAR_LOST and PURGE_MEMBER changed nothing
+    requests = join_requests_seen;
+    send_line(lost_slot);
+    wait_quiet("line of a slot after a refused CLEAR_LOST");
+    check(join_requests_seen == requests && error_completions_seen == errors_before + 1,
+          $sformatf("line of slot %0d after a refused CLEAR_LOST did not complete with an error at once", lost_slot));
+    foreach (member_stripes[PURGED_NODE][i])
+      hub_delta(PURGED_NODE, member_stripes[PURGED_NODE][i]);
+    wait_quiet("deltas of a member after a refused PURGE_MEMBER");
+
+    // the same commands once the sweep has ended
+    command(OP_RESTORE_HOLDER, FIRST_FAILED);
+    failed_mask[FIRST_FAILED]     = 1'b0;
+    member.eligible[FIRST_FAILED] = 1'b1;
+    expect_failed_mask(8'h00, "RESTORE_HOLDER after the sweep");
+    command(OP_CLEAR_LOST, lost_slot);
+    member.clear_lost(lost_slot);
+    requests = join_requests_seen;
+    send_line(lost_slot);
+    wait_quiet("line after CLEAR_LOST");
+    check(join_requests_seen == requests + 1, $sformatf("line of slot %0d after CLEAR_LOST did not join", lost_slot));
+
+    // half of the tags at the failing holder, half at another
+    ack_mode[SECOND_FAILED] = MODE_SILENT;
+    foreach (second_failed_slots[i])
+      send_line(second_failed_slots[i]);
+    wait_tags_busy(TAGS / 2, "lines at a silent holder");
+    foreach (held_slots[i])
+      done[i] = slot_completions[held_slots[i]];
+    send_held_lines(TAGS / 2);
+    wait_tags_busy(TAGS, "lines at a silent holder and at one that keeps its acks");
+    errors_before = error_completions_seen;
+    member.fail_holder(SECOND_FAILED);
+    failed_mask[SECOND_FAILED] = 1'b1;
+    command(OP_FAIL_HOLDER, SECOND_FAILED);
+    wait_error_completions(errors_before + TAGS / 2, "FAIL_HOLDER with half of the tags at the failed holder");
+    release_held_acks();
+    wait_quiet("acks released after FAIL_HOLDER with tags at both holders");
+    for (int i = 0; i < TAGS / 2; i++)
+      check(slot_completions[held_slots[i]] == done[i] + 1,
+            $sformatf("slot %0d: %0d completions after FAIL_HOLDER of holder %0d, expected one",
+                      held_slots[i], slot_completions[held_slots[i]] - done[i], SECOND_FAILED));
+    check(error_completions_seen == errors_before + TAGS / 2,
+          $sformatf("%0d error completions for %0d lines at the failed holder", error_completions_seen - errors_before,
+                    TAGS / 2));
+    command(OP_RESTORE_HOLDER, SECOND_FAILED);
+    failed_mask[SECOND_FAILED]     = 1'b0;
+    member.eligible[SECOND_FAILED] = 1'b1;
+    ack_mode[SECOND_FAILED]        = MODE_GOOD;
+  endtask
+
+  // ==========================================================================
+  // Errors run: commands during a purge and a rebuild read
+  // ==========================================================================
+
+  task wait_credits_spent(string where);
+    int waited;
+    waited = 0;
+    while ((cache_queue.size() != 0 || out_given != out_messages) && waited < 2000) begin
+      @(posedge vif.clk) #0.01;
+      waited++;
+    end
+    check(out_given == out_messages, $sformatf("%s: engine still holds %0d hub credits", where, out_given - out_messages));
+  endtask
+
+  task commands_while_busy();
+    int done[$];
+    int errors_before;
+    int count;
+
+    // The hub keeps its credits, which holds the purge at its dropped
+    // notices while FAIL_HOLDER is written.
+    out_hold = 1'b1;
+    foreach (held_slots[i])
+      done.push_back(slot_completions[held_slots[i]]);
+    errors_before = error_completions_seen;
+    send_held_lines(HUB_ENTRIES + 4);
+    wait_credits_spent("lines before PURGE_MEMBER");
+    holder.purge(PURGED_NODE);
+    check(holder.drop_expected.size() >= 2,
+          $sformatf("%0d dropped notices for the purge of member %0d", holder.drop_expected.size(), PURGED_NODE));
+    apb_write(ADDR_CMD, {4'(OP_PURGE_MEMBER), 28'(PURGED_NODE)});
+    command(OP_FAIL_HOLDER, HELD_HOLDER, 1'b1);
+    expect_busy(0, "FAIL_HOLDER during a purge");
+    expect_failed_mask(8'h00, "FAIL_HOLDER refused during a purge");
+    out_hold = 1'b0;
+    wait_command_end("PURGE_MEMBER");
+    release_held_acks();
+    wait_quiet("purge with a refused FAIL_HOLDER");
+    check(holder.drop_expected.size() == 0, $sformatf("%0d JOIN_RSP dropped notices missing", holder.drop_expected.size()));
+    for (int i = 0; i < HUB_ENTRIES + 4; i++)
+      check(slot_completions[held_slots[i]] == done[i] + 1,
+            $sformatf("slot %0d: %0d completions after a refused FAIL_HOLDER, expected one",
+                      held_slots[i], slot_completions[held_slots[i]] - done[i]));
+    check(error_completions_seen == errors_before, "error completions after a refused FAIL_HOLDER");
+
+    // the same FAIL_HOLDER once the purge has ended
+    member.fail_holder(HELD_HOLDER);
+    failed_mask[HELD_HOLDER] = 1'b1;
+    command(OP_FAIL_HOLDER, HELD_HOLDER);
+    expect_failed_mask(8'd1 << HELD_HOLDER, "FAIL_HOLDER after the purge");
+
+    // RESTORE_HOLDER while an RBLD_REQ waits for a hub credit
+    out_hold = 1'b1;
+    foreach (credit_slots[i])
+      send_line(credit_slots[i]);
+    wait_quiet("lines that spend the hub credits");
+    check(out_messages == out_given, $sformatf("engine still holds %0d hub credits", out_given - out_messages));
+    count         = own_rbld_count;
+    own_rbld_wait = 1000;
+    apb_write(ADDR_CMD, {4'(OP_RBLD_REQ), 28'((300 << 4) | 4)});
+    command(OP_RESTORE_HOLDER, HELD_HOLDER, 1'b1);
+    expect_busy(0, "RESTORE_HOLDER while an RBLD_REQ waits for a credit");
+    check(own_rbld_count == count, "RBLD_REQ on peer_out without a hub credit");
+    expect_failed_mask(8'd1 << HELD_HOLDER, "RESTORE_HOLDER refused during an RBLD_REQ");
+    out_hold = 1'b0;
+    wait_command_end("RBLD_REQ with a refused RESTORE_HOLDER");
+    check(own_rbld_count == count + 1, "RBLD_REQ not on peer_out at the end of the command");
+
+    // a second RBLD_REQ while the response is still missing
+    command(OP_RBLD_REQ, (301 << 4) | 6, 1'b1);
+    expect_busy(2, "RBLD_REQ while a rebuild read waits for its response");
+    command(OP_RESTORE_HOLDER, HELD_HOLDER);
+    failed_mask[HELD_HOLDER]     = 1'b0;
+    member.eligible[HELD_HOLDER] = 1'b1;
+    expect_failed_mask(8'h00, "RESTORE_HOLDER while a rebuild read waits");
+    wait_rebuild_response("RBLD_REQ beside a refused one");
+    own_rbld_wait = 5;
+    check(own_rbld_count == count + 1, $sformatf("%0d RBLD_REQs on peer_out for one accepted", own_rbld_count - count));
+    own_rebuild(6, 301, 3'b100);
+    wait_quiet("rebuild read after a refused one");
   endtask
 
   // ==========================================================================
