@@ -138,8 +138,14 @@ flow-reports: $(RESULTS)/3_place.odb
 	  grep "Chip area for top" $(REPORTS)/synth_cells_by_module.txt; } > runs/place/synth_cells.txt
 	{ echo "# written by make flow-reports from the placement reports"; \
 	  cat $(REPORTS)/place_summary.txt; echo; cat $(REPORTS)/scan_chains.txt | tail -3; } > runs/place/summary.txt
-	{ echo "# written by make flow-reports: worst setup paths at placement (slow corner, aged)"; \
-	  head -c 12000 $(REPORTS)/place_paths.txt; } > runs/place/worst_paths.txt
+	{ echo "# written by make flow-reports: worst setup paths of clk at placement (slow corner, aged)"; \
+	  head -3 $(REPORTS)/place_paths.txt; \
+	  awk '/^Startpoint:/ { block = $$0; inside = 1; keep = 0; next } \
+	       inside { block = block "\n" $$0 } \
+	       /^Path Group: clk$$/ { keep = 1 } \
+	       inside && /slack \(/ { inside = 0; if (keep && shown < 4) { print block "\n"; shown++ } }' \
+	      $(REPORTS)/place_paths.txt; } > runs/place/worst_paths.txt
+	grep -q "Path Group: clk" runs/place/worst_paths.txt
 
 clean-flow:
 	rm -rf $(FLOW_WORK) $(GRADE)
