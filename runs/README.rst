@@ -110,8 +110,29 @@ the flow's own timing at the stage reached.
      - not routed
      - 18,586
      - `place-7 <place-7.rst>`_
+   * - place-8
+     - 2d62d6e
+     - detailed placement and setup repair
+     - -4.4
+     - -9.2
+     - -10.5
+     - not recorded
+     - not routed
+     - 18,653
+     - `place-9 <place-9.rst>`_
+   * - place-9
+     - 6c0bc5f
+     - detailed placement and setup repair
+     - +0.2
+     - 0
+     - -9.6
+     - not recorded
+     - not routed
+     - 18,615
+     - `place-9 <place-9.rst>`_
 
 On the frozen RTL (commit 9d2c28e) the bench gives local and peer rates of
 2.000 cycles per line and an acknowledgment latency of 10 cycles (``make sim``);
-on commit 9de2f12 the latency was 9 cycles. The depth-3 figure comes from ``make
+on commit 9de2f12 the latency was 9 cycles. The RTL of place-9 (commit 6c0bc5f)
+gives the same three figures. The depth-3 figure comes from ``make
 depth-rate``: 2.667 cycles per line, as derived in the specification.

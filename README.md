@@ -8,10 +8,11 @@ write-back pipeline. It is one flat level, `pse`, with 13 SRAM macros, built on
 ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C with a ten-year aging derate.
 
 The design is **not signed off**. The RTL was frozen at commit 9d2c28e and
-retimed since for placed timing (commit f5b1363); it passes its bench at the
-full rates. The frozen RTL has been placed, given a clock tree, routed and
-streamed to GDS twice (runs route-1 and route-2); the retimed RTL has been
-placed (runs place-6 and place-7). Route-2 routes
+retimed since for placed timing (commits f5b1363 and 2d62d6e); it passes its
+bench at the full rates. The frozen RTL has been placed, given a clock tree,
+routed and streamed to GDS twice (runs route-1 and route-2); the retimed RTL
+has been placed on the frozen outline with no failing setup endpoint (run
+place-9, worst slack +0.2 ps at SS aged). Route-2 routes
 with no router violation and passes LVS and the rtl check, and its whole
 sign-off run ended with SIGNOFF FAIL: setup misses the period by 474 ps at SS,
 hold by 85 ps, and the IR drop, transitions and clock port skew are over their
@@ -28,20 +29,20 @@ uses the flow of commit 63664f7 and was signed off at commit d3a9e64.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Main clock at SS aged | 1.0 GHz, setup slack >= 0 | setup -474.0 ps at SS, TNS -884.1 ns (routed, sign-off; -726.0 ps in route-1) | route-2 |
-| Placed slack within 5% of the period | WNS >= -50 ps | -141.1 ps on the frozen outline, missed (-14.2 ps in place-6 on a core 0.8 % larger; -134.7 ps in place-4 before the retiming) | place-7 |
+| Placed slack within 5% of the period | WNS >= -50 ps | +0.2 ps, TNS 0, no failing endpoint, on the frozen outline (-4.4 ps in place-8; -141.1 ps in place-7 before the peer_rx enable fix) | place-9 (RTL 6c0bc5f) |
 | Hold, every corner | >= 0 | -84.9 ps at SS, -69.2 ps at FF_aged (routed, sign-off; -321.0 ps in route-1) | route-2 |
-| Local delta rate | <= 2.0 cycles per line | 2.000 | bench, workload (`make sim`, frozen RTL) |
+| Local delta rate | <= 2.0 cycles per line | 2.000 | bench, workload (`make sim` on commit 428859b) |
 | Peer update rate | <= 2.0 cycles per line | 2.000 | bench, workload |
 | Acknowledgment latency | <= 10 cycles | 10 | bench, latency |
 | Peer rate at depth 3 | 2.67 cycles per line (derived) | 2.667 | `make depth-rate` |
-| Placed cells | about 50,000 (estimate) | 114,562 at depth 4 (route-2: 120,941 placed, 127,427 routed, on the RTL of commit 9d2c28e) | place-7, route-2 |
+| Placed cells | about 50,000 (estimate) | 114,739 at depth 4 (route-2: 120,941 placed, 127,427 routed, on the RTL of commit 9d2c28e) | place-9, route-2 |
 | Utilization at the floorplan | 52 % | 52.0 % | place-4 |
 | Outline | 2:1 rectangle | core 174.04 x 348.03 um, die 178.11 x 352.21 um | place-4 |
 | Scan | 32 chains within one flop, lockup latch at the clock change | 32 chains of 690 or 691 flops, one lockup latch, shift passes | route-2, `make scan-shift` |
 | Bench coverage | 90 % lines and branches | passed | `make ci` on commit 29119af |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `make ci` (mutants item) on the retimed RTL with the bench of commit 82ac2e0 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (2 more proved equivalent) | `make bench` on commit 428859b |
 | Crossings | every crossing listed | 7 of 7 items passed | route-2 (sign-off) |
-| SLVT share | <= 32 % of cells | 0.88 % of 114,562 placed cells (0.00 % of 127,427 routed cells in route-2) | place-7, `make slvt-share` |
+| SLVT share | <= 32 % of cells | 0.58 % of 114,739 placed cells (0.00 % of 127,427 routed cells in route-2) | place-9, `make slvt-share` |
 | No control output unknown after reset | none | none | `make four-state` |
 | Static IR drop | <= 3 % per rail | VDD 3.74 %, missed (2.02 % in route-1), ideal supplies at the M9 pins | route-2 (sign-off ir) |
 | Maximum transition | 75 ps data, 45 ps clock | 4,663 pins over 75 ps at SS, worst 548 ps at `scan_out[24]`; one clock pin at 68 ps at TT | route-2 (sign-off) |
@@ -74,8 +75,12 @@ command status of a rebuild read (commit c73ca2c, for the failing `make
 command-status`) and the retiming of the units (commit f5b1363, for the placed
 timing report of route-2). The flow now gives the outline as fixed die and core
 boxes, so the retimed netlist (85,818 cells, 31,459 um2) stands at 51.9 %
-utilization. Runs route-1 and route-2 are on the RTL of commit 9d2c28e, and no
-run has yet taken the retimed RTL past placement.
+utilization. Two more changes followed: the peer_rx entry enables as the AND of
+a register-decoded and a pin-decoded flop (commit 2d62d6e, for the placed
+timing report of place-7) and the refusal of a command while another runs
+(commit 6c0bc5f, against the interface document). The netlist of commit
+6c0bc5f has 85,962 cells and 31,464 um2. Runs route-1 and route-2 are on the RTL
+of commit 9d2c28e, and no run has yet taken the retimed RTL past placement.
 
 ## Use
 
@@ -143,10 +148,8 @@ route-1 and route-2 give the causes. The main ones are:
   about 500 ps under OCV and aging, the cache inputs' half-period budget into
   the intake's leave compare, and hold repair capped at 4% of the instances,
   mostly at input ports with a minimum input delay of 0. At placement the
-  retimed RTL with SLVT in the setup repair reaches -141.1 ps on the frozen
-  outline (place-7) and -14.2 ps on a core 0.8 % larger (place-6), against
-  -50 ps. Only the peer_rx entry enables, decoded from the `peer_in` pins in
-  the cycle of the beat, still miss (see `runs/place-7.rst`).
+  retimed RTL meets setup on the frozen outline (place-9, +0.2 ps, see
+  `runs/place-9.rst`); it has not yet been given a tree or routed.
 - In shift mode the two reset synchronizers miss removal by up to 82 ps at SS;
   the flow repairs mode func only.
 - Transition. 4,663 pins exceed 75 ps at SS, the worst at the `scan_out` ports,
@@ -158,15 +161,15 @@ route-1 and route-2 give the causes. The main ones are:
 - Clock routing. The detailed router leaves M6 and M7 near the pins on 324
   clock trunk nets.
 - DRC. Three V1.S.2 markers on the sampled windows.
-- RTL against the interface document. RESTORE_HOLDER is accepted while
-  another command is busy, which was seen in the RTL and is not tested (listed
-  as `restore_busy`).
-- Mutants. On the retimed RTL three of the full draw survive the bench of
-  commit 82ac2e0: 7 (the enable of bank 0's slice-2 hold gate inverted), 21
-  (bits of a lost map entry that look unread) and 22 (CMD_STATUS.busy may fall
-  one status poll earlier, which the specification does not bound). In the
-  control draw 95, 98, 107 and 110 survive. No better test was written for them
-  in this round, and none is proved equivalent.
+- Mutants. On commit 428859b three of the full draw survive: 7 (the enable of
+  bank 0's slice-2 hold gate inverted), 21 (bits of a lost map entry that look
+  unread) and 22 (CMD_STATUS.busy may fall one status poll earlier, which the
+  specification does not bound). In the control draw 98 (a direct completion
+  waits one more cycle behind a held one, which the documents leave free) and
+  111 (the member macro's chip enable stuck on) survive. A reading of the RTL
+  argues that 98 changes only completion timing that the interface leaves
+  free; none of the five is proved equivalent. Mutant 95 of the earlier draw is
+  now caught by the errors run.
 - Documents. The specification's section on each reset alone says that hub
   credit pulses are not counted during the memory sweep, while the interface
   document and the RTL count them once reset is released; the bench checks
