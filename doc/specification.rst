@@ -711,13 +711,14 @@ main copy until firmware writes them again.
 
 While ``rst_n`` or the memory sweep is active, no port behind the main domain
 accepts a transfer. ``cache_ready`` is low, ``peer_in_credit`` gives no pulse,
-``peer_out_valid`` and ``cache_ack_valid`` are low, incoming peer beats are
-ignored and ``peer_out_credit`` pulses are not counted. APB accesses to
-main-domain registers and commands end with PSLVERR. When the sweep ends the
-engine pulses ``peer_in_credit`` once per cycle, ``PEER_QUEUE_DEPTH`` times, to
-advertise its entries. The hub's port is reset with ``rst_n`` and returns its own
-credits only after it has seen that first pulse, so no credit is lost on either
-side. While ``apb_presetn`` or its synchronizer is active, ``apb_pready`` is low.
+``peer_out_valid`` and ``cache_ack_valid`` are low and incoming peer beats are
+ignored. ``peer_out_credit`` pulses are not counted while the synchronized reset
+is active and are counted from its release, the memory sweep included. APB
+accesses to main-domain registers and commands end with PSLVERR. When the sweep
+ends the engine pulses ``peer_in_credit`` once per cycle, ``PEER_QUEUE_DEPTH``
+times, to advertise its entries. The hub's port is reset with ``rst_n`` and
+returns its own credits only after it has seen that first pulse, so no credit
+pulse arrives during the sweep and no credit is lost on either side. While ``apb_presetn`` or its synchronizer is active, ``apb_pready`` is low.
 
 Minimum reset length
 --------------------

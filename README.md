@@ -41,7 +41,7 @@ uses the flow of commit 63664f7 and was signed off at commit d3a9e64.
 | Scan | 32 chains within one flop, lockup latch at the clock change | 32 chains of 690 or 691 flops, one lockup latch, shift passes | route-2, `make scan-shift` |
 | Bench coverage | 90 % lines and branches | passed | `make ci` on commit 29119af |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (2 more proved equivalent) | `make bench` on commit 428859b |
-| Crossings | every crossing listed | 7 of 7 items passed | route-2 (sign-off) |
+| Crossings | every crossing listed | 7 of 7 items passed, on the retimed RTL too | route-2 (sign-off); place-9 (`signoff run --only crossings` on its placed database in place of the final one) |
 | SLVT share | <= 32 % of cells | 0.58 % of 114,739 placed cells (0.00 % of 127,427 routed cells in route-2) | place-9, `make slvt-share` |
 | No control output unknown after reset | none | none | `make four-state` |
 | Static IR drop | <= 3 % per rail | VDD 3.74 %, missed (2.02 % in route-1), ideal supplies at the M9 pins | route-2 (sign-off ir) |
@@ -170,10 +170,9 @@ route-1 and route-2 give the causes. The main ones are:
   argues that 98 changes only completion timing that the interface leaves
   free; none of the five is proved equivalent. Mutant 95 of the earlier draw is
   now caught by the errors run.
-- Documents. The specification's section on each reset alone says that hub
-  credit pulses are not counted during the memory sweep, while the interface
-  document and the RTL count them once reset is released; the bench checks
-  only the release edge.
+- The bench checks that hub credit pulses are not counted up to the release of
+  the main reset, but sends none during the memory sweep, where the documents
+  now agree that they are counted (a hub sends none there).
 - The cell count is about twice the plan's estimate at depth 4.
 - The purge does not yet flush queued messages of the purged engine (protocol
   model counterexample).
