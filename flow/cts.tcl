@@ -48,16 +48,33 @@ estimate_parasitics -placement
 # Repair
 # ----------------------------------------------------------------------------
 
-# Setup is repaired at placement only. After the tree the repair stalled
-# (run route-1: 640 moves at -271.8 ps without gain), so here only hold is
-# repaired.
+# Setup is repaired again once the tree has set the real clock arrivals,
+# with SLVT free as at placement. In run route-1 this repair stalled at
+# -271.8 ps on paths that only the RTL could mend; placement now meets setup
+# (run place-9), so what is left here is the tree's skew.
+set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
+unset_dont_use $slvt_cells
+repair_timing -setup -repair_tns $::env(PSE_PLACE_TNS_PERCENT) -verbose
+set_dont_use $slvt_cells
+detailed_placement
+
 # The hold repair is capped: without a cap it had placed 23,000 buffers and
 # still stalled at -172.8 ps (run route-1), on chain hops between gated and
-# free branches of the tree. What it leaves stands in the run record.
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations \
+# free branches of the tree. At 4 % it stopped at -91.2 ps with 16,522
+# endpoints found (run route-2). Allowed to break setup, it put four hold
+# buffers behind u_member.init_done and left -78.9 ps on the macro address
+# path (first tree of run route-3), so it now keeps setup, and a last setup
+# pass that removes no buffer mends what sizing can. What it leaves stands
+# in the run record.
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
         -max_buffer_percent $::env(PSE_HOLD_BUFFER_PERCENT) -verbose} message]} {
     puts "cts: hold repair stopped: $message"
 }
+detailed_placement
+estimate_parasitics -placement
+unset_dont_use $slvt_cells
+repair_timing -setup -skip_buffer_removal -repair_tns $::env(PSE_PLACE_TNS_PERCENT) -verbose
+set_dont_use $slvt_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

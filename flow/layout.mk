@@ -18,7 +18,7 @@ export SKIP_CTS_REPAIR_TIMING   = 1
 # their registers and are not given a tree of their own.
 export CTS_ARGS                 = -sink_clustering_enable -repair_clock_nets -clk_nets {clk apb_pclk}
 export HOLD_SLACK_MARGIN        = 15
-export PSE_HOLD_BUFFER_PERCENT  = 4
+export PSE_HOLD_BUFFER_PERCENT  = 10
 
 # ============================================================================
 # Global route
