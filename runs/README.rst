@@ -130,6 +130,16 @@ the flow's own timing at the stage reached.
      - not routed
      - 18,615
      - `place-9 <place-9.rst>`_
+   * - route-3
+     - 6c0bc5f (flow f790f5f)
+     - GDS and the whole sign-off run
+     - -46.3 (sign-off)
+     - -5,028
+     - -103.8 (SS), -97.4 (FF_aged)
+     - 0 (global route, 2 extra iterations)
+     - 0 router violations, 2 sampled DRC markers
+     - 20,451
+     - `route-3 <route-3.rst>`_
 
 On the frozen RTL (commit 9d2c28e) the bench gives local and peer rates of
 2.000 cycles per line and an acknowledgment latency of 10 cycles (``make sim``);

@@ -10,49 +10,51 @@ ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C with a ten-year aging derate.
 The design is **not signed off**. The RTL was frozen at commit 9d2c28e and
 retimed since for placed timing (commits f5b1363 and 2d62d6e); it passes its
 bench at the full rates. The frozen RTL has been placed, given a clock tree,
-routed and streamed to GDS twice (runs route-1 and route-2); the retimed RTL
+routed and streamed to GDS twice (runs route-1 and route-2). The retimed RTL
 has been placed on the frozen outline with no failing setup endpoint (run
-place-9, worst slack +0.2 ps at SS aged). Route-2 routes
-with no router violation and passes LVS and the rtl check, and its whole
-sign-off run ended with SIGNOFF FAIL: setup misses the period by 474 ps at SS,
-hold by 85 ps, and the IR drop, transitions and clock port skew are over their
-limits. Every miss stands in `signoff/pending`.
+place-9, worst slack +0.2 ps at SS aged) and taken to GDS in run route-3, which
+routes with no router violation. Its whole sign-off run ended with SIGNOFF FAIL
+on two pending rows that no longer fail (ir and record, removed since); setup
+misses by 46 ps at SS, hold by 104 ps, and transitions, clock port skew and two
+DRC markers stay open. Every miss stands in `signoff/pending`.
 
-![Routed layout of run route-2](runs/route2/routing.jpg)
+![Layout of run route-3, cells by unit and macros](runs/route3/layout.png)
 
 ## Targets and results
 
 The figures below come from the runs named; the records are in `runs/`. Runs
 place-4, route-1 and route-2 are on the frozen RTL (commit 9d2c28e); route-2
-uses the flow of commit 63664f7 and was signed off at commit d3a9e64.
+uses the flow of commit 63664f7 and was signed off at commit d3a9e64. Place-9
+and route-3 are on the RTL of commit 6c0bc5f; route-3 uses the flow of commit
+f790f5f and was signed off there.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock at SS aged | 1.0 GHz, setup slack >= 0 | setup -474.0 ps at SS, TNS -884.1 ns (routed, sign-off; -726.0 ps in route-1) | route-2 |
+| Main clock at SS aged | 1.0 GHz, setup slack >= 0 | setup -46.3 ps at SS, TNS -5.03 ns, 358 endpoints; met at TT, FF and FF_aged (routed, sign-off; -474.0 ps in route-2) | route-3 |
 | Placed slack within 5% of the period | WNS >= -50 ps | +0.2 ps, TNS 0, no failing endpoint, on the frozen outline (-4.4 ps in place-8; -141.1 ps in place-7 before the peer_rx enable fix) | place-9 (RTL 6c0bc5f) |
-| Hold, every corner | >= 0 | -84.9 ps at SS, -69.2 ps at FF_aged (routed, sign-off; -321.0 ps in route-1) | route-2 |
+| Hold, every corner | >= 0 | -103.8 ps at SS, -97.4 ps at FF_aged (routed, sign-off; -84.9 ps and -69.2 ps in route-2) | route-3 |
 | Local delta rate | <= 2.0 cycles per line | 2.000 | bench, workload (`make sim` on commit 428859b) |
 | Peer update rate | <= 2.0 cycles per line | 2.000 | bench, workload |
 | Acknowledgment latency | <= 10 cycles | 10 | bench, latency |
 | Peer rate at depth 3 | 2.67 cycles per line (derived) | 2.667 | `make depth-rate` |
-| Placed cells | about 50,000 (estimate) | 114,739 at depth 4 (route-2: 120,941 placed, 127,427 routed, on the RTL of commit 9d2c28e) | place-9, route-2 |
+| Placed cells | about 50,000 (estimate) | 114,739 at depth 4, 135,545 routed | place-9, route-3 |
 | Utilization at the floorplan | 52 % | 52.0 % | place-4 |
 | Outline | 2:1 rectangle | core 174.04 x 348.03 um, die 178.11 x 352.21 um | place-4 |
-| Scan | 32 chains within one flop, lockup latch at the clock change | 32 chains of 690 or 691 flops, one lockup latch, shift passes | route-2, `make scan-shift` |
+| Scan | 32 chains within one flop, lockup latch at the clock change | 32 chains of 706 or 707 flops, one lockup latch, shift passes | route-3, `make scan-shift` |
 | Bench coverage | 90 % lines and branches | passed | `make ci` on commit 29119af |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (2 more proved equivalent) | `make bench` on commit 428859b |
-| Crossings | every crossing listed | 7 of 7 items passed, on the retimed RTL too | route-2 (sign-off); place-9 (`signoff run --only crossings` on its placed database in place of the final one) |
+| Crossings | every crossing listed | 7 of 7 items passed | route-3 (sign-off) |
 | SLVT share | <= 32 % of cells | 0.58 % of 114,739 placed cells (0.00 % of 127,427 routed cells in route-2) | place-9, `make slvt-share` |
 | No control output unknown after reset | none | none | `make four-state` |
-| Static IR drop | <= 3 % per rail | VDD 3.74 %, missed (2.02 % in route-1), ideal supplies at the M9 pins | route-2 (sign-off ir) |
-| Maximum transition | 75 ps data, 45 ps clock | 4,663 pins over 75 ps at SS, worst 548 ps at `scan_out[24]`; one clock pin at 68 ps at TT | route-2 (sign-off) |
-| Clock routing on M6 and M7 | every net ahead of the last buffer | 324 of 718 trunk nets leave M6 and M7 near their pins | route-2, `make clock-route` |
-| Clock skew (project limit 100 ps) | none stated | 63.4 ps at SS, 31.0 ps at FF (319.7 ps in route-1) | route-2, `make clock-skew` |
-| Clock port skew | 50 ps | 64.6 ps at SS, 3 of 2,807 port registers over | route-2 (sign-off clocks) |
-| Global route overflow | none | none, after 4 extra iterations | route-2 |
-| DRC, LVS, antennas | clean | router 0 violations, LVS passes, DRC 3 markers of V1.S.2 on the sampled windows; the kit has no antenna rules | route-2 |
-| RTL against the routed netlist | every register | passes (3,297 registers reported in route-1, from names that synthesis had reused) | route-2 (sign-off rtl) |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; ir fails; slack, clocks, electrical and drc open; rtl, lvs and routing fail only on pending rows left from route-1; record written | route-2 (commit d3a9e64) |
+| Static IR drop | <= 3 % per rail | VDD 2.71 %, VSS 2.48 %, ideal supplies at the M9 pins (3.74 % in route-2) | route-3 (sign-off ir) |
+| Maximum transition | 75 ps data, 45 ps clock | 1,775 pins over 75 ps at SS, worst 275.9 ps; clock pins within 45 ps | route-3 (sign-off) |
+| Clock routing on M6 and M7 | every net ahead of the last buffer | 226 of 555 trunk nets leave M6 and M7 near their pins | route-3, `make clock-route` |
+| Clock skew (project limit 100 ps) | none stated | 92.6 ps at SS, 48.0 ps at FF | route-3, `make clock-skew` |
+| Clock port skew | 50 ps | 57.5 ps at SS, 6 of 889 port registers over | route-3 (sign-off clocks) |
+| Global route overflow | none | none, after 2 extra iterations | route-3 |
+| DRC, LVS, antennas | clean | router 0 violations, LVS passes, DRC 2 markers of V1.S.2 on the sampled windows; the kit has no antenna rules | route-3 |
+| RTL against the routed netlist | every register | passes | route-3 (sign-off rtl) |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; slack, clocks, electrical and drc open; ir and record failed only on pending rows that no longer fail; figures recorded | route-3 (commit f790f5f) |
 
 `PEER_QUEUE_DEPTH` is 4, the smallest depth that keeps the peer rate. The
 placed count at depth 4 is about twice the plan's estimate, so the planned size
@@ -80,7 +82,7 @@ a register-decoded and a pin-decoded flop (commit 2d62d6e, for the placed
 timing report of place-7) and the refusal of a command while another runs
 (commit 6c0bc5f, against the interface document). The netlist of commit
 6c0bc5f has 85,962 cells and 31,464 um2. Runs route-1 and route-2 are on the RTL
-of commit 9d2c28e, and no run has yet taken the retimed RTL past placement.
+of commit 9d2c28e, and route-3 on that of commit 6c0bc5f.
 
 ## Use
 
@@ -112,15 +114,15 @@ is redone when the content of its inputs changes, not their dates.
 The sign-off command judges most of the design. The project's own scripts cover
 the rest, and each has been seen to fail on a bad input in `tests/cases/`.
 
-| Check | Command | Result on run route-2 (6_final.odb) |
+| Check | Command | Result on run route-3 (6_final.odb) unless named |
 |---|---|---|
-| Scan shift through all 32 chains, both clocks, Icarus on the final netlist | `make scan-shift` | passed (819 shift cycles at 10 ns); a swapped and an open chain fail |
+| Scan shift through all 32 chains, both clocks, Icarus on the final netlist | `make scan-shift` | passed, 32 chains of 706 or 707 flops; a swapped and an open chain fail |
 | No control output unknown after reset (Icarus, RTL) | `make four-state` | passed |
-| Clock nets ahead of the last buffer on M6 and M7 only | `make clock-route` | fails: 324 of 718 trunk nets have wire outside M6 and M7 |
-| Clock skew and insertion delay at SS and FF (limit 100 ps) | `make clock-skew` | passed: clk 63.4 ps at SS (sinks 440.7 to 504.1 ps), 31.0 ps at FF; apb_pclk 11.0 ps |
-| SLVT share at most 32 % | `make slvt-share` | passed: 0.00 % of 127,427 cells |
-| Utilization, aspect, keep-outs, pin sides and order, macro orientation, chains, layers | `make check-floorplan` | passed on a clean build (`make ci` on commit 29119af) |
-| Grade derates and clock limit in the SDC at SS and FF_aged | `make check-grade` | passed (`make ci` on commit 29119af) |
+| Clock nets ahead of the last buffer on M6 and M7 only | `make clock-route` | fails: 226 of 555 trunk nets have wire outside M6 and M7 |
+| Clock skew and insertion delay at SS and FF (limit 100 ps) | `make clock-skew` | passed: clk 92.6 ps at SS (sinks 392.4 to 484.9 ps), 48.0 ps at FF; apb_pclk 8.4 ps |
+| SLVT share at most 32 % | `make slvt-share` | passed: 0.58 % of 114,739 placed cells (place-9) |
+| Utilization, aspect, keep-outs, pin sides and order, macro orientation, chains, layers | `make check-floorplan` | passed on a clean build (`make ci` on commit 20044a8) |
+| Grade derates and clock limit in the SDC at SS and FF_aged | `make check-grade` | passed (`make ci` on commit 20044a8) |
 | CMD_STATUS.busy and command_done of RBLD_REQ (interface, Commands) | `make command-status` | passes since the fix of this miss; it failed on the RTL of commit 9d2c28e |
 | Peer rate at depth 3 | `make depth-rate` | 2.667 cycles per line, as derived |
 
@@ -140,27 +142,24 @@ the rest, and each has been seen to fail on a bad input in `tests/cases/`.
 ## Open items
 
 Each miss stands in `signoff/pending` with its figure. The records of runs
-route-1 and route-2 give the causes. The main ones are:
+route-1 to route-3 give the causes. The main ones are:
 
-- Timing. Route-2 misses setup by 474 ps at SS (TNS -884 ns) and hold by 85 ps.
-  The clock gates now stand at the depth of their registers (they hung about
-  400 ps above them in route-1), and what is left is the insertion delay of
-  about 500 ps under OCV and aging, the cache inputs' half-period budget into
-  the intake's leave compare, and hold repair capped at 4% of the instances,
-  mostly at input ports with a minimum input delay of 0. At placement the
-  retimed RTL meets setup on the frozen outline (place-9, +0.2 ps, see
-  `runs/place-9.rst`); it has not yet been given a tree or routed.
-- In shift mode the two reset synchronizers miss removal by up to 82 ps at SS;
+- Timing. Route-3 misses setup by 46.3 ps at SS (358 endpoints, TNS -5.03 ns,
+  in the peer_tx tag pick) and meets it at TT, FF and FF_aged. Hold misses by
+  103.8 ps at SS and 97.4 ps at FF_aged: input ports with a minimum input
+  delay of 0, and scan hops between gated branches whose clocks differ by up
+  to 146 ps where one leaf buffer spans the gap between the banks. The hold
+  repair after the tree adds one buffer an endpoint a pass and stops with the
+  deep misses left; more passes or a scripted hold ECO on the routed database
+  were not tried (see `runs/route-3.rst`).
+- In shift mode the APB reset synchronizer misses removal by 55.5 ps at SS;
   the flow repairs mode func only.
-- Transition. 4,663 pins exceed 75 ps at SS, the worst at the `scan_out` ports,
-  whose chain-end flops lie far from their pins; `scan_in[0]` has no input
-  buffer.
-- IR drop. The static VDD drop is 3.74 % at the clock root buffers near the
-  die's centre, against 3 %; power on the workload rose from 92.9 to 107.1 mW
-  with the gate clones. The grid is unchanged.
-- Clock routing. The detailed router leaves M6 and M7 near the pins on 324
+- Transition. 1,775 pins exceed 75 ps at SS, the worst at 275.9 ps.
+- Clock port skew of clk at SS is 57.5 ps against 50 ps (6 of 889 port
+  registers, the worst at the new peer_rx beat flop).
+- Clock routing. The detailed router leaves M6 and M7 near the pins on 226
   clock trunk nets.
-- DRC. Three V1.S.2 markers on the sampled windows.
+- DRC. Two V1.S.2 markers on the sampled windows.
 - Mutants. On commit 428859b three of the full draw survive: 7 (the enable of
   bank 0's slice-2 hold gate inverted), 21 (bits of a lost map entry that look
   unread) and 22 (CMD_STATUS.busy may fall one status poll earlier, which the
