@@ -153,6 +153,148 @@ proc pse_report_regions {channel title leaves} {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Long clock wires
+# ----------------------------------------------------------------------------
+
+# In run route-4 five clock nets had a sink 80 to 168 um from their driver:
+# the trunk below its last repeater, and a leaf cluster of the bank1_map
+# region whose buffer stood 95 um below its eight clock gates. Their pins
+# had transitions of 115 to 179 ps at sign-off against 75. Each such net gets
+# a repeater at its sinks' centre, or on the line towards it where the sinks
+# lie far apart, until no clock net reaches further than the span. A place
+# inside a macro's halo moves to the nearest edge outside it.
+proc pse_free_point {x y} {
+    set margin [expr {$::pse_macro_halo + 1.0}]
+    dict for {role macro} [pse_macros] {
+        lassign [pse_box $macro] x0 y0 x1 y1
+        set x0 [expr {$x0 - $margin}]
+        set y0 [expr {$y0 - $margin}]
+        set x1 [expr {$x1 + $margin}]
+        set y1 [expr {$y1 + $margin}]
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+        lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+    return [list $x $y]
+}
+
+# Driver point, sinks {pin x y} and farthest sink of a clock net that a cell
+# drives, in microns (pse_mean_point comes from flow/cts_pre.tcl, which runs
+# first in the same session)
+proc pse_clock_net_reach {net} {
+    set driver NULL
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        set point [list [pse_microns $x] [pse_microns $y]]
+        if {[$iterm isOutputSignal]} {
+            set driver $point
+        } elseif {[$iterm isInputSignal]} {
+            lappend sinks [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" {*}$point]
+        }
+    }
+    if {$driver eq "NULL" || ![llength $sinks] || [llength [$net getBTerms]]} {
+        return {}
+    }
+    lassign $driver dx dy
+    set far 0.0
+    foreach sink $sinks {
+        lassign $sink name sx sy
+        set far [expr {max($far, abs($sx - $dx) + abs($sy - $dy))}]
+    }
+    return [list $dx $dy $sinks $far]
+}
+
+proc pse_sink_spread {sinks} {
+    lassign [pse_mean_point [lmap sink $sinks {lrange $sink 1 2}]] cx cy
+    set spread 0.0
+    foreach sink $sinks {
+        lassign $sink name sx sy
+        set spread [expr {max($spread, abs($sx - $cx) + abs($sy - $cy))}]
+    }
+    return [list $cx $cy $spread]
+}
+
+# A point at most a span from x0 y0 on the line to x1 y1
+proc pse_towards {x0 y0 x1 y1 span} {
+    set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set fraction [expr {$distance > $span ? $span / $distance : 1.0}]
+    return [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+}
+
+set span $::env(PSE_CLOCK_NET_SPAN)
+set repeater_cell $::env(PSE_CLOCK_TRUNK_CELL)
+set repeaters 0
+for {set pass 0} {$pass < 6} {incr pass} {
+    set long {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set reach [pse_clock_net_reach $net]
+        if {![llength $reach] || [lindex $reach 3] <= $span} continue
+        # Repeaters that a macro pushed further out stay where they are.
+        set placed 1
+        foreach sink [lindex $reach 2] {
+            if {![string match clkrep* [lindex $sink 0]]} {
+                set placed 0
+            }
+        }
+        if {$placed} continue
+        lappend long $net $reach
+    }
+    puts "cts: long clock nets pass $pass, [expr {[llength $long] / 2}] nets reach over $span um"
+    if {![llength $long]} break
+    foreach {net reach} $long {
+        lassign $reach dx dy sinks far
+        lassign [pse_sink_spread $sinks] cx cy spread
+        set name [$net getName]
+        if {[llength $sinks] == 1 || $spread <= $span / 2.0} {
+            # One group: a repeater at its centre, or a span towards it
+            set point [pse_towards $dx $dy $cx $cy $span]
+            insert_buffer -buffer_cell $repeater_cell -net [get_nets $name] \
+                -location [pse_free_point {*}$point] -buffer_name clkrep -net_name clkrep_net
+            # The repeater drives the old net.
+            [[[[$net getFirstOutput] getInst] findITerm A] getNet] setSigType CLOCK
+            incr repeaters
+            puts [format "cts: repeater on %s, %d sinks %.1f um away" $name [llength $sinks] $far]
+            continue
+        }
+
+        # Sinks far apart: a repeater for each half along the wider side
+        set xs [lmap sink $sinks {lindex $sink 1}]
+        set ys [lmap sink $sinks {lindex $sink 2}]
+        set wide_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set wide_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set sorted [lsort -real -index [expr {$wide_x >= $wide_y ? 1 : 2}] $sinks]
+        set middle [expr {[llength $sorted] / 2}]
+        foreach half [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]] {
+            lassign [pse_sink_spread $half] hx hy
+            set point [pse_towards $dx $dy $hx $hy $span]
+            insert_buffer -buffer_cell $repeater_cell -load_pins [get_pins [lmap sink $half {lindex $sink 0}]] \
+                -location [pse_free_point {*}$point] -buffer_name clkrep -net_name clkrep_net
+            [[[ord::get_db_block] findITerm [lindex $half 0 0]] getNet] setSigType CLOCK
+            incr repeaters
+        }
+        puts [format "cts: two repeaters on %s, %d sinks up to %.1f um apart" $name [llength $sinks] \
+            [expr {2 * $spread}]]
+    }
+}
+if {$repeaters} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+set long_left 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set reach [pse_clock_net_reach $net]
+    if {[llength $reach] && [lindex $reach 3] > $span} {
+        incr long_left
+        puts [format "cts: clock net %s still reaches %.1f um" [$net getName] [lindex $reach 3]]
+    }
+}
+puts "cts: $repeaters clock repeaters, $long_left clock nets over $span um"
+
 set balance_report [open [file join $reports cts_balance.txt] w]
 fconfigure $balance_report -buffering line
 pse_report_regions $balance_report "clk leaf arrivals after the tree builder (late, slow corner, placement parasitics)" \

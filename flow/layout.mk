@@ -16,14 +16,21 @@ export PRE_CTS_TCL              = $(abspath flow/cts_pre.tcl)
 export POST_CTS_TCL             = $(abspath flow/cts.tcl)
 export PSE_SDC_FILE             = $(abspath constraints/pse_func.sdc)
 export SKIP_CTS_REPAIR_TIMING   = 1
-export CTS_ARGS                 = -sink_clustering_enable
+# A region tree's clusters hold ten sinks at most: in run route-4 the default
+# of twenty put nineteen ICGx8DC gates (5.5 fF each) on one BUFx24, whose
+# clock pins then had 125 ps of transition at sign-off.
+export CTS_ARGS                 = -sink_clustering_enable -sink_clustering_size 10
 
 export PSE_CLOCK_TRUNK_CELL     = BUFx24_ASAP7_75t_R
 export PSE_CLOCK_TAP_CELL       = BUFx24_ASAP7_75t_R
 export PSE_CLOCK_LEAF_CELL      = BUFx8_ASAP7_75t_R
 export PSE_CLOCK_REGION_PAD_CELL = BUFx4_ASAP7_75t_R
 export PSE_CLOCK_PAD_CELL       = BUFx2_ASAP7_75t_R
-export PSE_CLOCK_TRUNK_SPAN     = 120
+# A trunk repeater every 60 um, and no clock net reaching further from its
+# driver: in run route-4 nets of 146 to 168 um on the trunk had 136 ps of
+# transition at a tap's input.
+export PSE_CLOCK_TRUNK_SPAN     = 60
+export PSE_CLOCK_NET_SPAN       = 60
 export PSE_CLOCK_BALANCE_PS     = 6
 export PSE_CLOCK_LEAF_PERCENTILE = 90
 
