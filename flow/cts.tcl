@@ -400,6 +400,12 @@ source [file join [file dirname [info script]] scan scan_order.tcl]
 source $::env(PSE_SDC_FILE)
 estimate_parasitics -placement
 
+# The reorder joins flops that were not placed side by side: on the place-10
+# trial it left 1,213 pins over the transition limit, up to 345 ps on SI pins.
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
 # ----------------------------------------------------------------------------
 # Setup repair
 # ----------------------------------------------------------------------------
