@@ -77,6 +77,53 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Clock pins over the limit
+# repair_design leaves clock nets alone. A clock buffer whose sinks read over
+# the limit gets a twin beside it, on the same input, which takes the farther
+# half of its sinks, so no sink moves deeper into the tree. In run route-4
+# these were eight-sink nets of ICGx8DC gates (5.5 fF each).
+set clock_limit [expr {75.0 - $::env(PSE_ECO_SLEW_MARGIN)}]
+set twins 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set sinks {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set worst [expr {max($worst, [get_property [get_pins $name] slew_max])}]
+        lappend sinks $iterm
+    }
+    if {$worst <= $clock_limit || [llength $sinks] < 2} continue
+
+    set inst [$driver getInst]
+    lassign [$driver getAvgXY] found dx dy
+    set distances {}
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        lappend distances [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm]
+    }
+    set sinks [lmap pair [lsort -integer -decreasing -index 0 $distances] {lindex $pair 1}]
+    set twin [odb::dbInst_create $block [$inst getMaster] clktwin_[incr twins]]
+    set twin_net [odb::dbNet_create $block clktwin_${twins}_net]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    foreach iterm [lrange $sinks 0 [expr {[llength $sinks] / 2 - 1}]] {
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    $twin setLocation {*}[$inst getLocation]
+    $twin setPlacementStatus PLACED
+    puts [format "eco: %s twin of %s, %d sinks, worst %.1f ps" [$twin getName] [$inst getName] \
+        [llength $sinks] $worst]
+}
+global_connect
+puts "eco: $twins clock buffer twins"
+
 repair_design -slew_margin $::env(PSE_ECO_SLEW_MARGIN) -cap_margin $::env(PSE_ECO_SLEW_MARGIN) -verbose
 set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
 unset_dont_use $slvt_cells
