@@ -204,6 +204,7 @@ include model/model.mk
 include flow/eco.mk
 include scripts/own_checks.mk
 include flow/handoff/handoff.mk
+include formal/formal.mk
 
 # Every result rebuilt from the committed files, the whole sign-off run and
 # the own checks (hours; outside CI)

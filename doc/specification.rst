@@ -289,6 +289,12 @@ error injection. Their use is listed below.
 The kit's behavioural fakeram models OR the write data into the array, so
 simulation uses the project's own models of the three macros.
 
+A macro's chip enable is high only in a cycle in which the macro is read or
+written for a lookup, an operation, a scan or a sweep. While no line, message,
+command or sweep is in progress, every chip enable stays low, so an idle engine
+draws no macro access power. The testbench holds the engine to this rule for 20
+cycles after the memory sweep of every run and after the workload.
+
 Parity banks
 ------------
 

@@ -54,6 +54,7 @@ final_odb=build/flow/results/asap7/pse/base/6_final.odb
 step four-state   make four-state
 step command-status make command-status
 step depth-rate   make depth-rate
+step mutant-proofs make mutant-proofs
 step check-grade  make check-grade
 step floorplan    make check-floorplan
 step slvt-share   make slvt-share SLVT_ODB=$final_odb

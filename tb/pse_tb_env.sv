@@ -950,13 +950,20 @@ class pse_tb_env;
     check(status[1], "CMD_STATUS main ready never set");
   endtask
 
-  task configure();
+  task configure(bit after_sweep = 1'b0);
     // the rotation must reach the main domain before lines are taken
     apb_write(ADDR_HOLDERS, {24'd0, holders_mask});
     apb_write(ADDR_CTRL, 32'h100 | own_node);
     member.own_node = own_node;
     member.eligible = holders_mask & ~(8'd1 << own_node) & ~failed_mask;
-    apb_idle(8);
+
+    // The idle check runs within the APB idle time, so the APB phase of the
+    // accesses that follow stays as it was.
+    fork
+      apb_idle(8);
+      if (after_sweep)
+        check_macros_idle("after the memory sweep");
+    join
   endtask
 
   task bring_up();
@@ -970,7 +977,7 @@ class pse_tb_env;
     @(posedge vif.clk) #0.01;
     release_cycle = cycle;
     wait_main_ready();
-    configure();
+    configure(1'b1);
   endtask
 
   function bit work_quiet();
@@ -999,6 +1006,16 @@ class pse_tb_env;
     end
     repeat (30) @(posedge vif.clk) #0.01;
     check_credits(where);
+  endtask
+
+  // The specification's memory section: an idle engine enables no macro.
+  task check_macros_idle(string where);
+    pse_macro_watch::enables = 0;
+    pse_macro_watch::idle    = 1'b1;
+    repeat (20) @(posedge vif.clk) #0.01;
+    pse_macro_watch::idle    = 1'b0;
+    check(pse_macro_watch::enables == 0,
+          $sformatf("%s: %0d macro chip enables in 20 idle cycles", where, pse_macro_watch::enables));
   endtask
 
   task check_credits(string where);
@@ -1108,6 +1125,7 @@ class pse_tb_env;
     rebuild_stripes(member_stripes[0]);
     wait_quiet("workload rebuild reads");
     check(holder.rebuilds_checked == 256, $sformatf("%0d rebuild reads checked", holder.rebuilds_checked));
+    check_macros_idle("after the workload");
   endtask
 
   // ==========================================================================

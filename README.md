@@ -43,7 +43,7 @@ f790f5f and was signed off there. Place-10 and route-4 are on the RTL of commit
 | Outline | 2:1 rectangle | core 174.04 x 348.03 um, die 178.11 x 352.21 um | place-4 |
 | Scan | 32 chains within one flop, lockup latch at the clock change | 32 chains of 707 or 708 flops, one lockup latch, shift passes | route-4, `make scan-shift` |
 | Bench coverage | 90 % lines and branches | passed | `make ci` on commit 29119af |
-| Mutants | 26 of 30, 14 of 20 in control | passed; survivors 7 and 21 in the full draw and 111 in control (22 and 98 now caught) | `make ci` on commit 7079f73 |
+| Mutants | 26 of 30, 14 of 20 in control | passed: 28 of 30 and 20 of 20; survivors 7 and 21 of the full draw, proved to change no output while test_mode is low (`make mutant-proofs`); 111 now caught by the idle macro check | `make bench` command with `-j 3` on the change after commit ed72159 |
 | Crossings | every crossing listed | 7 of 7 items passed | route-4 (sign-off) |
 | SLVT share | <= 32 % of cells | 0.58 % of 114,739 placed cells (0.00 % of 127,427 routed cells in route-2) | place-9, `make slvt-share` |
 | No control output unknown after reset | none | none | `make four-state` |
@@ -101,6 +101,7 @@ command, which the project needs), Yosys, OpenROAD with ORFS in
 | `make command-status` | the directed run of the command status (outside CI) |
 | `make depth-rate` | the workload at depth 3 (2.67 cycles per line expected) |
 | `make four-state` | Icarus from reset: no control output may be X or Z |
+| `make mutant-proofs` | equivalence proofs of the surviving mutants 7 and 21 in mode func, each with its bad cases (Yosys and sby; about seven minutes; outside CI) |
 | `make slvt-share` | the SLVT share of the placed cells (`SLVT_ODB` for another database) |
 | `make scan-shift`, `make clock-route`, `make clock-skew`, `make cell-classes` | own checks on the final database (`OWN_ODB`); the cell count by class and unit |
 | `make model` | the two Murphi models (Debian package rumur; about six minutes; outside CI) |
@@ -128,6 +129,7 @@ the rest, and each has been seen to fail on a bad input in `tests/cases/`.
 | Grade derates and clock limit in the SDC at SS and FF_aged | `make check-grade` | passed (`make ci` on commit 20044a8) |
 | CMD_STATUS.busy and command_done of RBLD_REQ (interface, Commands) | `make command-status` | passes since the fix of this miss; it failed on the RTL of commit 9d2c28e |
 | Peer rate at depth 3 | `make depth-rate` | 2.667 cycles per line, as derived |
+| Surviving mutants 7 and 21 change no output in mode func (test_mode low) | `make mutant-proofs` | proved: 7 on the bank, 21 on the map, the intake and the peer transmit unit, each under the input rule that the unit before it is proved to meet (`make mutant-proofs` on this change). Each of the four bad cases fails with a counterexample, the map's at step 2,048, after the memory sweep. Both mutants do show with test_mode high, so neither is equivalent without that condition |
 
 ## Contents
 
@@ -138,6 +140,7 @@ the rest, and each has been seen to fail on a bad input in `tests/cases/`.
 | `constraints/` | the SDC of the modes `func` and `shift` |
 | `flow/` | synthesis, grade set-up, floorplan, power grid, scan, placement, clock tree, route and finish scripts |
 | `scripts/` | own checks and `make signoff` |
+| `formal/` | equivalence proofs of surviving mutants: unit copies, miters and their rules |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, design review and the integration datasheet |
 | `runs/` | run records, pictures and report excerpts |
@@ -167,10 +170,14 @@ route-1 to route-4 give the causes. The main ones are:
   found on route-3 (a router V1 20.6 nm from the in-cell V1 of an ICGx8DC clock
   pin, eight such pairs in the whole route-3 design) is not removed, so a
   marker can stand outside the sampled windows.
-- Mutants. On commit 7079f73 mutants 7 and 21 of the full draw and 111 of the
-  control draw survive. Mutant 7 was proved equivalent by an sby proof in a
-  scratch copy that is not in the repository; 21 and 111 have neither a test
-  nor a proof.
+- Mutants. Mutant 111 of the control draw (the membership macros always
+  enabled) is caught by the testbench's idle check of the macro chip enables,
+  a rule that the specification's memory section now states. Mutants 7 and 21
+  of the full draw still survive in the sign-off run, which cannot prove them,
+  and `make mutant-proofs` proves that they change no output while test_mode is
+  low. With test_mode high every clock gate is open, and both then differ at
+  the outputs. The top-level wiring between the three units of the proof of
+  21 was read, not proved.
 - The purge relies on a time bound for messages from the purged engine still
   in the peer in queue (design review, row P2), and on the hub discarding
   messages to a port that it holds down (row P4).
