@@ -58,7 +58,11 @@ set_output_delay {*}$clk_outside -min 0   $cache_outputs
 # Test ports carry no functional data, and shift timing is held to its own
 # budget in the shift mode. A tenth of the period is left outside, because a
 # chain's last flop can lie the whole die height from its scan_out pin.
-set test_inputs  [get_ports {scan_en scan_in[*]}]
+set chain_inputs {}
+for {set chain 1} {$chain < 32} {incr chain} {
+    lappend chain_inputs "scan_in\[$chain\]"
+}
+set test_inputs  [get_ports [concat scan_en $chain_inputs]]
 set test_outputs [get_ports {scan_out[*]}]
 set_input_delay  {*}$clk_outside -max 100 $test_inputs
 set_input_delay  {*}$clk_outside -min 0   $test_inputs
@@ -75,6 +79,13 @@ set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwd
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_input_delay  {*}$apb_outside -max 4000 $apb_inputs
 set_input_delay  {*}$apb_outside -min 0    $apb_inputs
+
+# Chain 0 starts on the apb_pclk flops, so its scan input is timed on
+# apb_pclk, as in the shift mode. Timed on clk it met the crossing's 1 ns
+# bound only within what the mean clk arrival left (route-5: -54.2 ps at the
+# tree stage with an 812 ps reference).
+set_input_delay  {*}$apb_outside -max 100 [get_ports {scan_in[0]}]
+set_input_delay  {*}$apb_outside -min 0   [get_ports {scan_in[0]}]
 set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0    $apb_outputs
 
