@@ -160,6 +160,26 @@ the flow's own timing at the stage reached.
      - 0 router violations, no sampled DRC marker beyond stock classes
      - 20,100
      - `route-4 <route-4.rst>`_
+   * - place-11
+     - 4c4bd99
+     - detailed placement and setup repair (40 ps margin)
+     - +39.6
+     - 0
+     - -10.8
+     - not recorded
+     - not routed
+     - 18,630
+     - `route-5 <route-5.rst>`_
+   * - route-5
+     - 4c4bd99 (flow f0416c0)
+     - GDS and the whole sign-off run; ECO stage failed in its router
+     - -47.4 (sign-off)
+     - -102.7
+     - -71.7 (SS), -53.6 (FF_aged)
+     - 0 (global route, 4 extra iterations)
+     - 0 router violations, 2 sampled markers of V1.S.2
+     - 20,013
+     - `route-5 <route-5.rst>`_
 
 On the frozen RTL (commit 9d2c28e) the bench gives local and peer rates of
 2.000 cycles per line and an acknowledgment latency of 10 cycles (``make sim``);

@@ -9,15 +9,18 @@ ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C with a ten-year aging derate.
 
 The design is **not signed off**. The RTL was frozen at commit 9d2c28e and
 changed since only for reports and review findings, each named in its commit.
-Run route-4 took the RTL of commit 1236686 to GDS with a clock structure built
-from the floorplan: it meets setup at every corner in the whole sign-off run
-and holds clock skew to 73.7 ps at SS, but hold misses by 82.9 ps at SS on the
-cache inputs and transitions, clock routing and the items in
-`signoff/pending` stay open. The ECO stage on the routed database exists
-(`make eco`) and was run on route-4 as described in `runs/route-4.rst`. Every
-miss stands in `signoff/pending`.
+Run route-5 took the RTL of commit 4c4bd99 to GDS with the flow of commit
+f0416c0: scan chains ordered by clock leaf driver, input delay buffers at the
+pins and clock repeaters that keep every clock net within 60 um. Its whole
+sign-off run gives SIGNOFF FAIL. Hold misses by 71.7 ps at SS on 91 endpoints
+(578 in route-4), the worst on the cache inputs, 1,496 pins exceed the 75 ps
+transition at SS, and setup misses by 47.4 ps on four paths from `scan_in[0]`,
+whose timing in mode func is corrected since (commit 26fe403, not yet run).
+The ECO stage failed in its router on route-5, so the signed-off database has
+no ECO. Every miss stands in `signoff/pending`, and release 1.0 has not been
+made.
 
-![Layout of run route-4, cells by unit and macros](runs/route4/layout.png)
+![Layout of run route-5, cells by unit and macros](runs/route5/layout.png)
 
 ## Targets and results
 
@@ -27,35 +30,37 @@ uses the flow of commit 63664f7 and was signed off at commit d3a9e64. Place-9
 and route-3 are on the RTL of commit 6c0bc5f; route-3 uses the flow of commit
 f790f5f and was signed off there. Place-10 and route-4 are on the RTL of commit
 1236686 with the flow of commit 0072058 and the global route stage of commit
-49fc5c3, signed off at commit ed4e4ce.
+49fc5c3, signed off at commit ed4e4ce. Place-11 and route-5 are on the RTL of
+commit 4c4bd99 with the flow of commit f0416c0, without the ECO stage, whose
+router failed, and were signed off at commit 870d2c0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock at SS aged | 1.0 GHz, setup slack >= 0 | met at SS, TT, FF and FF_aged in both modes (routed, sign-off; -46.3 ps at SS in route-3) | route-4 |
-| Placed slack within 5% of the period | WNS >= -50 ps | +11.4 ps, TNS 0, placed with a 40 ps setup margin (+0.2 ps in place-9) | place-10 (RTL 1236686) |
-| Hold, every corner | >= 0 | -82.9 ps at SS (578 endpoints), -69.7 ps at FF_aged (1,087), the worst on input ports such as `cache_data` into the intake (routed, sign-off; -103.8 ps and -97.4 ps in route-3) | route-4 |
+| Main clock at SS aged | 1.0 GHz, setup slack >= 0 | -47.4 ps at SS on 4 endpoints: `scan_in[0]` (timed on the wrong clock in mode func, corrected in commit 26fe403 and not yet run), two inputs behind input delay buffers (-38.8 and -8.4 ps) and one APB register path (-8.2 ps); route-4 met setup at every corner (routed, sign-off) | route-5 |
+| Placed slack within 5% of the period | WNS >= -50 ps | +39.6 ps, TNS 0, placed with a 40 ps setup margin (+11.4 ps in place-10) | place-11 (RTL 4c4bd99) |
+| Hold, every corner | >= 0 | -71.7 ps at SS (91 endpoints), -53.6 ps at FF_aged (323), the worst on `cache_data` into the intake (routed, sign-off; -82.9 ps on 578 and -69.7 ps on 1,087 in route-4) | route-5 |
 | Local delta rate | <= 2.0 cycles per line | 2.000 | bench, workload (`make sim` on commit 428859b) |
 | Peer update rate | <= 2.0 cycles per line | 2.000 | bench, workload |
 | Acknowledgment latency | <= 10 cycles | 10 | bench, latency |
 | Peer rate at depth 3 | 2.67 cycles per line (derived) | 2.667 | `make depth-rate` |
-| Placed cells | about 50,000 (an estimate; about 111,300 placed and 132,100 routed as derived in the specification, section Size) | 115,051 placed, 130,670 routed (12,572 hold buffers, 2,996 tree cells) | place-10, route-4, `make cell-classes` |
+| Placed cells | about 50,000 (an estimate; about 111,300 placed and 132,100 routed as derived in the specification, section Size) | 114,770 placed, 130,496 routed (12,556 hold buffers, 557 input delay buffers, 2,224 tree cells) | place-11, route-5, `make cell-classes` |
 | Utilization at the floorplan | 52 % | 52.0 % | place-4 |
 | Outline | 2:1 rectangle | core 174.04 x 348.03 um, die 178.11 x 352.21 um | place-4 |
-| Scan | 32 chains within one flop, lockup latch at the clock change | 32 chains of 707 or 708 flops, one lockup latch, shift passes | route-4, `make scan-shift` |
+| Scan | 32 chains within one flop, lockup latch at the clock change | 32 chains of 707 or 708 flops, one lockup latch, ordered by clock leaf driver, shift passes | route-5, `make scan-shift` |
 | Bench coverage | 90 % lines and branches | passed | `make ci` on commit 29119af |
 | Mutants | 26 of 30, 14 of 20 in control | passed: 28 of 30 and 20 of 20; survivors 7 and 21 of the full draw, proved to change no output while test_mode is low (`make mutant-proofs`); 111 now caught by the idle macro check | `make bench` command with `-j 3` on the change after commit ed72159 |
-| Crossings | every crossing listed | 7 of 7 items passed | route-4 (sign-off) |
-| SLVT share | <= 32 % of cells | 0.58 % of 114,739 placed cells (0.00 % of 127,427 routed cells in route-2) | place-9, `make slvt-share` |
+| Crossings | every crossing listed | 7 of 7 items passed | route-5 (sign-off) |
+| SLVT share | <= 32 % of cells | 2.18 % of 130,496 routed cells | route-5, `make slvt-share` |
 | No control output unknown after reset | none | none | `make four-state` |
-| Static IR drop | <= 3 % per rail | passes, ideal supplies at the M9 pins (VDD 2.71 %, VSS 2.48 % in route-3) | route-4 (sign-off ir) |
-| Maximum transition | 75 ps data, 45 ps clock | 1,367 pins over 75 ps at SS, worst 178.6 ps at the clock pin of an intake gate clone (1,775 and 275.9 ps in route-3) | route-4 (sign-off) |
-| Clock routing on M6 and M7 | every net ahead of the last buffer | 452 of 2,407 trunk nets leave M6 and M7 near their pins (226 of 555 in route-3) | route-4, `make clock-route` |
-| Clock skew (project limit 100 ps) | none stated | clk 73.7 ps at SS, 59.4 ps at TT, 57.7 ps at FF, 58.0 ps at FF_aged, with extracted wires and sign-off's mean of early and late arrival (184.1 ps at SS in route-3 by the corrected script) | route-4, `make clock-skew` |
-| Clock port skew | 50 ps | 29.3 ps at SS (57.5 ps in route-3) | route-4 (sign-off clocks) |
-| Global route overflow | none | none, after 3 extra iterations | route-4 |
-| DRC, LVS, antennas | clean | router 0 violations, LVS passes, no sampled DRC marker beyond the stock classes (2 of V1.S.2 in route-3); the kit has no antenna rules | route-4 |
-| RTL against the routed netlist | every register | passes | route-4 (sign-off rtl) |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; slack (hold) and electrical open; drc and clocks failed only on pending rows that no longer fail; figures recorded | route-4 (commit ed4e4ce) |
+| Static IR drop | <= 3 % per rail | VDD 1.83 %, VSS 1.58 %, ideal supplies at the M9 pins | route-5 (sign-off ir) |
+| Maximum transition | 75 ps data, 45 ps clock | 1,496 pins over 75 ps at SS, worst 222.3 ps behind an input delay buffer; 72 clock gate pins at FF up to 109.5 ps (1,367 pins and 178.6 ps in route-4) | route-5 (sign-off) |
+| Clock routing on M6 and M7 | every net ahead of the last buffer | 268 of 1,733 trunk nets leave M6 and M7 near their pins (452 of 2,407 in route-4) | route-5, `make clock-route` |
+| Clock skew (project limit 100 ps) | none stated | clk 88.2 ps at SS, 68.3 ps at TT, 59.9 ps at FF, 61.2 ps at FF_aged, with extracted wires and sign-off's mean of early and late arrival (73.7 ps at SS in route-4) | route-5, `make clock-skew` |
+| Clock port skew | 50 ps | 45.3 ps at SS (29.3 ps in route-4) | route-5 (sign-off clocks) |
+| Global route overflow | none | none, after 4 extra iterations | route-5 |
+| DRC, LVS, antennas | clean | router 0 violations, LVS passes, 2 sampled DRC markers of V1.S.2 (none in route-4); the kit has no antenna rules | route-5 |
+| RTL against the routed netlist | every register | passes | route-5 (sign-off rtl) |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; drc fails; slack and electrical open; figures recorded | route-5 (commit 870d2c0) |
 
 `PEER_QUEUE_DEPTH` is 4, the smallest depth that keeps the peer rate. The
 placed count at depth 4 is about twice the plan's estimate, so the planned size
@@ -117,14 +122,14 @@ is redone when the content of its inputs changes, not their dates.
 The sign-off command judges most of the design. The project's own scripts cover
 the rest, and each has been seen to fail on a bad input in `tests/cases/`.
 
-| Check | Command | Result on run route-4 (6_final.odb) unless named |
+| Check | Command | Result on run route-5 (6_final.odb, without the ECO stage) unless named |
 |---|---|---|
 | Scan shift through all 32 chains, both clocks, Icarus on the final netlist | `make scan-shift` | passed, 32 chains of 707 or 708 flops; a swapped and an open chain fail |
 | No control output unknown after reset (Icarus, RTL) | `make four-state` | passed |
-| Clock nets ahead of the last buffer on M6 and M7 only | `make clock-route` | fails: 452 of 2,407 trunk nets have wire outside M6 and M7; every trunk net with its wire per layer is written to `build/own/clock_route.csv` |
-| Clock skew, insertion delay and port registers at SS, TT, FF and FF_aged (limit 100 ps), from extracted wires, by tier | `make clock-skew` | passed: clk 73.7 ps at SS (mean 598.6 ps, port registers within 29.3 ps of the register mean), 57.7 ps at FF; apb_pclk 44.6 ps at SS. On route-3 it now gives sign-off's figures and fails (184.1 ps) |
-| Cells by class and unit, each cell in exactly one class | `make cell-classes` | 130,670 standard cells: 22,639 scan flops, 57,766 logic, 32,013 repair buffers, 12,572 hold buffers, 2,996 tree cells |
-| SLVT share at most 32 % | `make slvt-share` | passed: 0.58 % of 114,739 placed cells (place-9) |
+| Clock nets ahead of the last buffer on M6 and M7 only | `make clock-route` | fails: 268 of 1,733 trunk nets have wire outside M6 and M7; every trunk net with its wire per layer is written to `build/own/clock_route.csv` |
+| Clock skew, insertion delay and port registers at SS, TT, FF and FF_aged (limit 100 ps), from extracted wires, by tier | `make clock-skew` | passed: clk 88.2 ps at SS (mean 720.8 ps, port registers within 45.3 ps of the register mean), 59.9 ps at FF; apb_pclk 45.7 ps at SS. On route-3 it gives sign-off's figures and fails (184.1 ps) |
+| Cells by class and unit, each cell in exactly one class | `make cell-classes` | 130,496 standard cells: 22,651 scan flops, 57,970 logic, 31,865 repair buffers, 12,556 hold buffers, 557 input delay buffers, 2,224 tree cells |
+| SLVT share at most 32 % | `make slvt-share` | passed: 2.18 % of 130,496 routed cells |
 | Utilization, aspect, keep-outs, pin sides and order, macro orientation, chains, layers | `make check-floorplan` | passed on a clean build (`make ci` on commit 20044a8) |
 | Grade derates and clock limit in the SDC at SS and FF_aged | `make check-grade` | passed (`make ci` on commit 20044a8) |
 | CMD_STATUS.busy and command_done of RBLD_REQ (interface, Commands) | `make command-status` | passes since the fix of this miss; it failed on the RTL of commit 9d2c28e |
@@ -148,28 +153,35 @@ the rest, and each has been seen to fail on a bad input in `tests/cases/`.
 ## Open items
 
 Each miss stands in `signoff/pending` with its figure. The records of runs
-route-1 to route-4 give the causes. The main ones are:
+route-1 to route-5 give the causes. The main ones are:
 
-- Hold. Route-4 misses hold by 82.9 ps at SS and 69.7 ps at FF_aged, the worst
-  on the cache inputs into the intake. The input delays at the pins did not
-  run (the pass read a path handle as a slack), and the hold repair spent its
-  cap on scan hops. Both are fixed in the flow (commit ed4e4ce: input delays,
-  and scan chains ordered by leaf driver, which cut hops between leaf drivers
-  from 16,977 to 4,945 on route-4's tree) but have not run in a flow stage.
-- The ECO stage (`make eco`) was run dry on route-3 up to the reroute and
-  started on route-4, whose router pass had not finished when the work landed.
-  The signed-off database is the one without the ECO.
-- Transition. 1,367 pins exceed 75 ps at SS, the worst 178.6 ps at two intake
-  gate clone clock pins; the cause is not yet read. Repair with global route
-  parasitics was too slow to keep (see `runs/route-4.rst`), so transitions are
-  left to the ECO stage.
-- Clock routing. The detailed router leaves M6 and M7 near the pins on 452 of
-  2,407 clock trunk nets. On route-3, 30 such nets had global route guides
+- Hold. Route-5 misses hold by 71.7 ps at SS on 91 endpoints and by 53.6 ps
+  at FF_aged on 323, the worst on the cache inputs into the intake. The scan
+  order and the input delays at the pins cut the misses at SS from 578, but
+  the tree stage's last setup repair made some input delay buffers fast, and
+  the hold repair spent its cap of 12,556 buffers again.
+- Setup. Route-5 misses by 47.4 ps on `scan_in[0]`, whose func timing is
+  corrected since (commit 26fe403, not yet run), and by up to 38.8 ps on two
+  inputs whose delay buffers the first input pass placed without regard to
+  setup room.
+- The ECO stage (`make eco`). On route-5 it added 19 clock buffer twins,
+  repaired 1,957 transition misses and placed 398 hold buffers, but its router
+  rerouted the whole block and reported 1,608,724 violations in its first pass
+  at 46.5 GB, and was stopped. On route-4 it had not finished when the work
+  landed. The signed-off databases of both runs are without the ECO, and the
+  cause is not yet found.
+- Transition. 1,496 pins exceed 75 ps at SS, the worst 222.3 ps behind an
+  input delay buffer, and 72 clock gate pins at FF up to 109.5 ps. The ECO
+  stage repairs them, but it did not reach the database.
+- Clock latency. The clock repeaters raised the mean arrival from 598.7 to
+  720.8 ps at SS, which costs the inputs hold and brings the port register
+  skew to 45.3 ps of the 50 ps allowed.
+- Clock routing. The detailed router leaves M6 and M7 near the pins on 268 of
+  1,733 clock trunk nets. On route-3, 30 such nets had global route guides
   below M6 and the rest were pin access and short M5 jogs; no fix has run.
-- DRC. The sampled windows of route-4 hold no V1.S.2 marker, but the cause
-  found on route-3 (a router V1 20.6 nm from the in-cell V1 of an ICGx8DC clock
-  pin, eight such pairs in the whole route-3 design) is not removed, so a
-  marker can stand outside the sampled windows.
+- DRC. The sampled windows of route-5 hold 2 markers of V1.S.2. The cause found
+  on route-3 (a router V1 20.6 nm from the in-cell V1 of an ICGx8DC clock pin)
+  is not removed; keep-outs around those cuts before routing were not run.
 - Mutants. Mutant 111 of the control draw (the membership macros always
   enabled) is caught by the testbench's idle check of the macro chip enables,
   a rule that the specification's memory section now states. Mutants 7 and 21
@@ -181,7 +193,8 @@ route-1 to route-4 give the causes. The main ones are:
 - The purge relies on a time bound for messages from the purged engine still
   in the peer in queue (design review, row P2), and on the hub discarding
   messages to a port that it holds down (row P4).
-- The hand-off views (`make handoff`) and `doc/integration.rst` were built and
-  checked on route-3; release 1.0 has not been made.
+- The hand-off views (`make handoff`) were built and checked on route-5, whose
+  database has no ECO. Release 1.0 has not been made, since closure has not
+  ended.
 - The route-3 record's hold buffer count was corrected: its database holds
   19,818, not the 923 of the repair's last log line.
