@@ -462,18 +462,28 @@ set ::pse_input_pads 0
 set setup_cost  2.5
 set setup_guard $::env(PSE_CTS_SETUP_MARGIN)
 
-# The first pass puts one buffer on each failing input and measures what a
-# buffer gains; later passes add the count that the remaining miss needs.
+# The first pass puts one buffer on each failing input that has setup room for
+# it and measures what a buffer gains; later passes add the count that the
+# remaining miss needs. One HB4xp67 gained 93.5 ps of hold at SS in run
+# route-5, where a first pass without the room check cost cache_valid 38.8 ps
+# of setup.
+set first_cost 93.5
+proc pse_setup_room {name} {
+    set room [get_property [get_ports $name] slack_max]
+    return [expr {[string is double -strict $room] ? $room : 1e6}]
+}
 set failing [pse_input_slacks $hold_margin]
-set padded_ports [dict size $failing]
 puts "cts: [dict size $failing] inputs below the hold margin"
+set padded [dict create]
 dict for {name slack} $failing {
+    if {[pse_setup_room $name] < $setup_guard + $first_cost} continue
     pse_input_pad $name $pad_cell
+    dict set padded $name $slack
 }
 estimate_parasitics -placement
 set after [pse_input_slacks 1e6]
 set gains {}
-dict for {name slack} $failing {
+dict for {name slack} $padded {
     if {[dict exists $after $name]} {
         lappend gains [expr {[dict get $after $name] - $slack}]
     }
@@ -485,17 +495,24 @@ for {set pass 0} {$pass < 3} {incr pass} {
     if {![dict size $failing]} break
     dict for {name slack} $failing {
         set count [expr {min($::env(PSE_INPUT_PAD_LIMIT), int(ceil(($hold_margin - $slack) / $gain)))}]
-        set room [get_property [get_ports $name] slack_max]
+        set room [pse_setup_room $name]
         set count [expr {min($count, int(($room - $setup_guard) / ($setup_cost * $gain)))}]
         for {set index 0} {$index < $count} {incr index} {
             pse_input_pad $name $pad_cell
+            dict set padded $name $slack
         }
     }
     estimate_parasitics -placement
 }
 set input_pads $::pse_input_pads
 set_dont_use [get_lib_cells */$pad_cell]
-puts "cts: $input_pads input delay buffers on $padded_ports ports"
+puts "cts: $input_pads input delay buffers on [dict size $padded] ports"
+
+# The setup repairs that follow would size the delay buffers into fast cells,
+# as the last one did in run route-5 (-65.3 ps of hold at cache_data[250]).
+if {$input_pads} {
+    set_dont_touch [get_cells inpad_*]
+}
 detailed_placement
 estimate_parasitics -placement
 
