@@ -153,5 +153,8 @@ trunk, though, raised the clock latency by 122 ps, which costs the inputs hold
 and the port registers skew. Three faults of the flow stand out for the next
 pass: the first input delay pass ignores setup room, the last setup repair of
 the tree stage undoes input delays, and the ECO stage's router reroutes the
-whole block and fails. None of these was changed after the run, except the
-timing of ``scan_in[0]`` in mode func (commit 26fe403, not yet run).
+whole block and fails. After the run, the timing of ``scan_in[0]`` in mode
+func was corrected (commit 26fe403), and the first input pass now checks setup
+room and the delay buffers are kept untouched (commit b21a49a). Neither has
+run in a flow stage; the second was tried only on route-5's tree database.
+The ECO router is unchanged.

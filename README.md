@@ -159,11 +159,12 @@ route-1 to route-5 give the causes. The main ones are:
   at FF_aged on 323, the worst on the cache inputs into the intake. The scan
   order and the input delays at the pins cut the misses at SS from 578, but
   the tree stage's last setup repair made some input delay buffers fast, and
-  the hold repair spent its cap of 12,556 buffers again.
+  the hold repair spent its cap of 12,556 buffers again. The delay buffers are
+  now kept untouched (commit b21a49a, not yet run).
 - Setup. Route-5 misses by 47.4 ps on `scan_in[0]`, whose func timing is
   corrected since (commit 26fe403, not yet run), and by up to 38.8 ps on two
   inputs whose delay buffers the first input pass placed without regard to
-  setup room.
+  setup room. That pass now checks the room (commit b21a49a, not yet run).
 - The ECO stage (`make eco`). On route-5 it added 19 clock buffer twins,
   repaired 1,957 transition misses and placed 398 hold buffers, but its router
   rerouted the whole block and reported 1,608,724 violations in its first pass
