@@ -48,7 +48,7 @@ router failed, and were signed off at commit 870d2c0.
 | Outline | 2:1 rectangle | core 174.04 x 348.03 um, die 178.11 x 352.21 um | place-4 |
 | Scan | 32 chains within one flop, lockup latch at the clock change | 32 chains of 707 or 708 flops, one lockup latch, ordered by clock leaf driver, shift passes | route-5, `make scan-shift` |
 | Bench coverage | 90 % lines and branches | passed | `make ci` on commit 29119af |
-| Mutants | 26 of 30, 14 of 20 in control | passed: 28 of 30 and 20 of 20; survivors 7 and 21 of the full draw, proved to change no output while test_mode is low (`make mutant-proofs`); 111 now caught by the idle macro check | `make bench` command with `-j 3` on the change after commit ed72159 |
+| Mutants | 26 of 30, 14 of 20 in control | passed: 28 of 30 and 20 of 20; survivors 7 and 21 of the full draw, proved to change no output while test_mode is low (`make mutant-proofs`); 111 now caught by the idle macro check | route-5 (sign-off mutants, commit 870d2c0) |
 | Crossings | every crossing listed | 7 of 7 items passed | route-5 (sign-off) |
 | SLVT share | <= 32 % of cells | 2.18 % of 130,496 routed cells | route-5, `make slvt-share` |
 | No control output unknown after reset | none | none | `make four-state` |
