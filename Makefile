@@ -61,7 +61,7 @@ PLACE_INPUTS     := flow/setup.tcl flow/scan/scan_stitch.tcl flow/gates.tcl flow
 CTS_INPUTS       := flow/setup.tcl flow/layout.mk flow/cts_pre.tcl flow/cts.tcl \
                     flow/scan/scan_order.tcl
 ROUTE_INPUTS     := flow/route.tcl
-ECO_INPUTS       := flow/eco.mk flow/eco.tcl
+ECO_INPUTS       := flow/eco.mk flow/route_pre.tcl flow/eco.tcl
 FINAL_INPUTS     := flow/final.tcl
 
 $(eval $(call stamp,grade,$(GRADE_INPUTS)))
@@ -121,22 +121,24 @@ route: $(RESULTS)/5_route.odb
 
 # The router's memory grew to 47 GB of 48 at 12 threads in run route-1; fewer
 # malloc arenas keep the freed blocks of its workers in use.
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	MALLOC_ARENA_MAX=8 $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# The ECO stage (flow/eco.tcl) runs in the router's process, after detailed
+# routing, since the router routes incrementally only there. It saves the
+# routed database as 5_2_drt.odb before its repair, and the flow saves the
+# repaired one as 5_2_route.odb; the filler stage makes 5_route.odb from it.
+# V1 keep-outs (flow/route_pre.tcl) are drawn before detailed routing.
+eco: $(RESULTS)/5_route.odb
 
-# The ECO stage repairs the routed database with extracted wires and saves
-# it as the fill stage's database, which the final stage reads.
-eco: $(RESULTS)/6_1_fill.odb
-
-$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sum
-	rm -f $@
-	MALLOC_ARENA_MAX=8 $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
-	test -s $@
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/eco.sum
+	rm -f $(RESULTS)/5_2_drt.odb
+	MALLOC_ARENA_MAX=8 PRE_DETAIL_ROUTE_TCL=$(abspath flow/route_pre.tcl) \
+	    POST_DETAIL_ROUTE_TCL=$(abspath flow/eco.tcl) \
+	    $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	test -s $(RESULTS)/5_2_drt.odb
 
 final: $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.gds: $(RESULTS)/6_1_fill.odb $(STAMPS)/final.sum
-	$(ORFS) do-6_final.sdc do-6_report
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sum
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 
 # Pictures and short excerpts of the placement reports for runs/place

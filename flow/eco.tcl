@@ -2,9 +2,21 @@
 # eco.tcl : repair on the routed database with extracted wires
 # ============================================================================
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+# The ECO runs in the detailed router's own process, as its post-route step
+# (POST_DETAIL_ROUTE_TCL), because the router routes incrementally only there:
+# it keeps the routed design in memory and takes the repair's changes from the
+# database callbacks. A new process that reads a routed database routes every
+# net again over the old wires. That was seen in run route-5's ECO (1,608,724
+# violations at 30 % of the first pass, stopped) and on the platform's small
+# example design (5,694 violations, then a connectivity error), while the same
+# repair in the router's process kept the routes of 387 of 442 nets there and
+# finished with no violation.
+#
+# The routed database is saved before the repair as 5_2_drt.odb; the flow
+# saves the repaired one as 5_2_route.odb when this step returns.
+
 source [file join [file dirname [info script]] setup.tcl]
+orfs_write_db $::env(RESULTS_DIR)/5_2_drt.odb
 
 set block   [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
@@ -36,37 +48,18 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > [file join $reports eco_electrical_before.txt]
 
 # ----------------------------------------------------------------------------
-# Net signatures
+# Repair
 # ----------------------------------------------------------------------------
 
 # Threshold flavours of a cell share its layout, so a swap between them keeps
-# the cell's wires.
+# the cell in place.
 proc pse_footprint {inst} {
     return [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]
 }
 
-# A net keeps its wires only if its pins, their footprints and their places
-# are unchanged by the repair.
-proc pse_net_signatures {} {
-    set signatures [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[pse_footprint $inst]/[$inst getLocation]/[$inst getOrient]"
-        }
-        dict set signatures [$net getName] [lsort $pins]
-    }
-    return $signatures
-}
-
-remove_fillers
-set before [pse_net_signatures]
-
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
+# The resizer has no estimate of its own for the nets that it changes here
+# (EST-0027: wire load models), so the margins of flow/eco.mk cover those nets,
+# and the figures after the ECO come from a new extraction.
 
 # Only new and resized cells move in legalization.
 set masters [dict create]
@@ -148,39 +141,27 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# ----------------------------------------------------------------------------
-# Wires of changed nets
-# ----------------------------------------------------------------------------
-
-set after [pse_net_signatures]
-set changed 0
-dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr changed
-}
-puts "eco: $changed nets changed and lose their wires"
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
 
-set route_args [list -output_drc [file join $reports 5_eco_drc.rpt] -verbose 1 \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-if {[info exists ::env(OR_SEED)] && $::env(OR_SEED) ne ""} {
-    lappend route_args -or_seed $::env(OR_SEED)
+# The router's arguments are the flow's, with a report of their own.
+set route_args {}
+foreach {name value} [lrange $::all_args 0 3] {
+    if {$name eq "-output_drc"} {
+        set value [file join $reports 5_eco_drc.rpt]
+    }
+    lappend route_args $name $value
 }
+lappend route_args {*}[lrange $::all_args 4 end]
 detailed_route {*}$route_args
 if {[repair_antennas]} {
     detailed_route {*}$route_args
 }
 check_antennas -report_file [file join $reports eco_antennas.log]
 
-filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
@@ -199,6 +180,3 @@ report_checks -path_delay max -group_path_count 8 -endpoint_path_count 1 \
 report_checks -path_delay min -group_path_count 4 -endpoint_path_count 1 -digits 1 >> $paths
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > [file join $reports eco_electrical.txt]
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
