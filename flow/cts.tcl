@@ -508,11 +508,6 @@ set input_pads $::pse_input_pads
 set_dont_use [get_lib_cells */$pad_cell]
 puts "cts: $input_pads input delay buffers on [dict size $padded] ports"
 
-# The setup repairs that follow would size the delay buffers into fast cells,
-# as the last one did in run route-5 (-65.3 ps of hold at cache_data[250]).
-if {$input_pads} {
-    set_dont_touch [get_cells inpad_*]
-}
 detailed_placement
 estimate_parasitics -placement
 
@@ -524,16 +519,31 @@ estimate_parasitics -placement
 # buffers and stalled (run route-1), and allowed to break setup it put hold
 # buffers behind u_member.init_done (first tree of run route-3). A last setup
 # pass that removes no buffer mends what sizing can.
+# Only the cap may end the repair (RSZ-0060).
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
         -max_buffer_percent $::env(PSE_HOLD_BUFFER_PERCENT) -verbose} message]} {
-    puts "cts: hold repair stopped: $message"
+    if {![string match *RSZ-0060* $message]} {
+        error "cts: hold repair failed: $message"
+    }
+    puts "cts: hold repair stopped at its cap: $message"
 }
 detailed_placement
 estimate_parasitics -placement
+
+# The last setup pass only sizes, and the input delay buffers are kept out of
+# it: in run route-5 it sized them into fast cells (-65.3 ps of hold at
+# cache_data[250]). They stay free for the hold repairs, since a hold repair
+# that meets a kept buffer on a port net stops with RSZ-3009 (run route-6).
+if {$input_pads} {
+    set_dont_touch [get_cells inpad_*]
+}
 unset_dont_use $slvt_cells
-repair_timing -setup -skip_buffer_removal -setup_margin $::env(PSE_CTS_SETUP_MARGIN) \
-    -repair_tns $::env(PSE_PLACE_TNS_PERCENT) -verbose
+repair_timing -setup -skip_buffer_removal -skip_buffering -skip_gate_cloning \
+    -setup_margin $::env(PSE_CTS_SETUP_MARGIN) -repair_tns $::env(PSE_PLACE_TNS_PERCENT) -verbose
 set_dont_use $slvt_cells
+if {$input_pads} {
+    unset_dont_touch [get_cells inpad_*]
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -124,6 +124,8 @@ repair_timing -setup -setup_margin $::env(PSE_ECO_SETUP_MARGIN) -repair_tns 100 
 set_dont_use $slvt_cells
 if {[catch {repair_timing -hold -hold_margin $::env(PSE_ECO_HOLD_MARGIN) \
         -max_buffer_percent $::env(PSE_HOLD_BUFFER_PERCENT) -verbose} message]} {
+    # The changes made before a failure still need their routes, so the stage
+    # goes on and its figures after the ECO show what was left.
     puts "eco: hold repair stopped: $message"
 }
 
