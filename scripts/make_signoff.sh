@@ -39,7 +39,7 @@ fi
 # Sign-off command
 # ----------------------------------------------------------------------------
 
-step signoff signoff run signoff/pse.toml
+step signoff signoff run signoff/pse.toml --record
 grep -E "^SIGNOFF " build/logs/signoff.log || verdicts+=("FAIL  signoff printed no verdict")
 if ! grep -qE "^SIGNOFF (PASS|OPEN)" build/logs/signoff.log; then
     failed=1
