@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        OPENROAD_EXE=$(OPENROAD_EXE) YOSYS_EXE=$(YOSYS_EXE) PYTHON_EXE=$(PYTHON_EXE) \
        NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all grade synth floorplan place gplace cts grt route eco final flow-reports check-grade check-floorplan \
+.PHONY: all grade synth floorplan place gplace cts grt route eco final flow-reports check-grade check-floorplan check-eco-select \
         ci-flow ci clean-flow bench sim command-status depth-rate four-state slvt-share signoff FORCE
 
 all: place
@@ -71,6 +71,7 @@ $(eval $(call stamp,place,$(PLACE_INPUTS)))
 $(eval $(call stamp,cts,$(CTS_INPUTS)))
 $(eval $(call stamp,route,$(ROUTE_INPUTS)))
 $(eval $(call stamp,eco,$(ECO_INPUTS)))
+$(eval $(call stamp,select,flow/eco_select.sh))
 $(eval $(call stamp,final,$(FINAL_INPUTS)))
 
 # ============================================================================
@@ -122,18 +123,37 @@ route: $(RESULTS)/5_route.odb
 # The router's memory grew to 47 GB of 48 at 12 threads in run route-1; fewer
 # malloc arenas keep the freed blocks of its workers in use.
 # The ECO stage (flow/eco.tcl) runs in the router's process, after detailed
-# routing, since the router routes incrementally only there. It saves the
-# routed database as 5_2_drt.odb before its repair, and the flow saves the
-# repaired one as 5_2_route.odb; the filler stage makes 5_route.odb from it.
-# V1 keep-outs (flow/route_pre.tcl) are drawn before detailed routing.
-eco: $(RESULTS)/5_route.odb
+# routing, since the router routes changes only there. It saves the routed
+# database as 5_2_drt.odb before its repair, and the flow saves the repaired
+# one as 5_2_route.odb. V1 keep-outs (flow/route_pre.tcl) are drawn before
+# detailed routing.
+eco: $(RESULTS)/5_2_route.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/eco.sum
-	rm -f $(RESULTS)/5_2_drt.odb
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/eco.sum
+	rm -f $(RESULTS)/5_2_drt.odb $(RESULTS)/5_2_eco.odb
 	MALLOC_ARENA_MAX=8 PRE_DETAIL_ROUTE_TCL=$(abspath flow/route_pre.tcl) \
 	    POST_DETAIL_ROUTE_TCL=$(abspath flow/eco.tcl) \
-	    $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	    $(ORFS) do-5_2_route
 	test -s $(RESULTS)/5_2_drt.odb
+
+# Even in its own process the router routed the whole block again after the
+# ECO of run route-6 and left it worse, so the ECO database goes on only where
+# it gains (flow/eco_select.sh); the other is kept as 5_2_eco.odb.
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(STAMPS)/select.sum
+	flow/eco_select.sh $(RESULTS) $(FLOW_WORK)/logs/asap7/pse/base/5_2_route.log $(REPORTS)/5_eco_drc.rpt
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+check-eco-select:
+	rm -rf $(FLOW_WORK)/eco_select && mkdir -p $(FLOW_WORK)/eco_select
+	touch $(FLOW_WORK)/eco_select/5_2_route.odb $(FLOW_WORK)/eco_select/5_2_drt.odb
+	flow/eco_select.sh $(FLOW_WORK)/eco_select tests/cases/eco_select/gain.log tests/cases/eco_select/clean_drc.rpt \
+	    | grep -q "ECO database is kept"
+	flow/eco_select.sh $(FLOW_WORK)/eco_select tests/cases/eco_select/loss.log tests/cases/eco_select/clean_drc.rpt \
+	    | grep -q "routed database is kept"
+	flow/eco_select.sh $(FLOW_WORK)/eco_select tests/cases/eco_select/gain.log tests/cases/eco_select/short_drc.rpt \
+	    | grep -q "routed database is kept"
+	! flow/eco_select.sh $(FLOW_WORK)/eco_select tests/cases/eco_select/truncated.log tests/cases/eco_select/clean_drc.rpt
+	! flow/eco_select.sh $(FLOW_WORK)/eco_select tests/cases/eco_select/gain.log tests/cases/eco_select/missing_drc.rpt
 
 final: $(RESULTS)/6_final.gds
 
@@ -196,7 +216,7 @@ ci-flow: check-grade $(RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory check-floorplan
 	signoff run signoff/pse.toml --early $(RESULTS)/3_3_place_gp.odb
 
-ci: bench four-state ci-flow
+ci: bench four-state check-eco-select ci-flow
 
 # ============================================================================
 # Model, bench and sign-off
