@@ -180,6 +180,26 @@ the flow's own timing at the stage reached.
      - 0 router violations, 2 sampled markers of V1.S.2
      - 20,013
      - `route-5 <route-5.rst>`_
+   * - place-12
+     - 4c4bd99
+     - detailed placement and setup repair (40 ps margin)
+     - +31.1
+     - 0
+     - -11.4
+     - not recorded
+     - not routed
+     - 18,627
+     - `route-6 <route-6.rst>`_
+   * - route-6 (release 1.0)
+     - 4c4bd99 (flow 2157747)
+     - GDS and the whole sign-off run; the ECO database was not kept
+     - -15.3 (sign-off)
+     - -101.3
+     - -71.2 (SS), -45.3 (FF_aged)
+     - 0 (global route, 4 extra iterations)
+     - 0 router violations, no sampled DRC marker beyond stock classes
+     - 20,095
+     - `route-6 <route-6.rst>`_
 
 On the frozen RTL (commit 9d2c28e) the bench gives local and peer rates of
 2.000 cycles per line and an acknowledgment latency of 10 cycles (``make sim``);

@@ -2,16 +2,16 @@ name,figure,value
 pse,bench_ack_latency_cycles,10
 pse,bench_local_cycles_per_line,2
 pse,bench_peer_cycles_per_line,2
-pse,cell_area_um2,20013.3
+pse,cell_area_um2,20095.3
 pse,core_area_um2,60571.8
 pse,die_area_um2,62744.5
-pse,excepted_endpoints,434
+pse,excepted_endpoints,432
 pse,exceptions,11
-pse,hold_slack_ns,-0.07173
+pse,hold_slack_ns,-0.07119
 pse,max_delays_ns,1
 pse,period_ns,1
-pse,power_mw,103.238
-pse,setup_slack_ns,-0.047353
+pse,power_mw,103.758
+pse,setup_slack_ns,-0.015331
 pse,synth_cells,86525
-pse,timed_endpoints,98166
-pse,wire_length_um,1.02021e+06
+pse,timed_endpoints,98194
+pse,wire_length_um,1.02681e+06

@@ -7,20 +7,27 @@ peers send it to its own parity store with a read, correct, XOR, re-encode and
 write-back pipeline. It is one flat level, `pse`, with 13 SRAM macros, built on
 ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C with a ten-year aging derate.
 
-The design is **not signed off**. The RTL was frozen at commit 9d2c28e and
-changed since only for reports and review findings, each named in its commit.
-Run route-5 took the RTL of commit 4c4bd99 to GDS with the flow of commit
-f0416c0: scan chains ordered by clock leaf driver, input delay buffers at the
-pins and clock repeaters that keep every clock net within 60 um. Its whole
-sign-off run gives SIGNOFF FAIL. Hold misses by 71.7 ps at SS on 91 endpoints
-(578 in route-4), the worst on the cache inputs, 1,496 pins exceed the 75 ps
-transition at SS, and setup misses by 47.4 ps on four paths from `scan_in[0]`,
-whose timing in mode func is corrected since (commit 26fe403, not yet run).
-The ECO stage failed in its router on route-5, so the signed-off database has
-no ECO. Every miss stands in `signoff/pending`, and release 1.0 has not been
-made.
+The design is **not signed off**. Release 1.0 is commit RELEASE_COMMIT. Its
+results come from run route-6, which took the RTL of commit 4c4bd99 to GDS with
+the flow of commit 2157747 in a clean checkout and ran `make signoff` (the
+whole sign-off, the own checks and `make handoff`) there. The sign-off run
+gives SIGNOFF FAIL with 24 checks passed. Its misses, each in
+`signoff/pending` with its cause:
 
-![Layout of run route-5, cells by unit and macros](runs/route5/layout.png)
+- Setup misses by 15.3 ps at SS on 21 endpoints, and hold by 71.2 ps at SS on
+  28 endpoints and by 45.3 ps at FF_aged on 279. Every worst path runs from
+  `cache_data` into the intake.
+- 1,974 pins exceed the 75 ps transition at SS (worst 156.4 ps), and 55 clock
+  gate pins exceed it at FF (up to 116.1 ps).
+- The drc check failed only on its stale pending row: the V1.S.2 markers of
+  route-3 and route-5 are gone with the keep-outs drawn before routing.
+- The own clock-route check fails: 306 of 1,873 clock trunk nets leave M6
+  and M7 away from their pins.
+
+The ECO stage on the routed database failed in its router for the third time,
+so the release database has no ECO changes (see `runs/route-6.rst`).
+
+![Layout of run route-6, cells by unit and macros](runs/route6/layout.png)
 
 ## Targets and results
 
@@ -32,35 +39,38 @@ f790f5f and was signed off there. Place-10 and route-4 are on the RTL of commit
 1236686 with the flow of commit 0072058 and the global route stage of commit
 49fc5c3, signed off at commit ed4e4ce. Place-11 and route-5 are on the RTL of
 commit 4c4bd99 with the flow of commit f0416c0, without the ECO stage, whose
-router failed, and were signed off at commit 870d2c0.
+router failed, and were signed off at commit 870d2c0. Place-12 and route-6,
+the run of release 1.0, are on the same RTL with the flow of commit 2157747,
+which keeps the routed database where the ECO loses, and were signed off there
+by `make signoff`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock at SS aged | 1.0 GHz, setup slack >= 0 | -47.4 ps at SS on 4 endpoints: `scan_in[0]` (timed on the wrong clock in mode func, corrected in commit 26fe403 and not yet run), two inputs behind input delay buffers (-38.8 and -8.4 ps) and one APB register path (-8.2 ps); route-4 met setup at every corner (routed, sign-off) | route-5 |
-| Placed slack within 5% of the period | WNS >= -50 ps | +39.6 ps, TNS 0, placed with a 40 ps setup margin (+11.4 ps in place-10) | place-11 (RTL 4c4bd99) |
-| Hold, every corner | >= 0 | -71.7 ps at SS (91 endpoints), -53.6 ps at FF_aged (323), the worst on `cache_data` into the intake (routed, sign-off; -82.9 ps on 578 and -69.7 ps on 1,087 in route-4) | route-5 |
+| Main clock at SS aged | 1.0 GHz, setup slack >= 0 | -15.3 ps at SS on 21 endpoints, every worst path from `cache_data` into the intake (routed, sign-off; -47.4 ps on 4 in route-5; route-4 met setup at every corner) | route-6 |
+| Placed slack within 5% of the period | WNS >= -50 ps | +31.1 ps, TNS 0, placed with a 40 ps setup margin (+39.6 ps in place-11) | place-12 (RTL 4c4bd99) |
+| Hold, every corner | >= 0 | -71.2 ps at SS (28 endpoints), -17.4 ps at TT (11), -18.6 ps at FF (15), -45.3 ps at FF_aged (279), every worst path on `cache_data` into the intake (routed, sign-off; -71.7 ps on 91 and -53.6 ps on 323 in route-5) | route-6 |
 | Local delta rate | <= 2.0 cycles per line | 2.000 | bench, workload (`make sim` on commit 428859b) |
 | Peer update rate | <= 2.0 cycles per line | 2.000 | bench, workload |
 | Acknowledgment latency | <= 10 cycles | 10 | bench, latency |
 | Peer rate at depth 3 | 2.67 cycles per line (derived) | 2.667 | `make depth-rate` |
-| Placed cells | about 50,000 (an estimate; about 111,300 placed and 132,100 routed as derived in the specification, section Size) | 114,770 placed, 130,496 routed (12,556 hold buffers, 557 input delay buffers, 2,224 tree cells) | place-11, route-5, `make cell-classes` |
+| Placed cells | about 50,000 (an estimate; about 111,300 placed and 132,100 routed as derived in the specification, section Size) | 114,607 placed, 131,062 routed (13,017 hold buffers, 547 input delay buffers, 2,374 tree cells) | place-12, route-6, `make cell-classes` |
 | Utilization at the floorplan | 52 % | 52.0 % | place-4 |
 | Outline | 2:1 rectangle | core 174.04 x 348.03 um, die 178.11 x 352.21 um | place-4 |
-| Scan | 32 chains within one flop, lockup latch at the clock change | 32 chains of 707 or 708 flops, one lockup latch, ordered by clock leaf driver, shift passes | route-5, `make scan-shift` |
+| Scan | 32 chains within one flop, lockup latch at the clock change | 32 chains of 707 or 708 flops, one lockup latch, ordered by clock leaf driver, shift passes | route-6, `make scan-shift` |
 | Bench coverage | 90 % lines and branches | passed | `make ci` on commit 29119af |
-| Mutants | 26 of 30, 14 of 20 in control | passed: 28 of 30 and 20 of 20; survivors 7 and 21 of the full draw, proved to change no output while test_mode is low (`make mutant-proofs`); 111 now caught by the idle macro check | route-5 (sign-off mutants, commit 870d2c0) |
-| Crossings | every crossing listed | 7 of 7 items passed | route-5 (sign-off) |
-| SLVT share | <= 32 % of cells | 2.18 % of 130,496 routed cells | route-5, `make slvt-share` |
+| Mutants | 26 of 30, 14 of 20 in control | passed: 28 of 30 and 20 of 20; survivors 7 and 21 of the full draw, proved to change no output while test_mode is low (`make mutant-proofs`); 111 caught by the idle macro check | route-6 (commit 2157747) |
+| Crossings | every crossing listed | 7 of 7 items passed | route-6 (sign-off) |
+| SLVT share | <= 32 % of cells | passed: 3.08 % of 131,062 routed cells | route-6, `make slvt-share` |
 | No control output unknown after reset | none | none | `make four-state` |
-| Static IR drop | <= 3 % per rail | VDD 1.83 %, VSS 1.58 %, ideal supplies at the M9 pins | route-5 (sign-off ir) |
-| Maximum transition | 75 ps data, 45 ps clock | 1,496 pins over 75 ps at SS, worst 222.3 ps behind an input delay buffer; 72 clock gate pins at FF up to 109.5 ps (1,367 pins and 178.6 ps in route-4) | route-5 (sign-off) |
-| Clock routing on M6 and M7 | every net ahead of the last buffer | 268 of 1,733 trunk nets leave M6 and M7 near their pins (452 of 2,407 in route-4) | route-5, `make clock-route` |
-| Clock skew (project limit 100 ps) | none stated | clk 88.2 ps at SS, 68.3 ps at TT, 59.9 ps at FF, 61.2 ps at FF_aged, with extracted wires and sign-off's mean of early and late arrival (73.7 ps at SS in route-4) | route-5, `make clock-skew` |
-| Clock port skew | 50 ps | 45.3 ps at SS (29.3 ps in route-4) | route-5 (sign-off clocks) |
-| Global route overflow | none | none, after 4 extra iterations | route-5 |
-| DRC, LVS, antennas | clean | router 0 violations, LVS passes, 2 sampled DRC markers of V1.S.2 (none in route-4); the kit has no antenna rules | route-5 |
-| RTL against the routed netlist | every register | passes | route-5 (sign-off rtl) |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; drc fails; slack and electrical open; figures recorded | route-5 (commit 870d2c0) |
+| Static IR drop | <= 3 % per rail | VDD 1.66 %, VSS 1.69 %, ideal supplies at the M9 pins | route-6 (sign-off ir) |
+| Maximum transition | 75 ps data, 45 ps clock | 1,974 pins over 75 ps at SS, worst 156.4 ps at a hold buffer and an input delay buffer; 135 pins at TT and 55 at FF up to 116.1 ps at clock gate pins; register clock pins within 45 ps (32.9 ps at TT) (1,496 pins and 222.3 ps in route-5) | route-6 (sign-off) |
+| Clock routing on M6 and M7 | every net ahead of the last buffer | 306 of 1,873 trunk nets leave M6 and M7 near their pins (268 of 1,733 in route-5) | route-6, `make clock-route` |
+| Clock skew (project limit 100 ps) | none stated | clk 72.5 ps at SS, 60.5 ps at TT, 54.5 ps at FF, with extracted wires and sign-off's mean of early and late arrival (88.2 ps at SS in route-5) | route-6, `make clock-skew` |
+| Clock port skew | 50 ps | 36.2 ps at SS, 33.1 ps at TT, 31.2 ps at FF (45.3 ps at SS in route-5) | route-6 (sign-off clocks) |
+| Global route overflow | none | none, after 4 extra iterations | route-6 |
+| DRC, LVS, antennas | clean | router 0 violations, LVS passes, no sampled DRC marker beyond the stock classes (2 of V1.S.2 in route-5); the kit has no antenna rules | route-6 |
+| RTL against the routed netlist | every register | passes | route-6 (sign-off rtl) |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; drc fails on its stale pending row only; slack and electrical open; figures recorded | route-6 (`make signoff`, commit 2157747) |
 
 `PEER_QUEUE_DEPTH` is 4, the smallest depth that keeps the peer rate. The
 placed count at depth 4 is about twice the plan's estimate, so the planned size
@@ -122,16 +132,16 @@ is redone when the content of its inputs changes, not their dates.
 The sign-off command judges most of the design. The project's own scripts cover
 the rest, and each has been seen to fail on a bad input in `tests/cases/`.
 
-| Check | Command | Result on run route-5 (6_final.odb, without the ECO stage) unless named |
+| Check | Command | Result on run route-6 (6_final.odb of release 1.0) unless named |
 |---|---|---|
 | Scan shift through all 32 chains, both clocks, Icarus on the final netlist | `make scan-shift` | passed, 32 chains of 707 or 708 flops; a swapped and an open chain fail |
 | No control output unknown after reset (Icarus, RTL) | `make four-state` | passed |
-| Clock nets ahead of the last buffer on M6 and M7 only | `make clock-route` | fails: 268 of 1,733 trunk nets have wire outside M6 and M7; every trunk net with its wire per layer is written to `build/own/clock_route.csv` |
-| Clock skew, insertion delay and port registers at SS, TT, FF and FF_aged (limit 100 ps), from extracted wires, by tier | `make clock-skew` | passed: clk 88.2 ps at SS (mean 720.8 ps, port registers within 45.3 ps of the register mean), 59.9 ps at FF; apb_pclk 45.7 ps at SS. On route-3 it gives sign-off's figures and fails (184.1 ps) |
-| Cells by class and unit, each cell in exactly one class | `make cell-classes` | 130,496 standard cells: 22,651 scan flops, 57,970 logic, 31,865 repair buffers, 12,556 hold buffers, 557 input delay buffers, 2,224 tree cells |
-| SLVT share at most 32 % | `make slvt-share` | passed: 2.18 % of 130,496 routed cells |
-| Utilization, aspect, keep-outs, pin sides and order, macro orientation, chains, layers | `make check-floorplan` | passed on a clean build (`make ci` on commit 20044a8) |
-| Grade derates and clock limit in the SDC at SS and FF_aged | `make check-grade` | passed (`make ci` on commit 20044a8) |
+| Clock nets ahead of the last buffer on M6 and M7 only | `make clock-route` | fails: 306 of 1,873 trunk nets have wire outside M6 and M7; every trunk net with its wire per layer is written to `build/own/clock_route.csv` |
+| Clock skew, insertion delay and port registers at SS, TT, FF and FF_aged (limit 100 ps), from extracted wires, by tier | `make clock-skew` | passed: clk 72.5 ps at SS (mean 758.8 ps, port registers within 36.2 ps of the register mean), 54.5 ps at FF; apb_pclk 40.4 ps at SS. On route-3 it gives sign-off's figures and fails (184.1 ps) |
+| Cells by class and unit, each cell in exactly one class | `make cell-classes` | 131,062 standard cells: 22,651 scan flops, 57,970 logic, 31,787 repair buffers, 851 port buffers, 13,017 hold buffers, 547 input delay buffers, 1,851 clock gates and clones, 2,374 tree cells |
+| SLVT share at most 32 % | `make slvt-share` | passed: 3.08 % of 131,062 routed cells |
+| Utilization, aspect, keep-outs, pin sides and order, macro orientation, chains, layers | `make check-floorplan` | passed (route-6, `make signoff`) |
+| Grade derates and clock limit in the SDC at SS and FF_aged | `make check-grade` | passed (route-6, `make signoff`) |
 | CMD_STATUS.busy and command_done of RBLD_REQ (interface, Commands) | `make command-status` | passes since the fix of this miss; it failed on the RTL of commit 9d2c28e |
 | Peer rate at depth 3 | `make depth-rate` | 2.667 cycles per line, as derived |
 | Surviving mutants 7 and 21 change no output in mode func (test_mode low) | `make mutant-proofs` | proved: 7 on the bank, 21 on the map, the intake and the peer transmit unit, each under the input rule that the unit before it is proved to meet (`make mutant-proofs` on this change). Each of the four bad cases fails with a counterexample, the map's at step 2,048, after the memory sweep. Both mutants do show with test_mode high, so neither is equivalent without that condition |
@@ -153,49 +163,47 @@ the rest, and each has been seen to fail on a bad input in `tests/cases/`.
 ## Open items
 
 Each miss stands in `signoff/pending` with its figure. The records of runs
-route-1 to route-5 give the causes. The main ones are:
+route-1 to route-6 give the causes. The main ones are:
 
-- Hold. Route-5 misses hold by 71.7 ps at SS on 91 endpoints and by 53.6 ps
-  at FF_aged on 323, the worst on the cache inputs into the intake. The scan
-  order and the input delays at the pins cut the misses at SS from 578, but
-  the tree stage's last setup repair made some input delay buffers fast, and
-  the hold repair spent its cap of 12,556 buffers again. The delay buffers are
-  now kept untouched (commit b21a49a, not yet run).
-- Setup. Route-5 misses by 47.4 ps on `scan_in[0]`, whose func timing is
-  corrected since (commit 26fe403, not yet run), and by up to 38.8 ps on two
-  inputs whose delay buffers the first input pass placed without regard to
-  setup room. That pass now checks the room (commit b21a49a, not yet run).
-- The ECO stage (`make eco`). On route-5 it added 19 clock buffer twins,
-  repaired 1,957 transition misses and placed 398 hold buffers, but its router
-  rerouted the whole block and reported 1,608,724 violations in its first pass
-  at 46.5 GB, and was stopped. On route-4 it had not finished when the work
-  landed. The signed-off databases of both runs are without the ECO, and the
-  cause is not yet found.
-- Transition. 1,496 pins exceed 75 ps at SS, the worst 222.3 ps behind an
-  input delay buffer, and 72 clock gate pins at FF up to 109.5 ps. The ECO
-  stage repairs them, but it did not reach the database.
-- Clock latency. The clock repeaters raised the mean arrival from 598.7 to
-  720.8 ps at SS, which costs the inputs hold and brings the port register
-  skew to 45.3 ps of the 50 ps allowed.
-- Clock routing. The detailed router leaves M6 and M7 near the pins on 268 of
-  1,733 clock trunk nets. On route-3, 30 such nets had global route guides
-  below M6 and the rest were pin access and short M5 jogs; no fix has run.
-- DRC. The sampled windows of route-5 hold 2 markers of V1.S.2. The cause found
-  on route-3 (a router V1 20.6 nm from the in-cell V1 of an ICGx8DC clock pin)
-  is not removed; keep-outs around those cuts before routing were not run.
-- Mutants. Mutant 111 of the control draw (the membership macros always
-  enabled) is caught by the testbench's idle check of the macro chip enables,
-  a rule that the specification's memory section now states. Mutants 7 and 21
-  of the full draw still survive in the sign-off run, which cannot prove them,
-  and `make mutant-proofs` proves that they change no output while test_mode is
-  low. With test_mode high every clock gate is open, and both then differ at
-  the outputs. The top-level wiring between the three units of the proof of
-  21 was read, not proved.
+- Hold and setup on the cache inputs. Route-6 misses hold by 71.2 ps at SS on
+  28 endpoints and by 45.3 ps at FF_aged on 279, and setup by 15.3 ps at SS on
+  21, all from `cache_data` into `u_intake.beat_data`. The input delays refer
+  to a register clock pin that the clock reaches at 683.7 ps at SS, while the
+  beat registers' clock arrives at 853.2 ps, so their hold needs about 170 ps
+  of data delay that their setup cannot give. The global route repair also
+  made the hold and input delay buffers on these inputs SLVT cells (hold -30.5
+  to -81.1 ps). The routed database holds 13,017 hold buffers (12,556 in
+  route-5), and the tree stage's hold repair ended at -5.1 ps against its
+  15 ps margin.
+- The ECO stage. The last violations were to be fixed on the routed database,
+  but the router reroutes the whole block after an ECO: route-4's ECO did not
+  finish, route-5's (a new process on the routed database) reported 1,608,724
+  violations in its first pass, and route-6's (in the router's own process)
+  converged only to 10 shorts and read setup -149.3 ps against -21.7 ps before.
+  The flow now keeps the routed database where the ECO loses, so the release
+  has no ECO changes. An ECO that needs no new routes (threshold swaps only)
+  was not tried.
+- Transition. 1,974 pins exceed 75 ps at SS, the worst 156.4 ps at a hold
+  buffer and an input delay buffer, and 55 clock gate pins at FF up to 116.1
+  ps. The ECO's repair (2,198 misses, 24 clock buffer twins) did not reach the
+  database.
+- Clock latency. The port register mean rose to 758.8 ps at SS (720.8 ps in
+  route-5); the port register skew is 36.2 ps of the 50 ps allowed.
+- Clock routing. The detailed router leaves M6 and M7 near the pins on 306 of
+  1,873 clock trunk nets. On route-5 the failing nets were not
+  tied to the power straps: 10.5 % of the BUFx2 delay buffer nets failed away
+  from the M5 and M6 straps and 14 % under them, and 35 % of the BUFx24 nets
+  away from them against 44 % under them. No fix has run.
+- DRC. The V1.S.2 markers of route-3 and route-5 are gone with the V1
+  keep-outs around the clock gates' CLK pin cuts; the drc check failed only on
+  its stale pending row, which is removed.
+- Mutants 7 and 21 of the full draw still survive in the sign-off run, which
+  cannot prove them, and `make mutant-proofs` proves that they change no output
+  while test_mode is low. With test_mode high every clock gate is open, and
+  both then differ at the outputs. The top-level wiring between the three units
+  of the proof of 21 was read, not proved.
 - The purge relies on a time bound for messages from the purged engine still
   in the peer in queue (design review, row P2), and on the hub discarding
   messages to a port that it holds down (row P4).
-- The hand-off views (`make handoff`) were built and checked on route-5, whose
-  database has no ECO. Release 1.0 has not been made, since closure has not
-  ended.
 - The route-3 record's hold buffer count was corrected: its database holds
   19,818, not the 923 of the repair's last log line.
