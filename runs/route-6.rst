@@ -151,8 +151,11 @@ Clock routing fails on 306 of 1,873 trunk nets (268 of 1,733 in route-5). The
 SLVT share is 3.08 %. The cell count by class is 22,651 scan flops, 57,970
 logic cells, 31,787 repair buffers, 851 port buffers, 13,017 hold buffers, 547
 input delay buffers, 1,851 clock gates and clones and 2,374 tree cells, 131,062
-standard cells in all. ``make handoff`` built the views from this database;
-``runs/route6/handoff.txt`` holds its summary.
+standard cells in all. ``make handoff`` built the views from this database, and
+the view checks pass (22 port arcs within 2.0 ps of flat timing, 1,006 signal
+pins in the routed order, layer and direction); ``runs/route6/handoff.txt``
+holds the step times and the summary of ``make signoff``, which ends with
+MAKE SIGNOFF FAIL from the sign-off run and the clock-route check.
 
 What the run showed
 ===================

@@ -11,8 +11,10 @@ The design is **not signed off**. Release 1.0 is commit RELEASE_COMMIT. Its
 results come from run route-6, which took the RTL of commit 4c4bd99 to GDS with
 the flow of commit 2157747 in a clean checkout and ran `make signoff` (the
 whole sign-off, the own checks and `make handoff`) there. The sign-off run
-gives SIGNOFF FAIL with 24 checks passed. Its misses, each in
-`signoff/pending` with its cause:
+gives SIGNOFF FAIL with 24 checks passed, and `make signoff` ends with MAKE
+SIGNOFF FAIL from that run and the own clock-route check; every other own
+check, the views and their checks pass. The misses, each in `signoff/pending`
+with its cause:
 
 - Setup misses by 15.3 ps at SS on 21 endpoints, and hold by 71.2 ps at SS on
   28 endpoints and by 45.3 ps at FF_aged on 279. Every worst path runs from
