@@ -19,19 +19,32 @@ register port on a 100 MHz clock of its own. Ports, messages and registers are
 given in the Fillmore-PSE interface, and the function in the Fillmore-PSE
 specification.
 
-Every figure below names its run. All come from run route-5, apart from two
-observations of route-3 on the timing view that were not repeated. Route-5
-laid out the RTL of commit 4c4bd99 through the stages of ``make final`` with
-the flow of commit f0416c0. That flow places clock repeaters every 60 um,
-builds tree clusters of ten sinks, reorders the scan chains by clock leaf
-driver and places input delay buffers at the pins. The ECO stage of route-5
-failed, because the router reported 1,608,724 violations in its first pass and
-was stopped. The database of route-5 is therefore the routed database without
-the ECO, finished by the stock fill, report and GDS steps. The block is not
-signed off. The whole sign-off run of route-5 ended with SIGNOFF FAIL (drc
-failed, slack and electrical open), and its open items are listed in section
-`Open items`_. The views are built by ``make handoff`` (section `Building the
-views`_).
+Release 1.0 of the block is commit 2157747, built from run route-6; the
+commits after it add only its records.
+Every figure below names its run. All come from route-6, apart from two
+observations of route-3 on the timing view that were not repeated. Route-6
+laid out the RTL of commit 4c4bd99 to GDS with the flow of commit 2157747 in a
+clean checkout. That flow places clock repeaters every 60 um, builds tree
+clusters of ten sinks, reorders the scan chains by clock leaf driver, places
+input delay buffers at the pins where setup room allows, and draws V1
+keep-outs around the cuts in the clock gate CLK pins before detailed routing.
+The ECO stage of route-6 ran in the router's process, but the router rerouted
+the whole block and lost timing (setup -149.3 ps, hold -74.3 ps and 10 shorts
+after the ECO, against -21.7 and -71.3 ps before it). The flow's selection
+(``flow/eco_select.sh``) therefore passed the routed database without the ECO
+to the filler and final stages, and the views of release 1.0 are built from
+that database.
+
+The block is not signed off. The whole sign-off run of route-6 ended with the
+line below, and its open items are listed in section `Open items`_.
+
+.. code-block:: text
+
+   SIGNOFF FAIL pse (not signed off): 24 passed; failed: drc; open: slack,
+   electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults,
+   record
+
+The views are built by ``make handoff`` (section `Building the views`_).
 
 Physical data
 =============
@@ -40,12 +53,12 @@ The outline is a fixed rectangle, twice as tall as wide. Its figures are listed
 below.
 
 =============================  ==========================================
-Item                           Value (run route-5)
+Item                           Value (run route-6)
 =============================  ==========================================
 Die (LEF SIZE)                 178.125 um x 352.25 um, 62,745 um2
 Core                           2.052 to 176.094 um in x, 2.16 to 350.19 um
                                in y
-Routed cells                   130,496, 20,013 um2 of cell area
+Routed cells                   131,062, 20,095 um2 of cell area
 SRAM macros                    13, every one inside the block
 Signal routing                 M1 (pin access) and M2 to M7
 Supply mesh                    M8 and M9, supply pins on M9
@@ -55,7 +68,7 @@ Obstructions in the LEF        M1 to M9, each over the whole block
 The abstract blocks every metal layer over the whole block, so the chip top
 routes nothing across it and reaches it only at its pins. The GDS holds the
 three fakeram macros as empty cells, because the kit has no layout of them.
-The flow merges them that way, and the sign-off run of route-5 took them as
+The flow merges them that way, and the sign-off run of route-6 took them as
 black boxes given by their LEF pins. A chip GDS must merge the memory layouts
 of the production SRAMs in their place.
 
@@ -88,14 +101,14 @@ VSS     M9             8 straps, 1.6 um wide, x = 3.252 + 21.6 k um
                        (k = 0 to 7), y = 2.151 to 350.56 um
 ======  =============  =====================================================
 
-The pins and straps above are those of the LEF of route-5, and ``make
+The pins and straps above are those of the LEF of route-6, and ``make
 check-handoff`` found every one of them as routed in the database of that run.
 
 Clocks
 ======
 
 The block has two clocks, both propagated through trees of its own. Insertion
-delays at the register clock pins in mode ``func`` on route-5 are listed below,
+delays at the register clock pins in mode ``func`` on route-6 are listed below,
 in ps, for the rising edge. Earliest and latest carry the early and late
 derates of each corner. The mean is the average over every register of the
 midpoint between its early and late arrival, and it is the reference from
@@ -106,10 +119,10 @@ Corner     ``clk``                         ``apb_pclk``
 ---------  ------------------------------  --------------------------------
            earliest  mean        latest    earliest    mean        latest
 =========  ========  ==========  ========  ==========  ==========  ========
-SS         609.9     720.8       843.3     161.7       208.6       257.9
-TT         452.9     516.7       596.8     118.3       151.4       185.5
-FF         358.6     409.9       480.6     94.1        122.7       151.8
-FF_aged    358.6     422.6       507.2     94.1        125.6       158.4
+SS         649.2     758.8       879.3     158.3       205.4       243.5
+TT         478.9     543.1       619.8     113.8       143.9       166.5
+FF         377.7     430.1       499.8     89.2        113.1       132.5
+FF_aged    377.7     443.5       527.4     89.2        116.2       138.8
 =========  ========  ==========  ========  ==========  ==========  ========
 
 The clocks are asynchronous to each other. Every crossing is a two-stage
@@ -118,13 +131,13 @@ each crossing by a 1 ns maximum delay without clock latency. The chip top must
 keep the two clocks asynchronous (no path between them is timed at the top).
 In mode ``shift`` both clocks run at 10 ns and in phase.
 
-The own skew check of route-5 (``make clock-skew``) takes the mean of the
-early and late arrival at each sink. It measured ``clk`` at SS from 675.5 to
-763.7 ps (88.2 ps of skew, against its 100 ps limit) and at FF from 385.9 to
-445.8 ps (59.9 ps), with the port registers of ``clk`` up to 45.3 ps early
-against the register mean at SS (``u_intake.beat_leave_reg``). The sign-off
-run of route-5 measured the same 45.3 ps of port register skew for ``clk`` at
-SS, within its 50 ps limit.
+The own skew check of route-6 (``make clock-skew``) takes the mean of the
+early and late arrival at each sink. It measured ``clk`` at SS from 722.5 to
+795.0 ps (72.5 ps of skew, against its 100 ps limit) and at FF from 406.8 to
+461.3 ps (54.5 ps), with the port registers of ``clk`` up to 36.2 ps late
+against the register mean at SS (``u_peer_tx.peer_out_header[5]_reg``). The
+sign-off run of route-6 measured the same 36.2 ps of port register skew for
+``clk`` at SS, within its 50 ps limit.
 
 Resets
 ======
@@ -172,42 +185,48 @@ The budgets below are those that sign-off applies. They count from the mean
 clock arrival of section `Clocks`_, with a minimum delay of 0 ps at every port,
 a ``BUFx4_ASAP7_75t_R`` driving every input and 4 fF on every output.
 
-===================================  =====  ===========  ============  ==========
-Ports                                Mode   Input delay  Output delay  Clock
-===================================  =====  ===========  ============  ==========
-``peer_*``                           func   400 ps       400 ps        ``clk``
-``cache_*``                          func   500 ps       500 ps        ``clk``
-``apb_*``                            func   4 ns         4 ns          ``apb_pclk``
-``scan_en``, ``scan_in``,            func   100 ps       100 ps        ``clk``
+=======================================  =====  ===========  ============  ==========
+Ports                                    Mode   Input delay  Output delay  Clock
+=======================================  =====  ===========  ============  ==========
+``peer_*``                               func   400 ps       400 ps        ``clk``
+``cache_*``                              func   500 ps       500 ps        ``clk``
+``apb_*``                                func   4 ns         4 ns          ``apb_pclk``
+``scan_en``, ``scan_in[31:1]``,          func   100 ps       100 ps        ``clk``
 ``scan_out``
-every port                           shift  4 ns         4 ns          ``clk``,
-                                                                       ``apb_pclk``
-===================================  =====  ===========  ============  ==========
+``scan_in[0]``                           func   100 ps                     ``apb_pclk``
+every port                               shift  4 ns         4 ns          ``clk``,
+                                                                           ``apb_pclk``
+=======================================  =====  ===========  ============  ==========
+
+``scan_in[0]`` is timed on ``apb_pclk`` in both modes, because chain 0 starts
+on the ``apb_pclk`` flops (section `Scan`_).
 
 At SS, for example, a peer input must therefore settle no later than 400 ps
 after the ``clk`` edge as it reaches the block's registers, which is
-720.8 + 400 = 1,120.8 ps after that edge at the ``clk`` pin (mean arrival of
-route-5). It must hold until at least 720.8 ps after the edge at the pin. The
-routed block of route-5 does not meet that hold budget yet. Sign-off found
--71.7 ps of hold at SS from ``cache_data[221]`` (91 endpoints, every one
-reached from a cache or peer input), so the chip must hold the cache inputs
-at least 72 ps longer until the block's hold repair is done.
+758.8 + 400 = 1,158.8 ps after that edge at the ``clk`` pin (mean arrival of
+route-6). It must hold until at least 758.8 ps after the edge at the pin. The
+routed block of route-6 does not meet the cache budgets yet. Sign-off found
+-71.2 ps of hold at SS from ``cache_data[52]`` (28 endpoints) and -15.3 ps of
+setup at SS from ``cache_data[39]`` (21 endpoints). Every one of these
+endpoints is a register of the intake reached from a cache input, so until
+the block's repair is done the chip must settle the cache inputs at least
+16 ps earlier and hold them at least 72 ps longer than the budgets above.
 
 Power
 =====
 
-The power figures of route-5 are listed below. The macros have typical-only
+The power figures of route-6 are listed below. The macros have typical-only
 views and no power data, so every figure that includes them is an estimate.
 
 =====================================  ==============================================
-Item                                   Value (run route-5)
+Item                                   Value (run route-6)
 =====================================  ==============================================
-Workload power at TT                   103.2 mW, activity of the testbench's
+Workload power at TT                   103.8 mW, activity of the testbench's
                                        workload run (both streams at full rate)
 SRAM power in the drop analysis        3 mW per 256x128 or 256x64 macro, 5 mW for
                                        the 2048x39 map, at full activity
-Static IR drop, VDD                    1.83 % (limit 3 %)
-Static IR drop, VSS                    1.58 % (limit 3 %)
+Static IR drop, VDD                    1.66 % (limit 3 %)
+Static IR drop, VSS                    1.69 % (limit 3 %)
 Supply pins                            VDD and VSS on M9, section `Pins`_
 =====================================  ==============================================
 
@@ -215,14 +234,14 @@ The workload activity comes from a simulation without cell delays, so glitch
 power is left out. The drop was computed with ideal supplies at the eight M9
 straps of each rail. The chip's own drop up to those straps adds to the
 block's, so the chip grid must keep its drop to the block's M9 pins below the
-1.17 % (VDD) and 1.42 % (VSS) left of the 3 % limit, or the limit must be
+1.34 % (VDD) and 1.31 % (VSS) left of the 3 % limit, or the limit must be
 shared out again between the levels.
 
 Scan
 ====
 
 The block has full scan in 32 chains, shifted at 100 MHz. The chains of
-route-5 are listed below.
+route-6 are listed below.
 
 ===========  ================  =======================  =========================
 Chains       Flops per chain   Output                   Clock
@@ -238,7 +257,7 @@ The chains hold 22,651 scan flops. The kit's scan flop has only an inverted
 output, so a chain with an odd count of flops delivers its bits inverted.
 Chain 0 starts on the ``apb_pclk`` flops, so ``scan_in[0]`` is timed on
 ``apb_pclk``. The one lockup latch (``scan_lockup_0``, after
-``u_regs.request_response[27]``) is open while ``apb_pclk`` is low and holds
+``u_regs.request_response[18]``) is open while ``apb_pclk`` is low and holds
 the last ``apb_pclk`` bit for the first ``clk`` flop.
 
 The shift procedure is as follows:
@@ -251,7 +270,7 @@ The shift procedure is as follows:
 #. Change ``scan_in`` and sample ``scan_out`` while both clocks are low.
 #. Shift at least 708 cycles to load or unload every chain.
 
-The shift simulation of route-5 (``make scan-shift``) passed on every chain
+The shift simulation of route-6 (``make scan-shift``) passed on every chain
 with 836 cycles at 10 ns. No capture procedure and no test patterns are
 delivered, and no ATPG was run.
 
@@ -293,20 +312,20 @@ OpenROAD's ``write_timing_model`` sets the SDC's derates aside while it times
 the block, and it gives each output a single delay for setup and hold. On
 route-3 its own file gave the setup and hold of the ``clk`` inputs 38 to 85 ps
 more slack than the derated flat timing, and that comparison was not repeated
-on route-5. The hand-off script therefore keeps that file only for the list of
-arcs and the shape of the load tables. It times every arc again with the
-derates in the same session, writes those values in, late and early, and
-scales each output table to the timed delay at 4 fF plus the pin's own wire.
+on route-5 or route-6. The hand-off script therefore keeps that file only for
+the list of arcs and the shape of the load tables. It times every arc again
+with the derates in the same session, writes those values in, late and early,
+and scales each output table to the timed delay at 4 fF plus the pin's own
+wire.
 
-``make check-handoff`` times a small top that instantiates the block by its
-LEF and both Liberty views (OpenROAD), and the routed block flat from its
-netlist and SPEF (OpenSTA), with the same ports constrained, and compares the
-setup and hold slack of 22 ports of every interface within 2 ps. On route-5
-every one agreed within 0.1 ps (the setup of ``peer_in_valid``, the only one
-that differed), and the 2,188 arcs of the late and early views matched. The
-arcs were timed at the conditions of this check (ideal input transitions, 4 fF
-on each output), so it shows that the views are read back as written and match
-the block, and it does not test other transitions or loads.
+``make check-handoff`` times a small top that instantiates the block by its LEF
+and both Liberty views (OpenROAD), and the routed block flat from its netlist
+and SPEF (OpenSTA), with the same ports constrained, and compares the setup and
+hold slack of 22 ports of every interface within 2 ps. On route-6 every one
+agreed to the 0.1 ps that the check prints, and the 2,188 arcs of the late and
+early views matched. The arcs were timed at the conditions of this check (ideal input
+transitions, 4 fF on each output), so it shows that the views are read back as
+written and match the block, and it does not test other transitions or loads.
 
 Building the views
 ==================
@@ -342,7 +361,7 @@ File                                   Content
 =====================================  ===============================================
 
 ASAP7 has one set of extraction rules, so one extraction serves every corner.
-The SPEF files are copies of the flow's extraction, which on route-5 equalled
+The SPEF files are copies of the flow's extraction, which on route-6 equalled
 the one that the sign-off run made, apart from its date line. The SDC files
 are written by ``write_sdc`` from a session with the routed block, its SPEF and
 the corner's Liberty, after the mode's SDC was read as sign-off reads it, so
@@ -350,20 +369,20 @@ the port delays name the reference register that sign-off picks at that
 corner. The clock-route script's verdict is recorded in the manifest and does
 not stop the build.
 
-The steps of ``make handoff`` on route-5 took the times below.
+The steps of ``make handoff`` on route-6 took the times below.
 
 ======================================  =================  ==========
 Step                                    Sessions           Time
 ======================================  =================  ==========
-LEF abstract and netlists               1                  17 s
-GDS check and copy                      1                  4 s
-Liberty views at SS                     1                  134 s
-SDC of both modes at four corners       8                  72 to 89 s
+LEF abstract and netlists               1                  13 s
+GDS check and copy                      1                  3 s
+Liberty views at SS                     1                  123 s
+SDC of both modes at four corners       8                  59 to 84 s
                                                            each
 SPEF copies and clock route             4                  3 s
-Flat timing for the check               1 (OpenSTA)        58 s
+Flat timing for the check               1 (OpenSTA)        53 s
 View checks with their bad cases        6                  about 9 s
-Whole ``make handoff``                  at most 3 at once  5 min 50 s
+Whole ``make handoff``                  at most 3 at once  5 min 12 s
 ======================================  =================  ==========
 
 The step log times the view checks on the good views only (1 s and 2 s), and
@@ -378,48 +397,61 @@ Each timing session holds about 2.3 GB, so three run at once by default
 What was run
 ============
 
-``make handoff`` was run on the database of route-5 in its build folder,
-without ``HANDOFF_RESULTS``, and it ran ``make check-handoff`` at its end. Both
-checks passed on the views, and each failed on its bad cases: a late view with
-one output (``peer_out_valid``) 40 ps late, an early view without the arcs of
-``cache_valid``, a LEF with two north pins swapped, and a LEF with ``apb_psel``
-on M3. The manifest records the clock-route verdict of route-5 as a fail (268
-of 1,733 trunk nets). The flow's SPEF was compared with the sign-off run's SS
-extraction by checksums of both files without their date lines.
+``make handoff`` was run on the database of route-6 by ``make signoff`` in the
+clean checkout, without ``HANDOFF_RESULTS``, and it ran ``make check-handoff``
+at its end. Both checks passed on the views, and each failed on its bad cases:
+a late view with one output (``peer_out_valid``) 40 ps late, an early view
+without the arcs of ``cache_valid``, a LEF with two north pins swapped, and a
+LEF with ``apb_psel`` on M3. The manifest records the clock-route verdict of
+route-6 as a fail (306 of 1,873 trunk nets), and it names the commit as 2157747
+with uncommitted changes, because the sign-off run had written its figures
+into ``runs/signoff.csv`` of that checkout. The flow's SPEF was compared with
+the sign-off run's SS extraction by checksums of both files without their
+date lines. In the clean checkout the sign-off run's lock check found no
+locked limits to compare and was not applicable; ``signoff run --only lock``
+in the main checkout passes (2 of 2 items).
 
 The following were not run: views at TT, FF or FF_aged and a view in mode
 ``shift`` (``HANDOFF_MODEL_CORNERS`` can add corners, and only SS was built
 and checked), a chip top with real drivers and input transitions, LVS of the
 physical netlist at a top, and the views of a database after an ECO, because
-the ECO stage of route-5 failed (section `Block`_).
+the ECO database of route-6 was not kept (section `Block`_).
 
 Open items
 ==========
 
-The open items of the block, all from run route-5, are listed below.
+The open items of the block, all from run route-6, are listed below.
 
 ==========================  ====================================================
-Item                        State (run route-5)
+Item                        State (run route-6)
 ==========================  ====================================================
-ECO stage                   failed, the router stopped in its first pass at
-                            1,608,724 violations, so no ECO is in the database
-Setup at SS                 -47.4 ps, 4 endpoints, the worst from ``scan_in[0]``
-                            to ``u_regs.age_tick[9]`` under the 1 ns bound,
-                            then ``cache_valid`` to ``u_intake.cache_ready``
-                            (-38.8 ps)
-Hold                        -71.7 ps at SS (input ``cache_data[221]``, 91
-                            endpoints), -53.6 ps at FF_aged (323 endpoints)
-Transitions                 1,496 pins over 75 ps at SS, worst 222.3 ps at
-                            ``input189/A``, the port buffer after the input
-                            delay buffer of ``apb_pwdata[5]``
-Clock routing               268 of 1,733 trunk nets leave M6 and M7
-DRC                         2 markers of V1.S.2 on the sampled windows
+ECO stage                   ran in the router's process and repaired on the
+                            routed wires, but the router rerouted the whole
+                            block (55,614 violations after its first pass, 10
+                            shorts when it stopped) and lost timing, so no ECO
+                            is in the database
+Setup at SS                 -15.3 ps, 21 endpoints, every one from a cache
+                            input into the intake, the worst from
+                            ``cache_data[39]`` to ``u_intake.beat_data[39]``
+Hold                        -71.2 ps at SS (input ``cache_data[52]``, 28
+                            endpoints), -17.4 ps at TT (11), -18.6 ps at FF
+                            (15) and -45.3 ps at FF_aged (279)
+Transitions                 1,974 pins over 75 ps at SS, worst 156.4 ps at
+                            ``hold105234/A`` and the input delay buffer
+                            ``inpad_238104813``, 55 clock gate pins at FF up
+                            to 116.1 ps (``u_intake.u_gate_rsp.u_icg_clone_3``)
+Clock routing               306 of 1,873 trunk nets leave M6 and M7
+DRC                         failed only on its stale pending row, no marker
+                            beyond the classes of the stock blocks in the 130
+                            sampled windows; with the row removed, ``signoff
+                            run --only drc`` on the same GDS passes
 SRAM layouts                empty cells in the GDS, section `Physical data`_
 ==========================  ====================================================
 
 Setup passes at TT, FF and FF_aged, and in mode ``shift``. The port register
-skew of ``clk`` (45.3 ps at SS) and reset removal in mode ``shift`` are no
-longer open items on route-5.
+skew of ``clk`` (36.2 ps at SS, against 50 ps) and reset removal in mode
+``shift`` are not open items on route-6. The V1.S.2 markers of route-3 and
+route-5 are gone with the keep-outs.
 
 The timing view has single setup and hold values taken at an ideal input
 transition, so a chip driver with a slow edge is not reflected in them. Its
@@ -427,5 +459,5 @@ output tables keep the shape that ``write_timing_model`` gave them and are
 exact at 4 fF only. On route-3, reading the block's SPEF under an instance
 with ``read_spef -path`` left 989 drivers partly unannotated in OpenSTA, on the
 nets at the block's ports, which made port paths up to 40 ps faster, and this
-was not tried again on route-5. Flat chip timing must therefore be checked for
-annotation before its port slack is trusted.
+was not tried again on route-5 or route-6. Flat chip timing must therefore be
+checked for annotation before its port slack is trusted.
