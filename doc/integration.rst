@@ -20,7 +20,7 @@ given in the Fillmore-PSE interface, and the function in the Fillmore-PSE
 specification.
 
 Release 1.0 of the block is commit 2157747, built from run route-6; the
-commits after it add only its records.
+commits after it change only records, documents and the pending list.
 Every figure below names its run. All come from route-6, apart from two
 observations of route-3 on the timing view that were not repeated. Route-6
 laid out the RTL of commit 4c4bd99 to GDS with the flow of commit 2157747 in a

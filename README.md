@@ -8,8 +8,9 @@ write-back pipeline. It is one flat level, `pse`, with 13 SRAM macros, built on
 ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C with a ten-year aging derate.
 
 The design is **not signed off**. Release 1.0 is commit 2157747; the commits
-after it add only its records. Its results come from run route-6, which took the RTL of commit 4c4bd99 to GDS with
-the flow of commit 2157747 in a clean checkout and ran `make signoff` (the
+after it change only records, documents and the pending list. Its results
+come from run route-6, which took the RTL of commit 4c4bd99 to GDS with the
+flow of commit 2157747 in a clean checkout and ran `make signoff` (the
 whole sign-off, the own checks and `make handoff`) there. The sign-off run
 gives SIGNOFF FAIL with 24 checks passed, and `make signoff` ends with MAKE
 SIGNOFF FAIL from that run and the own clock-route check; every other own
