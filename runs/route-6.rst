@@ -1,6 +1,6 @@
-===========================================================
+============================================================
 route-6: the ECO stage in the router's process, V1 keep-outs
-===========================================================
+============================================================
 
 Run route-6 took the RTL of commit 4c4bd99 from synthesis to GDS in a clean
 checkout, moved from commit to commit as the flow changed during the run
@@ -68,7 +68,7 @@ platform's small example design a second router call there kept the routes of
 387 of 442 nets, where a new process had ended in a connectivity error. The
 flow's extraction gave setup -21.7 ps (TNS -284.5 ps) and hold -71.3 ps. The
 stage added 24 clock buffer twins, repaired 2,198 transition misses with 1,541
-buffers and 1,343 resized cells, swapped 321 cells to SLVT for setup, and
+buffers and 1,343 resized cells, changed the threshold of 321 cells for setup, and
 inserted 958 hold buffers against 1,273 failing endpoints. The hold repair
 stopped at -58.2 ps on ``u_intake.beat_data[96]/D``, a cache input whose setup
 room is spent.
