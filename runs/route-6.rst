@@ -32,11 +32,11 @@ In the second build the leaf arrivals after balancing lay between 798.2 and
 874.1 ps at SS (739.0 to 837.0 ps in route-5), with 31 clock repeaters and
 1,545 delay buffers. The first input pass, which now checks setup room, put one
 HB4xp67 on each of 550 inputs and measured 96.4 ps of hold for it. The hold
-repair started from 7,249 failing endpoints and ended at -5.1 ps against its
-15 ps margin without the cap's error. Its log counts 4,441 hold buffers, but
-the routed database holds 13,017 cells of the hold repair's naming (``make
-cell-classes``; 12,556 in route-5), so the log's figure does not count cells. The stage ended at setup -17.6 ps and hold -14.1 ps with placement
-parasitics.
+repair started from 7,249 failing endpoints and ended at -5.1 ps against its 15
+ps margin without the cap's error. Its log counts 4,441 hold buffers, but the
+routed database holds 13,017 cells of the hold repair's naming (``make
+cell-classes``; 12,556 in route-5), so the log's figure does not count cells.
+The stage ended at setup -17.6 ps and hold -14.1 ps with placement parasitics.
 
 Global route
 ============
@@ -68,8 +68,8 @@ platform's small example design a second router call there kept the routes of
 387 of 442 nets, where a new process had ended in a connectivity error. The
 flow's extraction gave setup -21.7 ps (TNS -284.5 ps) and hold -71.3 ps. The
 stage added 24 clock buffer twins, repaired 2,198 transition misses with 1,541
-buffers and 1,343 resized cells, changed the threshold of 321 cells for setup, and
-inserted 958 hold buffers against 1,273 failing endpoints. The hold repair
+buffers and 1,343 resized cells, changed the threshold of 321 cells for setup,
+and inserted 958 hold buffers against 1,273 failing endpoints. The hold repair
 stopped at -58.2 ps on ``u_intake.beat_data[96]/D``, a cache input whose setup
 room is spent.
 
