@@ -224,7 +224,19 @@ proc pse_towards {x0 y0 x1 y1 span} {
     return [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
 }
 
-set span $::env(PSE_CLOCK_NET_SPAN)
+# Nets of one or two sinks (the trunk and the top of the tree, driven by
+# BUFx24 cells into single buffer pins) may reach PSE_CLOCK_TRUNK_SPAN; the
+# others, whose drivers carry many clock pins, PSE_CLOCK_NET_SPAN. In run
+# route-6e each trunk stage took 35 to 65 ps at SS with 13 to 23 ps of
+# transition against the 45 ps clock limit, and the cache capture registers
+# sat 18 stages below the clk pin.
+proc pse_net_span {reach} {
+    if {[llength [lindex $reach 2]] <= 2} {
+        return $::env(PSE_CLOCK_TRUNK_SPAN)
+    }
+    return $::env(PSE_CLOCK_NET_SPAN)
+}
+
 set repeater_cell $::env(PSE_CLOCK_TRUNK_CELL)
 set repeaters 0
 for {set pass 0} {$pass < 6} {incr pass} {
@@ -232,7 +244,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         set reach [pse_clock_net_reach $net]
-        if {![llength $reach] || [lindex $reach 3] <= $span} continue
+        if {![llength $reach] || [lindex $reach 3] <= [pse_net_span $reach]} continue
         # Repeaters that a macro pushed further out stay where they are.
         set placed 1
         foreach sink [lindex $reach 2] {
@@ -243,10 +255,11 @@ for {set pass 0} {$pass < 6} {incr pass} {
         if {$placed} continue
         lappend long $net $reach
     }
-    puts "cts: long clock nets pass $pass, [expr {[llength $long] / 2}] nets reach over $span um"
+    puts "cts: long clock nets pass $pass, [expr {[llength $long] / 2}] nets reach over their span"
     if {![llength $long]} break
     foreach {net reach} $long {
         lassign $reach dx dy sinks far
+        set span [pse_net_span $reach]
         lassign [pse_sink_spread $sinks] cx cy spread
         set name [$net getName]
         if {[llength $sinks] == 1 || $spread <= $span / 2.0} {
@@ -288,12 +301,12 @@ set long_left 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set reach [pse_clock_net_reach $net]
-    if {[llength $reach] && [lindex $reach 3] > $span} {
+    if {[llength $reach] && [lindex $reach 3] > [pse_net_span $reach]} {
         incr long_left
         puts [format "cts: clock net %s still reaches %.1f um" [$net getName] [lindex $reach 3]]
     }
 }
-puts "cts: $repeaters clock repeaters, $long_left clock nets over $span um"
+puts "cts: $repeaters clock repeaters, $long_left clock nets over their span"
 
 set balance_report [open [file join $reports cts_balance.txt] w]
 fconfigure $balance_report -buffering line

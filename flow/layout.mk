@@ -26,10 +26,15 @@ export PSE_CLOCK_TAP_CELL       = BUFx24_ASAP7_75t_R
 export PSE_CLOCK_LEAF_CELL      = BUFx8_ASAP7_75t_R
 export PSE_CLOCK_REGION_PAD_CELL = BUFx4_ASAP7_75t_R
 export PSE_CLOCK_PAD_CELL       = BUFx2_ASAP7_75t_R
-# A trunk repeater every 60 um, and no clock net reaching further from its
-# driver: in run route-4 nets of 146 to 168 um on the trunk had 136 ps of
-# transition at a tap's input.
-export PSE_CLOCK_TRUNK_SPAN     = 60
+# A trunk repeater every 100 um, and no clock net reaching further from its
+# driver: 100 um for nets of one or two sinks (the trunk and the top of the
+# tree), 60 um for the others. In run route-4 a trunk net of 168 um had
+# 74.5 ps of transition at SS and one of 80.5 um 27.6 ps (flow parasitics of
+# its routed database, read again for run route-8), against the 45 ps clock
+# limit; nets of 146 to 168 um had 136 ps at a tap's input at sign-off. A
+# span of 60 um everywhere (runs route-5 to route-6e) put 18 stages between
+# the clk pin and the cache capture registers, about 840 ps at SS.
+export PSE_CLOCK_TRUNK_SPAN     = 100
 export PSE_CLOCK_NET_SPAN       = 60
 export PSE_CLOCK_BALANCE_PS     = 6
 export PSE_CLOCK_LEAF_PERCENTILE = 90
