@@ -163,22 +163,8 @@ proc pse_report_regions {channel title leaves} {
 # had transitions of 115 to 179 ps at sign-off against 75. Each such net gets
 # a repeater at its sinks' centre, or on the line towards it where the sinks
 # lie far apart, until no clock net reaches further than the span. A place
-# inside a macro's halo moves to the nearest edge outside it.
-proc pse_free_point {x y} {
-    set margin [expr {$::pse_macro_halo + 1.0}]
-    dict for {role macro} [pse_macros] {
-        lassign [pse_box $macro] x0 y0 x1 y1
-        set x0 [expr {$x0 - $margin}]
-        set y0 [expr {$y0 - $margin}]
-        set x1 [expr {$x1 + $margin}]
-        set y1 [expr {$y1 + $margin}]
-        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
-        set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
-                        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
-        lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
-    }
-    return [list $x $y]
-}
+# inside a macro's halo moves to the nearest edge outside it (pse_free_point,
+# from flow/cts_pre.tcl).
 
 # Driver point, sinks {pin x y} and farthest sink of a clock net that a cell
 # drives, in microns (pse_mean_point comes from flow/cts_pre.tcl, which runs
@@ -224,17 +210,25 @@ proc pse_towards {x0 y0 x1 y1 span} {
     return [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
 }
 
-# Nets of one or two sinks (the trunk and the top of the tree, driven by
-# BUFx24 cells into single buffer pins) may reach PSE_CLOCK_TRUNK_SPAN; the
-# others, whose drivers carry many clock pins, PSE_CLOCK_NET_SPAN. In run
-# route-6e each trunk stage took 35 to 65 ps at SS with 13 to 23 ps of
-# transition against the 45 ps clock limit, and the cache capture registers
-# sat 18 stages below the clk pin.
+# Nets of at most three sinks that are all buffer inputs (the trunk, its
+# branches and tiers, and the top of the tree builder's trees) may reach
+# PSE_CLOCK_TRUNK_SPAN; the others, whose drivers carry many clock pins,
+# PSE_CLOCK_NET_SPAN. In run route-6e each trunk stage took 35 to 65 ps at SS
+# with 13 to 23 ps of transition against the 45 ps clock limit, and the cache
+# capture registers sat 18 stages below the clk pin.
 proc pse_net_span {reach} {
-    if {[llength [lindex $reach 2]] <= 2} {
-        return $::env(PSE_CLOCK_TRUNK_SPAN)
+    set sinks [lindex $reach 2]
+    if {[llength $sinks] > 3} {
+        return $::env(PSE_CLOCK_NET_SPAN)
     }
-    return $::env(PSE_CLOCK_NET_SPAN)
+    foreach sink $sinks {
+        set pin [lindex $sink 0]
+        set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+            return $::env(PSE_CLOCK_NET_SPAN)
+        }
+    }
+    return $::env(PSE_CLOCK_TRUNK_SPAN)
 }
 
 set repeater_cell $::env(PSE_CLOCK_TRUNK_CELL)

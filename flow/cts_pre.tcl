@@ -162,18 +162,91 @@ dict for {region members} $regions {
 # Trunk of clk
 # ----------------------------------------------------------------------------
 
-# The clk pin sits at the north end of the west edge, about 260 um from the
-# middle of the taps. A root buffer at the pin and repeaters on the straight
-# line to the middle carry the clock there, and the tree builder builds the
-# trunk from the last repeater to the taps as one more net. Left to itself it
-# put its root at the middle and strung seven small wire buffers from the pin
-# (270 ps), and hand-placed trunks of branch buffers were slower still (trials
-# on the place-9 database). The routing layers of the grade put the trunk on
+# The clk pin sits at the north end of the west edge, about 250 um from the
+# middle of the taps. The taps stand in four tiers (north, bank0, bank1,
+# south), and the trunk is built by hand from the floorplan: a tier buffer at
+# the middle of each tier's taps drives them, a branch buffer between two
+# neighbouring tiers drives their tier buffers, a hub between the branch
+# buffers drives both, and a root buffer at the pin with repeaters on the
+# straight line carries the clock to the hub, a repeater every
+# PSE_CLOCK_TRUNK_SPAN um. Every trunk buffer stands at a free point outside
+# the macros' halos. Runs route-5 to route-6e let the tree builder build the
+# trunk from the last repeater to the taps instead: it put six taps up to
+# 208 um apart on one buffer, and repeaters at a 60 um span made 18 stages
+# between the clk pin and the cache capture registers (about 840 ps at SS
+# in route-6e's sign-off). The routing layers of the grade put the trunk on
 # M6 and M7.
+
+# A point outside every macro's halo: a point inside one moves to the nearest
+# edge outside it
+proc pse_free_point {x y} {
+    set margin [expr {$::pse_macro_halo + 1.0}]
+    dict for {role macro} [pse_macros] {
+        lassign [pse_box $macro] x0 y0 x1 y1
+        set x0 [expr {$x0 - $margin}]
+        set y0 [expr {$y0 - $margin}]
+        set x1 [expr {$x1 + $margin}]
+        set y1 [expr {$y1 + $margin}]
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+        lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+    return [list $x $y]
+}
+
+# Moves an input pin to a net, and removes the net that it leaves when that
+# has no pin left
+proc pse_reconnect {iterm net} {
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    if {$old ne "NULL" && [$old getITermCount] == 0 && [$old getBTermCount] == 0} {
+        odb::dbNet_destroy $old
+    }
+}
+
+# A trunk buffer at a free point near x y, driving the input pins of loads
+proc pse_trunk_buffer {name x y loads} {
+    set master [pse_master $::env(PSE_CLOCK_TRUNK_CELL)]
+    set block [ord::get_db_block]
+    set net [odb::dbNet_create $block ${name}_in]
+    $net setSigType CLOCK
+    set inst [pse_clock_buffer $master $name {*}[pse_free_point $x $y] $net]
+    foreach load $loads {
+        pse_reconnect [$load findITerm A] [pse_output_net $inst]
+    }
+    return $inst
+}
+
+# Tiers from north to south, each with its taps
+set tiers [dict create]
+dict for {region tap} $taps {
+    dict lappend tiers [lindex [split $region _] 0] $tap
+}
+set tier_buffers {}
+dict for {tier members} $tiers {
+    lassign [pse_mean_point [lmap tap $members {pse_centre $tap}]] x y
+    lappend tier_buffers [list [pse_trunk_buffer clktier_$tier $x $y $members] $y]
+    puts [format "cts_pre: tier %-6s %d taps, buffer at %6.1f %6.1f" $tier [llength $members] \
+        {*}[pse_centre [lindex $tier_buffers end 0]]]
+}
+set tier_buffers [lmap entry [lsort -real -decreasing -index 1 $tier_buffers] {lindex $entry 0}]
+
+# Branch buffers over neighbouring tiers, and the hub over the branches
+set branches {}
+for {set index 0} {$index < [llength $tier_buffers]} {incr index 2} {
+    set pair [lrange $tier_buffers $index [expr {$index + 1}]]
+    lassign [pse_mean_point [lmap inst $pair {pse_centre $inst}]] x y
+    lappend branches [pse_trunk_buffer clkbranch_[expr {$index / 2}] $x $y $pair]
+}
+lassign [pse_mean_point [lmap inst $branches {pse_centre $inst}]] to_x to_y
+set hub [pse_trunk_buffer clkhub $to_x $to_y $branches]
+lassign [pse_centre $hub] to_x to_y
+
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_y [pse_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
 set from_x [expr {[pse_microns [[$block getCoreArea] xMin]] + 2.0}]
-lassign [pse_mean_point [lmap tap [dict values $taps] {pse_centre $tap}]] to_x to_y
 
 set trunk_master [pse_master $::env(PSE_CLOCK_TRUNK_CELL)]
 set length [expr {abs($to_x - $from_x) + abs($to_y - $pin_y)}]
@@ -181,25 +254,21 @@ set count [expr {max(0, int(ceil($length / $::env(PSE_CLOCK_TRUNK_SPAN))) - 1)}]
 set trunk [pse_clock_buffer $trunk_master clktrunk_root $from_x $pin_y $root]
 for {set step 1} {$step <= $count} {incr step} {
     set fraction [expr {double($step) / ($count + 1)}]
-    set trunk [pse_clock_buffer $trunk_master clktrunk_$step [expr {$from_x + ($to_x - $from_x) * $fraction}] \
-        [expr {$pin_y + ($to_y - $pin_y) * $fraction}] [pse_output_net $trunk]]
+    set trunk [pse_clock_buffer $trunk_master clktrunk_$step \
+        {*}[pse_free_point [expr {$from_x + ($to_x - $from_x) * $fraction}] \
+        [expr {$pin_y + ($to_y - $pin_y) * $fraction}]] [pse_output_net $trunk]]
 }
-set trunk_net [pse_output_net $trunk]
-dict for {region tap} $taps {
-    set iterm [$tap findITerm A]
-    $iterm disconnect
-    $iterm connect $trunk_net
-}
-puts "cts_pre: trunk of [expr {$count + 1}] buffers from the clk pin to [dict size $taps] taps"
+pse_reconnect [$hub findITerm A] [pse_output_net $trunk]
+puts [format "cts_pre: trunk of %d buffers from the clk pin to the hub at %.1f %.1f, %d branches, %d tiers" \
+    [expr {$count + 1}] $to_x $to_y [llength $branches] [llength $tier_buffers]]
 global_connect
 
 # ----------------------------------------------------------------------------
 # Tree builder
 # ----------------------------------------------------------------------------
 
-# A tree under each region tap, the trunk to the taps and a tree under the
-# APB clock. Every sink is now a driver of the same kind, so no insertion
-# delay is modelled.
+# A tree under each region tap and a tree under the APB clock. Every sink is
+# now a driver of the same kind, so no insertion delay is modelled.
 set tap_nets [lmap tap [dict values $taps] {[pse_output_net $tap] getName}]
-set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -no_insertion_delay -clk_nets [list [concat [$trunk_net getName] $tap_nets apb_pclk]]]
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -no_insertion_delay -clk_nets [list [concat $tap_nets apb_pclk]]]
 puts "cts_pre: clock_tree_synthesis $::env(CTS_ARGS)"
