@@ -409,11 +409,7 @@ estimate_parasitics -placement
 
 # The reorder joins flops that were not placed side by side: on the place-10
 # trial it left 1,213 pins over the transition limit, up to 345 ps on SI pins.
-# Placement parasitics read the routed wires short: route-6e's sign-off had
-# 1,132 pins over 75 ps at SS, 398 of them flop QN and SI pins (up to
-# 134 ps) that passed here. The repair keeps a margin for that; the setup
-# repair below follows it.
-repair_design -slew_margin $::env(PSE_CTS_SLEW_MARGIN) -cap_margin $::env(PSE_CTS_SLEW_MARGIN)
+repair_design
 detailed_placement
 estimate_parasitics -placement
 

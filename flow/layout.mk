@@ -16,12 +16,10 @@ export PRE_CTS_TCL              = $(abspath flow/cts_pre.tcl)
 export POST_CTS_TCL             = $(abspath flow/cts.tcl)
 export PSE_SDC_FILE             = $(abspath constraints/pse_func.sdc)
 export SKIP_CTS_REPAIR_TIMING   = 1
-# A region tree's clusters hold six sinks at most: in run route-4 the default
+# A region tree's clusters hold ten sinks at most: in run route-4 the default
 # of twenty put nineteen ICGx8DC gates (5.5 fF each) on one BUFx24, whose
-# clock pins then had 125 ps of transition at sign-off, and with ten (runs
-# route-5 to route-6e) 106 clock gate CLK pins still had 75 to 126 ps at SS
-# in route-6e's sign-off.
-export CTS_ARGS                 = -sink_clustering_enable -sink_clustering_size 6
+# clock pins then had 125 ps of transition at sign-off.
+export CTS_ARGS                 = -sink_clustering_enable -sink_clustering_size 10
 
 export PSE_CLOCK_TRUNK_CELL     = BUFx24_ASAP7_75t_R
 export PSE_CLOCK_TAP_CELL       = BUFx24_ASAP7_75t_R
@@ -44,9 +42,6 @@ export PSE_CLOCK_LEAF_PERCENTILE = 90
 # Setup margin after the tree: global route took 36.6 ps and detailed route
 # 10 ps more from the tree's slack in run route-3.
 export PSE_CTS_SETUP_MARGIN     = 50
-# Transition and capacitance margin (percent) of the repair after the scan
-# reorder
-export PSE_CTS_SLEW_MARGIN      = 30
 export HOLD_SLACK_MARGIN        = 15
 export PSE_HOLD_BUFFER_PERCENT  = 10
 export PSE_INPUT_PAD_CELL       = HB4xp67_ASAP7_75t_R
