@@ -52,13 +52,14 @@ set inverter_families {INV CKINVDC}
 # use hold, input and output. The tree builder uses clkbuf, clkload and
 # delaybuf, and the clock gate split in flow/gates.tcl appends _clone_N. The
 # clock structure of flow/cts_pre.tcl and its balance in flow/cts.tcl name
-# their buffers clkleaf, clktap, clktrunk, clkrep and clkpad, the ECO stage
+# their buffers clkleaf, clktap, clktier, clkbranch, clkhub, clktrunk, clkrep
+# and clkpad, the ECO stage
 # its clock twins clktwin, and the input delays inpad.
 set repair_names {place wire load_slew max_cap max_length fanout rebuffer split gain}
 set repair_pattern "^([join $repair_names |])\[0-9\]+\$"
 set hold_pattern   {^hold[0-9]+$}
 set port_pattern   {^(input|output)[0-9]+$}
-set tree_pattern   {^(clkbuf_|clkload[0-9]|delaybuf_|clk(leaf|tap|trunk)_|clkrep[0-9]|clktwin_[0-9]|clkpad_(region|leaf)_[0-9])}
+set tree_pattern   {^(clkbuf_|clkload[0-9]|delaybuf_|clk(leaf|tap|tier|branch|trunk)_|clkhub$|clkrep[0-9]|clktwin_[0-9]|clkpad_(region|leaf)_[0-9])}
 set input_pattern  {^inpad_[0-9]+$}
 set clone_pattern  {_clone_[0-9]+$}
 set lockup_pattern {^scan_lockup_[0-9]+$}
