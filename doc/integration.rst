@@ -60,6 +60,19 @@ the rest of this datasheet are those of route-6 and release 1.0, unless a
 figure names route-6e. The cells' places, the wires, the pins and the clock
 tree of route-6e are those of route-6.
 
+Run route-8 then took route-6's placement through the tree, route, ECO and
+final stages of commit 8a71692, whose clock trunk is built by hand to four
+tier buffers, and ran the whole sign-off with the same result line (25 passed;
+slack and electrical open). It meets setup at every corner and hold at SS and
+TT, and misses hold by 0.7 ps at FF (2 endpoints) and 11.0 ps at FF_aged (15),
+the worst from ``apb_pwdata[0]``; 1,165 pins exceed the transition limit at SS
+(run record route-8). Its clock arrives earlier than route-6's: the mean
+arrival at the port registers of ``clk`` is 570.6 ps at SS, 410.3 ps at TT,
+326.9 ps at FF and 336.8 ps at FF_aged, and the port budgets below count from
+these means for route-8. Route-8 is not a release; its views were built and
+checked by ``make handoff`` in its ``make signoff`` run, but the tables below
+are those of route-6.
+
 The views are built by ``make handoff`` (section `Building the views`_).
 
 Physical data

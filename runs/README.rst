@@ -220,6 +220,26 @@ the flow's own timing at the stage reached.
      - not routed
      - not recorded
      - `route-7 <route-7.rst>`_
+   * - route-8
+     - 4c4bd99 (flow 8a71692; route-6's placement)
+     - GDS and the whole sign-off run
+     - +8.5 (sign-off)
+     - 0
+     - -0.7 (FF), -11.0 (FF_aged)
+     - 0 (global route)
+     - 0 router violations, routing, drc and lvs pass
+     - 20,008
+     - `route-8 <route-8.rst>`_
+   * - route-8b
+     - 4c4bd99 (flow 869f9f0; route-6's placement)
+     - tree; stopped in global route
+     - +1.3 (tree)
+     - 0
+     - -20.9
+     - not reached
+     - not routed
+     - not recorded
+     - `route-8 <route-8.rst>`_ (section Trial route-8b)
 
 On the frozen RTL (commit 9d2c28e) the bench gives local and peer rates of
 2.000 cycles per line and an acknowledgment latency of 10 cycles (``make sim``);

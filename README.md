@@ -8,25 +8,30 @@ write-back pipeline. It is one flat level, `pse`, with 13 SRAM macros, built on
 ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C with a ten-year aging derate.
 
 The design is **not signed off**. Release 1.0 is commit 2157747 (run
-route-6). The latest whole run, route-6e, is route-6 with the new ECO stage,
-which swaps threshold flavours on the routed wires: `make signoff` at commit
-c9bc613 took route-6's routed database through the ECO, filler and final
-stages and ran the whole sign-off, the own checks and `make handoff`. The
-sign-off run gives SIGNOFF OPEN with 25 checks passed and slack and
-electrical open, each in `signoff/pending` with its cause; routing, drc and
-lvs pass. The misses:
+route-6). The latest whole run, route-8, took route-6's placement through the
+tree, route, ECO and final stages of commit 8a71692, whose clock trunk is built
+by hand to four tier buffers, and ran `make signoff` there: the mean clock
+arrival at SS fell from 758.8 to 570.7 ps. The sign-off run gives SIGNOFF OPEN
+with 25 checks passed and slack and electrical open, each in
+`signoff/pending` with its cause; routing, drc and lvs pass. The misses:
 
-- Setup misses by 9.0 ps at SS on 28 endpoints, and hold by 11.9 ps at SS on
-  2 endpoints, by 4.7 ps at FF on 2 and by 31.3 ps at FF_aged on 196 (route-6:
-  setup -15.3 ps, hold -71.2 ps at SS and -45.3 ps at FF_aged). Every worst
-  path runs from `cache_data` into the intake, whose timing window is too
-  narrow for the clock's insertion delay (see Open items).
-- 1,132 pins exceed the 75 ps transition at SS (worst 151.2 ps; 1,974 in
-  route-6), and 44 clock gate pins exceed it at FF (up to 116.1 ps).
-- The own clock-route check fails: 306 of 1,873 clock trunk nets leave M6
-  and M7 away from their pins.
+- Setup is met at every corner (+8.5 ps at SS), and hold at SS (+16.7 ps)
+  and TT (+13.5 ps). Hold misses by 0.7 ps at FF on 2 endpoints and by
+  11.0 ps at FF_aged on 15, the worst from `apb_pwdata[0]` into
+  `u_regs.age_tick[0]`, the others within 3.6 ps. The cache inputs, which
+  route-6 had missed by 71.2 ps of hold at SS and route-6e by 31.3 ps at
+  FF_aged and 9.0 ps of setup at SS, now meet setup
+  and miss hold only on two `cache_slot` bits by 1.6 ps at FF_aged (see Open
+  items).
+- 1,165 pins exceed the 75 ps transition at SS (worst 126.3 ps, at clock gate
+  CLK pins; 1,132 in route-6e), and 127 at FF (up to 118.0 ps).
+- The own clock-route check fails: 252 of 1,254 clock trunk nets leave M6
+  and M7 away from their pins. `make signoff` ended MAKE SIGNOFF FAIL on it
+  and on the cell-classes check, which did not know the names of the new
+  trunk buffers; commit 62d44b8 names them, and `make cell-classes` then
+  passes on route-8's database (`make signoff` was not run again).
 
-![Layout of run route-6, cells by unit and macros; route-6e has the same cells and wires with other threshold flavours](runs/route6/layout.png)
+![Layout of run route-8, cells by unit and macros](runs/route8/layout.png)
 
 ## Targets and results
 
@@ -43,35 +48,38 @@ the run of release 1.0, are on the same RTL with the flow of commit 2157747,
 which keeps the routed database where the ECO loses, and were signed off there
 by `make signoff`. Route-6e took route-6's routed database through the ECO,
 filler and final stages of commit c9bc613 and was signed off there by `make
-signoff`. Route-7 (stopped at global route) has its run record too.
+signoff`. Route-8 took route-6's placement (place-12) through the tree,
+route, ECO, filler and final stages of commit 8a71692 and was signed off there
+by `make signoff`. Route-7 (stopped at global route) and the trial route-8b
+(stopped at global route) have their run records too.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock at SS aged | 1.0 GHz, setup slack >= 0 | -9.0 ps at SS on 28 endpoints, 27 from `cache_data` into the intake and one from `cache_valid` (routed, sign-off; -15.3 ps on 21 in route-6, -47.4 ps on 4 in route-5; route-4 met setup at every corner) | route-6e |
+| Main clock at SS aged | 1.0 GHz, setup slack >= 0 | met at every corner: +8.5 ps at SS (routed, sign-off; route-6e: -9.0 ps at SS on 28 endpoints from `cache_data`) | route-8 |
 | Placed slack within 5% of the period | WNS >= -50 ps | +31.1 ps, TNS 0, placed with a 40 ps setup margin (+39.6 ps in place-11) | place-12 (RTL 4c4bd99) |
-| Hold, every corner | >= 0 | -11.9 ps at SS (2 endpoints), met at TT, -4.7 ps at FF (2), -31.3 ps at FF_aged (196, of which 97 on `cache_data` and the rest within 12.8 ps), every worst path on `cache_data` into the intake (routed, sign-off; route-6: -71.2 ps at SS on 28, -17.4 ps at TT, -18.6 ps at FF, -45.3 ps at FF_aged on 279) | route-6e |
+| Hold, every corner | >= 0 | +16.7 ps at SS, +13.5 ps at TT, -0.7 ps at FF (2 endpoints), -11.0 ps at FF_aged (15 endpoints, the worst `apb_pwdata[0]` into `u_regs.age_tick[0]`, the others within 3.6 ps) (routed, sign-off; route-6e: -11.9 ps at SS, -31.3 ps at FF_aged on 196, 97 of them on `cache_data`) | route-8 |
 | Local delta rate | <= 2.0 cycles per line | 2.000 | bench, workload (`make sim` on commit 428859b) |
 | Peer update rate | <= 2.0 cycles per line | 2.000 | bench, workload |
 | Acknowledgment latency | <= 10 cycles | 10 | bench, latency |
 | Peer rate at depth 3 | 2.67 cycles per line (derived) | 2.667 | `make depth-rate` |
-| Placed cells | about 50,000 (an estimate; about 111,300 placed and 132,100 routed as derived in the specification, section Size) | 114,607 placed, 131,062 routed (13,017 hold buffers, 547 input delay buffers, 2,374 tree cells) | place-12, route-6, `make cell-classes` |
+| Placed cells | about 50,000 (an estimate; about 111,300 placed and 132,100 routed as derived in the specification, section Size) | 114,607 placed, 130,248 routed (12,799 hold buffers, 572 input delay buffers, 1,755 tree cells) | place-12, route-8, `make cell-classes` |
 | Utilization at the floorplan | 52 % | 52.0 % | place-4 |
 | Outline | 2:1 rectangle | core 174.04 x 348.03 um, die 178.11 x 352.21 um | place-4 |
-| Scan | 32 chains within one flop, lockup latch at the clock change | 32 chains of 707 or 708 flops, one lockup latch, ordered by clock leaf driver, shift passes | route-6, `make scan-shift` |
+| Scan | 32 chains within one flop, lockup latch at the clock change | 32 chains of 707 or 708 flops, one lockup latch, ordered by clock leaf driver, shift passes | route-8, `make scan-shift` |
 | Bench coverage | 90 % lines and branches | passed | `make ci` on commit 29119af |
 | Mutants | 26 of 30, 14 of 20 in control | passed: 28 of 30 and 20 of 20; survivors 7 and 21 of the full draw, proved to change no output while test_mode is low (`make mutant-proofs`); 111 caught by the idle macro check | route-6 (commit 2157747) |
-| Crossings | every crossing listed | 7 of 7 items passed | route-6 (sign-off) |
-| SLVT share | <= 32 % of cells | passed: 3.07 % of 131,062 routed cells | route-6e, `make slvt-share` |
+| Crossings | every crossing listed | 7 of 7 items passed | route-8 (sign-off) |
+| SLVT share | <= 32 % of cells | passed: 3.52 % of 130,248 routed cells | route-8, `make slvt-share` |
 | No control output unknown after reset | none | none | `make four-state` |
-| Static IR drop | <= 3 % per rail | VDD 1.66 %, VSS 1.69 %, ideal supplies at the M9 pins | route-6 (sign-off ir) |
-| Maximum transition | 75 ps data, 45 ps clock | 1,132 pins over 75 ps at SS, worst 151.2 ps at a hold buffer and an input delay buffer; 94 pins at TT and 44 at FF up to 116.1 ps at clock gate pins; register clock pins within 45 ps (32.9 ps at TT) (route-6: 1,974 pins, 156.4 ps) | route-6e (sign-off) |
-| Clock routing on M6 and M7 | every net ahead of the last buffer | 306 of 1,873 trunk nets leave M6 and M7 near their pins (268 of 1,733 in route-5) | route-6, `make clock-route` |
-| Clock skew (project limit 100 ps) | none stated | clk 72.5 ps at SS, 60.5 ps at TT, 54.5 ps at FF, with extracted wires and sign-off's mean of early and late arrival (88.2 ps at SS in route-5) | route-6, `make clock-skew` |
-| Clock port skew | 50 ps | 36.2 ps at SS, 33.1 ps at TT, 31.2 ps at FF (45.3 ps at SS in route-5) | route-6 (sign-off clocks) |
-| Global route overflow | none | none, after 4 extra iterations | route-6 |
-| DRC, LVS, antennas | clean | router 0 violations, routing rules, LVS and drc pass with no sampled marker beyond the stock classes (2 of V1.S.2 in route-5); the kit has no antenna rules | route-6e (sign-off) |
+| Static IR drop | <= 3 % per rail | VDD 2.05 %, VSS 2.08 %, ideal supplies at the M9 pins (route-6: 1.66 % and 1.69 %) | route-8 (sign-off ir) |
+| Maximum transition | 75 ps data, 45 ps clock | 1,165 pins over 75 ps at SS, worst 126.3 ps at clock gate CLK pins (354 CLK pins, 170 flop QN and 167 SI pins among them); 179 pins at TT and 127 at FF up to 118.0 ps at clock gate pins; register clock pins within 45 ps at TT (31.0 ps) (route-6e: 1,132 pins, 151.2 ps) | route-8 (sign-off) |
+| Clock routing on M6 and M7 | every net ahead of the last buffer | 252 of 1,254 trunk nets leave M6 and M7 away from their pins (306 of 1,873 in route-6) | route-8, `make clock-route` |
+| Clock skew (project limit 100 ps) | none stated | clk 85.6 ps at SS (mean 570.7 ps), 65.4 ps at TT, 55.1 ps at FF, with extracted wires and sign-off's mean of early and late arrival (route-6: 72.5 ps at SS, mean 758.8 ps) | route-8, `make clock-skew` |
+| Clock port skew | 50 ps | 31.2 ps at SS, 23.2 ps at TT, 22.5 ps at FF, 22.8 ps at FF_aged (route-6: 36.2 ps at SS) | route-8 (sign-off clocks) |
+| Global route overflow | none | none | route-8 |
+| DRC, LVS, antennas | clean | router 0 violations, routing rules, LVS and drc pass with no sampled marker beyond the stock classes; the kit has no antenna rules | route-8 (sign-off) |
 | RTL against the routed netlist | every register | passes | route-6 (sign-off rtl) |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack and electrical open; figures recorded (route-6: SIGNOFF FAIL on a stale pending row of drc) | route-6e (`make signoff`, commit c9bc613) |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack and electrical open; figures recorded (route-6e: the same, with setup missed as well) | route-8 (`make signoff`, commit 8a71692) |
 
 `PEER_QUEUE_DEPTH` is 4, the smallest depth that keeps the peer rate. The
 placed count at depth 4 is about twice the plan's estimate, so the planned size
@@ -133,14 +141,14 @@ is redone when the content of its inputs changes, not their dates.
 The sign-off command judges most of the design. The project's own scripts cover
 the rest, and each has been seen to fail on a bad input in `tests/cases/`.
 
-| Check | Command | Result on run route-6e (6_final.odb after the threshold-swap ECO) unless named |
+| Check | Command | Result on run route-8 (6_final.odb, `make signoff` at commit 8a71692) unless named |
 |---|---|---|
 | Scan shift through all 32 chains, both clocks, Icarus on the final netlist | `make scan-shift` | passed, 32 chains of 707 or 708 flops; a swapped and an open chain fail |
 | No control output unknown after reset (Icarus, RTL) | `make four-state` | passed |
-| Clock nets ahead of the last buffer on M6 and M7 only | `make clock-route` | fails: 306 of 1,873 trunk nets have wire outside M6 and M7; every trunk net with its wire per layer is written to `build/own/clock_route.csv` |
-| Clock skew, insertion delay and port registers at SS, TT, FF and FF_aged (limit 100 ps), from extracted wires, by tier | `make clock-skew` | passed: clk 72.5 ps at SS (mean 758.8 ps, port registers within 36.2 ps of the register mean), 54.5 ps at FF; apb_pclk 40.4 ps at SS. On route-3 it gives sign-off's figures and fails (184.1 ps) |
-| Cells by class and unit, each cell in exactly one class | `make cell-classes` | 131,062 standard cells: 22,651 scan flops, 57,970 logic, 31,787 repair buffers, 851 port buffers, 13,017 hold buffers, 547 input delay buffers, 1,851 clock gates and clones, 2,374 tree cells |
-| SLVT share at most 32 % | `make slvt-share` | passed: 3.07 % of 131,062 routed cells (3.08 % in route-6) |
+| Clock nets ahead of the last buffer on M6 and M7 only | `make clock-route` | fails: 252 of 1,254 trunk nets have wire outside M6 and M7; every trunk net with its wire per layer is written to `build/own/clock_route.csv` |
+| Clock skew, insertion delay and port registers at SS, TT, FF and FF_aged (limit 100 ps), from extracted wires, by tier | `make clock-skew` | passed: clk 85.6 ps at SS (mean 570.7 ps, port registers within 31.2 ps of the register mean), 55.1 ps at FF; apb_pclk 44.4 ps at SS. On route-3 it gives sign-off's figures and fails (184.1 ps) |
+| Cells by class and unit, each cell in exactly one class | `make cell-classes` | 130,248 standard cells: 22,651 scan flops, 57,969 logic, 31,786 repair buffers, 851 port buffers, 12,799 hold buffers, 572 input delay buffers, 1,851 clock gates and clones, 1,755 tree cells. In `make signoff` it failed: the seven new trunk buffers (clktier, clkbranch, clkhub) fell in no class. The class list now names them (commit 62d44b8), and the figures are from `make cell-classes` on route-8's database with it |
+| SLVT share at most 32 % | `make slvt-share` | passed: 3.52 % of 130,248 routed cells (3.07 % in route-6e) |
 | Utilization, aspect, keep-outs, pin sides and order, macro orientation, chains, layers | `make check-floorplan` | passed (`make signoff`) |
 | Grade derates and clock limit in the SDC at SS and FF_aged | `make check-grade` | passed (`make signoff`) |
 | CMD_STATUS.busy and command_done of RBLD_REQ (interface, Commands) | `make command-status` | passes since the fix of this miss; it failed on the RTL of commit 9d2c28e |
@@ -164,22 +172,28 @@ the rest, and each has been seen to fail on a bad input in `tests/cases/`.
 ## Open items
 
 Each miss stands in `signoff/pending` with its figure. The records of runs
-route-1 to route-7 give the causes. The main ones are:
+route-1 to route-8 give the causes. The main ones are:
 
-- Hold and setup on the cache inputs. Route-6e misses setup by 9.0 ps at SS
-  on 28 endpoints and hold by 31.3 ps at FF_aged on 196, the worst from
-  `cache_data` into `u_intake.beat_data`. The inputs are timed against a
-  reference register, and a path from a port gets no common path pessimism
-  removal: the reference's early arrival against the capture register's late
-  one costs about 150 ps on each side at an insertion delay of about 840 ps.
-  A cache path may then take between about 190 and 300 ps at SS and needs
-  about 96 ps at FF_aged, where a BUFx2 hold buffer is about four times
-  faster than at SS. Route-6 (repairs free: hold -71.2 ps), route-7 (hold
-  buffers kept: setup -93.5 ps at global route, stopped) and route-6e
-  (threshold swaps) each missed one side. A shorter insertion delay or an
-  earlier capture clock for the cache registers within the 50 ps port skew
-  would widen the window; neither was run. The routed database holds 13,017
-  hold buffers.
+- Hold. Route-8 misses hold by 0.7 ps at FF on 2 endpoints and by 11.0 ps at
+  FF_aged on 15, the worst from `apb_pwdata[0]` into `u_regs.age_tick[0]`
+  (-9.6 ps on `cache_slot[10]` and -5.2 ps on `apb_pwdata[5]` at global route
+  already). The ECO stage swaps threshold flavours only; its hold swaps left 45
+  endpoints under its 5 ps margin in the flow's timing, and a delay buffer
+  needs the router.
+- The cache input window, nearly closed in route-8. The cache inputs are timed
+  against a reference register, and a path from a port gets no common path
+  pessimism removal, so the reference's early arrival against the capture
+  register's late one costs a share of the whole insertion delay on each side.
+  Route-6 (repairs free: hold -71.2 ps), route-7 (hold buffers kept: setup
+  -93.5 ps at global route, stopped) and route-6e (threshold swaps) each
+  missed one side with about 840 ps of insertion delay at SS and 18 stages
+  between the `clk` pin and the capture registers. Route-8 builds the trunk
+  by hand from the floorplan (a tier buffer for each tier's three taps, two
+  branches, a hub, and repeaters every 100 um from the pin), which took the
+  mean arrival at SS from 758.8 to 570.7 ps; the tree stage then met setup
+  (+21.3 ps) and hold (+3.5 ps) with placement parasitics. Sign-off met
+  setup on every cache input, and hold on all but `cache_slot[10]` and
+  `cache_slot[0]` at FF_aged (-1.6 and -1.3 ps).
 - The ECO stage. Route-4 to route-6 repaired on the routed database with
   buffers and sizes, and each time the router failed: route-4's ECO did not
   finish, route-5's reported 1,608,724 violations in its first pass, and
@@ -193,22 +207,23 @@ route-1 to route-7 give the causes. The main ones are:
   in its own process, and the stage checks that no wire changed. Buffers
   cannot be added on the routed database, so the hold that swaps cannot
   reach stays.
-- Transition. 1,132 pins exceed 75 ps at SS in route-6e (1,974 in route-6),
-  the worst 151.2 ps at a hold buffer and an input delay buffer, and 44 clock
-  gate pins at FF up to 116.1 ps. The ECO stage made the drivers of 1,617
-  nets faster; it cannot add buffers or twin clock buffers. Route-7 moved the
-  input delay chains beside their loads, but the hold repair placed its
-  buffers apart from them again.
-- Clock latency. The port register mean rose to 758.8 ps at SS (720.8 ps in
-  route-5); the port register skew is 36.2 ps of the 50 ps allowed.
-- Clock routing. The detailed router leaves M6 and M7 near the pins on 306 of
-  1,873 clock trunk nets. 164 of them carry under 3 um of wire, 163 between
-  abutting leaf delay buffers, which the router joins on M3 with a 1.5 um shape
-  that reaches past 1.0 um from either pin; 142 are tree nets with M2 to M5
-  wire, up to 85.5 um off M6 and M7 (read from route-6's CSV). On route-5 the failing nets were not
-  tied to the power straps: 10.5 % of the BUFx2 delay buffer nets failed away
-  from the M5 and M6 straps and 14 % under them, and 35 % of the BUFx24 nets
-  away from them against 44 % under them. No fix has run.
+- Transition. 1,165 pins exceed 75 ps at SS in route-8 (1,132 in route-6e),
+  the worst 126.3 ps at clock gate CLK pins: 354 of them are CLK pins below
+  BUFx24 tree buffers that drive 11 to 20 clock pins, mostly ICGx8DC gates of
+  5.5 fF each, and 337 are flop QN and SI pins. The shorter trunk left fewer
+  leaf delay buffers between the tree buffers and the gates (940 against
+  1,545), so more gates hang on the tree buffers directly. The ECO stage made
+  the drivers of 1,589 nets faster; it cannot add buffers. Trial route-8b
+  (six-sink clusters and a 30 % repair margin after the tree) added 20,549
+  buffers and lost 20 ps of setup and 24 ps of hold at the tree, and was
+  stopped; clusters of six alone were not tried.
+- Clock routing. The detailed router leaves M6 and M7 on 252 of 1,254 clock
+  trunk nets in route-8 (306 of 1,873 in route-6). 110 of them carry under
+  3 um of wire between abutting leaf delay buffers, which the router joins on
+  M3 with a shape that reaches past 1.0 um from either pin; 137 are nets of
+  the tree builder's buffers, 45 of them with more than 5 um off M6 and M7,
+  and some leaf nets have no M6 or M7 wire at all (read from route-8's CSV).
+  No fix has run.
 - DRC. The V1.S.2 markers of route-3 and route-5 are gone with the V1
   keep-outs around the clock gates' CLK pin cuts; the drc check failed only on
   its stale pending row, which is removed.
