@@ -159,3 +159,23 @@ Open
 - Clock routing on M6 and M7 (above); the router's reasons for the leaf nets on
   M4 and M5 were not read.
 - The layout picture is ``runs/route8/layout.png``.
+
+Trial route-8h: delay buffers routed on the routed database
+============================================================
+
+A scratch script, not part of the flow, tested whether the router now keeps an
+ECO local, since the extraction no longer runs in the session that routes (see
+`route-6e <route-6e.rst>`_). It read route-8's ECO database
+(``5_2_route.odb``) with the ECO stage's SPEF, put a BUFx2 in front of each of
+15 D pins with a hold slack under 5 ps and a setup slack over 80 ps at its pin
+(``u_regs.age_tick[0]`` and ``[5]``, cache intake and peer receive registers),
+placed the new cells with every other cell locked, removed the wires of the
+nets whose loads had moved, and ran ``global_route -start_incremental`` /
+``-end_incremental`` and ``detailed_route`` at ten threads.
+
+The edits took 88 s. The router repeated pin access for the whole block and,
+two minutes into its first iteration (42.1 GB), stopped with DRT-1231: the SE
+pin of ``u_regs.rebuild_parity[121]_reg``, whose net the script had not
+touched, had no access point. Its first iteration had reported 10 % and 20 %
+of its work done, with 0 violations and as much memory as the full routing of
+route-8; whether it was rerouting untouched nets was not read.
