@@ -179,3 +179,18 @@ pin of ``u_regs.rebuild_parity[121]_reg``, whose net the script had not
 touched, had no access point. Its first iteration had reported 10 % and 20 %
 of its work done, with 0 violations and as much memory as the full routing of
 route-8; whether it was rerouting untouched nets was not read.
+
+A second trial removed the wires of that SE pin's net (9 pins) before
+routing, as the closing notes of the sign-off tool advise for DRT-1231. Its
+first iteration reached 50 % (62 violations at 30 %) and stopped again with
+DRT-1231 on the SE pin of ``u_bank0.rebuild_parity[195]_reg``, another
+untouched net (8 pins), whose wires it then removed before routing again.
+That attempt ran all its iterations: 181, 161, 161, 65, 62, 62 and 62
+violations, about 11 minutes for each of the first two at 46 GB (peak
+47.7 GB of 47), and both attempts together took 2,985 s. The database then held
+2,395,354 wire shapes against 2,395,209 before the edits, so the router changed
+the wires locally and did not route the block again; but 62 violations were
+left, and the trial's timing was not read. A router ECO on this block thus
+costs about an hour and the whole memory for a few buffers, and it has not yet
+ended clean. The script is not in the repository; the record above is all that
+it left.

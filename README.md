@@ -179,7 +179,9 @@ route-1 to route-8 give the causes. The main ones are:
   (-9.6 ps on `cache_slot[10]` and -5.2 ps on `apb_pwdata[5]` at global route
   already). The ECO stage swaps threshold flavours only; its hold swaps left 45
   endpoints under its 5 ps margin in the flow's timing, and a delay buffer
-  needs the router.
+  needs the router: in trial route-8h, 15 buffers on route-8's routed
+  database changed the wires only locally but left 62 router violations
+  after about an hour at the machine's whole memory.
 - The cache input window, nearly closed in route-8. The cache inputs are timed
   against a reference register, and a path from a port gets no common path
   pessimism removal, so the reference's early arrival against the capture
