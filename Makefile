@@ -16,6 +16,7 @@ YOSYS_EXE    ?= $(shell command -v yosys)
 FLOW_WORK    ?= build/flow
 RESULTS      := $(FLOW_WORK)/results/asap7/pse/base
 REPORTS      := $(FLOW_WORK)/reports/asap7/pse/base
+LOGS         := $(FLOW_WORK)/logs/asap7/pse/base
 STAMPS       := $(FLOW_WORK)/stamps
 GRADE        := build/grade
 
@@ -33,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        OPENROAD_EXE=$(OPENROAD_EXE) YOSYS_EXE=$(YOSYS_EXE) PYTHON_EXE=$(PYTHON_EXE) \
        NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all grade synth floorplan place gplace cts grt route eco final flow-reports check-grade check-floorplan check-eco-select \
+.PHONY: all grade synth floorplan place gplace cts grt route eco final flow-reports check-grade check-floorplan check-eco-select check-eco-keep-buffers \
         ci-flow ci clean-flow bench sim command-status depth-rate four-state slvt-share signoff FORCE
 
 all: place
@@ -63,6 +64,8 @@ CTS_INPUTS       := flow/setup.tcl flow/layout.mk flow/cts_pre.tcl flow/cts.tcl 
 ROUTE_INPUTS     := flow/route.tcl
 DRT_INPUTS       := flow/drt.mk flow/route_pre.tcl
 ECO_INPUTS       := flow/eco.mk flow/setup.tcl flow/wire_digest.tcl flow/eco_extract.tcl flow/eco.tcl
+BUFFERS_INPUTS   := flow/eco_buffers.mk flow/setup.tcl flow/eco_buffers.tcl flow/eco_buffers_extract.tcl \
+                    flow/eco_check.tcl flow/eco_keep_buffers.sh
 FINAL_INPUTS     := flow/final.tcl
 
 $(eval $(call stamp,grade,$(GRADE_INPUTS)))
@@ -74,6 +77,7 @@ $(eval $(call stamp,route,$(ROUTE_INPUTS)))
 $(eval $(call stamp,drt,$(DRT_INPUTS)))
 $(eval $(call stamp,eco,$(ECO_INPUTS)))
 $(eval $(call stamp,select,flow/eco_select.sh))
+$(eval $(call stamp,buffers,$(BUFFERS_INPUTS)))
 $(eval $(call stamp,final,$(FINAL_INPUTS)))
 
 # ============================================================================
@@ -147,9 +151,37 @@ $(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_drt.odb $(STAMPS)/eco.sum
 # The ECO database goes on only where it gains (flow/eco_select.sh); the
 # other is kept as 5_2_eco.odb. Threshold swaps change no shape, so the
 # router's report of detailed routing stands for both.
-$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(STAMPS)/select.sum
-	flow/eco_select.sh $(RESULTS) $(FLOW_WORK)/logs/asap7/pse/base/5_2_eco.log $(REPORTS)/5_route_drc.rpt
+#
+# The buffer step (flow/eco_buffers.tcl) then adds clock buffer twins,
+# transition repair and delay buffers to the selected database and routes
+# them incrementally; its database is extracted in a process of its own and
+# replaces 5_2_route.odb only where it gains (flow/eco_keep_buffers.sh).
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(STAMPS)/select.sum $(STAMPS)/buffers.sum
+	flow/eco_select.sh $(RESULTS) $(LOGS)/5_2_eco.log $(REPORTS)/5_route_drc.rpt
+	rm -f $(RESULTS)/5_2_buffered.odb $(RESULTS)/5_buffered.spef $(REPORTS)/5_eco_buffers_drc.rpt
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_buffers.tcl) RUN_LOG_NAME_STEM=5_2_eco_buffers
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_buffers_extract.tcl) RUN_LOG_NAME_STEM=5_2_eco_buffers_extract
+	test -s $(RESULTS)/5_buffered.spef
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_check.tcl) RUN_LOG_NAME_STEM=5_2_eco_check
+	flow/eco_keep_buffers.sh $(RESULTS) $(LOGS)/5_2_eco_buffers.log $(LOGS)/5_2_eco_check.log \
+	    $(REPORTS)/5_eco_buffers_drc.rpt
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The buffered database's selection, seen to fail on a truncated log and a
+# missing router report, and to keep the database before the buffers on a
+# loss of setup, more pins over the transition limit or a router marker
+EKB_CASES = tests/cases/eco_buffers
+EKB_WORK  = $(FLOW_WORK)/eco_keep
+EKB       = flow/eco_keep_buffers.sh $(EKB_WORK) $(EKB_CASES)/buffers.log
+check-eco-keep-buffers:
+	rm -rf $(EKB_WORK) && mkdir -p $(EKB_WORK)
+	touch $(EKB_WORK)/5_2_buffered.odb
+	$(EKB) $(EKB_CASES)/gain.log tests/cases/eco_select/clean_drc.rpt | grep -q "buffered database is kept"
+	$(EKB) $(EKB_CASES)/setup_loss.log tests/cases/eco_select/clean_drc.rpt | grep -q "database before them is kept"
+	$(EKB) $(EKB_CASES)/slew_loss.log tests/cases/eco_select/clean_drc.rpt | grep -q "database before them is kept"
+	$(EKB) $(EKB_CASES)/gain.log tests/cases/eco_select/short_drc.rpt | grep -q "database before them is kept"
+	! $(EKB) $(EKB_CASES)/truncated.log tests/cases/eco_select/clean_drc.rpt
+	! $(EKB) $(EKB_CASES)/gain.log tests/cases/eco_select/missing_drc.rpt
 
 check-eco-select:
 	rm -rf $(FLOW_WORK)/eco_select && mkdir -p $(FLOW_WORK)/eco_select
@@ -224,7 +256,7 @@ ci-flow: check-grade $(RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory check-floorplan
 	signoff run signoff/pse.toml --early $(RESULTS)/3_3_place_gp.odb
 
-ci: bench four-state check-eco-select ci-flow
+ci: bench four-state check-eco-select check-eco-keep-buffers ci-flow
 
 # ============================================================================
 # Model, bench and sign-off
@@ -233,6 +265,7 @@ ci: bench four-state check-eco-select ci-flow
 include model/model.mk
 include flow/drt.mk
 include flow/eco.mk
+include flow/eco_buffers.mk
 include scripts/own_checks.mk
 include flow/handoff/handoff.mk
 include formal/formal.mk

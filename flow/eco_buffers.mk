@@ -1,0 +1,18 @@
+# ============================================================================
+# eco_buffers.mk : settings of the ECO stage's buffer step
+# ============================================================================
+
+# Margin (percent of the limit) of the repair of transitions and loads in the
+# buffer step (flow/eco_buffers.tcl): the nets that it changes have no
+# extracted wires until the step's own extraction.
+export PSE_ECO_DESIGN_MARGIN       = 15
+
+# Clock pins whose transition reads over the limit less this margin (ps) get
+# a twin of their buffer.
+export PSE_ECO_CLOCK_SLEW_MARGIN   = 10
+
+# Setup and hold margins (ps) of the buffer step's timing repair, over the
+# flow's extraction: the new nets are routed after the repair. Route-8's
+# sign-off read hold within 1 ps of the flow's at the fast corner.
+export PSE_ECO_BUFFER_SETUP_MARGIN = 10
+export PSE_ECO_BUFFER_HOLD_MARGIN  = 10

@@ -1,0 +1,291 @@
+# ============================================================================
+# eco_buffers.tcl : buffers on the routed database, routed incrementally
+# ============================================================================
+
+# The second step of the ECO stage reads the database that the flavour swaps
+# left (5_2_route.odb, after the selection of flow/eco_select.sh) with the
+# flow's extraction of the routed wires (5_eco.spef: the swaps change no wire)
+# and writes 5_2_buffered.odb. It repairs what a swap cannot:
+#   - clock pins over the transition limit: a clock buffer whose sinks read
+#     over it gets a twin on the same input, which takes the farther half of
+#     its sinks, so no sink goes deeper into the tree (run route-8: 36 leaf
+#     nets of BUFx24 buffers with 10 to 20 clock pins, mostly ICGx8DC gates of
+#     5.5 fF, at 92 fF the buffer alone gives 79 ps at SS);
+#   - data pins over the limit (repair_design: flop QN and SI pins, input
+#     delay cells and repair buffers on long nets);
+#   - hold and setup misses (repair_timing), hold with delay buffers.
+# Only new and resized cells move in legalization. Each net whose pins
+# changed or moved loses its wires, and the router routes those nets again
+# from an incremental global route (run route-8h: 15 buffers, 181 markers
+# in the first pass). A net whose pin the router then finds without access
+# (DRT-1231, seen on untouched scan enable pins in route-8h) loses its wires
+# too and the router runs again.
+#
+# Non-default rules: the tree builder gives its root nets double spacing. In
+# route-8h the router, reading the routed database anew, marked 62 places
+# where those nets' pin access on M1 and M2 lies within that double spacing
+# of a rail (the first pass found them before any change was routed), and no
+# iteration removed them. The rule is taken off before routing here: the
+# wires keep the spacing they were drawn with, and the sign-off routing check
+# holds such nets to the LEF's spacing in any case.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] setup.tcl]
+load_design 5_2_route.odb 5_1_grt.sdc
+
+set block   [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+set log     [file join $::env(LOG_DIR) 5_2_eco_buffers.log]
+set t0      [clock seconds]
+
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+source $::env(PSE_SDC_FILE)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [file join $::env(RESULTS_DIR) 5_eco.spef]
+}
+
+proc pse_figures {title} {
+    sta::delays_invalid
+    puts [format "eco_buffers: %s, setup %.1f ps, TNS %.1f ps, hold %.1f ps" $title \
+        [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+        [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+
+# Pins over the SDC's transition limit, over every corner
+proc pse_slew_count {title} {
+    puts "eco_buffers: $title, [sta::max_slew_violation_count] pins over the transition limit"
+}
+
+set limit [expr {75.0 - $::env(PSE_ECO_CLOCK_SLEW_MARGIN)}]
+pse_figures "before"
+pse_slew_count "before"
+report_check_types -max_slew -max_capacitance -violators \
+    > [file join $reports eco_buffers_electrical_before.txt]
+
+# Each cell's master and place before the edits
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Clock pins over the limit: a twin for the buffer that drives them
+# ----------------------------------------------------------------------------
+
+set twins 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set sinks {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set slew [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+        set worst [expr {max($worst, $slew)}]
+        lappend sinks $iterm
+    }
+    if {$worst <= $limit || [llength $sinks] < 2} continue
+
+    # The farther half by distance from the buffer, which the twin takes
+    set inst [$driver getInst]
+    lassign [$driver getAvgXY] found dx dy
+    set distances {}
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        lappend distances [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm]
+    }
+    set sinks [lmap pair [lsort -integer -decreasing -index 0 $distances] {lindex $pair 1}]
+    set moved [lrange $sinks 0 [expr {[llength $sinks] / 2 - 1}]]
+
+    # The twin stands midway between the buffer and its sinks' centre.
+    set sx 0
+    set sy 0
+    foreach iterm $moved {
+        lassign [$iterm getAvgXY] found x y
+        incr sx $x
+        incr sy $y
+    }
+    set cx [expr {($dx + $sx / [llength $moved]) / 2}]
+    set cy [expr {($dy + $sy / [llength $moved]) / 2}]
+
+    set twin [odb::dbInst_create $block [$inst getMaster] clktwin_[incr twins]]
+    set twin_net [odb::dbNet_create $block clktwin_${twins}_net]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    $twin setLocation [expr {$cx - [[$inst getMaster] getWidth] / 2}] [expr {$cy - [[$inst getMaster] getHeight] / 2}]
+    $twin setPlacementStatus PLACED
+    puts [format "eco_buffers: %s twin of %s, %d of %d sinks, worst %.1f ps" [$twin getName] [$inst getName] \
+        [llength $moved] [llength $sinks] $worst]
+}
+global_connect
+puts "eco_buffers: $twins clock buffer twins"
+pse_figures "after the clock twins"
+pse_slew_count "after the clock twins"
+
+# ----------------------------------------------------------------------------
+# Data pins over the limit, setup and hold
+# ----------------------------------------------------------------------------
+
+# The resizer has no estimate of its own for the nets that it changes on a
+# routed database (EST-0027: wire load models), so the margins of
+# flow/eco_buffers.mk cover those nets, and the figures after the ECO come from a new
+# extraction (flow/eco_check.tcl).
+#
+# Input delay cells and hold buffers are delays: the repair buffers their
+# nets but does not size them. In a trial on route-8's database it sized an
+# input delay cell (HB4xp67) to a BUFx2, and cache_data[245] lost 70 ps of
+# hold at SS.
+set delays [lmap inst [$block getInsts] {
+    if {![regexp {^(inpad_|hold)[0-9]+$} [$inst getName]]} continue
+    set inst
+}]
+foreach inst $delays {
+    $inst setDoNotTouch 1
+}
+puts "eco_buffers: [llength $delays] input delay cells and hold buffers are not sized"
+repair_design -slew_margin $::env(PSE_ECO_DESIGN_MARGIN) -cap_margin $::env(PSE_ECO_DESIGN_MARGIN) -verbose
+pse_figures "after repair_design"
+pse_slew_count "after repair_design"
+
+set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
+unset_dont_use $slvt_cells
+repair_timing -setup -setup_margin $::env(PSE_ECO_BUFFER_SETUP_MARGIN) -repair_tns 100 -verbose
+set_dont_use $slvt_cells
+pse_figures "after setup repair"
+
+# The setup repair may take out a buffer of the transition repair.
+repair_design -slew_margin $::env(PSE_ECO_DESIGN_MARGIN) -cap_margin $::env(PSE_ECO_DESIGN_MARGIN) -verbose
+pse_figures "after the second repair_design"
+pse_slew_count "after the second repair_design"
+
+if {[catch {repair_timing -hold -hold_margin $::env(PSE_ECO_BUFFER_HOLD_MARGIN) \
+        -setup_margin $::env(PSE_ECO_BUFFER_SETUP_MARGIN) \
+        -max_buffer_percent $::env(PSE_HOLD_BUFFER_PERCENT) -verbose} message]} {
+    # The changes made before a failure still need their routes, so the stage
+    # goes on and the figures after the ECO show what was left.
+    puts "eco_buffers: hold repair stopped: $message"
+}
+pse_figures "after hold repair"
+pse_slew_count "after hold repair"
+foreach inst $delays {
+    $inst setDoNotTouch 0
+}
+
+# ----------------------------------------------------------------------------
+# Legalization: only new and resized cells move
+# ----------------------------------------------------------------------------
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed or moved lose their wires.
+set touched [dict create]
+set new 0
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        continue
+    }
+    if {[dict exists $before $name]} { incr changed } else { incr new }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+# Nets that the repair rewired without touching their cells (a buffer takes
+# some of a net's loads) are among the new cells' nets.
+set destroyed 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "eco_buffers: $new new cells, $changed resized or moved, wires of $destroyed nets removed"
+
+# The tree builder's non-default rules come off (see the head of this file).
+set ndr 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr
+    }
+}
+puts "eco_buffers: non-default rule taken off $ndr nets"
+
+global_route -end_incremental
+puts "eco_buffers: edits and global route took [expr {[clock seconds] - $t0}] s"
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+proc pse_no_access_nets {log} {
+    set block [ord::get_db_block]
+    set file [open $log]
+    set text [read $file]
+    close $file
+    set nets {}
+    foreach {all pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+        set i [string last / $pin]
+        set name [string map {\\ ""} [string range $pin 0 [expr {$i - 1}]]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "eco_buffers: no instance $name for the router's pin $pin"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$i + 1}] end]] getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+set t1 [clock seconds]
+set drc [file join $reports 5_eco_buffers_drc.rpt]
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $drc -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+            -verbose 1} message]} {
+        break
+    }
+    set nets [pse_no_access_nets $log]
+    if {$attempt >= 4 || ![llength $nets]} {
+        error "eco_buffers: detailed route attempt $attempt failed: $message"
+    }
+    foreach net $nets {
+        puts "eco_buffers: router attempt $attempt, wires of [$net getName] removed (pin without access)"
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco_buffers: detailed route took [expr {[clock seconds] - $t1}] s in $attempt attempts"
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_buffered.odb
