@@ -141,18 +141,47 @@ pse_slew_count "after the clock twins"
 # flow/eco_buffers.mk cover those nets, and the figures after the ECO come from a new
 # extraction (flow/eco_check.tcl).
 #
-# Input delay cells and hold buffers are delays: the repair buffers their
-# nets but does not size them. In a trial on route-8's database it sized an
-# input delay cell (HB4xp67) to a BUFx2, and cache_data[245] lost 70 ps of
-# hold at SS.
-set delays [lmap inst [$block getInsts] {
-    if {![regexp {^(inpad_|hold)[0-9]+$} [$inst getName]]} continue
-    set inst
-}]
-foreach inst $delays {
-    $inst setDoNotTouch 1
+# Input delay cells are delays. The repair sizes them like any driver (in a
+# trial on route-8's database an HB4xp67 became a BUFx2, and cache_data[245]
+# lost 70 ps of hold at SS), and a kept cell stops it (RSZ-3006 when a kept
+# cell is a load of a net that it buffers, RSZ-3009 in hold repair, run
+# route-6). So each input delay cell that the repairs sized gets its master
+# back, and a BUFx2 beside it then drives its net where that net reads over
+# the limit.
+set delay_masters [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^inpad_[0-9]+$} [$inst getName]]} {
+        dict set delay_masters [$inst getName] [[$inst getMaster] getName]
+    }
 }
-puts "eco_buffers: [llength $delays] input delay cells and hold buffers are not sized"
+proc pse_restore_delays {masters limit} {
+    set block [ord::get_db_block]
+    set restored 0
+    set buffered 0
+    dict for {name master} $masters {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] eq $master} continue
+        replace_cell $name [lindex [get_lib_cells */$master] 0]
+        incr restored
+        set net [[$inst findITerm Y] getNet]
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set slew [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+            set worst [expr {max($worst, $slew)}]
+        }
+        if {$worst > $limit} {
+            lassign [$inst getLocation] x y
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+                -location [list [pse_microns $x] [pse_microns $y]] \
+                -buffer_name inpad_eco[incr ::pse_eco_pads] -net_name inpad_eco${::pse_eco_pads}_net
+            incr buffered
+        }
+    }
+    puts "eco_buffers: $restored input delay cells sized back, $buffered of their nets buffered"
+}
+set ::pse_eco_pads 0
+
 repair_design -slew_margin $::env(PSE_ECO_DESIGN_MARGIN) -cap_margin $::env(PSE_ECO_DESIGN_MARGIN) -verbose
 pse_figures "after repair_design"
 pse_slew_count "after repair_design"
@@ -162,9 +191,11 @@ unset_dont_use $slvt_cells
 repair_timing -setup -setup_margin $::env(PSE_ECO_BUFFER_SETUP_MARGIN) -repair_tns 100 -verbose
 set_dont_use $slvt_cells
 pse_figures "after setup repair"
+pse_restore_delays $delay_masters $limit
 
 # The setup repair may take out a buffer of the transition repair.
 repair_design -slew_margin $::env(PSE_ECO_DESIGN_MARGIN) -cap_margin $::env(PSE_ECO_DESIGN_MARGIN) -verbose
+pse_restore_delays $delay_masters $limit
 pse_figures "after the second repair_design"
 pse_slew_count "after the second repair_design"
 
@@ -177,9 +208,6 @@ if {[catch {repair_timing -hold -hold_margin $::env(PSE_ECO_BUFFER_HOLD_MARGIN) 
 }
 pse_figures "after hold repair"
 pse_slew_count "after hold repair"
-foreach inst $delays {
-    $inst setDoNotTouch 0
-}
 
 # ----------------------------------------------------------------------------
 # Legalization: only new and resized cells move
