@@ -64,10 +64,16 @@ pse_slew_count "before"
 report_check_types -max_slew -max_capacitance -violators \
     > [file join $reports eco_buffers_electrical_before.txt]
 
-# Each cell's master and place before the edits
+# Threshold flavours of a cell share its layout, so a swap between them keeps
+# the cell in place and its wires as they are.
+proc pse_footprint {inst} {
+    return [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]
+}
+
+# Each cell's footprint and place before the edits
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set before [$inst getName] [list [pse_footprint $inst] {*}[$inst getLocation]]
 }
 
 global_route -start_incremental
@@ -191,13 +197,35 @@ unset_dont_use $slvt_cells
 repair_timing -setup -setup_margin $::env(PSE_ECO_BUFFER_SETUP_MARGIN) -repair_tns 100 -verbose
 set_dont_use $slvt_cells
 pse_figures "after setup repair"
-pse_restore_delays $delay_masters $limit
 
-# The setup repair may take out a buffer of the transition repair.
+# The setup repair may take out a buffer of the transition repair. On
+# route-8's database the second transition repair cost 12 ps of setup (a
+# trial of the edits), so the setup repair runs again.
 repair_design -slew_margin $::env(PSE_ECO_DESIGN_MARGIN) -cap_margin $::env(PSE_ECO_DESIGN_MARGIN) -verbose
-pse_restore_delays $delay_masters $limit
 pse_figures "after the second repair_design"
 pse_slew_count "after the second repair_design"
+unset_dont_use $slvt_cells
+repair_timing -setup -setup_margin $::env(PSE_ECO_BUFFER_SETUP_MARGIN) -repair_tns 100 -verbose
+set_dont_use $slvt_cells
+pse_figures "after the second setup repair"
+
+# The input delay cells get their masters back, and a last setup pass sizes
+# other cells only, with the input delay cells kept, as in flow/cts.tcl.
+pse_restore_delays $delay_masters $limit
+set_dont_touch [get_cells inpad_*]
+unset_dont_use $slvt_cells
+repair_timing -setup -skip_buffer_removal -skip_buffering -skip_gate_cloning \
+    -setup_margin $::env(PSE_ECO_BUFFER_SETUP_MARGIN) -repair_tns 100 -verbose
+set_dont_use $slvt_cells
+unset_dont_touch [get_cells inpad_*]
+pse_figures "after the input delay cells"
+pse_slew_count "after the input delay cells"
+
+# The resizer's view of a net that it split keeps the extracted wire of the
+# whole net on the driver's side, so a driver can read over the limit after
+# its net was buffered; the figures after routing are the step's own
+# extraction (flow/eco_check.tcl).
+report_check_types -max_slew -violators > [file join $reports eco_buffers_electrical_edits.txt]
 
 if {[catch {repair_timing -hold -hold_margin $::env(PSE_ECO_BUFFER_HOLD_MARGIN) \
         -setup_margin $::env(PSE_ECO_BUFFER_SETUP_MARGIN) \
@@ -210,14 +238,14 @@ pse_figures "after hold repair"
 pse_slew_count "after hold repair"
 
 # ----------------------------------------------------------------------------
-# Legalization: only new and resized cells move
+# Legalization: only new and resized cells move (not threshold swaps)
 # ----------------------------------------------------------------------------
 
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [pse_footprint $inst]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -235,7 +263,7 @@ set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        [dict get $before $name] eq [list [pse_footprint $inst] {*}[$inst getLocation]]} {
         continue
     }
     if {[dict exists $before $name]} { incr changed } else { incr new }
