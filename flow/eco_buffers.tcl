@@ -311,8 +311,12 @@ proc pse_no_access_nets {log} {
     set nets {}
     foreach {all pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
         set i [string last / $pin]
-        set name [string map {\\ ""} [string range $pin 0 [expr {$i - 1}]]]
+        # The database keeps the escapes of a name that the netlist escaped.
+        set name [string range $pin 0 [expr {$i - 1}]]
         set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ ""} $name]]
+        }
         if {$inst eq "NULL"} {
             error "eco_buffers: no instance $name for the router's pin $pin"
         }
