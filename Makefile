@@ -159,7 +159,7 @@ $(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_drt.odb $(STAMPS)/eco.sum
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(STAMPS)/select.sum $(STAMPS)/buffers.sum
 	flow/eco_select.sh $(RESULTS) $(LOGS)/5_2_eco.log $(REPORTS)/5_route_drc.rpt
 	rm -f $(RESULTS)/5_2_buffered.odb $(RESULTS)/5_buffered.spef $(REPORTS)/5_eco_buffers_drc.rpt
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_buffers.tcl) RUN_LOG_NAME_STEM=5_2_eco_buffers
+	MALLOC_ARENA_MAX=8 $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_buffers.tcl) RUN_LOG_NAME_STEM=5_2_eco_buffers
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_buffers_extract.tcl) RUN_LOG_NAME_STEM=5_2_eco_buffers_extract
 	test -s $(RESULTS)/5_buffered.spef
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_check.tcl) RUN_LOG_NAME_STEM=5_2_eco_check

@@ -14,20 +14,13 @@
 #   - data pins over the limit (repair_design: flop QN and SI pins, input
 #     delay cells and repair buffers on long nets);
 #   - hold and setup misses (repair_timing), hold with delay buffers.
-# Only new and resized cells move in legalization. Each net whose pins
-# changed or moved loses its wires, and the router routes those nets again
-# from an incremental global route (run route-8h: 15 buffers, 181 markers
-# in the first pass). A net whose pin the router then finds without access
-# (DRT-1231, seen on untouched scan enable pins in route-8h) loses its wires
-# too and the router runs again.
-#
-# Non-default rules: the tree builder gives its root nets double spacing. In
-# route-8h the router, reading the routed database anew, marked 62 places
-# where those nets' pin access on M1 and M2 lies within that double spacing
-# of a rail (the first pass found them before any change was routed), and no
-# iteration removed them. The rule is taken off before routing here: the
-# wires keep the spacing they were drawn with, and the sign-off routing check
-# holds such nets to the LEF's spacing in any case.
+# Only new and resized cells move in legalization. The global route of the
+# changed nets is made anew (global_route -start_incremental and
+# -end_incremental); then every wire is removed and the router routes the
+# whole block from the guides, since keeping the other nets' wires stopped
+# the router with DRT-1231 (see the route section below). A net whose pin the
+# router still finds without access loses its wires and the router runs
+# again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] setup.tcl]
@@ -256,45 +249,36 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets whose pins changed or moved lose their wires.
-set touched [dict create]
+# Count of the cells that the edits added, resized or moved
 set new 0
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [pse_footprint $inst] {*}[$inst getLocation]]} {
-        continue
-    }
-    if {[dict exists $before $name]} { incr changed } else { incr new }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] 1
-        }
+    if {![dict exists $before $name]} {
+        incr new
+    } elseif {[dict get $before $name] ne [list [pse_footprint $inst] {*}[$inst getLocation]]} {
+        incr changed
     }
 }
-# Nets that the repair rewired without touching their cells (a buffer takes
-# some of a net's loads) are among the new cells' nets.
+puts "eco_buffers: $new new cells, $changed resized or moved"
+
+# Every signal and clock net loses its wires and keeps its guide: the
+# global route of the changed nets is new, that of the others is the flow's.
+# Run route-9's first run removed only the wires of the changed nets' (3,825)
+# and stopped four times with DRT-1231 on pins of untouched flops (scan
+# enable and scan input pins), twice in the router's third pass, about 35
+# minutes in; the router judges a pin's access against the wires that it
+# keeps, and the sign-off tool's notes report that removing every wire and
+# keeping the guides routed clean.
 set destroyed 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr destroyed
     }
 }
-puts "eco_buffers: $new new cells, $changed resized or moved, wires of $destroyed nets removed"
-
-# The tree builder's non-default rules come off (see the head of this file).
-set ndr 0
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-        incr ndr
-    }
-}
-puts "eco_buffers: non-default rule taken off $ndr nets"
+puts "eco_buffers: wires of $destroyed nets removed"
 
 global_route -end_incremental
 puts "eco_buffers: edits and global route took [expr {[clock seconds] - $t0}] s"
