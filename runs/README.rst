@@ -240,6 +240,26 @@ the flow's own timing at the stage reached.
      - not routed
      - not recorded
      - `route-8 <route-8.rst>`_ (section Trial route-8b)
+   * - route-9
+     - 4c4bd99 (flow 5715328; route-8's build)
+     - buffer step of the ECO stage, routed; its database lost the selection
+     - -19.1 (flow's extraction)
+     - -142.1
+     - -4.5 (flow)
+     - not rerun
+     - 0 router markers
+     - not recorded
+     - `route-9 <route-9.rst>`_
+   * - route-9, swaps after the buffers
+     - 4c4bd99 (scratch chain on route-9's buffered database)
+     - GDS; sign-off's slack, electrical and clocks only
+     - -2.3 (sign-off)
+     - -15.2
+     - -1.4 (FF), -4.5 (FF_aged)
+     - not rerun
+     - 0 router markers
+     - not recorded
+     - `route-9 <route-9.rst>`_ (section Flavour swaps after the buffers)
 
 On the frozen RTL (commit 9d2c28e) the bench gives local and peer rates of
 2.000 cycles per line and an acknowledgment latency of 10 cycles (``make sim``);

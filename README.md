@@ -25,6 +25,15 @@ with 25 checks passed and slack and electrical open, each in
   items).
 - 1,165 pins exceed the 75 ps transition at SS (worst 126.3 ps, at clock gate
   CLK pins; 1,132 in route-6e), and 127 at FF (up to 118.0 ps).
+- Run route-9 added a buffer step to the ECO stage (clock buffer twins,
+  transition repair and delay buffers, the block routed again from its
+  guides with no router marker). The flow runs it after the flavour swaps,
+  and its selection kept route-8's database (setup -19.1 ps in the flow's
+  timing). A scratch chain that ran the swaps after it reached, in a
+  partial sign-off run: 53 pins over 75 ps at SS (worst 97.8 ps) and 4 at
+  FF, setup -2.3 ps at SS on 12 cache inputs, hold -1.4 ps at FF and -4.5 ps
+  at FF_aged on a scan input path of `u_regs` (record `runs/route-9.rst`).
+  The ECO stage's order has not been changed to match it yet.
 - The own clock-route check fails: 252 of 1,254 clock trunk nets leave M6
   and M7 away from their pins. `make signoff` ended MAKE SIGNOFF FAIL on it
   and on the cell-classes check, which did not know the names of the new
@@ -50,14 +59,18 @@ by `make signoff`. Route-6e took route-6's routed database through the ECO,
 filler and final stages of commit c9bc613 and was signed off there by `make
 signoff`. Route-8 took route-6's placement (place-12) through the tree,
 route, ECO, filler and final stages of commit 8a71692 and was signed off there
-by `make signoff`. Route-7 (stopped at global route) and the trial route-8b
+by `make signoff`. Route-9 took route-8's build through the buffer step of
+the ECO stage of commit 5715328 (`make final`, stopped after the selection
+kept route-8's database); a scratch chain then ran the flavour swaps on the
+buffered database and the final stage, and sign-off judged slack, electrical
+and clocks only. Route-7 (stopped at global route) and the trial route-8b
 (stopped at global route) have their run records too.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock at SS aged | 1.0 GHz, setup slack >= 0 | met at every corner: +8.5 ps at SS (routed, sign-off; route-6e: -9.0 ps at SS on 28 endpoints from `cache_data`) | route-8 |
+| Main clock at SS aged | 1.0 GHz, setup slack >= 0 | met at every corner: +8.5 ps at SS (routed, sign-off; route-6e: -9.0 ps at SS on 28 endpoints from `cache_data`); with the ECO buffer step and the swaps after it, -2.3 ps at SS on 12 `cache_data` endpoints (partial sign-off run) | route-8; route-9 scratch chain |
 | Placed slack within 5% of the period | WNS >= -50 ps | +31.1 ps, TNS 0, placed with a 40 ps setup margin (+39.6 ps in place-11) | place-12 (RTL 4c4bd99) |
-| Hold, every corner | >= 0 | +16.7 ps at SS, +13.5 ps at TT, -0.7 ps at FF (2 endpoints), -11.0 ps at FF_aged (15 endpoints, the worst `apb_pwdata[0]` into `u_regs.age_tick[0]`, the others within 3.6 ps) (routed, sign-off; route-6e: -11.9 ps at SS, -31.3 ps at FF_aged on 196, 97 of them on `cache_data`) | route-8 |
+| Hold, every corner | >= 0 | +16.7 ps at SS, +13.5 ps at TT, -0.7 ps at FF (2 endpoints), -11.0 ps at FF_aged (15 endpoints, the worst `apb_pwdata[0]` into `u_regs.age_tick[0]`, the others within 3.6 ps) (routed, sign-off; route-6e: -11.9 ps at SS, -31.3 ps at FF_aged on 196, 97 of them on `cache_data`); with the ECO buffer step and the swaps after it, +25.7 ps at SS, +11.6 ps at TT, -1.4 ps at FF (1 endpoint) and -4.5 ps at FF_aged (3, a scan input path of `u_regs`) (partial sign-off run) | route-8; route-9 scratch chain |
 | Local delta rate | <= 2.0 cycles per line | 2.000 | bench, workload (`make sim` on commit 428859b) |
 | Peer update rate | <= 2.0 cycles per line | 2.000 | bench, workload |
 | Acknowledgment latency | <= 10 cycles | 10 | bench, latency |
@@ -72,7 +85,7 @@ by `make signoff`. Route-7 (stopped at global route) and the trial route-8b
 | SLVT share | <= 32 % of cells | passed: 3.52 % of 130,248 routed cells | route-8, `make slvt-share` |
 | No control output unknown after reset | none | none | `make four-state` |
 | Static IR drop | <= 3 % per rail | VDD 2.05 %, VSS 2.08 %, ideal supplies at the M9 pins (route-6: 1.66 % and 1.69 %) | route-8 (sign-off ir) |
-| Maximum transition | 75 ps data, 45 ps clock | 1,165 pins over 75 ps at SS, worst 126.3 ps at clock gate CLK pins (354 CLK pins, 170 flop QN and 167 SI pins among them); 179 pins at TT and 127 at FF up to 118.0 ps at clock gate pins; register clock pins within 45 ps at TT (31.0 ps) (route-6e: 1,132 pins, 151.2 ps) | route-8 (sign-off) |
+| Maximum transition | 75 ps data, 45 ps clock | 1,165 pins over 75 ps at SS, worst 126.3 ps at clock gate CLK pins (354 CLK pins, 170 flop QN and 167 SI pins among them); 179 pins at TT and 127 at FF up to 118.0 ps at clock gate pins; register clock pins within 45 ps at TT (31.0 ps) (route-6e: 1,132 pins, 151.2 ps); with the ECO buffer step and the swaps after it, 53 pins at SS (worst 97.8 ps, logic and repair buffer pins on long nets), 2 at TT and 4 at FF and FF_aged (clock gate CLK pins of `u_regs._10473_`, up to 78.0 ps) (partial sign-off run) | route-8 (sign-off); route-9 scratch chain |
 | Clock routing on M6 and M7 | every net ahead of the last buffer | 252 of 1,254 trunk nets leave M6 and M7 away from their pins (306 of 1,873 in route-6) | route-8, `make clock-route` |
 | Clock skew (project limit 100 ps) | none stated | clk 85.6 ps at SS (mean 570.7 ps), 65.4 ps at TT, 55.1 ps at FF, with extracted wires and sign-off's mean of early and late arrival (route-6: 72.5 ps at SS, mean 758.8 ps) | route-8, `make clock-skew` |
 | Clock port skew | 50 ps | 31.2 ps at SS, 23.2 ps at TT, 22.5 ps at FF, 22.8 ps at FF_aged (route-6: 36.2 ps at SS) | route-8 (sign-off clocks) |
@@ -152,6 +165,7 @@ the rest, and each has been seen to fail on a bad input in `tests/cases/`.
 | Utilization, aspect, keep-outs, pin sides and order, macro orientation, chains, layers | `make check-floorplan` | passed (`make signoff`) |
 | Grade derates and clock limit in the SDC at SS and FF_aged | `make check-grade` | passed (`make signoff`) |
 | CMD_STATUS.busy and command_done of RBLD_REQ (interface, Commands) | `make command-status` | passes since the fix of this miss; it failed on the RTL of commit 9d2c28e |
+| The ECO stage's buffered database kept only where it gains | `make check-eco-keep-buffers` (in `make ci`) | passes on its cases: a truncated log and a missing router report fail, and a setup loss, more pins over the limit or a router marker keep the database before the buffers |
 | Peer rate at depth 3 | `make depth-rate` | 2.667 cycles per line, as derived |
 | Surviving mutants 7 and 21 change no output in mode func (test_mode low) | `make mutant-proofs` | proved: 7 on the bank, 21 on the map, the intake and the peer transmit unit, each under the input rule that the unit before it is proved to meet (`make mutant-proofs` on this change). Each of the four bad cases fails with a counterexample, the map's at step 2,048, after the memory sweep. Both mutants do show with test_mode high, so neither is equivalent without that condition |
 
@@ -172,12 +186,15 @@ the rest, and each has been seen to fail on a bad input in `tests/cases/`.
 ## Open items
 
 Each miss stands in `signoff/pending` with its figure. The records of runs
-route-1 to route-8 give the causes. The main ones are:
+route-1 to route-9 give the causes. The main ones are:
 
-- Hold. Route-8 misses hold by 0.7 ps at FF on 2 endpoints and by 11.0 ps at
-  FF_aged on 15, the worst from `apb_pwdata[0]` into `u_regs.age_tick[0]`
-  (-9.6 ps on `cache_slot[10]` and -5.2 ps on `apb_pwdata[5]` at global route
-  already). The ECO stage swaps threshold flavours only; its hold swaps left 45
+- Hold. Route-9's scratch chain misses hold by 1.4 ps at FF and 4.5 ps at
+  FF_aged on a scan input path of `u_regs` (3 endpoints), and setup by
+  2.3 ps at SS on 12 cache inputs. Route-8 misses hold by 0.7 ps at FF on 2
+  endpoints and by 11.0 ps at FF_aged on 15, the worst from `apb_pwdata[0]`
+  into `u_regs.age_tick[0]` (-9.6 ps on `cache_slot[10]` and -5.2 ps on
+  `apb_pwdata[5]` at global route already). Route-8's ECO stage swapped
+  threshold flavours only; its hold swaps left 45
   endpoints under its 5 ps margin in the flow's timing, and a delay buffer
   needs the router: in trial route-8h, 15 buffers on route-8's routed
   database changed the wires only locally but left 62 router violations
@@ -200,22 +217,30 @@ route-1 to route-8 give the causes. The main ones are:
   buffers and sizes, and each time the router failed: route-4's ECO did not
   finish, route-5's reported 1,608,724 violations in its first pass, and
   route-6's converged only to 10 shorts and read setup -149.3 ps against -21.7
-  ps before. The ECO stage now only swaps threshold flavours, which share
-  every shape of a cell, and needs no router (run route-6e). Its first trial
-  showed that `extract_parasitics` rewrites the wires of the database it
-  reads (2,410,611 shapes before, 2,454,544 after); each earlier ECO had
-  extracted in the session that then routed, which may be why the router
-  rerouted the whole block, but that was not tested. The extraction now runs
-  in its own process, and the stage checks that no wire changed. Buffers
-  cannot be added on the routed database, so the hold that swaps cannot
-  reach stays.
-- Transition. 1,165 pins exceed 75 ps at SS in route-8 (1,132 in route-6e),
+  ps before. Route-6e's ECO stage then only swapped threshold flavours, which
+  share every shape of a cell, and needs no router; its extraction runs in a
+  process of its own, since `extract_parasitics` rewrites the wires of the
+  database it reads. Route-9 added a buffer step after the swaps
+  (`flow/eco_buffers.tcl`). Removing only the changed nets' wires (3,825),
+  the router stopped four times with DRT-1231 on pins of untouched flops;
+  removing every wire and routing the block from its guides took 76 minutes
+  at ten threads and ended with no marker. Routed, the buffered database read
+  setup -19.1 ps, as route-8's first route had read -12.3 ps before its
+  swaps, so the selection (`flow/eco_keep_buffers.sh`) kept route-8's
+  database; with the swaps run after the buffer step by a scratch chain, the
+  partial sign-off run read the figures above. The stage's order (buffers,
+  extraction, swaps, selection) is the next change; it has not been run by
+  `make`.
+- Transition. Route-9's scratch chain (buffer step, then swaps) left 53 pins
+  over 75 ps at SS and 4 at FF: logic and repair buffer pins on long nets,
+  and the clock gates of `u_regs._10473_` under `apb_pclk`. Before it:
+  1,165 pins exceed 75 ps at SS in route-8 (1,132 in route-6e),
   the worst 126.3 ps at clock gate CLK pins: 354 of them are CLK pins below
   BUFx24 tree buffers that drive 11 to 20 clock pins, mostly ICGx8DC gates of
   5.5 fF each, and 337 are flop QN and SI pins. The shorter trunk left fewer
   leaf delay buffers between the tree buffers and the gates (940 against
   1,545), so more gates hang on the tree buffers directly. The ECO stage made
-  the drivers of 1,589 nets faster; it cannot add buffers. Trial route-8b
+  the drivers of 1,589 nets faster; it could not add buffers. Trial route-8b
   (six-sink clusters and a 30 % repair margin after the tree) added 20,549
   buffers and lost 20 ps of setup and 24 ps of hold at the tree, and was
   stopped; clusters of six alone were not tried.
