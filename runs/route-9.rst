@@ -172,6 +172,14 @@ run, so no sign-off).
    transitions over 75 ps: 53 pins at SS (worst 97.8 ps, _1331_/B), 2 at TT, 4 at FF and FF_aged
                            (clock gate CLK pins of u_regs._10473_ and its clones, up to 78.0 ps)
 
+On the chain's final database, ``make cell-classes`` (in the second checkout)
+counts 136,034 standard cells in 17 classes, none unclassified: 22,651 scan
+flops, 57,969 logic, 36,220 repair buffers, 851 port buffers, 14,075 hold
+buffers, 589 input delay cells (17 of them the new ``inpad_eco`` buffers),
+1,851 clock gates and clones and 1,814 tree cells (59 of them twins), against
+130,248 in route-8. ``make slvt-share`` passes with 4,688 SLVT cells
+(3.45 %). Both checks also failed on their bad cases as they should.
+
 Against route-8's sign-off (1,165 pins over the limit at SS, hold -11.0 ps at
 FF_aged on 15 endpoints, setup +8.5 ps) the buffers and swaps together leave 53
 pins, 3 hold endpoints and 12 setup endpoints, all within 5 ps except the

@@ -75,14 +75,14 @@ and clocks only. Route-7 (stopped at global route) and the trial route-8b
 | Peer update rate | <= 2.0 cycles per line | 2.000 | bench, workload |
 | Acknowledgment latency | <= 10 cycles | 10 | bench, latency |
 | Peer rate at depth 3 | 2.67 cycles per line (derived) | 2.667 | `make depth-rate` |
-| Placed cells | about 50,000 (an estimate; about 111,300 placed and 132,100 routed as derived in the specification, section Size) | 114,607 placed, 130,248 routed (12,799 hold buffers, 572 input delay buffers, 1,755 tree cells) | place-12, route-8, `make cell-classes` |
+| Placed cells | about 50,000 (an estimate; about 111,300 placed and 132,100 routed as derived in the specification, section Size) | 114,607 placed, 130,248 routed (12,799 hold buffers, 572 input delay buffers, 1,755 tree cells); 136,034 with the ECO buffer step (14,075 hold buffers, 36,220 repair buffers, 1,814 tree cells) | place-12, route-8, route-9 scratch chain, `make cell-classes` |
 | Utilization at the floorplan | 52 % | 52.0 % | place-4 |
 | Outline | 2:1 rectangle | core 174.04 x 348.03 um, die 178.11 x 352.21 um | place-4 |
 | Scan | 32 chains within one flop, lockup latch at the clock change | 32 chains of 707 or 708 flops, one lockup latch, ordered by clock leaf driver, shift passes | route-8, `make scan-shift` |
 | Bench coverage | 90 % lines and branches | passed | `make ci` on commit 29119af |
 | Mutants | 26 of 30, 14 of 20 in control | passed: 28 of 30 and 20 of 20; survivors 7 and 21 of the full draw, proved to change no output while test_mode is low (`make mutant-proofs`); 111 caught by the idle macro check | route-6 (commit 2157747) |
 | Crossings | every crossing listed | 7 of 7 items passed | route-8 (sign-off) |
-| SLVT share | <= 32 % of cells | passed: 3.52 % of 130,248 routed cells | route-8, `make slvt-share` |
+| SLVT share | <= 32 % of cells | passed: 3.52 % of 130,248 routed cells; 3.45 % of 136,034 with the ECO buffer step | route-8, route-9 scratch chain, `make slvt-share` |
 | No control output unknown after reset | none | none | `make four-state` |
 | Static IR drop | <= 3 % per rail | VDD 2.05 %, VSS 2.08 %, ideal supplies at the M9 pins (route-6: 1.66 % and 1.69 %) | route-8 (sign-off ir) |
 | Maximum transition | 75 ps data, 45 ps clock | 1,165 pins over 75 ps at SS, worst 126.3 ps at clock gate CLK pins (354 CLK pins, 170 flop QN and 167 SI pins among them); 179 pins at TT and 127 at FF up to 118.0 ps at clock gate pins; register clock pins within 45 ps at TT (31.0 ps) (route-6e: 1,132 pins, 151.2 ps); with the ECO buffer step and the swaps after it, 53 pins at SS (worst 97.8 ps, logic and repair buffer pins on long nets), 2 at TT and 4 at FF and FF_aged (clock gate CLK pins of `u_regs._10473_`, up to 78.0 ps) (partial sign-off run) | route-8 (sign-off); route-9 scratch chain |
