@@ -178,7 +178,13 @@ flops, 57,969 logic, 36,220 repair buffers, 851 port buffers, 14,075 hold
 buffers, 589 input delay cells (17 of them the new ``inpad_eco`` buffers),
 1,851 clock gates and clones and 1,814 tree cells (59 of them twins), against
 130,248 in route-8. ``make slvt-share`` passes with 4,688 SLVT cells
-(3.45 %). Both checks also failed on their bad cases as they should.
+(3.45 %). ``make clock-skew`` passes: clk 87.6 ps at SS (route-8: 85.6 ps),
+64.3 ps at TT, 52.9 ps at FF and 54.3 ps at FF_aged, with the port registers
+42.5 ps before the register mean at SS (route-8: 31.2 ps); the twins bring
+their sinks' clock earlier. ``make clock-route`` fails on 275 of 1,313 trunk
+nets (route-8: 252 of 1,254): the 59 twins' nets are new trunk nets, since
+they drive clock gates, and the global router gives nets whose loads are
+clock gates the signal layers. Each check also failed on its bad case.
 
 Against route-8's sign-off (1,165 pins over the limit at SS, hold -11.0 ps at
 FF_aged on 15 endpoints, setup +8.5 ps) the buffers and swaps together leave 53
@@ -219,5 +225,6 @@ Open
   of ``u_regs`` (4 pins at FF).
 - Setup of the cache inputs at SS (12 endpoints, -2.3 ps) and hold of one
   scan input path at FF and FF_aged (-4.5 ps).
-- Clock routing, as in route-8: not touched by this run.
+- Clock routing: 275 of 1,313 trunk nets fail in the chain's database; the
+  twins added nets of the kind that already failed in route-8.
 - The layout picture of the chain's database is ``runs/route9/layout.png``.

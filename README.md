@@ -86,8 +86,8 @@ and clocks only. Route-7 (stopped at global route) and the trial route-8b
 | No control output unknown after reset | none | none | `make four-state` |
 | Static IR drop | <= 3 % per rail | VDD 2.05 %, VSS 2.08 %, ideal supplies at the M9 pins (route-6: 1.66 % and 1.69 %) | route-8 (sign-off ir) |
 | Maximum transition | 75 ps data, 45 ps clock | 1,165 pins over 75 ps at SS, worst 126.3 ps at clock gate CLK pins (354 CLK pins, 170 flop QN and 167 SI pins among them); 179 pins at TT and 127 at FF up to 118.0 ps at clock gate pins; register clock pins within 45 ps at TT (31.0 ps) (route-6e: 1,132 pins, 151.2 ps); with the ECO buffer step and the swaps after it, 53 pins at SS (worst 97.8 ps, logic and repair buffer pins on long nets), 2 at TT and 4 at FF and FF_aged (clock gate CLK pins of `u_regs._10473_`, up to 78.0 ps) (partial sign-off run) | route-8 (sign-off); route-9 scratch chain |
-| Clock routing on M6 and M7 | every net ahead of the last buffer | 252 of 1,254 trunk nets leave M6 and M7 away from their pins (306 of 1,873 in route-6) | route-8, `make clock-route` |
-| Clock skew (project limit 100 ps) | none stated | clk 85.6 ps at SS (mean 570.7 ps), 65.4 ps at TT, 55.1 ps at FF, with extracted wires and sign-off's mean of early and late arrival (route-6: 72.5 ps at SS, mean 758.8 ps) | route-8, `make clock-skew` |
+| Clock routing on M6 and M7 | every net ahead of the last buffer | 252 of 1,254 trunk nets leave M6 and M7 away from their pins (306 of 1,873 in route-6); 275 of 1,313 with the ECO buffer step, whose clock buffer twins drive clock gates | route-8, route-9 scratch chain, `make clock-route` |
+| Clock skew (project limit 100 ps) | none stated | clk 85.6 ps at SS (mean 570.7 ps), 65.4 ps at TT, 55.1 ps at FF, with extracted wires and sign-off's mean of early and late arrival (route-6: 72.5 ps at SS, mean 758.8 ps); 87.6 ps at SS with the ECO buffer step, port registers 42.5 ps before the register mean | route-8, route-9 scratch chain, `make clock-skew` |
 | Clock port skew | 50 ps | 31.2 ps at SS, 23.2 ps at TT, 22.5 ps at FF, 22.8 ps at FF_aged (route-6: 36.2 ps at SS) | route-8 (sign-off clocks) |
 | Global route overflow | none | none | route-8 |
 | DRC, LVS, antennas | clean | router 0 violations, routing rules, LVS and drc pass with no sampled marker beyond the stock classes; the kit has no antenna rules | route-8 (sign-off) |
