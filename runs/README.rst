@@ -252,7 +252,7 @@ the flow's own timing at the stage reached.
      - `route-9 <route-9.rst>`_
    * - route-9, swaps after the buffers
      - 4c4bd99 (scratch chain on route-9's buffered database)
-     - GDS; sign-off's slack, electrical and clocks only
+     - GDS; sign-off's slack and electrical only
      - -2.3 (sign-off)
      - -15.2
      - -1.4 (FF), -4.5 (FF_aged)

@@ -11,8 +11,8 @@ commit, so ``make`` redid only the selection and the buffer step. The
 buffered database lost its selection (setup -19.1 ps), so ``make final``
 would have gone on with route-8's database, and it and ``make signoff`` were
 stopped there. A scratch chain then ran the flavour swaps on the buffered
-database and the filler and final stages, and sign-off's slack, electrical
-and clocks checks ran on it (section Flavour swaps after the buffers).
+database and the filler and final stages, and sign-off's slack and electrical
+checks ran on it (section Flavour swaps after the buffers).
 Excerpts are in ``runs/route9/``.
 
 Why a buffer step
@@ -157,7 +157,8 @@ script (``flow/eco.tcl``) read ``5_2_buffered.odb`` as its routed database,
 with the buffer step's extraction, then the flow's filler, final and GDS
 targets ran as ``make final`` runs them, at twelve threads, and ``signoff run
 signoff/pse.toml --only slack,electrical,clocks`` judged the result (a partial
-run, so no sign-off).
+run, so no sign-off; its clocks check had not ended when this record was
+written, and is not reported).
 
 .. code-block:: text
 
@@ -214,7 +215,7 @@ Reading
   clock arrivals differed by about 64 ps (73.0 and 137.3 ps at the fast
   corner).
 - A whole sign-off run of the chain's database was not made; the partial run
-  judged slack, electrical and clocks only.
+  reported slack and electrical only.
 
 Open
 ====

@@ -62,8 +62,8 @@ route, ECO, filler and final stages of commit 8a71692 and was signed off there
 by `make signoff`. Route-9 took route-8's build through the buffer step of
 the ECO stage of commit 5715328 (`make final`, stopped after the selection
 kept route-8's database); a scratch chain then ran the flavour swaps on the
-buffered database and the final stage, and sign-off judged slack, electrical
-and clocks only. Route-7 (stopped at global route) and the trial route-8b
+buffered database and the final stage, and sign-off judged slack and
+electrical only (a partial run). Route-7 (stopped at global route) and the trial route-8b
 (stopped at global route) have their run records too.
 
 | Target | Limit | Measured | Run |
