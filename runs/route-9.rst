@@ -197,10 +197,11 @@ Reading
 =======
 
 - The buffer step mends what it was built for. Of route-8's 1,165 pins over
-  the limit at SS, the clock gate CLK pins under the leaf buffers (354) and
-  the flop QN and SI pins (337) are gone, and what is left lies on logic
-  and repair buffer pins of long nets and on four ``apb_pclk`` gates in
-  ``u_regs``, whose leaf buffer got a twin but still drives them over 75 ps.
+  the limit at SS, 354 CLK pins and 337 flop QN and SI pins, the chain's
+  sign-off run leaves 53: 6 CLK pins, all on the ``apb_pclk`` gates of
+  ``u_regs._10473_`` and its clones, whose buffer got a twin but still
+  drives them over 75 ps, one QN and one SI pin, and logic and repair
+  buffer pins of long nets.
 - Routing the whole block again costs setup, as route-8's first route did
   (-12.3 ps there, -19.1 ps here against +10.5 ps in the edits' timing), and
   the flavour swaps win it back. The flow runs the swaps before the buffer
