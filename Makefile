@@ -141,23 +141,33 @@ $(RESULTS)/5_2_drt.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.sum
 # The ECO stage runs on the routed database (5_2_drt.odb) in processes of
 # its own and writes 5_2_route.odb:
 #   - the flow's extraction of the routed wires (flow/eco_extract.tcl);
-#   - threshold swaps (flow/eco.tcl) on the routed database: 5_2_eco.odb;
-#   - the buffer step (flow/eco_buffers.tcl) on the routed database: clock
-#     buffer twins, transition repair and delay buffers, with the block
-#     routed again from its guides: 5_2_buffered.odb;
-#   - the extraction of the buffered database (flow/eco_buffers_extract.tcl)
-#     and threshold swaps on it: 5_2_beco.odb;
-#   - the selection: the swaps' database or the routed one, whichever gains
-#     (flow/eco_select.sh), and then the buffered one where it gains over
-#     that (flow/eco_keep_buffers.sh).
+#   - threshold swaps (flow/eco.tcl) on the routed database: 5_2_eco.odb,
+#     and the selection of it or the routed database, whichever gains
+#     (flow/eco_select.sh): 5_2_select.odb;
+#   - pass 1 of the buffer step (flow/eco_buffers.tcl) on the routed
+#     database: scan flop sizes, clock buffer twins, transition repair and
+#     delay buffers, with the block routed again from its guides:
+#     5_2_buffered.odb; its extraction (flow/eco_buffers_extract.tcl) and
+#     threshold swaps on it: 5_2_beco.odb; kept over 5_2_select.odb where it
+#     gains (flow/eco_keep_buffers.sh): 5_2_pass1.odb;
+#   - pass 2 of the buffer step on 5_2_pass1.odb with its extraction, which
+#     routes only the nets that it changes: 5_2_buffered2.odb; its extraction
+#     and threshold swaps on it: 5_2_beco2.odb; kept over 5_2_pass1.odb where
+#     it gains: 5_2_route.odb.
 # Each step writes a database or extraction of its own, so make restarts at
 # the step whose inputs changed. Threshold swaps change no shape, so each
-# router report stands for the swaps made on its database. Run route-9 ran the buffer step after the
-# swaps and lost 30 ps of setup in its routing, which the swaps run after it
-# on a scratch chain won back; hence this order.
+# router report stands for the swaps made on its database. Run route-9 ran
+# the buffer step after the swaps and lost 30 ps of setup in its routing,
+# which the swaps run after it on a scratch chain won back; hence this order.
+# Run route-10 (pass 1 alone) left hold -1.1 ps at FF_aged and 45 pins over
+# the transition limit at SS, and trial route-10b, a second pass on its
+# database in a scratch chain, met hold and setup at every corner; hence
+# pass 2.
 eco: $(RESULTS)/5_2_route.odb
 
-ECO_RUN = $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl)
+ECO_RUN     = $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl)
+BUFFERS_RUN = MALLOC_ARENA_MAX=8 $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_buffers.tcl)
+EXTRACT_RUN = $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_buffers_extract.tcl)
 
 $(RESULTS)/5_eco.spef: $(RESULTS)/5_2_drt.odb $(STAMPS)/extract.sum
 	rm -f $@
@@ -170,10 +180,17 @@ $(RESULTS)/5_2_eco.odb: $(RESULTS)/5_2_drt.odb $(RESULTS)/5_eco.spef $(STAMPS)/e
 	    $(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco
 	test -s $@
 
+$(RESULTS)/5_2_select.odb: $(RESULTS)/5_2_eco.odb $(STAMPS)/select.sum
+	rm -f $@ $(RESULTS)/5_2_select.txt
+	flow/eco_select.sh $(RESULTS) $(LOGS)/5_2_eco.log $(REPORTS)/5_route_drc.rpt
+
 $(RESULTS)/5_2_buffered.odb: $(RESULTS)/5_2_drt.odb $(RESULTS)/5_eco.spef $(STAMPS)/buffers.sum
 	rm -f $@ $(RESULTS)/5_buffered.spef $(REPORTS)/5_eco_buffers_drc.rpt
-	MALLOC_ARENA_MAX=8 $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_buffers.tcl) RUN_LOG_NAME_STEM=5_2_eco_buffers
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_buffers_extract.tcl) RUN_LOG_NAME_STEM=5_2_eco_buffers_extract
+	PSE_BUF_PASS=1 PSE_BUF_IN=5_2_drt.odb PSE_BUF_SPEF=5_eco.spef PSE_BUF_OUT=5_2_buffered.odb \
+	    PSE_BUF_LOG=5_2_eco_buffers PSE_BUF_DRC=5_eco_buffers_drc.rpt PSE_BUF_REROUTE=all \
+	    $(BUFFERS_RUN) RUN_LOG_NAME_STEM=5_2_eco_buffers
+	PSE_EXTRACT_IN=5_2_buffered.odb PSE_EXTRACT_OUT=5_buffered.spef \
+	    $(EXTRACT_RUN) RUN_LOG_NAME_STEM=5_2_eco_buffers_extract
 	test -s $(RESULTS)/5_buffered.spef
 
 $(RESULTS)/5_2_beco.odb: $(RESULTS)/5_2_buffered.odb $(STAMPS)/eco.sum
@@ -182,29 +199,67 @@ $(RESULTS)/5_2_beco.odb: $(RESULTS)/5_2_buffered.odb $(STAMPS)/eco.sum
 	    $(ECO_RUN) RUN_LOG_NAME_STEM=5_2_beco
 	test -s $@
 
-$(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_eco.odb $(RESULTS)/5_2_beco.odb $(STAMPS)/select.sum
-	rm -f $@ $(RESULTS)/5_2_route.txt
-	flow/eco_select.sh $(RESULTS) $(LOGS)/5_2_eco.log $(REPORTS)/5_route_drc.rpt
-	flow/eco_keep_buffers.sh $(RESULTS) $(RESULTS)/5_2_route.txt $(LOGS)/5_2_beco.log \
+$(RESULTS)/5_2_pass1.odb: $(RESULTS)/5_2_select.odb $(RESULTS)/5_2_beco.odb $(STAMPS)/select.sum
+	rm -f $@ $(RESULTS)/5_2_pass1.txt $(RESULTS)/5_pass1.spef
+	flow/eco_keep_buffers.sh $(RESULTS) 5_2_select 5_2_beco 5_2_pass1 $(LOGS)/5_2_beco.log \
 	    $(REPORTS)/5_eco_buffers_drc.rpt
+	PSE_EXTRACT_IN=5_2_pass1.odb PSE_EXTRACT_OUT=5_pass1.spef \
+	    $(EXTRACT_RUN) RUN_LOG_NAME_STEM=5_2_pass1_extract
+	test -s $(RESULTS)/5_pass1.spef
+
+# Pass 2 repairs hold with a margin of PSE_ECO_BUFFER2_HOLD_MARGIN and
+# transitions with one of PSE_ECO_DESIGN2_MARGIN (flow/eco_buffers.mk).
+$(RESULTS)/5_2_buffered2.odb: $(RESULTS)/5_2_pass1.odb $(STAMPS)/buffers.sum
+	rm -f $@ $(RESULTS)/5_buffered2.spef $(REPORTS)/5_eco_buffers2_drc.rpt
+	PSE_BUF_PASS=2 PSE_BUF_IN=5_2_pass1.odb PSE_BUF_SPEF=5_pass1.spef PSE_BUF_OUT=5_2_buffered2.odb \
+	    PSE_BUF_LOG=5_2_eco_buffers2 PSE_BUF_DRC=5_eco_buffers2_drc.rpt PSE_BUF_REROUTE=changed \
+	    PSE_ECO_BUFFER_HOLD_MARGIN=$(PSE_ECO_BUFFER2_HOLD_MARGIN) \
+	    PSE_ECO_DESIGN_MARGIN=$(PSE_ECO_DESIGN2_MARGIN) \
+	    $(BUFFERS_RUN) RUN_LOG_NAME_STEM=5_2_eco_buffers2
+	PSE_EXTRACT_IN=5_2_buffered2.odb PSE_EXTRACT_OUT=5_buffered2.spef \
+	    $(EXTRACT_RUN) RUN_LOG_NAME_STEM=5_2_eco_buffers2_extract
+	test -s $(RESULTS)/5_buffered2.spef
+
+$(RESULTS)/5_2_beco2.odb: $(RESULTS)/5_2_buffered2.odb $(STAMPS)/eco.sum
+	rm -f $@
+	PSE_ECO_IN=5_2_buffered2.odb PSE_ECO_SPEF=5_buffered2.spef PSE_ECO_OUT=5_2_beco2.odb PSE_ECO_REPORTS=beco2 \
+	    $(ECO_RUN) RUN_LOG_NAME_STEM=5_2_beco2
+	test -s $@
+
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_pass1.odb $(RESULTS)/5_2_beco2.odb $(STAMPS)/select.sum
+	rm -f $@ $(RESULTS)/5_2_route.txt
+	flow/eco_keep_buffers.sh $(RESULTS) 5_2_pass1 5_2_beco2 5_2_route $(LOGS)/5_2_beco2.log \
+	    $(REPORTS)/5_eco_buffers2_drc.rpt
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The buffered database's selection, seen to fail on a truncated log and a
-# missing router report, and to keep the selected database on a loss of
-# setup, more pins over the transition limit or a router marker
+# A buffer pass's selection, seen to fail on a truncated log, a missing
+# router report and missing databases or figures, to keep the database that
+# the pass started from on a loss of setup, more pins over the transition
+# limit or a router marker, and to write the figures of the database that it
+# keeps
 EKB_CASES = tests/cases/eco_buffers
 EKB_WORK  = $(FLOW_WORK)/eco_keep
-EKB       = flow/eco_keep_buffers.sh $(EKB_WORK) $(EKB_CASES)/selected.txt
+EKB       = flow/eco_keep_buffers.sh $(EKB_WORK) in buffered out
+EKB_CLEAN = tests/cases/eco_select/clean_drc.rpt
 check-eco-keep-buffers:
 	rm -rf $(EKB_WORK) && mkdir -p $(EKB_WORK)
-	touch $(EKB_WORK)/5_2_beco.odb
-	$(EKB) $(EKB_CASES)/gain.log tests/cases/eco_select/clean_drc.rpt | grep -q "buffered database is kept"
-	$(EKB) $(EKB_CASES)/setup_loss.log tests/cases/eco_select/clean_drc.rpt | grep -q "selected database is kept"
-	$(EKB) $(EKB_CASES)/slew_loss.log tests/cases/eco_select/clean_drc.rpt | grep -q "selected database is kept"
-	$(EKB) $(EKB_CASES)/gain.log tests/cases/eco_select/short_drc.rpt | grep -q "selected database is kept"
-	! $(EKB) $(EKB_CASES)/truncated.log tests/cases/eco_select/clean_drc.rpt
+	! $(EKB) $(EKB_CASES)/gain.log $(EKB_CLEAN)
+	cp $(EKB_CASES)/selected.txt $(EKB_WORK)/in.txt
+	echo in > $(EKB_WORK)/in.odb
+	! $(EKB) $(EKB_CASES)/gain.log $(EKB_CLEAN)
+	echo buffered > $(EKB_WORK)/buffered.odb
+	$(EKB) $(EKB_CASES)/gain.log $(EKB_CLEAN) | grep -q "buffered database buffered is kept as out"
+	grep -qx buffered $(EKB_WORK)/out.odb
+	grep -qx "eco: selected, setup 2.1 ps, TNS 0.0 ps, hold 0.4 ps" $(EKB_WORK)/out.txt
+	grep -qx "eco: selected, 3 pins over the transition limit" $(EKB_WORK)/out.txt
+	$(EKB) $(EKB_CASES)/setup_loss.log $(EKB_CLEAN) | grep -q "in is kept as out"
+	grep -qx in $(EKB_WORK)/out.odb
+	cmp -s $(EKB_CASES)/selected.txt $(EKB_WORK)/out.txt
+	$(EKB) $(EKB_CASES)/slew_loss.log $(EKB_CLEAN) | grep -q "in is kept as out"
+	$(EKB) $(EKB_CASES)/gain.log tests/cases/eco_select/short_drc.rpt | grep -q "in is kept as out"
+	! $(EKB) $(EKB_CASES)/truncated.log $(EKB_CLEAN)
 	! $(EKB) $(EKB_CASES)/gain.log tests/cases/eco_select/missing_drc.rpt
 
 # The swaps' selection, seen to fail on a truncated log, a log without the
@@ -216,11 +271,11 @@ check-eco-select:
 	rm -rf $(ES_WORK) && mkdir -p $(ES_WORK)
 	touch $(ES_WORK)/5_2_eco.odb $(ES_WORK)/5_2_drt.odb
 	$(ES) tests/cases/eco_select/gain.log tests/cases/eco_select/clean_drc.rpt | grep -q "ECO database is kept"
-	grep -qx "eco: selected, setup -3.2 ps, TNS -6.1 ps, hold -12.4 ps" $(ES_WORK)/5_2_route.txt
-	grep -qx "eco: selected, 40 pins over the transition limit" $(ES_WORK)/5_2_route.txt
+	grep -qx "eco: selected, setup -3.2 ps, TNS -6.1 ps, hold -12.4 ps" $(ES_WORK)/5_2_select.txt
+	grep -qx "eco: selected, 40 pins over the transition limit" $(ES_WORK)/5_2_select.txt
 	$(ES) tests/cases/eco_select/loss.log tests/cases/eco_select/clean_drc.rpt | grep -q "routed database is kept"
-	grep -qx "eco: selected, setup -21.7 ps, TNS -284.5 ps, hold -71.3 ps" $(ES_WORK)/5_2_route.txt
-	grep -qx "eco: selected, 1165 pins over the transition limit" $(ES_WORK)/5_2_route.txt
+	grep -qx "eco: selected, setup -21.7 ps, TNS -284.5 ps, hold -71.3 ps" $(ES_WORK)/5_2_select.txt
+	grep -qx "eco: selected, 1165 pins over the transition limit" $(ES_WORK)/5_2_select.txt
 	$(ES) tests/cases/eco_select/gain.log tests/cases/eco_select/short_drc.rpt | grep -q "routed database is kept"
 	! $(ES) tests/cases/eco_select/truncated.log tests/cases/eco_select/clean_drc.rpt
 	! $(ES) tests/cases/eco_select/no_slews.log tests/cases/eco_select/clean_drc.rpt

@@ -19,3 +19,11 @@ export PSE_ECO_CLOCK_SLEW_MARGIN   = 10
 # within 1 ps of the flow's at the fast corner.
 export PSE_ECO_BUFFER_SETUP_MARGIN = 10
 export PSE_ECO_BUFFER_HOLD_MARGIN  = 15
+
+# Pass 2 (flow/eco_buffers.tcl, PSE_BUF_PASS 2) routes only the nets that it
+# changes, so what routing costs it is small: trial route-10b, a second pass
+# on route-10's database with a hold margin of 5 ps and a transition margin
+# of 10 %, read hold +5.1 ps at FF_aged and setup +14.5 ps at SS in a
+# sign-off run of slack, against the flow's +5.1 and +7.6 ps.
+export PSE_ECO_BUFFER2_HOLD_MARGIN = 5
+export PSE_ECO_DESIGN2_MARGIN      = 10

@@ -2,44 +2,58 @@
 # eco_buffers.tcl : buffers on the routed database, routed again
 # ============================================================================
 
-# The buffer step of the ECO stage reads the routed database (5_2_drt.odb)
-# with the flow's extraction of its wires (5_eco.spef) and writes
-# 5_2_buffered.odb; the threshold swaps (flow/eco.tcl) then run on it. It
-# repairs what a swap cannot:
-#   - clock pins over the transition limit: a clock buffer whose sinks read
-#     over it gets a twin on the same input, which takes the farther half of
-#     its sinks, so no sink goes deeper into the tree (run route-8: 36 leaf
-#     nets of BUFx24 buffers with 10 to 20 clock pins, mostly ICGx8DC gates of
-#     5.5 fF, at 92 fF the buffer alone gives 79 ps at SS);
+# The buffer step of the ECO stage runs in two passes, each in a process of
+# its own, and the threshold swaps (flow/eco.tcl) run on what each writes:
+#   - pass 1 reads the routed database (5_2_drt.odb) with the flow's
+#     extraction of its wires (5_eco.spef) and writes 5_2_buffered.odb; every
+#     wire is removed and the router routes the whole block from the guides;
+#   - pass 2 reads the database that the selection kept after pass 1
+#     (5_2_pass1.odb) with its own extraction (5_pass1.spef) and writes
+#     5_2_buffered2.odb; only the nets that its edits change lose their
+#     wires.
+# PSE_BUF_PASS, PSE_BUF_IN, PSE_BUF_SPEF, PSE_BUF_OUT, PSE_BUF_LOG (the log's
+# stem), PSE_BUF_DRC (the router's report) and PSE_BUF_REROUTE (all or
+# changed) set a pass. A pass repairs what a swap cannot:
+#   - scan flops whose output net reads over the transition limit: the same
+#     flop one drive stronger (see the flop section below);
+#   - clock pins over the transition limit: a leaf clock buffer whose sinks
+#     read over it gets a twin on the same input, which takes the farther
+#     half of its sinks, so no sink goes deeper into the tree (run route-8:
+#     36 leaf nets of BUFx24 buffers with 10 to 20 clock pins, mostly ICGx8DC
+#     gates of 5.5 fF, at 92 fF the buffer alone gives 79 ps at SS);
 #   - data pins over the limit (repair_design: flop QN and SI pins, input
 #     delay cells and repair buffers on long nets);
 #   - hold and setup misses (repair_timing), hold with delay buffers.
 # Only new and resized cells move in legalization. The global route of the
 # changed nets is made anew (global_route -start_incremental and
-# -end_incremental); then every wire is removed and the router routes the
-# whole block from the guides, since keeping the other nets' wires stopped
-# the router with DRT-1231 (see the route section below). A net whose pin the
-# router still finds without access loses its wires and the router runs
-# again.
+# -end_incremental) before the detailed route (see the route section below).
+# A net whose pin the router still finds without access loses its wires and
+# the router runs again.
 #
-# The repairs time every net with the global route's parasitics (see the
-# parasitics section below).
+# The repairs time the nets that they change with the placement's estimate
+# (see the parasitics section below).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] setup.tcl]
-load_design 5_2_drt.odb 5_1_grt.sdc
+set pass    $::env(PSE_BUF_PASS)
+set reroute $::env(PSE_BUF_REROUTE)
+if {$pass ni {1 2} || $reroute ni {all changed}} {
+    error "eco_buffers: PSE_BUF_PASS '$pass' or PSE_BUF_REROUTE '$reroute' unknown"
+}
+load_design $::env(PSE_BUF_IN) 5_1_grt.sdc
 
 set block   [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
-set log     [file join $::env(LOG_DIR) 5_2_eco_buffers.log]
+set log     [file join $::env(LOG_DIR) $::env(PSE_BUF_LOG).log]
 set t0      [clock seconds]
+puts "eco_buffers: pass $pass on $::env(PSE_BUF_IN) with $::env(PSE_BUF_SPEF), wires removed: $reroute"
 
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 source $::env(PSE_SDC_FILE)
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner [file join $::env(RESULTS_DIR) 5_eco.spef]
+    read_spef -corner $corner [file join $::env(RESULTS_DIR) $::env(PSE_BUF_SPEF)]
 }
 
 proc pse_figures {title} {
@@ -58,7 +72,7 @@ set limit [expr {75.0 - $::env(PSE_ECO_CLOCK_SLEW_MARGIN)}]
 pse_figures "before"
 pse_slew_count "before"
 report_check_types -max_slew -max_capacitance -violators \
-    > [file join $reports eco_buffers_electrical_before.txt]
+    > [file join $reports eco_buffers${pass}_electrical_before.txt]
 
 # Threshold flavours of a cell share its layout, so a swap between them keeps
 # the cell in place and its wires as they are.
@@ -74,10 +88,60 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Worst transition over the input pins of a net
+proc pse_net_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set slew [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+        set worst [expr {max($worst, $slew)}]
+    }
+    return $worst
+}
+
 # ----------------------------------------------------------------------------
-# Clock pins over the limit: a twin for the buffer that drives them
+# Scan flops over the limit: one drive stronger
 # ----------------------------------------------------------------------------
 
+# ASAP7's SDFHx1 drives QN weakly, and its QN net carries the next flop's SI
+# as well as the logic. Trial route-10b's second pass left 25 pins over the
+# limit at SS, all on u_intake.beat_data SDFHx1 QN nets (worst 107.5 ps).
+# SDF* is in DONT_USE_CELLS (synthesis maps plain flops, and flow/scan swaps
+# them for scan flops), so the resizer never sizes a scan flop and
+# repair_design can only buffer such a net; its buffers, timed on the
+# placement's estimate, read over the limit again once routed. A flop whose
+# QN net reads over the design limit here, on extracted wires, becomes the
+# next drive of its own flavour (x1 to x4 grow by one to six sites); up to
+# three rounds.
+set design_limit [expr {75.0 * (1.0 - $::env(PSE_ECO_DESIGN_MARGIN) / 100.0)}]
+set sized 0
+for {set round 1} {$round <= 3} {incr round} {
+    set sized_round 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^SDFHx([123])_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] all drive flavour]} continue
+        set net [[$inst findITerm QN] getNet]
+        if {$net eq "NULL" || [pse_net_slew $net] <= $design_limit} continue
+        replace_cell [$inst getName] [lindex [get_lib_cells */SDFHx[expr {$drive + 1}]_ASAP7_75t_$flavour] 0]
+        incr sized_round
+    }
+    puts "eco_buffers: flop round $round, $sized_round scan flops one drive stronger"
+    incr sized $sized_round
+    if {!$sized_round} break
+}
+puts "eco_buffers: $sized scan flop sizings"
+pse_figures "after the scan flops"
+pse_slew_count "after the scan flops"
+
+# ----------------------------------------------------------------------------
+# Clock pins over the limit: a twin for the leaf buffer that drives them
+# ----------------------------------------------------------------------------
+
+# Only a leaf buffer gets a twin: one whose sinks are registers, clock gates
+# and macros, with no buffer or inverter of the tree among them. A twin of a
+# buffer that drives the tree moves a whole subtree's arrivals: trial
+# route-10b's second pass twinned the hub of the trunk, and the port
+# registers then arrived 54.4 ps from the mean at SS (make clock-skew),
+# over sign-off's port skew limit of 50 ps.
 set twins 0
 set twin_nets {}
 foreach net [$block getNets] {
@@ -85,14 +149,16 @@ foreach net [$block getNets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
     set sinks {}
-    set worst 0.0
+    set leaf 1
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        set slew [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
-        set worst [expr {max($worst, $slew)}]
+        if {[regexp {^(BUF|INV|HB|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+            set leaf 0
+        }
         lappend sinks $iterm
     }
-    if {$worst <= $limit || [llength $sinks] < 2} continue
+    if {!$leaf || [llength $sinks] < 2 || [pse_net_slew $net] <= $limit} continue
+    set worst [pse_net_slew $net]
 
     # The farther half by distance from the buffer, which the twin takes
     set inst [$driver getInst]
@@ -116,8 +182,8 @@ foreach net [$block getNets] {
     set cx [expr {($dx + $sx / [llength $moved]) / 2}]
     set cy [expr {($dy + $sy / [llength $moved]) / 2}]
 
-    set twin [odb::dbInst_create $block [$inst getMaster] clktwin_[incr twins]]
-    set twin_net [odb::dbNet_create $block clktwin_${twins}_net]
+    set twin [odb::dbInst_create $block [$inst getMaster] clktwin_${pass}_[incr twins]]
+    set twin_net [odb::dbNet_create $block clktwin_${pass}_${twins}_net]
     lappend twin_nets [$twin_net getName] [[$driver getNet] getName] [[[$inst findITerm A] getNet] getName]
     $twin_net setSigType CLOCK
     [$twin findITerm A] connect [[$inst findITerm A] getNet]
@@ -161,7 +227,7 @@ pse_slew_count "placement estimate"
 # one line each), whose estimate replaces it here.
 suppress_message STA 1651
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner [file join $::env(RESULTS_DIR) 5_eco.spef]
+    read_spef -corner $corner [file join $::env(RESULTS_DIR) $::env(PSE_BUF_SPEF)]
 }
 unsuppress_message STA 1651
 foreach name $twin_nets {
@@ -216,7 +282,8 @@ proc pse_restore_delays {masters limit} {
     }
     puts "eco_buffers: $restored input delay cells sized back, $buffered of their nets buffered"
 }
-set ::pse_eco_pads 0
+# Pass 2's names follow pass 1's (inpad_eco1001 and on).
+set ::pse_eco_pads [expr {($pass - 1) * 1000}]
 
 repair_design -slew_margin $::env(PSE_ECO_DESIGN_MARGIN) -cap_margin $::env(PSE_ECO_DESIGN_MARGIN) -verbose
 pse_figures "after repair_design"
@@ -257,7 +324,7 @@ unset_dont_touch [get_cells inpad_*]
 pse_figures "after the input delay cells"
 pse_slew_count "after the input delay cells"
 
-report_check_types -max_slew -violators > [file join $reports eco_buffers_electrical_edits.txt]
+report_check_types -max_slew -violators > [file join $reports eco_buffers${pass}_electrical_edits.txt]
 
 if {[catch {repair_timing -hold -hold_margin $::env(PSE_ECO_BUFFER_HOLD_MARGIN) \
         -setup_margin $::env(PSE_ECO_BUFFER_SETUP_MARGIN) \
@@ -301,18 +368,61 @@ foreach inst [$block getInsts] {
 }
 puts "eco_buffers: $new new cells, $changed resized or moved"
 
-# Every signal and clock net loses its wires and keeps its guide: the
-# global route of the changed nets is new, that of the others is the flow's.
-# Run route-9's first run removed only the wires of the changed nets' (3,825)
-# and stopped four times with DRT-1231 on pins of untouched flops (scan
-# enable and scan input pins), twice in the router's third pass, about 35
-# minutes in; the router judges a pin's access against the wires that it
-# keeps, and the sign-off tool's notes report that removing every wire and
-# keeping the guides routed clean.
+# Pass 1 (PSE_BUF_REROUTE all): every signal and clock net loses its wires
+# and keeps its guide: the global route of the changed nets is new, that of
+# the others is the flow's. Run route-9's first run removed only the wires of
+# the changed nets' (3,825) and stopped four times with DRT-1231 on pins of
+# untouched flops (scan enable and scan input pins), twice in the router's
+# third pass, about 35 minutes in; the router judges a pin's access against
+# the wires that it keeps, and the sign-off tool's notes report that removing
+# every wire and keeping the guides routed clean.
+#
+# Pass 2 (PSE_BUF_REROUTE changed): only the nets of new, resized or moved
+# cells and of the clock twins lose their wires, and no net keeps a
+# non-default rule. Routing the whole block again costs setup and hold
+# across it (route-10: setup +10.9 ps after the edits, -48.5 ps routed).
+# Trial route-10b so removed the wires of 1,245 nets and took the rule off
+# 26 nets; its router ended with no marker and no DRT-1231 in 63 minutes, and
+# a sign-off run of slack read setup +14.5 ps at SS and hold +5.1 ps at
+# FF_aged against the flow's +7.6 and +5.1 ps after its swaps. New nets get
+# no rule; the trial did not test the change of rule apart.
+set nets {}
+if {$reroute eq "all"} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        lappend nets $net
+    }
+} else {
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] &&
+            [dict get $before $name] eq [list [pse_footprint $inst] {*}[$inst getLocation]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach name $twin_nets {
+        dict set touched $name [$block findNet $name]
+    }
+    set nets [dict values $touched]
+    set ndr 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr ndr
+        }
+    }
+    puts "eco_buffers: non-default rule taken off $ndr nets"
+}
 set destroyed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
+foreach net $nets {
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr destroyed
     }
@@ -352,7 +462,7 @@ proc pse_no_access_nets {log} {
 }
 
 set t1 [clock seconds]
-set drc [file join $reports 5_eco_buffers_drc.rpt]
+set drc [file join $reports $::env(PSE_BUF_DRC)]
 for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $drc -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
             -verbose 1} message]} {
@@ -371,4 +481,4 @@ puts "eco_buffers: detailed route took [expr {[clock seconds] - $t1}] s in $atte
 global_connect
 check_placement -verbose
 
-orfs_write_db $::env(RESULTS_DIR)/5_2_buffered.odb
+orfs_write_db [file join $::env(RESULTS_DIR) $::env(PSE_BUF_OUT)]

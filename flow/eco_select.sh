@@ -6,9 +6,9 @@
 #
 # flow/eco.tcl prints the figures of the routed database (5_2_drt.odb) and of
 # its own (5_2_eco.odb) with the flow's extraction. The swaps' database
-# becomes 5_2_route.odb when the router's report holds no marker and no slack
-# gets worse unless it stays met; otherwise the routed database does. The
-# figures of the database kept are written to 5_2_route.txt as the lines
+# becomes 5_2_select.odb when the router's report holds no marker and no
+# slack gets worse unless it stays met; otherwise the routed database does.
+# The figures of the database kept are written to 5_2_select.txt as the lines
 # 'eco: selected, ...', which flow/eco_keep_buffers.sh reads.
 
 set -euo pipefail
@@ -53,11 +53,11 @@ keep=$(awk -v sb="$setup_before" -v sa="$setup_after" -v hb="$hold_before" -v ha
     'BEGIN { print (v == 0 && (sa >= sb || sa >= 0) && (ha >= hb || ha >= 0)) ? 1 : 0 }')
 echo "eco_select: routed setup $setup_before ps, hold $hold_before ps; after the ECO setup $setup_after ps, hold $hold_after ps, $violations router violations"
 if [ "$keep" -eq 1 ]; then
-    cp "$results/5_2_eco.odb" "$results/5_2_route.odb"
-    printf '%s\n%s\n' "$after" "$after_slews" | sed 's/^eco: after the ECO,/eco: selected,/' > "$results/5_2_route.txt"
+    cp "$results/5_2_eco.odb" "$results/5_2_select.odb"
+    printf '%s\n%s\n' "$after" "$after_slews" | sed 's/^eco: after the ECO,/eco: selected,/' > "$results/5_2_select.txt"
     echo "eco_select: the ECO database is kept"
 else
-    cp "$results/5_2_drt.odb" "$results/5_2_route.odb"
-    printf '%s\n%s\n' "$routed" "$routed_slews" | sed 's/^eco: routed,/eco: selected,/' > "$results/5_2_route.txt"
+    cp "$results/5_2_drt.odb" "$results/5_2_select.odb"
+    printf '%s\n%s\n' "$routed" "$routed_slews" | sed 's/^eco: routed,/eco: selected,/' > "$results/5_2_select.txt"
     echo "eco_select: the ECO loses, the routed database is kept"
 fi
