@@ -137,11 +137,30 @@ pse_slew_count "after the scan flops"
 # ----------------------------------------------------------------------------
 
 # Only a leaf buffer gets a twin: one whose sinks are registers, clock gates
-# and macros, with no buffer or inverter of the tree among them. A twin of a
-# buffer that drives the tree moves a whole subtree's arrivals: trial
-# route-10b's second pass twinned the hub of the trunk, and the port
-# registers then arrived 54.4 ps from the mean at SS (make clock-skew),
-# over sign-off's port skew limit of 50 ps.
+# and macros, each directly or behind a chain of single-load delay buffers
+# (the leaf balance of flow/cts.tcl puts BUFx2 cells ahead of early clock
+# gates). A twin of a buffer that drives the tree moves a whole subtree's
+# arrivals: trial route-10b's second pass twinned the hub of the trunk, and
+# the port registers then arrived 54.4 ps from the mean at SS (make
+# clock-skew), over sign-off's port skew limit of 50 ps. A first try of this
+# rule without the delay buffer chains left 12 twins where route-10 made 59
+# (make final at commit 73bba51, stopped in pass 1).
+proc pse_leaf_sink {iterm} {
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+        return 1
+    }
+    set loads {}
+    set out [[$inst findITerm Y] getNet]
+    if {$out ne "NULL"} {
+        foreach load [$out getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads $load
+            }
+        }
+    }
+    return [expr {[llength $loads] == 1 && [pse_leaf_sink [lindex $loads 0]]}]
+}
 set twins 0
 set twin_nets {}
 foreach net [$block getNets] {
@@ -152,7 +171,7 @@ foreach net [$block getNets] {
     set leaf 1
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        if {[regexp {^(BUF|INV|HB|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+        if {![pse_leaf_sink $iterm]} {
             set leaf 0
         }
         lappend sinks $iterm
