@@ -136,30 +136,41 @@ pse_slew_count "after the scan flops"
 # Clock pins over the limit: a twin for the leaf buffer that drives them
 # ----------------------------------------------------------------------------
 
-# Only a leaf buffer gets a twin: one whose sinks are registers, clock gates
-# and macros, each directly or behind a chain of single-load delay buffers
-# (the leaf balance of flow/cts.tcl puts BUFx2 cells ahead of early clock
-# gates). A twin of a buffer that drives the tree moves a whole subtree's
-# arrivals: trial route-10b's second pass twinned the hub of the trunk, and
-# the port registers then arrived 54.4 ps from the mean at SS (make
-# clock-skew), over sign-off's port skew limit of 50 ps. A first try of this
-# rule without the delay buffer chains left 12 twins where route-10 made 59
-# (make final at commit 73bba51, stopped in pass 1).
-proc pse_leaf_sink {iterm} {
-    set inst [$iterm getInst]
-    if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
-        return 1
-    }
-    set loads {}
-    set out [[$inst findITerm Y] getNet]
-    if {$out ne "NULL"} {
+# Only a buffer near the foot of the tree gets a twin: its level, the count
+# of buffer stages with more than one load below it down to the registers,
+# clock gates, macros and the tree builder's dummy loads, is at most 2. A
+# chain of single-load delay buffers, which the leaf balance of flow/cts.tcl
+# puts ahead of early clock gates, counts as its load. A twin of a buffer
+# higher in the tree moves a whole subtree's arrivals: trial route-10b's
+# second pass twinned the hub of the trunk (level 6), and the port registers
+# then arrived 54.4 ps from the mean at SS (make clock-skew), over sign-off's
+# port skew limit of 50 ps. On route-10's routed database the region taps
+# and tiers stand at level 3 and 4 and the trunk at 7; route-10's 59 twins
+# stood at level 0 to 2 (56 at 0 or 1), and its port skew was 44.5 ps at SS.
+# A first try of a rule that took only buffers whose sinks are not buffers
+# left 12 twins (make final at commit 73bba51, stopped in pass 1), and one
+# that let delay buffer chains through 15 (commit a627efe, stopped
+# likewise).
+proc pse_tree_level {net} {
+    set level 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} continue
+        set out [[$inst findITerm Y] getNet]
+        if {$out eq "NULL"} continue
+        set loads 0
         foreach load [$out getITerms] {
             if {[$load isInputSignal]} {
-                lappend loads $load
+                incr loads
             }
         }
+        # A dummy load drives nothing; a delay buffer drives one load.
+        if {$loads == 0} continue
+        set below [pse_tree_level $out]
+        set level [expr {max($level, $loads == 1 ? $below : $below + 1)}]
     }
-    return [expr {[llength $loads] == 1 && [pse_leaf_sink [lindex $loads 0]]}]
+    return $level
 }
 set twins 0
 set twin_nets {}
@@ -168,15 +179,12 @@ foreach net [$block getNets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
     set sinks {}
-    set leaf 1
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        if {![pse_leaf_sink $iterm]} {
-            set leaf 0
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
         }
-        lappend sinks $iterm
     }
-    if {!$leaf || [llength $sinks] < 2 || [pse_net_slew $net] <= $limit} continue
+    if {[llength $sinks] < 2 || [pse_net_slew $net] <= $limit || [pse_tree_level $net] > 2} continue
     set worst [pse_net_slew $net]
 
     # The farther half by distance from the buffer, which the twin takes
