@@ -39,11 +39,12 @@ fi
 # Sign-off command
 # ----------------------------------------------------------------------------
 
-step signoff signoff run signoff/pse.toml --record
-grep -E "^SIGNOFF " build/logs/signoff.log || verdicts+=("FAIL  signoff printed no verdict")
-if ! grep -qE "^SIGNOFF (PASS|OPEN)" build/logs/signoff.log; then
-    failed=1
-fi
+# The sign-off command runs beside the own checks, which read the final
+# database and write under build/ apart from it (about 35 and 45 minutes in
+# run route-10, one after the other); its verdict is taken after them.
+echo "== signoff: signoff run signoff/pse.toml --record (beside the own checks)"
+signoff run signoff/pse.toml --record > build/logs/signoff.log 2>&1 &
+signoff_pid=$!
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -63,6 +64,18 @@ step clock-route  make clock-route OWN_ODB=$final_odb
 step clock-skew   make clock-skew OWN_ODB=$final_odb
 step cell-classes make cell-classes OWN_ODB=$final_odb
 step handoff      make handoff
+
+if wait "$signoff_pid"; then
+    verdicts=("PASS  signoff" "${verdicts[@]}")
+else
+    verdicts=("FAIL  signoff (build/logs/signoff.log)" "${verdicts[@]}")
+    failed=1
+fi
+tail -n 3 build/logs/signoff.log
+grep -E "^SIGNOFF " build/logs/signoff.log || verdicts+=("FAIL  signoff printed no verdict")
+if ! grep -qE "^SIGNOFF (PASS|OPEN)" build/logs/signoff.log; then
+    failed=1
+fi
 
 # ----------------------------------------------------------------------------
 # Summary
