@@ -207,6 +207,24 @@ $(RESULTS)/5_2_pass1.odb: $(RESULTS)/5_2_select.odb $(RESULTS)/5_2_beco.odb $(ST
 	    $(EXTRACT_RUN) RUN_LOG_NAME_STEM=5_2_pass1_extract
 	test -s $(RESULTS)/5_pass1.spef
 
+# PSE_BUFFER_PASSES = 1 ends the ECO stage after pass 1 (5_2_pass1.odb is
+# copied to 5_2_route.odb). Run route-12 used it after pass 2's router was
+# stopped by the kernel for want of memory (see runs/route-12.rst).
+PSE_BUFFER_PASSES ?= 2
+ifeq ($(PSE_BUFFER_PASSES),1)
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_pass1.odb
+	rm -f $@ $(RESULTS)/5_2_route.txt
+	cp $(RESULTS)/5_2_pass1.txt $(RESULTS)/5_2_route.txt
+	cp $(RESULTS)/5_2_pass1.odb $@
+else ifeq ($(PSE_BUFFER_PASSES),2)
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_pass1.odb $(RESULTS)/5_2_beco2.odb $(STAMPS)/select.sum
+	rm -f $@ $(RESULTS)/5_2_route.txt
+	flow/eco_keep_buffers.sh $(RESULTS) 5_2_pass1 5_2_beco2 5_2_route $(LOGS)/5_2_beco2.log \
+	    $(REPORTS)/5_eco_buffers2_drc.rpt
+else
+$(error PSE_BUFFER_PASSES is 1 or 2, not '$(PSE_BUFFER_PASSES)')
+endif
+
 # Pass 2 repairs hold with a margin of PSE_ECO_BUFFER2_HOLD_MARGIN and
 # transitions with one of PSE_ECO_DESIGN2_MARGIN (flow/eco_buffers.mk).
 $(RESULTS)/5_2_buffered2.odb: $(RESULTS)/5_2_pass1.odb $(STAMPS)/buffers.sum
@@ -225,11 +243,6 @@ $(RESULTS)/5_2_beco2.odb: $(RESULTS)/5_2_buffered2.odb $(STAMPS)/eco.sum
 	PSE_ECO_IN=5_2_buffered2.odb PSE_ECO_SPEF=5_buffered2.spef PSE_ECO_OUT=5_2_beco2.odb PSE_ECO_REPORTS=beco2 \
 	    $(ECO_RUN) RUN_LOG_NAME_STEM=5_2_beco2
 	test -s $@
-
-$(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_pass1.odb $(RESULTS)/5_2_beco2.odb $(STAMPS)/select.sum
-	rm -f $@ $(RESULTS)/5_2_route.txt
-	flow/eco_keep_buffers.sh $(RESULTS) 5_2_pass1 5_2_beco2 5_2_route $(LOGS)/5_2_beco2.log \
-	    $(REPORTS)/5_eco_buffers2_drc.rpt
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
