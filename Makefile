@@ -65,7 +65,8 @@ ROUTE_INPUTS     := flow/route.tcl
 DRT_INPUTS       := flow/drt.mk flow/route_pre.tcl
 EXTRACT_INPUTS   := flow/eco_extract.tcl
 ECO_INPUTS       := flow/eco.mk flow/setup.tcl flow/wire_digest.tcl flow/eco.tcl
-BUFFERS_INPUTS   := flow/eco_buffers.mk flow/setup.tcl flow/eco_buffers.tcl flow/eco_buffers_extract.tcl
+BUFFERS_INPUTS   := flow/eco_buffers.mk flow/setup.tcl flow/eco_buffers.tcl flow/eco_route.tcl \
+                    flow/eco_buffers_extract.tcl
 SELECT_INPUTS    := flow/eco_select.sh flow/eco_keep_buffers.sh
 FINAL_INPUTS     := flow/final.tcl
 
@@ -168,6 +169,22 @@ eco: $(RESULTS)/5_2_route.odb
 ECO_RUN     = $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl)
 BUFFERS_RUN = MALLOC_ARENA_MAX=8 $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_buffers.tcl)
 EXTRACT_RUN = $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_buffers_extract.tcl)
+ROUTE_RUN   = MALLOC_ARENA_MAX=8 $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl)
+
+# Later router attempts of a buffer pass, each in a new process, after an
+# attempt stopped on a pin without access (flow/eco_route.tcl): $(1) the
+# pass's database stem, $(2) its log stem, $(3) its router report.
+define buffers_retry
+	for attempt in 2 3 4; do \
+	    test -f $(RESULTS)/$(1)_retry.odb || break; \
+	    mv $(RESULTS)/$(1)_retry.odb $(RESULTS)/$(1)_attempt.odb; \
+	    PSE_BUF_RETRY=$(1)_attempt.odb PSE_BUF_ATTEMPT=$$attempt PSE_BUF_OUT=$(1).odb \
+	        PSE_BUF_LOG=$(2)_attempt$$attempt PSE_BUF_DRC=$(3) \
+	        $(ROUTE_RUN) RUN_LOG_NAME_STEM=$(2)_attempt$$attempt || test -f $(RESULTS)/$(1)_retry.odb; \
+	done
+	rm -f $(RESULTS)/$(1)_attempt.odb
+	test -s $(RESULTS)/$(1).odb
+endef
 
 $(RESULTS)/5_eco.spef: $(RESULTS)/5_2_drt.odb $(STAMPS)/extract.sum
 	rm -f $@
@@ -185,10 +202,11 @@ $(RESULTS)/5_2_select.odb: $(RESULTS)/5_2_eco.odb $(STAMPS)/select.sum
 	flow/eco_select.sh $(RESULTS) $(LOGS)/5_2_eco.log $(REPORTS)/5_route_drc.rpt
 
 $(RESULTS)/5_2_buffered.odb: $(RESULTS)/5_2_drt.odb $(RESULTS)/5_eco.spef $(STAMPS)/buffers.sum
-	rm -f $@ $(RESULTS)/5_buffered.spef $(REPORTS)/5_eco_buffers_drc.rpt
+	rm -f $@ $(RESULTS)/5_2_buffered_retry.odb $(RESULTS)/5_buffered.spef $(REPORTS)/5_eco_buffers_drc.rpt
 	PSE_BUF_PASS=1 PSE_BUF_IN=5_2_drt.odb PSE_BUF_SPEF=5_eco.spef PSE_BUF_OUT=5_2_buffered.odb \
 	    PSE_BUF_LOG=5_2_eco_buffers PSE_BUF_DRC=5_eco_buffers_drc.rpt PSE_BUF_REROUTE=all \
-	    $(BUFFERS_RUN) RUN_LOG_NAME_STEM=5_2_eco_buffers
+	    $(BUFFERS_RUN) RUN_LOG_NAME_STEM=5_2_eco_buffers || test -f $(RESULTS)/5_2_buffered_retry.odb
+	$(call buffers_retry,5_2_buffered,5_2_eco_buffers,5_eco_buffers_drc.rpt)
 	PSE_EXTRACT_IN=5_2_buffered.odb PSE_EXTRACT_OUT=5_buffered.spef \
 	    $(EXTRACT_RUN) RUN_LOG_NAME_STEM=5_2_eco_buffers_extract
 	test -s $(RESULTS)/5_buffered.spef
@@ -228,12 +246,13 @@ endif
 # Pass 2 repairs hold with a margin of PSE_ECO_BUFFER2_HOLD_MARGIN and
 # transitions with one of PSE_ECO_DESIGN2_MARGIN (flow/eco_buffers.mk).
 $(RESULTS)/5_2_buffered2.odb: $(RESULTS)/5_2_pass1.odb $(STAMPS)/buffers.sum
-	rm -f $@ $(RESULTS)/5_buffered2.spef $(REPORTS)/5_eco_buffers2_drc.rpt
+	rm -f $@ $(RESULTS)/5_2_buffered2_retry.odb $(RESULTS)/5_buffered2.spef $(REPORTS)/5_eco_buffers2_drc.rpt
 	PSE_BUF_PASS=2 PSE_BUF_IN=5_2_pass1.odb PSE_BUF_SPEF=5_pass1.spef PSE_BUF_OUT=5_2_buffered2.odb \
 	    PSE_BUF_LOG=5_2_eco_buffers2 PSE_BUF_DRC=5_eco_buffers2_drc.rpt PSE_BUF_REROUTE=changed \
 	    PSE_ECO_BUFFER_HOLD_MARGIN=$(PSE_ECO_BUFFER2_HOLD_MARGIN) \
 	    PSE_ECO_DESIGN_MARGIN=$(PSE_ECO_DESIGN2_MARGIN) \
-	    $(BUFFERS_RUN) RUN_LOG_NAME_STEM=5_2_eco_buffers2
+	    $(BUFFERS_RUN) RUN_LOG_NAME_STEM=5_2_eco_buffers2 || test -f $(RESULTS)/5_2_buffered2_retry.odb
+	$(call buffers_retry,5_2_buffered2,5_2_eco_buffers2,5_eco_buffers2_drc.rpt)
 	PSE_EXTRACT_IN=5_2_buffered2.odb PSE_EXTRACT_OUT=5_buffered2.spef \
 	    $(EXTRACT_RUN) RUN_LOG_NAME_STEM=5_2_eco_buffers2_extract
 	test -s $(RESULTS)/5_buffered2.spef

@@ -28,7 +28,7 @@
 # changed nets is made anew (global_route -start_incremental and
 # -end_incremental) before the detailed route (see the route section below).
 # A net whose pin the router still finds without access loses its wires and
-# the router runs again.
+# the router runs again in a process of its own (flow/eco_route.tcl).
 #
 # The repairs time the nets that they change with the placement's estimate
 # (see the parasitics section below).
@@ -44,7 +44,6 @@ load_design $::env(PSE_BUF_IN) 5_1_grt.sdc
 
 set block   [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
-set log     [file join $::env(LOG_DIR) $::env(PSE_BUF_LOG).log]
 set t0      [clock seconds]
 puts "eco_buffers: pass $pass on $::env(PSE_BUF_IN) with $::env(PSE_BUF_SPEF), wires removed: $reroute"
 
@@ -460,52 +459,8 @@ global_route -end_incremental
 puts "eco_buffers: edits and global route took [expr {[clock seconds] - $t0}] s"
 
 # ----------------------------------------------------------------------------
-# Detailed route
+# Detailed route (flow/eco_route.tcl)
 # ----------------------------------------------------------------------------
 
-proc pse_no_access_nets {log} {
-    set block [ord::get_db_block]
-    set file [open $log]
-    set text [read $file]
-    close $file
-    set nets {}
-    foreach {all pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-        set i [string last / $pin]
-        # The database keeps the escapes of a name that the netlist escaped.
-        set name [string range $pin 0 [expr {$i - 1}]]
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ ""} $name]]
-        }
-        if {$inst eq "NULL"} {
-            error "eco_buffers: no instance $name for the router's pin $pin"
-        }
-        set net [[$inst findITerm [string range $pin [expr {$i + 1}] end]] getNet]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            lappend nets $net
-        }
-    }
-    return $nets
-}
-
-set t1 [clock seconds]
-set drc [file join $reports $::env(PSE_BUF_DRC)]
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $drc -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-            -verbose 1} message]} {
-        break
-    }
-    set nets [pse_no_access_nets $log]
-    if {$attempt >= 4 || ![llength $nets]} {
-        error "eco_buffers: detailed route attempt $attempt failed: $message"
-    }
-    foreach net $nets {
-        puts "eco_buffers: router attempt $attempt, wires of [$net getName] removed (pin without access)"
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "eco_buffers: detailed route took [expr {[clock seconds] - $t1}] s in $attempt attempts"
-global_connect
-check_placement -verbose
-
-orfs_write_db [file join $::env(RESULTS_DIR) $::env(PSE_BUF_OUT)]
+set ::pse_route_attempt 1
+source [file join [file dirname [info script]] eco_route.tcl]
