@@ -2,10 +2,12 @@
 # eco.tcl : threshold swaps on the routed database, with extracted wires
 # ============================================================================
 
-# The swaps run twice in the ECO stage, each time in a process of its own:
-# on the routed database (5_2_drt.odb with 5_eco.spef, written as
-# 5_2_eco.odb) and on the buffer step's database (5_2_buffered.odb with
-# 5_buffered.spef, written as 5_2_beco.odb). PSE_ECO_IN, PSE_ECO_SPEF and
+# The swaps run three times in the ECO stage, each time in a process of its
+# own: on the routed database (5_2_drt.odb with 5_eco.spef, written as
+# 5_2_eco.odb) and on the database of each pass of the buffer step
+# (5_2_buffered.odb with 5_buffered.spef, written as 5_2_beco.odb, and
+# 5_2_buffered2.odb with 5_buffered2.spef, written as 5_2_beco2.odb; see
+# flow/eco_buffers.tcl). PSE_ECO_IN, PSE_ECO_SPEF and
 # PSE_ECO_OUT name the databases and the extraction, PSE_ECO_REPORTS the
 # stem of the reports. The swaps change only the threshold flavour of
 # cells: the R, L and SL flavours of an ASAP7 cell share their outline, pins
