@@ -270,6 +270,16 @@ the flow's own timing at the stage reached.
      - 0 router markers
      - 20,583 (sign-off)
      - `route-10 <route-10.rst>`_
+   * - route-12
+     - 4c4bd99 (flow 46afe27 and 69a9998; route-10's build)
+     - GDS; whole sign-off run
+     - +0.3 (sign-off)
+     - 0
+     - +11.4 (FF), -0.4 (FF_aged)
+     - not rerun
+     - 0 router markers
+     - 20,326 (sign-off)
+     - `route-12 <route-12.rst>`_
 
 On the frozen RTL (commit 9d2c28e) the bench gives local and peer rates of
 2.000 cycles per line and an acknowledgment latency of 10 cycles (``make sim``);

@@ -8,39 +8,41 @@ write-back pipeline. It is one flat level, `pse`, with 13 SRAM macros, built on
 ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C with a ten-year aging derate.
 
 The design is **not signed off**. Release 1.0 is commit 2157747 (run
-route-6). The latest whole run, route-10, took route-8's build (route-6's
+route-6). The latest whole run, route-12, took route-10's build (route-6's
 placement, and the tree and routes of commit 8a71692, whose clock trunk is
-built by hand to four tier buffers) through the ECO stage and final stage of
-commit 4c8caf2 and ran `make signoff` there. The ECO stage now runs the
-buffer step (clock buffer twins, transition repair and delay buffers, the
-block routed again from its guides) on the routed database and the
-threshold swaps after it. The sign-off run gives SIGNOFF OPEN with 25 checks
-passed and slack and electrical open, each in `signoff/pending` with its
-cause; routing, drc, lvs and clocks pass. The misses:
+built by hand to four tier buffers) through the ECO stage of commits 46afe27
+and 69a9998 and the final stage, and ran `make signoff` there. The ECO
+stage runs the threshold swaps on the routed database, then the buffer step
+(scan flops one drive stronger, clock buffer twins up to level 2 of the
+tree, transition repair and delay buffers, the block routed again from its
+guides) and the swaps after it. A second pass of the buffer step, which
+reroutes only its changed nets, is in the flow; in route-12 its router was
+killed by the kernel for want of memory in a second attempt in the same
+process, and the run took pass 1's database to the final stage
+(`PSE_BUFFER_PASSES=1`). Later router attempts now run in a new process
+(commit 55623c7), which has not routed yet. The sign-off run gives SIGNOFF
+OPEN with 25 checks passed and slack and electrical open, each in
+`signoff/pending` with its cause; routing, drc, lvs and clocks pass. The
+misses:
 
-- Setup is met at every corner (+4.6 ps at SS). Hold is met at SS, TT and
-  FF (+2.3 ps) and misses by 1.1 ps at FF_aged on 2 endpoints, both from
-  clock skew: a `u_bank1` register whose clock gate hangs on bank 0's tier,
-  and a scan input in `u_regs` under the `apb_pclk` twin. Route-8 missed by
-  11.0 ps on 15 endpoints.
-- 45 pins exceed the 75 ps transition at SS (route-8: 1,165), the worst
-  107.9 ps at the `apb_pclk` clock gates of `u_regs` behind one twin, and 6
-  at TT, FF and FF_aged, all on those gates.
-- Trial route-10b, a scratch chain outside the flow, ran the buffer step a
-  second time on route-10's database, removing only the changed nets'
-  wires (1,245 nets; no router marker). Its partial sign-off run (slack and
-  electrical only) met setup and hold at every corner (hold +5.1 ps at
-  FF_aged) and left 25 pins over the limit at SS, on `u_intake.beat_data`
-  scan nets, and none at the other corners. The pass is not in the flow.
-- The own clock-route check fails: 277 of 1,313 clock trunk nets leave M6
-  and M7 away from their pins (route-8: 252 of 1,254). In route-8's global
-  route 46 trunk nets have guides partly below M6; the detailed router joins
-  the pins of most of the others on M3 to M5 within a few microns of their
+- Setup is met at every corner (+0.3 ps at SS, on a peer input). Hold is
+  met at SS, TT and FF (+11.4 ps) and misses by 0.4 ps at FF_aged on one
+  endpoint, a `u_bank1` register whose clock gate hangs on bank 0's tier.
+  Route-10 missed by 1.1 ps on 2 endpoints, route-8 by 11.0 ps on 15.
+- 56 pins exceed the 75 ps transition at SS (route-10: 45), the worst
+  105.1 ps; 4 at TT and 3 at FF and FF_aged (route-10: 6). Most are QN and
+  SI pins of SDFHx1 scan flops whose nets rose over the limit when pass 1
+  routed the block again; pass 2 sized 59 such flops, and its database was
+  lost with its router.
+- The own clock-route check fails: 278 of 1,313 clock trunk nets leave M6
+  and M7 away from their pins (route-10: 277). In route-8's global route 46
+  trunk nets have guides partly below M6; the detailed router joins the
+  pins of most of the others on M3 to M5 within a few microns of their
   pins, where a global route's layers do not bind it (record
   `runs/route-10.rst`). `make signoff` ended MAKE SIGNOFF FAIL on this check
   alone; every other own check passed.
 
-![Layout of run route-10, cells by unit and macros](runs/route10/layout.png)
+![Layout of run route-12, cells by unit and macros](runs/route12/layout.png)
 
 ## Targets and results
 
@@ -66,36 +68,39 @@ buffered database and the final stage, and sign-off judged slack and
 electrical only (a partial run). Route-10 took route-8's build through the
 ECO stage of commit 4c8caf2, which runs the buffer step on the routed
 database and the swaps after it, and through the final stage, and was signed
-off there by `make signoff`. Route-7 (stopped at global route) and the trial route-8b
+off there by `make signoff`. Route-12 took route-10's build through pass 1
+of the ECO stage's buffer step of commit 46afe27 (pass 2's router was killed
+for want of memory) and the final stage of commit 69a9998 with
+`PSE_BUFFER_PASSES=1`, and was signed off there by `make signoff`. Route-7 (stopped at global route) and the trial route-8b
 (stopped at global route) have their run records too.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock at SS aged | 1.0 GHz, setup slack >= 0 | met at every corner: +4.6 ps at SS, the worst path a cache input (routed, sign-off; route-8: +8.5 ps; route-9's scratch chain: -2.3 ps at SS on 12 cache inputs) | route-10 |
+| Main clock at SS aged | 1.0 GHz, setup slack >= 0 | met at every corner: +0.3 ps at SS, the worst path the input `peer_in_header[15]` (routed, sign-off; route-10: +4.6 ps; route-9's scratch chain: -2.3 ps at SS on 12 cache inputs) | route-12 |
 | Placed slack within 5% of the period | WNS >= -50 ps | +31.1 ps, TNS 0, placed with a 40 ps setup margin (+39.6 ps in place-11) | place-12 (RTL 4c4bd99) |
-| Hold, every corner | >= 0 | +29.0 ps at SS, +21.6 ps at TT, +2.3 ps at FF, -1.1 ps at FF_aged on 2 endpoints (a `u_bank1` register under a clock gate fed from bank 0's tier, and a scan input of `u_regs` under the `apb_pclk` twin), in func and shift (routed, sign-off; route-8: -11.0 ps at FF_aged on 15 endpoints) | route-10 |
+| Hold, every corner | >= 0 | +20.6 ps at SS, +23.5 ps at TT, +11.4 ps at FF, -0.4 ps at FF_aged on 1 endpoint (a `u_bank1` register under a clock gate fed from bank 0's tier), in func and shift (routed, sign-off; route-10: -1.1 ps on 2 endpoints; route-8: -11.0 ps on 15) | route-12 |
 | Local delta rate | <= 2.0 cycles per line | 2.000 | bench, workload (`make sim` on commit 428859b) |
 | Peer update rate | <= 2.0 cycles per line | 2.000 | bench, workload |
 | Acknowledgment latency | <= 10 cycles | 10 | bench, latency |
 | Peer rate at depth 3 | 2.67 cycles per line (derived) | 2.667 | `make depth-rate` |
-| Placed cells | about 50,000 (an estimate; about 111,300 placed and 132,100 routed as derived in the specification, section Size) | 114,607 placed (place-12); 137,501 routed with the ECO buffer step: 22,651 scan flops, 57,969 logic, 37,319 repair buffers, 14,417 hold buffers, 615 input delay cells, 1,814 tree cells (route-8 without it: 130,248) | place-12, route-10, `make cell-classes` |
+| Placed cells | about 50,000 (an estimate; about 111,300 placed and 132,100 routed as derived in the specification, section Size) | 114,607 placed (place-12); 133,569 routed with pass 1 of the ECO buffer step: 22,651 scan flops, 57,969 logic, 33,444 repair buffers, 14,360 hold buffers, 615 input delay cells, 1,814 tree cells (route-10: 137,501; route-8 without the step: 130,248) | place-12, route-12, `make cell-classes` |
 | Utilization at the floorplan | 52 % | 52.0 % | place-4 |
 | Outline | 2:1 rectangle | core 174.04 x 348.03 um, die 178.11 x 352.21 um | place-4 |
 | Scan | 32 chains within one flop, lockup latch at the clock change | 32 chains of 707 or 708 flops, one lockup latch, ordered by clock leaf driver, shift passes | route-8, `make scan-shift` |
 | Bench coverage | 90 % lines and branches | passed | `make ci` on commit 29119af |
 | Mutants | 26 of 30, 14 of 20 in control | passed: 28 of 30 and 20 of 20; survivors 7 and 21 of the full draw, proved to change no output while test_mode is low (`make mutant-proofs`); 111 caught by the idle macro check | route-6 (commit 2157747) |
 | Crossings | every crossing listed | 7 of 7 items passed | route-8 (sign-off) |
-| SLVT share | <= 32 % of cells | passed: 3.24 % of 137,501 routed cells (route-8: 3.52 % of 130,248) | route-10, `make slvt-share` |
+| SLVT share | <= 32 % of cells | passed: 3.28 % of 133,569 routed cells (route-10: 3.24 % of 137,501) | route-12, `make slvt-share` |
 | No control output unknown after reset | none | none | `make four-state` |
-| Static IR drop | <= 3 % per rail | VDD 1.78 %, VSS 1.89 %, ideal supplies at the M9 pins (route-8: 2.05 % and 2.08 %) | route-10 (sign-off ir) |
-| Maximum transition | 75 ps data, 45 ps clock | 45 pins over 75 ps at SS, worst 107.9 ps at `apb_pclk` clock gate CLK pins of `u_regs` (7 pins), 21 on `u_intake.beat_data` scan nets, 17 others on long nets; 6 at TT, FF and FF_aged, all on those gates; register clock pins within 45 ps at TT (31.8 ps) (route-8 before the ECO buffer step: 1,165 pins at SS, worst 126.3 ps) | route-10 (sign-off) |
-| Clock routing on M6 and M7 | every net ahead of the last buffer | 277 of 1,313 trunk nets leave M6 and M7 away from their pins (route-8: 252 of 1,254), 111 of them short hops from leaf delay buffers to clock gates | route-10, `make clock-route` |
-| Clock skew (project limit 100 ps) | none stated | clk 92.7 ps at SS (mean 570.9 ps), with extracted wires and sign-off's mean of early and late arrival; port registers 44.5 ps before the register mean (route-8: 85.6 ps) | route-10, `make clock-skew` |
-| Clock port skew | 50 ps | 44.5 ps at SS, 31.5 ps at TT, 24.4 ps at FF, 25.1 ps at FF_aged (route-8: 31.2 ps at SS) | route-10 (sign-off clocks) |
+| Static IR drop | <= 3 % per rail | VDD 1.84 %, VSS 1.81 %, ideal supplies at the M9 pins (route-10: 1.78 % and 1.89 %) | route-12 (sign-off ir) |
+| Maximum transition | 75 ps data, 45 ps clock | 56 pins over 75 ps at SS, worst 105.1 ps: 22 on `u_intake.beat_data` scan nets, 5 `apb_pclk` clock gate CLK pins of `u_regs`, 29 on other SDFHx1 QN nets and long nets; 4 at TT, 3 at FF and FF_aged; register clock pins within 45 ps at TT (32.4 ps) (route-10: 45 at SS and 6 at each other corner; route-8 before the ECO buffer step: 1,165 at SS) | route-12 (sign-off) |
+| Clock routing on M6 and M7 | every net ahead of the last buffer | 278 of 1,313 trunk nets leave M6 and M7 away from their pins (route-10: 277; route-8: 252 of 1,254); in route-10, 111 of them were short hops from leaf delay buffers to clock gates | route-12, `make clock-route` |
+| Clock skew (project limit 100 ps) | none stated | clk 89.7 ps at SS (mean 574.5 ps), with extracted wires and sign-off's mean of early and late arrival; port registers 43.5 ps before the register mean (route-10: 92.7 ps) | route-12, `make clock-skew` |
+| Clock port skew | 50 ps | 43.5 ps at SS, 30.3 ps at TT, 23.2 ps at FF, 23.9 ps at FF_aged (route-10: 44.5 ps at SS) | route-12 (sign-off clocks) |
 | Global route overflow | none | none | route-8 |
-| DRC, LVS, antennas | clean | router 0 violations, routing rules, LVS and drc pass with no sampled marker beyond the stock classes; the kit has no antenna rules | route-10 (sign-off) |
+| DRC, LVS, antennas | clean | router 0 violations, routing rules, LVS and drc pass with no sampled marker beyond the stock classes; the kit has no antenna rules | route-12 (sign-off) |
 | RTL against the routed netlist | every register | passes | route-6 (sign-off rtl) |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack and electrical open; figures recorded (route-8: the same) | route-10 (`make signoff`, commit 4c8caf2) |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack and electrical open; figures recorded (route-10: the same) | route-12 (`make signoff`, commit 69a9998) |
 
 `PEER_QUEUE_DEPTH` is 4, the smallest depth that keeps the peer rate. The
 placed count at depth 4 is about twice the plan's estimate, so the planned size
@@ -145,7 +150,7 @@ command, which the project needs), Yosys, OpenROAD with ORFS in
 | `make slvt-share` | the SLVT share of the placed cells (`SLVT_ODB` for another database) |
 | `make scan-shift`, `make clock-route`, `make clock-skew`, `make cell-classes` | own checks on the final database (`OWN_ODB`); the cell count by class and unit |
 | `make model` | the two Murphi models (Debian package rumur; about six minutes; outside CI) |
-| `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow, one saved database a stage; `make route` routes (`5_2_drt.odb`), then runs the ECO stage (also `make eco`), each step in a process of its own with a database of its own: the flow's extraction, threshold swaps on the routed database, the buffer step (clock buffer twins, transition repair and delay buffers, the block routed again from its guides) with its extraction, threshold swaps on the buffered database, and the selection of the database that gains (`5_2_route.odb`); `FLOW_WORK` moves its folder, `FLOW_CORES` sets its threads (8) |
+| `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow, one saved database a stage; `make route` routes (`5_2_drt.odb`), then runs the ECO stage (also `make eco`), each step in a process of its own with a database of its own: the flow's extraction, threshold swaps on the routed database and their selection, pass 1 of the buffer step (scan flops one drive stronger, clock buffer twins, transition repair and delay buffers, the block routed again from its guides) with its extraction, threshold swaps on its database and its selection, then pass 2 (the same repairs, only the changed nets routed again), its swaps and its selection (`5_2_route.odb`); `PSE_BUFFER_PASSES=1` ends the stage after pass 1; `FLOW_WORK` moves its folder, `FLOW_CORES` sets its threads (8) |
 | `make handoff` | the views for chip integration from the final database into `build/handoff/`, and their checks (see `doc/integration.rst`) |
 | `make flow-reports` | the pictures and report excerpts of a placement |
 
@@ -157,18 +162,18 @@ is redone when the content of its inputs changes, not their dates.
 The sign-off command judges most of the design. The project's own scripts cover
 the rest, and each has been seen to fail on a bad input in `tests/cases/`.
 
-| Check | Command | Result on run route-10 (6_final.odb, `make signoff` at commit 4c8caf2) unless named |
+| Check | Command | Result on run route-12 (6_final.odb, `make signoff` at commit 69a9998) unless named |
 |---|---|---|
 | Scan shift through all 32 chains, both clocks, Icarus on the final netlist | `make scan-shift` | passed, 32 chains of 707 or 708 flops; a swapped and an open chain fail |
 | No control output unknown after reset (Icarus, RTL) | `make four-state` | passed |
-| Clock nets ahead of the last buffer on M6 and M7 only | `make clock-route` | fails: 277 of 1,313 trunk nets have wire outside M6 and M7 (route-8: 252 of 1,254); every trunk net with its wire per layer is written to `build/own/clock_route.csv` |
-| Clock skew, insertion delay and port registers at SS, TT, FF and FF_aged (limit 100 ps), from extracted wires, by tier | `make clock-skew` | passed: clk 92.7 ps at SS (mean 570.9 ps, port registers 44.5 ps before the register mean); apb_pclk 56.0 ps at SS. On route-3 it gives sign-off's figures and fails (184.1 ps) |
-| Cells by class and unit, each cell in exactly one class | `make cell-classes` | 137,501 standard cells: 22,651 scan flops, 57,969 logic, 37,319 repair buffers, 851 port buffers, 14,417 hold buffers, 615 input delay cells, 1,851 clock gates and clones, 1,814 tree cells |
-| SLVT share at most 32 % | `make slvt-share` | passed: 3.24 % of 137,501 routed cells |
+| Clock nets ahead of the last buffer on M6 and M7 only | `make clock-route` | fails: 278 of 1,313 trunk nets have wire outside M6 and M7 (route-10: 277; route-8: 252 of 1,254); every trunk net with its wire per layer is written to `build/own/clock_route.csv` |
+| Clock skew, insertion delay and port registers at SS, TT, FF and FF_aged (limit 100 ps), from extracted wires, by tier | `make clock-skew` | passed: clk 89.7 ps at SS (mean 574.5 ps, port registers 43.5 ps before the register mean); apb_pclk 57.1 ps at SS. On route-3 it gives sign-off's figures and fails (184.1 ps) |
+| Cells by class and unit, each cell in exactly one class | `make cell-classes` | 133,569 standard cells: 22,651 scan flops, 57,969 logic, 33,444 repair buffers, 851 port buffers, 14,360 hold buffers, 615 input delay cells, 1,851 clock gates and clones, 1,814 tree cells |
+| SLVT share at most 32 % | `make slvt-share` | passed: 3.28 % of 133,569 routed cells |
 | Utilization, aspect, keep-outs, pin sides and order, macro orientation, chains, layers | `make check-floorplan` | passed (`make signoff`) |
 | Grade derates and clock limit in the SDC at SS and FF_aged | `make check-grade` | passed (`make signoff`) |
 | CMD_STATUS.busy and command_done of RBLD_REQ (interface, Commands) | `make command-status` | passes since the fix of this miss; it failed on the RTL of commit 9d2c28e |
-| The ECO stage's selections keep a database only where it gains | `make check-eco-select`, `make check-eco-keep-buffers` (in `make ci`) | pass on their cases: a truncated log, a log without the transition counts and a missing router report fail; a setup loss, more pins over the limit or a router marker keep the database before; the figures of the database kept are written for the second selection |
+| The ECO stage's selections keep a database only where it gains | `make check-eco-select`, `make check-eco-keep-buffers` (in `make ci`) | pass on their cases: a truncated log, a log without the transition counts, a missing router report and missing databases or figures fail; a setup loss, more pins over the limit or a router marker keep the database before; the database kept and its figures are written for the next selection (two mutants of the pass selection, wrong figures and the wrong database, each fail it) |
 | Peer rate at depth 3 | `make depth-rate` | 2.667 cycles per line, as derived |
 | Surviving mutants 7 and 21 change no output in mode func (test_mode low) | `make mutant-proofs` | proved: 7 on the bank, 21 on the map, the intake and the peer transmit unit, each under the input rule that the unit before it is proved to meet (`make mutant-proofs` on this change). Each of the four bad cases fails with a counterexample, the map's at step 2,048, after the memory sweep. Both mutants do show with test_mode high, so neither is equivalent without that condition |
 
@@ -189,60 +194,64 @@ the rest, and each has been seen to fail on a bad input in `tests/cases/`.
 ## Open items
 
 Each miss stands in `signoff/pending` with its figure. The records of runs
-route-1 to route-10 give the causes. The main ones are:
+route-1 to route-12 give the causes. The main ones are:
 
-- Hold. Route-10 misses hold by 1.1 ps at FF_aged on 2 endpoints, both clock
-  skew at that corner: `u_bank1.en_word[380]`, whose clock gate is fed from
-  bank 0's tier (382.3 ps) while its launch register hangs under bank 1's
-  (302.4 ps), and the scan input of `u_regs.u_config_xfer.request_data[6]`
-  under the `apb_pclk` twin (145.0 against 105.6 ps). The buffer step's hold
-  repair met its margin on the placement's estimate (+13.5 ps), and the
-  routed database read -1.1 ps in the flow's timing; a threshold swap cannot
-  add the delay. Route-8, with the swaps alone, missed by 11.0 ps on 15
-  endpoints. Trial route-10b's second buffer pass met hold at every corner
-  (+5.1 ps at FF_aged, partial sign-off run); it is not in the flow, and a
-  `make` run of it has not been made.
-- The cache input window. The cache inputs are timed against a reference
-  register, and a path from a port gets no common path pessimism removal, so
-  the reference's early arrival against the capture register's late one
-  costs a share of the whole insertion delay on each side. Route-6, route-7
-  and route-6e each missed one side with about 840 ps of insertion delay at
-  SS. Route-8 builds the trunk by hand from the floorplan, which took the
-  mean arrival at SS from 758.8 to 570.7 ps. Sign-off also picks the
-  reference register for each corner alone, and at SS its reference arrived
-  8.1 ps after the flow's in route-9's scratch chain, so the swaps now keep
-  15 ps of setup margin; route-10's worst setup path at SS is a cache input
-  at +4.6 ps.
+- Hold. Route-12 misses hold by 0.4 ps at FF_aged on one endpoint, clock
+  skew at that corner: `u_bank1.en_word[380]`, whose clock gate is fed
+  from bank 0's tier through the twin `clktwin_1_49` (382.9 ps) while its
+  launch register `u_bank1.g_slice[2].hold_part[124]` hangs under bank 1's
+  (303.7 ps). Pass 1's hold repair met its 15 ps margin on the placement's
+  estimate (+13.4 ps), and the database routed again read +0.1 ps in the
+  flow's timing. Pass 2 repaired hold to +5.1 ps with only its 398 changed
+  nets to route again, and was lost with its router. Route-10 missed by
+  1.1 ps on 2 endpoints, route-8 by 11.0 ps on 15.
+- The input window. The inputs are timed against a reference register, and
+  a path from a port gets no common path pessimism removal, so the
+  reference's early arrival against the capture register's late one costs a
+  share of the whole insertion delay on each side. Route-6, route-7 and
+  route-6e each missed one side with about 840 ps of insertion delay at SS.
+  Route-8 builds the trunk by hand from the floorplan, which took the mean
+  arrival at SS from 758.8 to 570.7 ps. Sign-off also picks the reference
+  register for each corner alone, and at SS its reference arrived 8.1 ps
+  after the flow's in route-9's scratch chain, so the swaps keep 15 ps of
+  setup margin. Route-12's worst setup path at SS is the input
+  `peer_in_header[15]` at +0.3 ps (+15.4 ps in the flow's timing);
+  route-10's was a cache input at +4.6 ps.
 - The ECO stage. Route-4 to route-6 repaired on the routed database with
   buffers and sizes, and each time the router failed. The stage now swaps
   threshold flavours, which share every shape of a cell and need no router,
-  and runs a buffer step that removes every wire and routes the block again
-  from its guides (4,392 s at ten threads, peak 47.6 GB, no marker in
-  route-10); removing only the changed nets' wires stopped the router with
-  DRT-1231 in route-9. The buffer step runs on the routed database and the
-  swaps after it, each step with its own database, and a selection keeps
-  the buffered database only where it gains. The routed database of the
-  buffer step still reads far less setup than its edits (+10.9 to -48.5 ps
-  in route-10), which the swaps win back (+15.2 ps). In trial route-10b a
-  second pass that removed only the changed nets' wires, with the tree
-  builder's non-default rule off, routed with no marker (5,603 markers
-  after the first pass, 0 after the fifth; 63 minutes, peak 45.5 GB).
-- Transition. Route-10 leaves 45 pins over 75 ps at SS: 7 CLK pins of the
-  `apb_pclk` clock gates of `u_regs` behind one twin that drives six gates
-  at 59.9 fF, 21 pins on `u_intake.beat_data` scan nets (75.6 to 79.1 ps),
-  and 17 others on long nets; the 6 pins at TT, FF and FF_aged are those
-  gates. The buffer step splits a clock net only once. Route-8 had 1,165 at
-  SS. Trial route-10b's second pass left 25 pins at SS, all on the
-  `u_intake.beat_data` scan nets, whose SDFHx1 QN pins and new buffers read
-  within the limit on the placement's estimate.
-- Clock routing. `make clock-route` fails on 277 of 1,313 trunk nets in
-  route-10. In route-8's global route 46 trunk nets have guides partly
-  below M6, though the flow gives clock nets M6 and M7; the other failing
-  nets have guides on M6 and M7, and the detailed router joins their pins
-  on M3 to M5 within a gcell or two of a pin (111 are short hops from leaf
-  delay buffers to their clock gates). The detailed router takes one layer
-  range for the whole block. No fix has run; a trial global route that set
-  the clock layers again gave the same result, since they were already set.
+  and runs the buffer step in two passes. Pass 1 removes every wire and
+  routes the block again from its guides (4,788 s at ten threads, up to
+  46.9 GB, no marker in route-12); its routed database reads less setup
+  than its edits (+10.1 to -31.8 ps in route-12, +10.9 to -48.5 ps in
+  route-10), which the swaps win back (+15.4 ps). Pass 2 removes only the
+  changed nets' wires. Trial route-10b's second pass so routed with no
+  marker (63 minutes, peak 45.5 GB); route-12's pass 2 stopped with
+  DRT-1231 on an untouched flop's D pin 12 minutes into routing, and its
+  second attempt in the same process was killed by the kernel for want of
+  memory. Commit 55623c7 runs each later attempt in a new process from a
+  written database; it has not routed yet.
+- Transition. Route-12 leaves 56 pins over 75 ps at SS: 22 on
+  `u_intake.beat_data` scan nets, 5 CLK pins of the `apb_pclk` clock gates
+  of `u_regs`, and 29 on other SDFHx1 QN nets in both banks and
+  `u_peer_rx` and on long nets; 4 at TT and 3 at FF and FF_aged. Pass 1
+  sized 2,043 scan flops whose QN nets read over the limit on the routed
+  wires before it, and routing the whole block again moved other QN nets
+  over it: the nine flops of the list read in the final database are all
+  still SDFHx1. Pass 2 sized 59 more on
+  pass 1's own wires and left 8 pins in its edits' timing, all inputs of
+  leaf buffers and twins under the `north_east` region tap, whose net now
+  drives six more BUFx24 inputs (a twin copies its buffer). Route-10 had
+  45 at SS, route-8 1,165.
+- Clock routing. `make clock-route` fails on 278 of 1,313 trunk nets in
+  route-12 (277 in route-10). In route-8's global route 46 trunk nets have
+  guides partly below M6, though the flow gives clock nets M6 and M7; the
+  other failing nets have guides on M6 and M7, and the detailed router
+  joins their pins on M3 to M5 within a gcell or two of a pin (in route-10,
+  111 were short hops from leaf delay buffers to their clock gates). The
+  detailed router takes one layer range for the whole block. No fix has
+  run; a trial global route that set the clock layers again gave the same
+  result, since they were already set.
 - DRC. The V1.S.2 markers of route-3 and route-5 are gone with the V1
   keep-outs around the clock gates' CLK pin cuts; the drc check failed only on
   its stale pending row, which is removed.
