@@ -210,6 +210,29 @@ Clock routing
 change to the clock routing ran in route-12; the causes read in route-10's
 record stand (`route-10 <route-10.rst>`_, section Clock routing).
 
+A scratch reading of route-12's ``build/own/clock_route.csv`` (not
+committed) sorts the 278 failing nets:
+
+.. code-block:: text
+
+   no wire on M6 or M7 at all                   127   (113 hops from clkpad_leaf delay buffers to
+                                                       their clock gates; median 1.5 um of wire a net)
+   wire on M6 and M7, some off them             151   (median 2.4 um off M6 and M7 a net, 90 % under 7.3 um)
+   passing nets with no wire on M6 or M7        821   (median 0.4 um of wire: cells that abut)
+
+So the delay buffer hops fail because the buffer stands a little over a
+micron from its gate: the leaf balance of ``flow/cts.tcl`` inserts it at
+the gate's clock pin and legalization moves it, and a net of one or two
+gcells gets no guide on M6 and M7. The global router's own rule was read
+in its source: it gives the clock layers to a clock net that drives no
+register clock pin (``isNonLeafClock``), and a clock gate's CLK pin is not
+a register clock in the kit's Liberty (``is_register_clock`` 0 for
+ICGx8DC and ICGx1, 1 for SDFHx1; an ``openroad`` query), so nets into clock
+gates do get the clock layers; a trunk net with a register among its
+loads does not (53 failing nets carry a load that is no tree cell, a
+register, a macro or a dummy load, and 6 of them have no wire on M6 or
+M7; which of those loads are registers was not read). No fix has run.
+
 What the run decides
 ====================
 
