@@ -201,15 +201,24 @@ $(RESULTS)/5_2_select.odb: $(RESULTS)/5_2_eco.odb $(STAMPS)/select.sum
 	rm -f $@ $(RESULTS)/5_2_select.txt
 	flow/eco_select.sh $(RESULTS) $(LOGS)/5_2_eco.log $(REPORTS)/5_route_drc.rpt
 
+# One pass of the buffer step (flow/eco_buffers.tcl), its later router
+# attempts and its extraction: $(1) pass, $(2) input database, $(3) its
+# extraction, $(4) the pass's database stem, $(5) its log stem, $(6) its
+# router report, $(7) the wires removed (all or changed), $(8) settings of
+# the pass, $(9) the pass's extraction.
+define buffers_pass
+	rm -f $(RESULTS)/$(4).odb $(RESULTS)/$(4)_retry.odb $(RESULTS)/$(9) $(REPORTS)/$(6)
+	PSE_BUF_PASS=$(1) PSE_BUF_IN=$(2) PSE_BUF_SPEF=$(3) PSE_BUF_OUT=$(4).odb \
+	    PSE_BUF_LOG=$(5) PSE_BUF_DRC=$(6) PSE_BUF_REROUTE=$(7) $(8) \
+	    $(BUFFERS_RUN) RUN_LOG_NAME_STEM=$(5) || test -f $(RESULTS)/$(4)_retry.odb
+	$(call buffers_retry,$(4),$(5),$(6))
+	PSE_EXTRACT_IN=$(4).odb PSE_EXTRACT_OUT=$(9) \
+	    $(EXTRACT_RUN) RUN_LOG_NAME_STEM=$(5)_extract
+	test -s $(RESULTS)/$(9)
+endef
+
 $(RESULTS)/5_2_buffered.odb: $(RESULTS)/5_2_drt.odb $(RESULTS)/5_eco.spef $(STAMPS)/buffers.sum
-	rm -f $@ $(RESULTS)/5_2_buffered_retry.odb $(RESULTS)/5_buffered.spef $(REPORTS)/5_eco_buffers_drc.rpt
-	PSE_BUF_PASS=1 PSE_BUF_IN=5_2_drt.odb PSE_BUF_SPEF=5_eco.spef PSE_BUF_OUT=5_2_buffered.odb \
-	    PSE_BUF_LOG=5_2_eco_buffers PSE_BUF_DRC=5_eco_buffers_drc.rpt PSE_BUF_REROUTE=all \
-	    $(BUFFERS_RUN) RUN_LOG_NAME_STEM=5_2_eco_buffers || test -f $(RESULTS)/5_2_buffered_retry.odb
-	$(call buffers_retry,5_2_buffered,5_2_eco_buffers,5_eco_buffers_drc.rpt)
-	PSE_EXTRACT_IN=5_2_buffered.odb PSE_EXTRACT_OUT=5_buffered.spef \
-	    $(EXTRACT_RUN) RUN_LOG_NAME_STEM=5_2_eco_buffers_extract
-	test -s $(RESULTS)/5_buffered.spef
+	$(call buffers_pass,1,5_2_drt.odb,5_eco.spef,5_2_buffered,5_2_eco_buffers,5_eco_buffers_drc.rpt,all,,5_buffered.spef)
 
 $(RESULTS)/5_2_beco.odb: $(RESULTS)/5_2_buffered.odb $(STAMPS)/eco.sum
 	rm -f $@
@@ -245,17 +254,10 @@ endif
 
 # Pass 2 repairs hold with a margin of PSE_ECO_BUFFER2_HOLD_MARGIN and
 # transitions with one of PSE_ECO_DESIGN2_MARGIN (flow/eco_buffers.mk).
+PASS2_SETTINGS = PSE_ECO_BUFFER_HOLD_MARGIN=$(PSE_ECO_BUFFER2_HOLD_MARGIN) \
+                 PSE_ECO_DESIGN_MARGIN=$(PSE_ECO_DESIGN2_MARGIN)
 $(RESULTS)/5_2_buffered2.odb: $(RESULTS)/5_2_pass1.odb $(STAMPS)/buffers.sum
-	rm -f $@ $(RESULTS)/5_2_buffered2_retry.odb $(RESULTS)/5_buffered2.spef $(REPORTS)/5_eco_buffers2_drc.rpt
-	PSE_BUF_PASS=2 PSE_BUF_IN=5_2_pass1.odb PSE_BUF_SPEF=5_pass1.spef PSE_BUF_OUT=5_2_buffered2.odb \
-	    PSE_BUF_LOG=5_2_eco_buffers2 PSE_BUF_DRC=5_eco_buffers2_drc.rpt PSE_BUF_REROUTE=changed \
-	    PSE_ECO_BUFFER_HOLD_MARGIN=$(PSE_ECO_BUFFER2_HOLD_MARGIN) \
-	    PSE_ECO_DESIGN_MARGIN=$(PSE_ECO_DESIGN2_MARGIN) \
-	    $(BUFFERS_RUN) RUN_LOG_NAME_STEM=5_2_eco_buffers2 || test -f $(RESULTS)/5_2_buffered2_retry.odb
-	$(call buffers_retry,5_2_buffered2,5_2_eco_buffers2,5_eco_buffers2_drc.rpt)
-	PSE_EXTRACT_IN=5_2_buffered2.odb PSE_EXTRACT_OUT=5_buffered2.spef \
-	    $(EXTRACT_RUN) RUN_LOG_NAME_STEM=5_2_eco_buffers2_extract
-	test -s $(RESULTS)/5_buffered2.spef
+	$(call buffers_pass,2,5_2_pass1.odb,5_pass1.spef,5_2_buffered2,5_2_eco_buffers2,5_eco_buffers2_drc.rpt,changed,$(PASS2_SETTINGS),5_buffered2.spef)
 
 $(RESULTS)/5_2_beco2.odb: $(RESULTS)/5_2_buffered2.odb $(STAMPS)/eco.sum
 	rm -f $@
