@@ -171,60 +171,78 @@ proc pse_tree_level {net} {
     }
     return $level
 }
-set twins 0
-set twin_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend sinks $iterm
+# One round of twins over every clock net; returns the names of the nets
+# whose parasitics the twins change (the twin's, its buffer's and their
+# input net).
+proc pse_twin_round {pass limit} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend sinks $iterm
+            }
         }
-    }
-    if {[llength $sinks] < 2 || [pse_net_slew $net] <= $limit || [pse_tree_level $net] > 2} continue
-    set worst [pse_net_slew $net]
+        if {[llength $sinks] < 2 || [pse_net_slew $net] <= $limit || [pse_tree_level $net] > 2} continue
+        set worst [pse_net_slew $net]
+        # A twin loads its buffer's input net: none where that input already
+        # reads over the limit (a scratch run of the second round on route-12's
+        # pass 1 database twinned the apb_pclk twins again, and their input
+        # net then read 127.1 ps).
+        set input [[$driver getInst] findITerm A]
+        set input_slew [get_property [sta::find_pin "[[$driver getInst] getName]/A"] slew_max]
+        if {$input_slew > $limit} {
+            puts [format "eco_buffers: no twin of %s, its input reads %.1f ps" [[$driver getInst] getName] $input_slew]
+            continue
+        }
 
-    # The farther half by distance from the buffer, which the twin takes
-    set inst [$driver getInst]
-    lassign [$driver getAvgXY] found dx dy
-    set distances {}
-    foreach iterm $sinks {
-        lassign [$iterm getAvgXY] found x y
-        lappend distances [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm]
-    }
-    set sinks [lmap pair [lsort -integer -decreasing -index 0 $distances] {lindex $pair 1}]
-    set moved [lrange $sinks 0 [expr {[llength $sinks] / 2 - 1}]]
+        # The farther half by distance from the buffer, which the twin takes
+        set inst [$driver getInst]
+        lassign [$driver getAvgXY] found dx dy
+        set distances {}
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] found x y
+            lappend distances [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm]
+        }
+        set sinks [lmap pair [lsort -integer -decreasing -index 0 $distances] {lindex $pair 1}]
+        set moved [lrange $sinks 0 [expr {[llength $sinks] / 2 - 1}]]
 
-    # The twin stands midway between the buffer and its sinks' centre.
-    set sx 0
-    set sy 0
-    foreach iterm $moved {
-        lassign [$iterm getAvgXY] found x y
-        incr sx $x
-        incr sy $y
-    }
-    set cx [expr {($dx + $sx / [llength $moved]) / 2}]
-    set cy [expr {($dy + $sy / [llength $moved]) / 2}]
+        # The twin stands midway between the buffer and its sinks' centre.
+        set sx 0
+        set sy 0
+        foreach iterm $moved {
+            lassign [$iterm getAvgXY] found x y
+            incr sx $x
+            incr sy $y
+        }
+        set cx [expr {($dx + $sx / [llength $moved]) / 2}]
+        set cy [expr {($dy + $sy / [llength $moved]) / 2}]
 
-    set twin [odb::dbInst_create $block [$inst getMaster] clktwin_${pass}_[incr twins]]
-    set twin_net [odb::dbNet_create $block clktwin_${pass}_${twins}_net]
-    lappend twin_nets [$twin_net getName] [[$driver getNet] getName] [[[$inst findITerm A] getNet] getName]
-    $twin_net setSigType CLOCK
-    [$twin findITerm A] connect [[$inst findITerm A] getNet]
-    [$twin findITerm Y] connect $twin_net
-    foreach iterm $moved {
-        $iterm disconnect
-        $iterm connect $twin_net
+        set twin [odb::dbInst_create $block [$inst getMaster] clktwin_${pass}_[incr ::twins]]
+        set twin_net [odb::dbNet_create $block clktwin_${pass}_${::twins}_net]
+        lappend nets [$twin_net getName] [[$driver getNet] getName] [[[$inst findITerm A] getNet] getName]
+        $twin_net setSigType CLOCK
+        [$twin findITerm A] connect [[$inst findITerm A] getNet]
+        [$twin findITerm Y] connect $twin_net
+        foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $twin_net
+        }
+        $twin setLocation [expr {$cx - [[$inst getMaster] getWidth] / 2}] [expr {$cy - [[$inst getMaster] getHeight] / 2}]
+        $twin setPlacementStatus PLACED
+        puts [format "eco_buffers: %s twin of %s, %d of %d sinks, worst %.1f ps" [$twin getName] [$inst getName] \
+            [llength $moved] [llength $sinks] $worst]
     }
-    $twin setLocation [expr {$cx - [[$inst getMaster] getWidth] / 2}] [expr {$cy - [[$inst getMaster] getHeight] / 2}]
-    $twin setPlacementStatus PLACED
-    puts [format "eco_buffers: %s twin of %s, %d of %d sinks, worst %.1f ps" [$twin getName] [$inst getName] \
-        [llength $moved] [llength $sinks] $worst]
+    return $nets
 }
+set ::twins 0
+set twin_nets [pse_twin_round $pass $limit]
 global_connect
-puts "eco_buffers: $twins clock buffer twins"
+puts "eco_buffers: $::twins clock buffer twins"
 
 # ----------------------------------------------------------------------------
 # Parasitics of the edits
@@ -261,6 +279,23 @@ foreach name $twin_nets {
 }
 pse_figures "after the clock twins"
 pse_slew_count "after the clock twins"
+
+# A twin's input pin loads the net that feeds its buffer, which the
+# twins' round reads without wires. In run route-12, pass 2's twins left
+# the inputs of leaf buffers and twins under the north_east region tap at
+# 77.5 to 85.7 ps once estimated, and their driver (level 2) had read
+# 61.6 ps in the round (a scratch run of the round on pass 1's database).
+# A second round after the estimate twins such drivers.
+set first_round $::twins
+set more [lsort -unique [pse_twin_round $pass $limit]]
+global_connect
+puts "eco_buffers: [expr {$::twins - $first_round}] clock buffer twins in the second round"
+foreach name $more {
+    est::estimate_parasitic_net [get_nets $name]
+}
+set twin_nets [lsort -unique [concat $twin_nets $more]]
+pse_figures "after the second round of twins"
+pse_slew_count "after the second round of twins"
 
 # ----------------------------------------------------------------------------
 # Data pins over the limit, setup and hold
