@@ -259,7 +259,16 @@ Open after the run
   read setup +10.3 ps, hold +5.1 ps and 8 pins over the limit.
 - A twin copies its buffer (BUFx24), so the net that feeds a buffer and its
   twins grows with each twin: the 8 pins of pass 2's edits are inputs of
-  leaf buffers and twins under the ``north_east`` region tap.
+  leaf buffers and twins under the ``north_east`` region tap. Commit 58e511a
+  adds a second round of twins after the estimate and gives no twin to a
+  buffer whose input already reads over the limit. Scratch runs of the step
+  up to that round (no router): on pass 1's database with pass 2's
+  settings, 13 twins and 2 more in the second round, the tap's net at
+  40.3 ps, and 5 pins over the limit, all data pins (13 before the second
+  round; without the input guard the round twinned the ``apb_pclk`` twins
+  again, and their input read 127.1 ps); on route-10's routed database with
+  pass 1's settings, the same 59 twins and 14 more, 948 to 924 pins over
+  before the transition repair.
 - ``u_bank1``'s clock gate ``u_gate_en.u_icg`` of slice 2 hangs on bank 0's
   tier, 79 ps after its launch registers at FF_aged; that is the hold miss
   of route-10 and route-12.

@@ -241,8 +241,11 @@ route-1 to route-12 give the causes. The main ones are:
   still SDFHx1. Pass 2 sized 59 more on
   pass 1's own wires and left 8 pins in its edits' timing, all inputs of
   leaf buffers and twins under the `north_east` region tap, whose net now
-  drives six more BUFx24 inputs (a twin copies its buffer). Route-10 had
-  45 at SS, route-8 1,165.
+  drives six more BUFx24 inputs (a twin copies its buffer). Commit 58e511a
+  adds a second round of twins after the estimate, with no twin onto an
+  input already over the limit; run on pass 1's database up to that round
+  (no router), it left 5 data pins over the limit and no clock pin. Route-10
+  had 45 at SS, route-8 1,165.
 - Clock routing. `make clock-route` fails on 278 of 1,313 trunk nets in
   route-12 (277 in route-10). In route-8's global route 46 trunk nets have
   guides partly below M6, though the flow gives clock nets M6 and M7; the
