@@ -263,20 +263,28 @@ puts "eco_buffers: $::twins clock buffer twins"
 # route's estimate serves no better: on this database the resizer stopped
 # with RSZ-0074 on a net whose global route did not reach its pins, in a
 # trial of this step.)
+#
+# The same sequence follows each round of twins. The resizer refuses to start
+# while any net's parasitics are marked stale (EST-0104): after the second
+# round, an estimate of the twins' nets alone left such nets (make final of
+# commit 093af12, pass 1, at the first repair_design).
+proc pse_edit_parasitics {twin_nets} {
+    estimate_parasitics -placement
+    pse_figures "placement estimate"
+    pse_slew_count "placement estimate"
+    # The extraction still holds the twins' sinks on their old nets (STA-1651,
+    # one line each), whose estimate replaces it here.
+    suppress_message STA 1651
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner [file join $::env(RESULTS_DIR) $::env(PSE_BUF_SPEF)]
+    }
+    unsuppress_message STA 1651
+    foreach name $twin_nets {
+        est::estimate_parasitic_net [get_nets $name]
+    }
+}
 set twin_nets [lsort -unique $twin_nets]
-estimate_parasitics -placement
-pse_figures "placement estimate"
-pse_slew_count "placement estimate"
-# The extraction still holds the twins' sinks on their old nets (STA-1651,
-# one line each), whose estimate replaces it here.
-suppress_message STA 1651
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner [file join $::env(RESULTS_DIR) $::env(PSE_BUF_SPEF)]
-}
-unsuppress_message STA 1651
-foreach name $twin_nets {
-    est::estimate_parasitic_net [get_nets $name]
-}
+pse_edit_parasitics $twin_nets
 pse_figures "after the clock twins"
 pse_slew_count "after the clock twins"
 
@@ -290,10 +298,8 @@ set first_round $::twins
 set more [lsort -unique [pse_twin_round $pass $limit]]
 global_connect
 puts "eco_buffers: [expr {$::twins - $first_round}] clock buffer twins in the second round"
-foreach name $more {
-    est::estimate_parasitic_net [get_nets $name]
-}
 set twin_nets [lsort -unique [concat $twin_nets $more]]
+pse_edit_parasitics $twin_nets
 pse_figures "after the second round of twins"
 pse_slew_count "after the second round of twins"
 
