@@ -60,7 +60,7 @@ FLOORPLAN_INPUTS := flow/setup.tcl flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl
                     flow/scan/scan_swap.tcl
 PLACE_INPUTS     := flow/setup.tcl flow/scan/scan_stitch.tcl flow/gates.tcl flow/place.tcl
 CTS_INPUTS       := flow/setup.tcl flow/layout.mk flow/cts_pre.tcl flow/cts.tcl \
-                    flow/scan/scan_order.tcl
+                    flow/clock_pads.tcl flow/scan/scan_order.tcl
 ROUTE_INPUTS     := flow/route.tcl
 DRT_INPUTS       := flow/drt.mk flow/route_pre.tcl
 EXTRACT_INPUTS   := flow/eco_extract.tcl

@@ -386,6 +386,11 @@ for {set pass 0} {$pass < 4} {incr pass} {
     puts [format "cts: a leaf delay buffer gains %.1f ps" $gain]
 }
 detailed_placement
+
+# Each leaf delay buffer goes beside the pin that it drives, so that its hop
+# stays within the pin access of the clock route (flow/clock_pads.tcl).
+source [file join [file dirname [info script]] clock_pads.tcl]
+pse_pull_pads $::env(PSE_CLOCK_PAD_REACH)
 estimate_parasitics -placement
 
 set leaves [pse_leaf_arrivals]
@@ -552,6 +557,8 @@ if {$input_pads} {
     unset_dont_touch [get_cells inpad_*]
 }
 detailed_placement
+# The repairs' legalisations may have moved a leaf delay buffer away again.
+pse_pull_pads $::env(PSE_CLOCK_PAD_REACH)
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -26,6 +26,9 @@ export PSE_CLOCK_TAP_CELL       = BUFx24_ASAP7_75t_R
 export PSE_CLOCK_LEAF_CELL      = BUFx8_ASAP7_75t_R
 export PSE_CLOCK_REGION_PAD_CELL = BUFx4_ASAP7_75t_R
 export PSE_CLOCK_PAD_CELL       = BUFx2_ASAP7_75t_R
+# Largest gap in x or y from a leaf delay buffer's output pin to its load pin
+# (um); run route-12's failing hops had 1.0 um or more, the rest less
+export PSE_CLOCK_PAD_REACH      = 0.5
 # A trunk repeater every 100 um, and no clock net reaching further from its
 # driver: 100 um for nets of one or two sinks (the trunk and the top of the
 # tree), 60 um for the others. In run route-4 a trunk net of 168 um had
