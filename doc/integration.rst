@@ -73,16 +73,23 @@ these means for route-8. Route-8 is not a release; its views were built and
 checked by ``make handoff`` in its ``make signoff`` run, but the tables below
 are those of route-6.
 
-The latest whole run, route-12, took route-8's routed database through the
-ECO stage's buffer step (scan flops one drive stronger, clock buffer twins,
-transition and hold buffers, the block routed again) and the final stage,
-and ran the whole sign-off with the same result line. It meets setup at
-every corner (+0.3 ps at SS) and hold at SS, TT and FF, and misses hold by
-0.4 ps at FF_aged on one endpoint; 56 pins exceed the transition limit at
-SS (run record route-12). The mean arrival of ``clk`` at its port registers
-is 574.5 ps at SS, 413.8 ps at TT, 329.9 ps at FF and 339.8 ps at FF_aged.
-Route-12 is not a release either; its views were built by ``make handoff``
-in its ``make signoff`` run, and the tables below stay those of route-6.
+Run route-12 took route-8's routed database through the ECO stage's buffer
+step (scan flops one drive stronger, clock buffer twins, transition and
+hold buffers, the block routed again) and the final stage, and ran the
+whole sign-off with the same result line; it missed hold by 0.4 ps at
+FF_aged on one endpoint (run record route-12).
+
+The latest whole run, route-13, took route-12's build through both passes
+of the buffer step (the second reroutes only the nets that it changes) and
+the final stage, and ran the whole sign-off: SIGNOFF FAIL, with 24 checks
+passed, port skew failed and transitions open. It meets setup (+15.7 ps at
+SS) and hold (+5.1 ps at FF_aged) at every corner; one port register of
+``clk`` arrives 51.1 ps before the port register mean at SS, over the
+50 ps limit, and 28 pins exceed the transition limit at SS (run record
+route-13). The mean arrival of ``clk`` at its port registers is 570.4 ps
+at SS, 410.9 ps at TT, 327.6 ps at FF and 337.4 ps at FF_aged. Route-13 is
+not a release; its views were built by ``make handoff`` in its ``make
+signoff`` run, and the tables below stay those of route-6.
 
 The views are built by ``make handoff`` (section `Building the views`_).
 

@@ -280,6 +280,26 @@ the flow's own timing at the stage reached.
      - 0 router markers
      - 20,326 (sign-off)
      - `route-12 <route-12.rst>`_
+   * - clock-pads-1
+     - 4c4bd99 (flow 093af12 with commit 844240e; route-12's placement)
+     - global route (trial)
+     - +15.0
+     - 0
+     - -7.7
+     - none
+     - not routed
+     - not recorded
+     - `clock-pads-1 <clock-pads-1.rst>`_
+   * - route-13
+     - 4c4bd99 (flow 7543118; route-12's build)
+     - GDS; whole sign-off run
+     - +15.7 (sign-off)
+     - 0
+     - +10.9 (FF), +5.1 (FF_aged)
+     - not rerun
+     - 0 router markers
+     - 20,346 (sign-off)
+     - `route-13 <route-13.rst>`_
 
 On the frozen RTL (commit 9d2c28e) the bench gives local and peer rates of
 2.000 cycles per line and an acknowledgment latency of 10 cycles (``make sim``);

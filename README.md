@@ -8,41 +8,41 @@ write-back pipeline. It is one flat level, `pse`, with 13 SRAM macros, built on
 ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C with a ten-year aging derate.
 
 The design is **not signed off**. Release 1.0 is commit 2157747 (run
-route-6). The latest whole run, route-12, took route-10's build (route-6's
+route-6). The latest whole run, route-13, took route-12's build (route-6's
 placement, and the tree and routes of commit 8a71692, whose clock trunk is
-built by hand to four tier buffers) through the ECO stage of commits 46afe27
-and 69a9998 and the final stage, and ran `make signoff` there. The ECO
-stage runs the threshold swaps on the routed database, then the buffer step
-(scan flops one drive stronger, clock buffer twins up to level 2 of the
-tree, transition repair and delay buffers, the block routed again from its
-guides) and the swaps after it. A second pass of the buffer step, which
-reroutes only its changed nets, is in the flow; in route-12 its router was
-killed by the kernel for want of memory in a second attempt in the same
-process, and the run took pass 1's database to the final stage
-(`PSE_BUFFER_PASSES=1`). Later router attempts now run in a new process
-(commit 55623c7), which has not routed yet. The sign-off run gives SIGNOFF
-OPEN with 25 checks passed and slack and electrical open, each in
-`signoff/pending` with its cause; routing, drc, lvs and clocks pass. The
+built by hand to four tier buffers) through the ECO stage and the final
+stage of commit 7543118, and ran `make signoff` there. The ECO stage runs
+the threshold swaps on the routed database, then the buffer step twice:
+pass 1 (scan flops one drive stronger, clock buffer twins up to level 2 of
+the tree in two rounds, transition repair and delay buffers, the block
+routed again from its guides) and pass 2 on pass 1's database, which
+reroutes only the nets that it changes, each followed by the swaps. It is
+the first run in which pass 2 routed. The sign-off run gives SIGNOFF FAIL
+with 24 checks passed: clocks fails and electrical is open, each in
+`signoff/pending` with its cause; slack failed only on its pending row,
+since every setup and hold check passes, and that row is removed. The
 misses:
 
-- Setup is met at every corner (+0.3 ps at SS, on a peer input). Hold is
-  met at SS, TT and FF (+11.4 ps) and misses by 0.4 ps at FF_aged on one
-  endpoint, a `u_bank1` register whose clock gate hangs on bank 0's tier.
-  Route-10 missed by 1.1 ps on 2 endpoints, route-8 by 11.0 ps on 15.
-- 56 pins exceed the 75 ps transition at SS (route-10: 45), the worst
-  105.1 ps; 4 at TT and 3 at FF and FF_aged (route-10: 6). Most are QN and
-  SI pins of SDFHx1 scan flops whose nets rose over the limit when pass 1
-  routed the block again; pass 2 sized 59 such flops, and its database was
-  lost with its router.
-- The own clock-route check fails: 278 of 1,313 clock trunk nets leave M6
-  and M7 away from their pins (route-10: 277). In route-8's global route 46
-  trunk nets have guides partly below M6; the detailed router joins the
-  pins of most of the others on M3 to M5 within a few microns of their
-  pins, where a global route's layers do not bind it (record
-  `runs/route-10.rst`). `make signoff` ended MAKE SIGNOFF FAIL on this check
-  alone; every other own check passed.
+- Port skew at SS is 51.1 ps against 50 ps, on one of 886 port registers
+  (`u_peer_tx.join_slot[3][3]`). The rounds of clock buffer twins made the
+  south branches earlier; route-12 had 43.5 ps. `make clock-skew` fails
+  with it: clk's skew is 100.2 ps at SS against the project's 100 ps.
+- 28 pins exceed the 75 ps transition at SS (route-12: 56), the worst
+  106.6 ps, most on the QN nets of SDFHx1 scan flops; none at TT, FF or
+  FF_aged (route-12: 4, 3 and 3).
+- The own clock-route check fails: 286 of 1,334 clock trunk nets leave M6
+  and M7 away from their pins (route-12: 278 of 1,313). In route-12 the 113
+  failing hops from leaf delay buffers to their clock gates each had a pin
+  gap of 1.0 um or more; commit 844240e moves those buffers beside their
+  loads in the tree stage, which has run up to global route only (trial
+  clock-pads-1). The other failing nets leave M6 and M7 within a few
+  microns of their pins, and some trunk nets get no M6 or M7 guide from
+  the global router.
 
-![Layout of run route-12, cells by unit and macros](runs/route12/layout.png)
+Setup is met at every corner (+15.7 ps at SS) and hold at every corner
+(+5.1 ps at FF_aged, +10.9 ps at FF).
+
+![Layout of run route-13, cells by unit and macros](runs/route13/layout.png)
 
 ## Targets and results
 
@@ -71,36 +71,40 @@ database and the swaps after it, and through the final stage, and was signed
 off there by `make signoff`. Route-12 took route-10's build through pass 1
 of the ECO stage's buffer step of commit 46afe27 (pass 2's router was killed
 for want of memory) and the final stage of commit 69a9998 with
-`PSE_BUFFER_PASSES=1`, and was signed off there by `make signoff`. Route-7 (stopped at global route) and the trial route-8b
-(stopped at global route) have their run records too.
+`PSE_BUFFER_PASSES=1`, and was signed off there by `make signoff`.
+Route-13 took route-12's build through the ECO stage (both passes of the
+buffer step) and the final stage of commit 7543118, and was signed off there
+by `make signoff`. Route-7 (stopped at global route), the trial route-8b
+(stopped at global route) and the trial clock-pads-1 (tree and global route
+stages only) have their run records too.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock at SS aged | 1.0 GHz, setup slack >= 0 | met at every corner: +0.3 ps at SS, the worst path the input `peer_in_header[15]` (routed, sign-off; route-10: +4.6 ps; route-9's scratch chain: -2.3 ps at SS on 12 cache inputs) | route-12 |
+| Main clock at SS aged | 1.0 GHz, setup slack >= 0 | met at every corner: +15.7 ps at SS, from `u_member.purge_hot[3]` to `u_member.notice_generation[0]` (routed, sign-off; route-12: +0.3 ps on the input `peer_in_header[15]`) | route-13 |
 | Placed slack within 5% of the period | WNS >= -50 ps | +31.1 ps, TNS 0, placed with a 40 ps setup margin (+39.6 ps in place-11) | place-12 (RTL 4c4bd99) |
-| Hold, every corner | >= 0 | +20.6 ps at SS, +23.5 ps at TT, +11.4 ps at FF, -0.4 ps at FF_aged on 1 endpoint (a `u_bank1` register under a clock gate fed from bank 0's tier), in func and shift (routed, sign-off; route-10: -1.1 ps on 2 endpoints; route-8: -11.0 ps on 15) | route-12 |
+| Hold, every corner | >= 0 | met: +25.0 ps at SS, +23.5 ps at TT, +10.9 ps at FF, +5.1 ps at FF_aged, in func and shift (routed, sign-off; route-12: -0.4 ps at FF_aged on 1 endpoint; route-8: -11.0 ps on 15) | route-13 |
 | Local delta rate | <= 2.0 cycles per line | 2.000 | bench, workload (`make sim` on commit 428859b) |
 | Peer update rate | <= 2.0 cycles per line | 2.000 | bench, workload |
 | Acknowledgment latency | <= 10 cycles | 10 | bench, latency |
 | Peer rate at depth 3 | 2.67 cycles per line (derived) | 2.667 | `make depth-rate` |
-| Placed cells | about 50,000 (an estimate; about 111,300 placed and 132,100 routed as derived in the specification, section Size) | 114,607 placed (place-12); 133,569 routed with pass 1 of the ECO buffer step: 22,651 scan flops, 57,969 logic, 33,444 repair buffers, 14,360 hold buffers, 615 input delay cells, 1,814 tree cells (route-10: 137,501; route-8 without the step: 130,248) | place-12, route-12, `make cell-classes` |
+| Placed cells | about 50,000 (an estimate; about 111,300 placed and 132,100 routed as derived in the specification, section Size) | 114,607 placed (place-12); 133,722 routed with both passes of the ECO buffer step: 22,651 scan flops, 57,969 logic, 33,464 repair buffers, 14,471 hold buffers, 616 input delay cells, 1,835 tree cells (route-12: 133,569; route-8 without the step: 130,248) | place-12, route-13, `make cell-classes` |
 | Utilization at the floorplan | 52 % | 52.0 % | place-4 |
 | Outline | 2:1 rectangle | core 174.04 x 348.03 um, die 178.11 x 352.21 um | place-4 |
 | Scan | 32 chains within one flop, lockup latch at the clock change | 32 chains of 707 or 708 flops, one lockup latch, ordered by clock leaf driver, shift passes | route-8, `make scan-shift` |
 | Bench coverage | 90 % lines and branches | passed | `make ci` on commit 29119af |
 | Mutants | 26 of 30, 14 of 20 in control | passed: 28 of 30 and 20 of 20; survivors 7 and 21 of the full draw, proved to change no output while test_mode is low (`make mutant-proofs`); 111 caught by the idle macro check | route-6 (commit 2157747) |
 | Crossings | every crossing listed | 7 of 7 items passed | route-8 (sign-off) |
-| SLVT share | <= 32 % of cells | passed: 3.28 % of 133,569 routed cells (route-10: 3.24 % of 137,501) | route-12, `make slvt-share` |
+| SLVT share | <= 32 % of cells | passed: 3.37 % of 133,722 routed cells (route-12: 3.28 % of 133,569) | route-13, `make slvt-share` |
 | No control output unknown after reset | none | none | `make four-state` |
-| Static IR drop | <= 3 % per rail | VDD 1.84 %, VSS 1.81 %, ideal supplies at the M9 pins (route-10: 1.78 % and 1.89 %) | route-12 (sign-off ir) |
-| Maximum transition | 75 ps data, 45 ps clock | 56 pins over 75 ps at SS, worst 105.1 ps: 22 on `u_intake.beat_data` scan nets, 5 `apb_pclk` clock gate CLK pins of `u_regs`, 29 on other SDFHx1 QN nets and long nets; 4 at TT, 3 at FF and FF_aged; register clock pins within 45 ps at TT (32.4 ps) (route-10: 45 at SS and 6 at each other corner; route-8 before the ECO buffer step: 1,165 at SS) | route-12 (sign-off) |
-| Clock routing on M6 and M7 | every net ahead of the last buffer | 278 of 1,313 trunk nets leave M6 and M7 away from their pins (route-10: 277; route-8: 252 of 1,254); in route-10, 111 of them were short hops from leaf delay buffers to clock gates | route-12, `make clock-route` |
-| Clock skew (project limit 100 ps) | none stated | clk 89.7 ps at SS (mean 574.5 ps), with extracted wires and sign-off's mean of early and late arrival; port registers 43.5 ps before the register mean (route-10: 92.7 ps) | route-12, `make clock-skew` |
-| Clock port skew | 50 ps | 43.5 ps at SS, 30.3 ps at TT, 23.2 ps at FF, 23.9 ps at FF_aged (route-10: 44.5 ps at SS) | route-12 (sign-off clocks) |
+| Static IR drop | <= 3 % per rail | VDD 2.04 %, VSS 1.81 %, ideal supplies at the M9 pins (route-12: 1.84 % and 1.81 %) | route-13 (sign-off ir) |
+| Maximum transition | 75 ps data, 45 ps clock | 28 pins over 75 ps at SS, worst 106.6 ps, on eleven nets, most of them QN nets of SDFHx1 scan flops in `u_bank1`, `u_intake` and `u_peer_rx`; none at TT, FF or FF_aged; register clock pins within 45 ps at TT (36.6 ps) (route-12: 56 at SS, 4 at TT, 3 at FF and FF_aged; route-8 before the ECO buffer step: 1,165 at SS) | route-13 (sign-off) |
+| Clock routing on M6 and M7 | every net ahead of the last buffer | 286 of 1,334 trunk nets leave M6 and M7 away from their pins (route-12: 278 of 1,313); 112 of them are hops from leaf delay buffers to clock gates, which commit 844240e moves beside their loads (not yet routed) | route-13, `make clock-route` |
+| Clock skew (project limit 100 ps) | none stated | fails: clk 100.2 ps at SS (mean 570.4 ps), with extracted wires and sign-off's mean of early and late arrival; port registers 51.1 ps before the register mean (route-12: 89.7 ps and 43.5 ps) | route-13, `make clock-skew` |
+| Clock port skew | 50 ps | 51.1 ps at SS (missed, one of 886 port registers), 35.0 ps at TT, 27.2 ps at FF, 28.0 ps at FF_aged (route-12: 43.5 ps at SS) | route-13 (sign-off clocks) |
 | Global route overflow | none | none | route-8 |
-| DRC, LVS, antennas | clean | router 0 violations, routing rules, LVS and drc pass with no sampled marker beyond the stock classes; the kit has no antenna rules | route-12 (sign-off) |
+| DRC, LVS, antennas | clean | router 0 violations, routing rules, LVS and drc pass with no sampled marker beyond the stock classes; the kit has no antenna rules | route-13 (sign-off) |
 | RTL against the routed netlist | every register | passes | route-6 (sign-off rtl) |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack and electrical open; figures recorded (route-10: the same) | route-12 (`make signoff`, commit 69a9998) |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; clocks fails on port skew, electrical is open, slack failed only on its pending row, now removed; figures recorded (route-12: SIGNOFF OPEN with slack and electrical open) | route-13 (`make signoff`, commit 7543118) |
 
 `PEER_QUEUE_DEPTH` is 4, the smallest depth that keeps the peer rate. The
 placed count at depth 4 is about twice the plan's estimate, so the planned size
@@ -162,14 +166,14 @@ is redone when the content of its inputs changes, not their dates.
 The sign-off command judges most of the design. The project's own scripts cover
 the rest, and each has been seen to fail on a bad input in `tests/cases/`.
 
-| Check | Command | Result on run route-12 (6_final.odb, `make signoff` at commit 69a9998) unless named |
+| Check | Command | Result on run route-13 (6_final.odb, `make signoff` at commit 7543118) unless named |
 |---|---|---|
 | Scan shift through all 32 chains, both clocks, Icarus on the final netlist | `make scan-shift` | passed, 32 chains of 707 or 708 flops; a swapped and an open chain fail |
 | No control output unknown after reset (Icarus, RTL) | `make four-state` | passed |
-| Clock nets ahead of the last buffer on M6 and M7 only | `make clock-route` | fails: 278 of 1,313 trunk nets have wire outside M6 and M7 (route-10: 277; route-8: 252 of 1,254); every trunk net with its wire per layer is written to `build/own/clock_route.csv` |
-| Clock skew, insertion delay and port registers at SS, TT, FF and FF_aged (limit 100 ps), from extracted wires, by tier | `make clock-skew` | passed: clk 89.7 ps at SS (mean 574.5 ps, port registers 43.5 ps before the register mean); apb_pclk 57.1 ps at SS. On route-3 it gives sign-off's figures and fails (184.1 ps) |
-| Cells by class and unit, each cell in exactly one class | `make cell-classes` | 133,569 standard cells: 22,651 scan flops, 57,969 logic, 33,444 repair buffers, 851 port buffers, 14,360 hold buffers, 615 input delay cells, 1,851 clock gates and clones, 1,814 tree cells |
-| SLVT share at most 32 % | `make slvt-share` | passed: 3.28 % of 133,569 routed cells |
+| Clock nets ahead of the last buffer on M6 and M7 only | `make clock-route` | fails: 286 of 1,334 trunk nets have wire outside M6 and M7 (route-12: 278 of 1,313; route-8: 252 of 1,254); every trunk net with its wire per layer is written to `build/own/clock_route.csv` |
+| Clock skew, insertion delay and port registers at SS, TT, FF and FF_aged (limit 100 ps), from extracted wires, by tier | `make clock-skew` | fails: clk 100.2 ps at SS (mean 570.4 ps, port registers 51.1 ps before the register mean; route-12 passed with 89.7 ps); apb_pclk 54.3 ps at SS. On route-3 it gives sign-off's figures and fails (184.1 ps) |
+| Cells by class and unit, each cell in exactly one class | `make cell-classes` | 133,722 standard cells: 22,651 scan flops, 57,969 logic, 33,464 repair buffers, 851 port buffers, 14,471 hold buffers, 616 input delay cells, 1,851 clock gates and clones, 1,835 tree cells |
+| SLVT share at most 32 % | `make slvt-share` | passed: 3.37 % of 133,722 routed cells |
 | Utilization, aspect, keep-outs, pin sides and order, macro orientation, chains, layers | `make check-floorplan` | passed (`make signoff`) |
 | Grade derates and clock limit in the SDC at SS and FF_aged | `make check-grade` | passed (`make signoff`) |
 | CMD_STATUS.busy and command_done of RBLD_REQ (interface, Commands) | `make command-status` | passes since the fix of this miss; it failed on the RTL of commit 9d2c28e |
@@ -194,17 +198,22 @@ the rest, and each has been seen to fail on a bad input in `tests/cases/`.
 ## Open items
 
 Each miss stands in `signoff/pending` with its figure. The records of runs
-route-1 to route-12 give the causes. The main ones are:
+route-1 to route-13 give the causes. The main ones are:
 
-- Hold. Route-12 misses hold by 0.4 ps at FF_aged on one endpoint, clock
-  skew at that corner: `u_bank1.en_word[380]`, whose clock gate is fed
-  from bank 0's tier through the twin `clktwin_1_49` (382.9 ps) while its
-  launch register `u_bank1.g_slice[2].hold_part[124]` hangs under bank 1's
-  (303.7 ps). Pass 1's hold repair met its 15 ps margin on the placement's
-  estimate (+13.4 ps), and the database routed again read +0.1 ps in the
-  flow's timing. Pass 2 repaired hold to +5.1 ps with only its 398 changed
-  nets to route again, and was lost with its router. Route-10 missed by
-  1.1 ps on 2 endpoints, route-8 by 11.0 ps on 15.
+- Port skew. Route-13 misses the 50 ps port skew at SS by 1.1 ps on one
+  port register, `u_peer_tx.join_slot[3][3]` (519.3 ps against the mean
+  of 570.4 ps), and `make clock-skew` fails with it (100.2 ps against
+  100 ps). The south branches arrive earlier than in route-12 (earliest
+  sink 515.1 ps against 528.0 ps): route-13 made 80 clock buffer twins in
+  three rounds where route-12 made 59 in one, a twin takes half of its
+  buffer's sinks, and the twin rule does not bound the arrival that it
+  moves. Route-12 had 43.5 ps. Which new twins moved the south branches
+  was not read.
+- Transition. Route-13 leaves 28 pins over 75 ps at SS (route-12: 56) and
+  none at the other corners. Seven of their eleven nets are three- or
+  four-pin QN nets of SDFHx1 scan flops that stayed SDFHx1; pass 2 sized
+  the 51 flops whose QN net read over the design limit on pass 1's
+  extraction, and why these were left was not read.
 - The input window. The inputs are timed against a reference register, and
   a path from a port gets no common path pessimism removal, so the
   reference's early arrival against the capture register's late one costs a
@@ -212,49 +221,33 @@ route-1 to route-12 give the causes. The main ones are:
   route-6e each missed one side with about 840 ps of insertion delay at SS.
   Route-8 builds the trunk by hand from the floorplan, which took the mean
   arrival at SS from 758.8 to 570.7 ps. Sign-off also picks the reference
-  register for each corner alone, and at SS its reference arrived 8.1 ps
-  after the flow's in route-9's scratch chain, so the swaps keep 15 ps of
-  setup margin. Route-12's worst setup path at SS is the input
-  `peer_in_header[15]` at +0.3 ps (+15.4 ps in the flow's timing);
-  route-10's was a cache input at +4.6 ps.
+  register for each corner alone, so the swaps keep 15 ps of setup margin.
+  Route-13 meets setup at SS by 15.7 ps on an internal path; route-12's
+  worst was the input `peer_in_header[15]` at +0.3 ps.
 - The ECO stage. Route-4 to route-6 repaired on the routed database with
   buffers and sizes, and each time the router failed. The stage now swaps
   threshold flavours, which share every shape of a cell and need no router,
   and runs the buffer step in two passes. Pass 1 removes every wire and
-  routes the block again from its guides (4,788 s at ten threads, up to
-  46.9 GB, no marker in route-12); its routed database reads less setup
-  than its edits (+10.1 to -31.8 ps in route-12, +10.9 to -48.5 ps in
-  route-10), which the swaps win back (+15.4 ps). Pass 2 removes only the
-  changed nets' wires. Trial route-10b's second pass so routed with no
-  marker (63 minutes, peak 45.5 GB); route-12's pass 2 stopped with
-  DRT-1231 on an untouched flop's D pin 12 minutes into routing, and its
-  second attempt in the same process was killed by the kernel for want of
-  memory. Commit 55623c7 runs each later attempt in a new process from a
-  written database; it has not routed yet.
-- Transition. Route-12 leaves 56 pins over 75 ps at SS: 22 on
-  `u_intake.beat_data` scan nets, 5 CLK pins of the `apb_pclk` clock gates
-  of `u_regs`, and 29 on other SDFHx1 QN nets in both banks and
-  `u_peer_rx` and on long nets; 4 at TT and 3 at FF and FF_aged. Pass 1
-  sized 2,043 scan flops whose QN nets read over the limit on the routed
-  wires before it, and routing the whole block again moved other QN nets
-  over it: the nine flops of the list read in the final database are all
-  still SDFHx1. Pass 2 sized 59 more on
-  pass 1's own wires and left 8 pins in its edits' timing, all inputs of
-  leaf buffers and twins under the `north_east` region tap, whose net now
-  drives six more BUFx24 inputs (a twin copies its buffer). Commit 58e511a
-  adds a second round of twins after the estimate, with no twin onto an
-  input already over the limit; run on pass 1's database up to that round
-  (no router), it left 5 data pins over the limit and no clock pin. Route-10
-  had 45 at SS, route-8 1,165.
-- Clock routing. `make clock-route` fails on 278 of 1,313 trunk nets in
-  route-12 (277 in route-10). In route-8's global route 46 trunk nets have
-  guides partly below M6, though the flow gives clock nets M6 and M7; the
-  other failing nets have guides on M6 and M7, and the detailed router
-  joins their pins on M3 to M5 within a gcell or two of a pin (in route-10,
-  111 were short hops from leaf delay buffers to their clock gates). The
-  detailed router takes one layer range for the whole block. No fix has
-  run; a trial global route that set the clock layers again gave the same
-  result, since they were already set.
+  routes the block again from its guides (4,770 s at ten threads, peak
+  47.7 GB, no marker in route-13); its routed database reads less setup
+  and hold than its edits (+10.9 to -46.9 ps and +14.3 to -5.0 ps in
+  route-13), which the swaps and pass 2 win back. Pass 2 removes only the
+  changed nets' wires (301 in route-13; 2,486 s, peak 47.6 GB, no
+  marker). A router attempt that stops on a pin without access (DRT-1231,
+  as in route-12's pass 2) is followed by one in a new process (commit
+  55623c7); no attempt stopped in route-13.
+- Clock routing. `make clock-route` fails on 286 of 1,334 trunk nets in
+  route-13 (278 in route-12). 112 are hops from leaf delay buffers to their
+  clock gates; in route-12 every such failing hop had a pin gap of 1.0 um
+  or more, since the legaliser had put the buffer rows away from its gate.
+  Commit 844240e moves the buffers beside their loads in the tree stage;
+  trial clock-pads-1 ran it to global route, with every gap within
+  0.64 um and the tree's timing unchanged, and it has not been routed. Of
+  the others, some trunk nets get no M6 or M7 guide from the global
+  router (nine in clock-pads-1's global route, 11 in route-12's), though no
+  pin of theirs is a register clock, and the detailed router leaves M6 and
+  M7 for M3 to M5 within a few microns of the pins of the rest. No routed
+  fix of those has run.
 - DRC. The V1.S.2 markers of route-3 and route-5 are gone with the V1
   keep-outs around the clock gates' CLK pin cuts; the drc check failed only on
   its stale pending row, which is removed.
