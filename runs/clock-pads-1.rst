@@ -79,3 +79,29 @@ reach M6 and M7, and the detailed router leaves them for M3 to M5 within
 a gcell or two of a pin (route-12: 357 of those 422 failing segments, 85 %, have their centre
 within 2 um of a pin of their net, most of them ICGx8DC CLK, BUFx2 A and
 BUFx24 pins).
+
+Guide trial (stopped)
+=====================
+
+``flow/clock_guides.tcl`` (not called by the flow) replaces the M1 to M5
+guides of each clock trunk net by the global route cell of each of its
+pins, on M1 to M7, keeps its M6 and M7 guides, and joins the pieces to the
+driver's with M7 and M6 legs, nearest first. A trunk net that got no M6 or
+M7 guide and whose pins span four cells or more gets only its pins' cells
+and the legs. A first version that only joined each pin's cell to the
+nearest upper guide stopped the router with DRT-0218 (a guide not
+connected to its net), since the global route also joins its upper guides
+through M1 to M5.
+
+A scratch run (an ``openroad`` script, not committed) took route-12's
+``5_2_route.odb``, removed the wires of the 278 trunk nets that route-12's
+clock route check failed, gave them these guides (276 nets, 1,544 legs, 11
+nets with no M6 or M7 guide before, 2 local nets left as they were) and ran
+the detailed router at four threads, with the flow's eight passes. It
+stopped 21 minutes into its first pass, at 70 % with 247 markers and about
+41 GB, with DRT-1231 on ``u_peer_tx.entry_high[128]_reg/D``: the same
+untouched pin on which route-12's pass 2 stopped on that database. A first
+attempt at six threads beside the sign-off run of route-13 had been killed
+by the kernel for want of memory. Nothing that the guides make has been
+judged; the next attempt removes that pin's net's wires too, as the flow's
+later router attempts do.
