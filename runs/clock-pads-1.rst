@@ -103,5 +103,8 @@ stopped 21 minutes into its first pass, at 70 % with 247 markers and about
 untouched pin on which route-12's pass 2 stopped on that database. A first
 attempt at six threads beside the sign-off run of route-13 had been killed
 by the kernel for want of memory. Nothing that the guides make has been
-judged; the next attempt removes that pin's net's wires too, as the flow's
-later router attempts do.
+judged. A second attempt, with the wires of that pin's net
+(``u_peer_tx.write_high[128]``) removed too, as the flow's later router
+attempts do, ran at six threads and was stopped at 20 % of its first pass
+(no marker yet, 37 GB), since its remaining time ran past the end of the
+session's work; its figures are none.
