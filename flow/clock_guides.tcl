@@ -3,9 +3,11 @@
 # the pin's own global route cell
 # ============================================================================
 
-# Not called by the flow yet. Its one trial (clock-pads-1, section Guide
-# trial) stopped before the router finished, so nothing it makes has been
-# judged.
+# The detailed route stage calls it on every trunk net before the router
+# (flow/route_pre.tcl), and each pass of the ECO buffer step on the trunk nets
+# whose global route it makes anew (flow/eco_buffers.tcl). Its trials on a
+# routed database (clock-pads-1, section Guide trial) stopped before the
+# router finished; run route-14 is its first routed run.
 #
 # The clock route check wants trunk nets on M6 and M7, apart from pin access
 # within 1.0 um of a pin. The global router gives a clock trunk net M6 and M7,

@@ -453,6 +453,23 @@ puts "eco_buffers: $new new cells, $changed resized or moved"
 # a sign-off run of slack read setup +14.5 ps at SS and hold +5.1 ps at
 # FF_aged against the flow's +7.6 and +5.1 ps after its swaps. New nets get
 # no rule; the trial did not test the change of rule apart.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [pse_footprint $inst] {*}[$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach name $twin_nets {
+    dict set touched $name [$block findNet $name]
+}
 set nets {}
 if {$reroute eq "all"} {
     foreach net [$block getNets] {
@@ -460,23 +477,6 @@ if {$reroute eq "all"} {
         lappend nets $net
     }
 } else {
-    set touched [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] &&
-            [dict get $before $name] eq [list [pse_footprint $inst] {*}[$inst getLocation]]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-    foreach name $twin_nets {
-        dict set touched $name [$block findNet $name]
-    }
     set nets [dict values $touched]
     set ndr 0
     foreach net [$block getNets] {
@@ -498,6 +498,22 @@ puts "eco_buffers: wires of $destroyed nets removed"
 
 global_route -end_incremental
 puts "eco_buffers: edits and global route took [expr {[clock seconds] - $t0}] s"
+
+# The clock trunk nets whose global route is new (those of new, resized or
+# moved cells and of the twins) get guides on their pins' cells, as in the
+# detailed route stage (flow/clock_guides.tcl, flow/route_pre.tcl); the
+# others keep the guides that the routed database holds.
+source [file join [file dirname [info script]] clock_guides.tcl]
+set clock_touched {}
+dict for {name net} $touched {
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        lappend clock_touched $name
+    }
+}
+puts "eco_buffers: [llength $clock_touched] clock nets with a new global route"
+if {[llength $clock_touched]} {
+    pse_clock_guides $clock_touched
+}
 
 # ----------------------------------------------------------------------------
 # Detailed route (flow/eco_route.tcl)

@@ -1,5 +1,6 @@
 # ============================================================================
-# route_pre.tcl : V1 keep-outs around the in-cell cuts of clock gate pins
+# route_pre.tcl : V1 keep-outs around the in-cell cuts of clock gate pins, and
+# the clock trunk nets' guides on their pins' cells
 # ============================================================================
 
 # Sign-off's deck checks V1 corner-to-corner spacing of 23 nm where both cuts
@@ -50,3 +51,8 @@ foreach inst [$block getInsts] {
     }
 }
 puts "route: $keepouts V1 keep-outs at clock gate pin cuts"
+
+# The clock trunk nets' M1 to M5 guides are cut down to their pins' global
+# route cells, and joined by M6 and M7 legs where needed (flow/clock_guides.tcl).
+source [file join [file dirname [info script]] clock_guides.tcl]
+pse_clock_guides
