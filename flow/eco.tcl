@@ -264,12 +264,24 @@ proc pse_slew_drivers {} {
     return $drivers
 }
 
+# A scan flop that drives such a net is swapped too, here alone: its QN net
+# carries the next flop's SI and some logic, and a rerouted QN net of an
+# SDFHx1 can read over the limit once extracted with no router pass left to
+# size the flop. Run route-13's last buffer pass rerouted some such nets, and
+# seven of the eleven nets over the limit at sign-off were QN nets of SDFHx1
+# flops (u_bank1.cr_data[450] at 106.2 ps), none of them over the limit on the
+# extraction that the pass started from; this section swapped 13 of 119
+# drivers, since flops were not swappable.
+proc pse_slew_flop {inst} {
+    return [expr {[pse_flavour $inst] ne "" && [string match SDFH* [[$inst getMaster] getName]]}]
+}
+
 for {set pass 0} {$pass < 2} {incr pass} {
     sta::delays_invalid
     set drivers [pse_slew_drivers]
     set swapped 0
     foreach inst $drivers {
-        if {[pse_swappable $inst] && [pse_try_swap $inst 1]} {
+        if {([pse_swappable $inst] || [pse_slew_flop $inst]) && [pse_try_swap $inst 1]} {
             incr swapped
         }
     }

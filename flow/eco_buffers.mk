@@ -27,3 +27,10 @@ export PSE_ECO_BUFFER_HOLD_MARGIN  = 15
 # sign-off run of slack, against the flow's +5.1 and +7.6 ps.
 export PSE_ECO_BUFFER2_HOLD_MARGIN = 5
 export PSE_ECO_DESIGN2_MARGIN      = 10
+
+# A clock driver whose port registers arrive more than this (ps) before
+# their mean at the slow corner, after the twins, gets a delay buffer ahead
+# of it (flow/eco_buffers.tcl). Sign-off's port skew limit is 50 ps; the
+# 10 ps left cover the placement estimate of the nets that the step changes
+# against their routed wires.
+export PSE_ECO_PORT_EARLY_PS       = 45

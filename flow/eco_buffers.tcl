@@ -304,6 +304,148 @@ pse_figures "after the second round of twins"
 pse_slew_count "after the second round of twins"
 
 # ----------------------------------------------------------------------------
+# Port registers after the twins
+# ----------------------------------------------------------------------------
+
+# Sign-off holds the clock arrival of every register on a clk port path
+# within 50 ps of their mean, at each corner. A twin takes half of its
+# buffer's sinks, so both halves arrive earlier, and the twin rule does not
+# bound the arrival that it moves: in run route-13, whose buffer step made 80
+# twins, u_peer_tx.join_slot[3][3] arrived 51.1 ps before the mean at SS, its
+# clock through the pass 1 twin clktwin_1_13 (route-12, 59 twins: 43.5 ps).
+# So after the twins, each clock driver (clock gate, leaf buffer or twin)
+# whose port registers arrive more than PSE_ECO_PORT_EARLY_PS before their
+# mean at the slow corner gets a delay buffer ahead of it, beside its input
+# pin, as the tree stage's leaf balance does (flow/cts.tcl). A register that
+# arrives as late past the mean is only reported: no edit here makes a clock
+# earlier.
+
+# Port registers of clk: the registers clocked by clk that the inputs timed
+# against clk reach (the peer and cache interfaces and the scan inputs of
+# the chains on clk), and those that reach its outputs (with every scan
+# output). A chain's first and last flops lie wherever the scan order put
+# them: in route-13, u_peer_tx.join_slot[3][3], the earliest port register
+# at SS, was one of them.
+proc pse_port_registers {} {
+    set registers [dict create]
+    foreach cell [all_registers -cells] {
+        set name [get_full_name $cell]
+        set pin [sta::find_pin $name/CLK]
+        if {$pin eq "NULL" || $pin eq ""} continue
+        if {"clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+            dict set registers $name 0
+        }
+    }
+    set chain_inputs {}
+    for {set chain 1} {$chain < 32} {incr chain} {
+        lappend chain_inputs "scan_in\[$chain\]"
+    }
+    set inputs [get_ports [concat {peer_in_valid peer_in_header[*] peer_in_data[*] peer_out_credit
+                                   cache_valid cache_last cache_leave cache_slot[*] cache_data[*]} $chain_inputs]]
+    set outputs [get_ports {peer_out_valid peer_out_header[*] peer_out_data[*] peer_in_credit
+                            cache_ready cache_ack_valid cache_ack_error cache_ack_slot[*] scan_out[*]}]
+    set found [dict create]
+    foreach object [concat [sta::get_fanout -from $inputs -endpoints_only -flat] \
+                           [sta::get_fanin -to $outputs -startpoints_only -flat]] {
+        # Ports have no instance part in their name.
+        set full [get_full_name $object]
+        set slash [string last / $full]
+        if {$slash < 0} continue
+        set name [string range $full 0 [expr {$slash - 1}]]
+        if {[dict exists $registers $name]} {
+            dict set found $name 1
+        }
+    }
+    return [dict keys $found]
+}
+
+# Late arrival in ps of the rising clock at a register's clock pin, over both
+# corners (the slow one)
+proc pse_clock_arrival {register} {
+    set pin [sta::find_pin $register/CLK]
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "eco_buffers: no clock pin on $register"
+    }
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL" || $path eq ""} {
+        error "eco_buffers: no clock arrival at $register/CLK"
+    }
+    return [expr {[$path arrival] * 1e12}]
+}
+
+# Arrivals {register ps}, their mean, earliest and latest
+proc pse_port_arrivals {registers} {
+    sta::worst_slack_cmd max
+    set arrivals [lmap register $registers {list $register [pse_clock_arrival $register]}]
+    set values [lmap pair $arrivals {lindex $pair 1}]
+    set mean [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
+    return [list $arrivals $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+set port_registers [pse_port_registers]
+if {[llength $port_registers] < 100} {
+    error "eco_buffers: only [llength $port_registers] port registers of clk found"
+}
+set early $::env(PSE_ECO_PORT_EARLY_PS)
+lassign [pse_port_arrivals $port_registers] arrivals mean lowest highest
+puts [format "eco_buffers: %d port registers of clk, mean %.1f ps, earliest %.1f ps, latest %.1f ps (slow corner)" \
+    [llength $port_registers] $mean $lowest $highest]
+set drivers [dict create]
+foreach pair $arrivals {
+    lassign $pair register arrival
+    if {$arrival < $mean - $early} {
+        # The database keeps the escapes of a name that the netlist escaped.
+        set inst [[ord::get_db_block] findInst $register]
+        if {$inst eq "NULL"} {
+            set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $register]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco_buffers: no instance $register in the database"
+        }
+        set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "eco_buffers: no driver of the clock net of $register"
+        }
+        dict lappend drivers [[$driver getInst] getName] [format "%s %.1f" $register $arrival]
+    } elseif {$arrival > $mean + $early} {
+        puts [format "eco_buffers: port register %s arrives at %.1f ps, %.1f ps after the mean" \
+            $register $arrival [expr {$arrival - $mean}]]
+    }
+}
+set port_pad_nets {}
+set ::pse_port_pads 0
+dict for {name early_registers} $drivers {
+    set inst [$block findInst $name]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set iterm [$inst findITerm $input]
+    lassign [$iterm getAvgXY] found x y
+    set index [incr ::pse_port_pads]
+    set pad clkpad_port_${pass}_$index
+    # The database keeps the escapes of a name that the netlist escaped.
+    set load [sta::find_pin [string map {\\ ""} $name]/$input]
+    if {$load eq "NULL" || $load eq ""} {
+        error "eco_buffers: no pin $name/$input in the timer"
+    }
+    insert_buffer -buffer_cell $::env(PSE_CLOCK_PAD_CELL) -load_pins $load \
+        -location [list [pse_microns $x] [pse_microns $y]] -buffer_name $pad -net_name ${pad}_net
+    # The new buffer drives the pin now; insert_buffer may number the names
+    # that it is given.
+    set pad_net [$iterm getNet]
+    set pad_inst [[$pad_net getFirstOutput] getInst]
+    $pad_net setSigType CLOCK
+    lappend port_pad_nets [$pad_net getName] [[[$pad_inst findITerm A] getNet] getName]
+    puts "eco_buffers: [$pad_inst getName] ahead of $name for [llength $early_registers] early port registers: $early_registers"
+}
+if {[llength $port_pad_nets]} {
+    set twin_nets [lsort -unique [concat $twin_nets $port_pad_nets]]
+    pse_edit_parasitics $twin_nets
+    lassign [pse_port_arrivals $port_registers] arrivals mean lowest highest
+}
+puts [format "eco_buffers: %d clock drivers padded for port registers; mean %.1f ps, earliest %.1f ps, latest %.1f ps, skew %.1f ps" \
+    [dict size $drivers] $mean $lowest $highest [expr {max($mean - $lowest, $highest - $mean)}]]
+pse_figures "after the port register pads"
+
+# ----------------------------------------------------------------------------
 # Data pins over the limit, setup and hold
 # ----------------------------------------------------------------------------
 
