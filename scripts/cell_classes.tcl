@@ -54,13 +54,14 @@ set inverter_families {INV CKINVDC}
 # clock structure of flow/cts_pre.tcl and its balance in flow/cts.tcl name
 # their buffers clkleaf, clktap, clktier, clkbranch, clkhub, clktrunk, clkrep
 # and clkpad, the ECO stage
-# its clock twins clktwin, and the input delays inpad (inpad_eco for the
-# buffers that the ECO stage puts after an input delay cell).
+# its clock twins clktwin and the delay buffers ahead of clock drivers of
+# early port registers clkpad_port, and the input delays inpad (inpad_eco
+# for the buffers that the ECO stage puts after an input delay cell).
 set repair_names {place wire load_slew max_cap max_length fanout rebuffer split gain}
 set repair_pattern "^([join $repair_names |])\[0-9\]+\$"
 set hold_pattern   {^hold[0-9]+$}
 set port_pattern   {^(input|output)[0-9]+$}
-set tree_pattern   {^(clkbuf_|clkload[0-9]|delaybuf_|clk(leaf|tap|tier|branch|trunk)_|clkhub$|clkrep[0-9]|clktwin_[0-9]|clkpad_(region|leaf)_[0-9])}
+set tree_pattern   {^(clkbuf_|clkload[0-9]|delaybuf_|clk(leaf|tap|tier|branch|trunk)_|clkhub$|clkrep[0-9]|clktwin_[0-9]|clkpad_(region|leaf|port)_[0-9])}
 set input_pattern  {^inpad_(eco)?[0-9]+$}
 set clone_pattern  {_clone_[0-9]+$}
 set lockup_pattern {^scan_lockup_[0-9]+$}
