@@ -79,17 +79,23 @@ hold buffers, the block routed again) and the final stage, and ran the
 whole sign-off with the same result line; it missed hold by 0.4 ps at
 FF_aged on one endpoint (run record route-12).
 
-The latest whole run, route-13, took route-12's build through both passes
-of the buffer step (the second reroutes only the nets that it changes) and
-the final stage, and ran the whole sign-off: SIGNOFF FAIL, with 24 checks
-passed, port skew failed and transitions open. It meets setup (+15.7 ps at
-SS) and hold (+5.1 ps at FF_aged) at every corner; one port register of
-``clk`` arrives 51.1 ps before the port register mean at SS, over the
-50 ps limit, and 28 pins exceed the transition limit at SS (run record
-route-13). The mean arrival of ``clk`` at its port registers is 570.4 ps
-at SS, 410.9 ps at TT, 327.6 ps at FF and 337.4 ps at FF_aged. Route-13 is
-not a release; its views were built by ``make handoff`` in its ``make
-signoff`` run, and the tables below stay those of route-6.
+Run route-13 took route-12's build through both passes of the buffer step
+(the second reroutes only the nets that it changes) and the final stage;
+its sign-off run failed on port skew (51.1 ps at SS) and had 28 pins over
+the transition limit at SS (run record route-13).
+
+The latest whole run, route-14, took a new tree (leaf delay buffers beside
+their loads), detailed route and ECO stage to the final stage, and ran the
+whole sign-off: SIGNOFF FAIL, with 25 checks passed and clocks and
+electrical failing only on their pending rows, since every item of both
+passes; the rows are removed. It meets setup (+13.2 ps at SS) and hold
+(+3.7 ps at FF_aged) at every corner, the port registers of ``clk`` stand
+within 25.9 ps of their mean at SS against the 50 ps limit, and no pin
+exceeds the transition limit (run record route-14). The mean arrival of
+``clk`` at its port registers is 575.1 ps at SS, 414.4 ps at TT, 330.4 ps
+at FF and 340.3 ps at FF_aged. Route-14 is not a release; its views were
+built by ``make handoff`` in its ``make signoff`` run, and the tables below
+stay those of route-6.
 
 The views are built by ``make handoff`` (section `Building the views`_).
 

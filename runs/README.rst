@@ -300,6 +300,16 @@ the flow's own timing at the stage reached.
      - 0 router markers
      - 20,346 (sign-off)
      - `route-13 <route-13.rst>`_
+   * - route-14
+     - 4c4bd99 (flow 26d28f5; clock-pads-1's tree and global route)
+     - GDS; whole sign-off run
+     - +13.2 (sign-off)
+     - 0
+     - +8.9 (FF), +3.7 (FF_aged)
+     - none (clock-pads-1)
+     - 0 router markers
+     - 20,327 (sign-off)
+     - `route-14 <route-14.rst>`_
 
 On the frozen RTL (commit 9d2c28e) the bench gives local and peer rates of
 2.000 cycles per line and an acknowledgment latency of 10 cycles (``make sim``);

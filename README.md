@@ -8,41 +8,39 @@ write-back pipeline. It is one flat level, `pse`, with 13 SRAM macros, built on
 ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C with a ten-year aging derate.
 
 The design is **not signed off**. Release 1.0 is commit 2157747 (run
-route-6). The latest whole run, route-13, took route-12's build (route-6's
-placement, and the tree and routes of commit 8a71692, whose clock trunk is
-built by hand to four tier buffers) through the ECO stage and the final
-stage of commit 7543118, and ran `make signoff` there. The ECO stage runs
-the threshold swaps on the routed database, then the buffer step twice:
-pass 1 (scan flops one drive stronger, clock buffer twins up to level 2 of
-the tree in two rounds, transition repair and delay buffers, the block
-routed again from its guides) and pass 2 on pass 1's database, which
-reroutes only the nets that it changes, each followed by the swaps. It is
-the first run in which pass 2 routed. The sign-off run gives SIGNOFF FAIL
-with 24 checks passed: clocks fails and electrical is open, each in
-`signoff/pending` with its cause; slack failed only on its pending row,
-since every setup and hold check passes, and that row is removed. The
-misses:
+route-6). The latest whole run, route-14, took the tree and global route of
+trial clock-pads-1 (route-6's placement, the hand-built clock trunk, and the
+leaf delay buffers beside their loads of commit 844240e) through the
+detailed route stage, with the clock trunk nets' guides cut down to their
+pins' cells (commit e7f3a52), and through the ECO stage, the final stage and
+`make signoff` at commit 26d28f5. The ECO stage runs the threshold swaps on
+the routed database (now with scan flops swapped faster on QN nets over the
+transition limit), then the buffer step twice: pass 1 (scan flops one drive
+stronger, clock buffer twins up to level 2 of the tree in two rounds, a
+delay buffer ahead of each clock driver whose port registers the twins left
+early, transition repair and delay buffers, the block routed again from its
+guides) and pass 2 on pass 1's database, which reroutes only the nets that
+it changes, each followed by the swaps.
 
-- Port skew at SS is 51.1 ps against 50 ps, on one of 886 port registers
-  (`u_peer_tx.join_slot[3][3]`). The rounds of clock buffer twins made the
-  south branches earlier; route-12 had 43.5 ps. `make clock-skew` fails
-  with it: clk's skew is 100.2 ps at SS against the project's 100 ps.
-- 28 pins exceed the 75 ps transition at SS (route-12: 56), the worst
-  106.6 ps, most on the QN nets of SDFHx1 scan flops; none at TT, FF or
-  FF_aged (route-12: 4, 3 and 3).
-- The own clock-route check fails: 286 of 1,334 clock trunk nets leave M6
-  and M7 away from their pins (route-12: 278 of 1,313). In route-12 the 113
-  failing hops from leaf delay buffers to their clock gates each had a pin
-  gap of 1.0 um or more; commit 844240e moves those buffers beside their
-  loads in the tree stage, which has run up to global route only (trial
-  clock-pads-1). The other failing nets leave M6 and M7 within a few
-  microns of their pins, and some trunk nets get no M6 or M7 guide from
-  the global router.
+The sign-off run gives SIGNOFF FAIL with 25 checks passed: clocks and
+electrical fail only on their pending rows, since every one of their items
+passes (port skew 25.9 ps at SS against 50 ps; no pin over the transition
+limit at any corner), and both rows are removed. No sign-off run has read
+the new pending list yet. Setup is met at every corner (+13.2 ps at SS) and
+hold at every corner (+3.7 ps at FF_aged, +8.9 ps at FF). Two of the
+project's own checks still fail, so `make signoff` fails:
 
-Setup is met at every corner (+15.7 ps at SS) and hold at every corner
-(+5.1 ps at FF_aged, +10.9 ps at FF).
+- `make clock-route`: 170 of 1,338 clock trunk nets leave M6 and M7 away
+  from their pins (route-13: 286 of 1,334). No hop from a leaf delay buffer
+  fails any more, and every net that got no M6 or M7 guide now has one. The
+  failing nets are nets of the tree builder from a BUFx24 to ten or so clock
+  gates in a column (136), which the router joins on M3 and M4, and nets of
+  the ECO stage's clock buffer twins (33).
+- `make clock-skew`: clk's arrivals spread over 100.7 ps at SS against the
+  project's 100 ps (route-13: 100.2 ps), from 519.7 ps in the south region
+  to 620.4 ps.
 
-![Layout of run route-13, cells by unit and macros](runs/route13/layout.png)
+![Layout of run route-14, cells by unit and macros](runs/route14/layout.png)
 
 ## Targets and results
 
@@ -80,31 +78,31 @@ stages only) have their run records too.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock at SS aged | 1.0 GHz, setup slack >= 0 | met at every corner: +15.7 ps at SS, from `u_member.purge_hot[3]` to `u_member.notice_generation[0]` (routed, sign-off; route-12: +0.3 ps on the input `peer_in_header[15]`) | route-13 |
+| Main clock at SS aged | 1.0 GHz, setup slack >= 0 | met at every corner: +13.2 ps at SS, from the input `cache_data[186]` to `u_intake.beat_data[186]` (routed, sign-off; route-13: +15.7 ps) | route-14 |
 | Placed slack within 5% of the period | WNS >= -50 ps | +31.1 ps, TNS 0, placed with a 40 ps setup margin (+39.6 ps in place-11) | place-12 (RTL 4c4bd99) |
-| Hold, every corner | >= 0 | met: +25.0 ps at SS, +23.5 ps at TT, +10.9 ps at FF, +5.1 ps at FF_aged, in func and shift (routed, sign-off; route-12: -0.4 ps at FF_aged on 1 endpoint; route-8: -11.0 ps on 15) | route-13 |
+| Hold, every corner | >= 0 | met: +20.6 ps at SS, +19.1 ps at TT, +8.9 ps at FF, +3.7 ps at FF_aged, in func and shift (routed, sign-off; route-13: +5.1 ps at FF_aged; route-12: -0.4 ps) | route-14 |
 | Local delta rate | <= 2.0 cycles per line | 2.000 | bench, workload (`make sim` on commit 428859b) |
 | Peer update rate | <= 2.0 cycles per line | 2.000 | bench, workload |
 | Acknowledgment latency | <= 10 cycles | 10 | bench, latency |
 | Peer rate at depth 3 | 2.67 cycles per line (derived) | 2.667 | `make depth-rate` |
-| Placed cells | about 50,000 (an estimate; about 111,300 placed and 132,100 routed as derived in the specification, section Size) | 114,607 placed (place-12); 133,722 routed with both passes of the ECO buffer step: 22,651 scan flops, 57,969 logic, 33,464 repair buffers, 14,471 hold buffers, 616 input delay cells, 1,835 tree cells (route-12: 133,569; route-8 without the step: 130,248) | place-12, route-13, `make cell-classes` |
+| Placed cells | about 50,000 (an estimate; about 111,300 placed and 132,100 routed as derived in the specification, section Size) | 114,607 placed (place-12); 133,486 routed with both passes of the ECO buffer step: 22,651 scan flops, 57,969 logic, 33,470 repair buffers, 14,221 hold buffers, 620 input delay cells, 1,839 tree cells (route-13: 133,722; route-8 without the step: 130,248) | place-12, route-14, `make cell-classes` |
 | Utilization at the floorplan | 52 % | 52.0 % | place-4 |
 | Outline | 2:1 rectangle | core 174.04 x 348.03 um, die 178.11 x 352.21 um | place-4 |
 | Scan | 32 chains within one flop, lockup latch at the clock change | 32 chains of 707 or 708 flops, one lockup latch, ordered by clock leaf driver, shift passes | route-8, `make scan-shift` |
 | Bench coverage | 90 % lines and branches | passed | `make ci` on commit 29119af |
 | Mutants | 26 of 30, 14 of 20 in control | passed: 28 of 30 and 20 of 20; survivors 7 and 21 of the full draw, proved to change no output while test_mode is low (`make mutant-proofs`); 111 caught by the idle macro check | route-6 (commit 2157747) |
 | Crossings | every crossing listed | 7 of 7 items passed | route-8 (sign-off) |
-| SLVT share | <= 32 % of cells | passed: 3.37 % of 133,722 routed cells (route-12: 3.28 % of 133,569) | route-13, `make slvt-share` |
+| SLVT share | <= 32 % of cells | passed: 3.26 % of 133,486 routed cells (route-13: 3.37 % of 133,722) | route-14, `make slvt-share` |
 | No control output unknown after reset | none | none | `make four-state` |
-| Static IR drop | <= 3 % per rail | VDD 2.04 %, VSS 1.81 %, ideal supplies at the M9 pins (route-12: 1.84 % and 1.81 %) | route-13 (sign-off ir) |
-| Maximum transition | 75 ps data, 45 ps clock | 28 pins over 75 ps at SS, worst 106.6 ps, on eleven nets, most of them QN nets of SDFHx1 scan flops in `u_bank1`, `u_intake` and `u_peer_rx`; none at TT, FF or FF_aged; register clock pins within 45 ps at TT (36.6 ps) (route-12: 56 at SS, 4 at TT, 3 at FF and FF_aged; route-8 before the ECO buffer step: 1,165 at SS) | route-13 (sign-off) |
-| Clock routing on M6 and M7 | every net ahead of the last buffer | 286 of 1,334 trunk nets leave M6 and M7 away from their pins (route-12: 278 of 1,313); 112 of them are hops from leaf delay buffers to clock gates, which commit 844240e moves beside their loads (not yet routed) | route-13, `make clock-route` |
-| Clock skew (project limit 100 ps) | none stated | fails: clk 100.2 ps at SS (mean 570.4 ps), with extracted wires and sign-off's mean of early and late arrival; port registers 51.1 ps before the register mean (route-12: 89.7 ps and 43.5 ps) | route-13, `make clock-skew` |
-| Clock port skew | 50 ps | 51.1 ps at SS (missed, one of 886 port registers), 35.0 ps at TT, 27.2 ps at FF, 28.0 ps at FF_aged (route-12: 43.5 ps at SS) | route-13 (sign-off clocks) |
+| Static IR drop | <= 3 % per rail | VDD 1.85 %, VSS 1.82 %, ideal supplies at the M9 pins (route-13: 2.04 % and 1.81 %) | route-14 (sign-off ir) |
+| Maximum transition | 75 ps data, 45 ps clock | met: no pin over 75 ps at any corner; register clock pins within 45 ps at TT (32.2 ps) (route-13: 28 pins at SS, worst 106.6 ps; route-8 before the ECO buffer step: 1,165 at SS) | route-14 (sign-off) |
+| Clock routing on M6 and M7 | every net ahead of the last buffer | 170 of 1,338 trunk nets leave M6 and M7 away from their pins: 136 tree builder nets from a BUFx24 to their clock gates, 33 twin nets, one port register pad (route-13: 286 of 1,334, 112 of them leaf delay buffer hops, none now) | route-14, `make clock-route` |
+| Clock skew (project limit 100 ps) | none stated | fails: clk 100.7 ps at SS (mean 575.1 ps), with extracted wires and sign-off's mean of early and late arrival; port registers within 25.9 ps of the register mean (route-13: 100.2 ps and 51.1 ps) | route-14, `make clock-skew` |
+| Clock port skew | 50 ps | met: 25.9 ps at SS, 18.8 ps at TT, 17.0 ps at FF, 17.1 ps at FF_aged, over 886 port registers (route-13: 51.1 ps at SS) | route-14 (sign-off clocks) |
 | Global route overflow | none | none | route-8 |
-| DRC, LVS, antennas | clean | router 0 violations, routing rules, LVS and drc pass with no sampled marker beyond the stock classes; the kit has no antenna rules | route-13 (sign-off) |
+| DRC, LVS, antennas | clean | router 0 violations, routing rules, LVS and drc pass with no sampled marker beyond the stock classes; the kit has no antenna rules | route-14 (sign-off) |
 | RTL against the routed netlist | every register | passes | route-6 (sign-off rtl) |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; clocks fails on port skew, electrical is open, slack failed only on its pending row, now removed; figures recorded (route-12: SIGNOFF OPEN with slack and electrical open) | route-13 (`make signoff`, commit 7543118) |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; clocks and electrical fail only on their pending rows, now removed, since all their items pass; no run has read the new list yet (route-13: SIGNOFF FAIL with clocks failing and electrical open) | route-14 (`make signoff`, commit b7df7cf) |
 
 `PEER_QUEUE_DEPTH` is 4, the smallest depth that keeps the peer rate. The
 placed count at depth 4 is about twice the plan's estimate, so the planned size
@@ -166,15 +164,15 @@ is redone when the content of its inputs changes, not their dates.
 The sign-off command judges most of the design. The project's own scripts cover
 the rest, and each has been seen to fail on a bad input in `tests/cases/`.
 
-| Check | Command | Result on run route-13 (6_final.odb, `make signoff` at commit 7543118) unless named |
+| Check | Command | Result on run route-14 (6_final.odb, `make signoff` at commit b7df7cf) unless named |
 |---|---|---|
 | Scan shift through all 32 chains, both clocks, Icarus on the final netlist | `make scan-shift` | passed, 32 chains of 707 or 708 flops; a swapped and an open chain fail |
 | No control output unknown after reset (Icarus, RTL) | `make four-state` | passed |
-| Clock nets ahead of the last buffer on M6 and M7 only | `make clock-route` | fails: 286 of 1,334 trunk nets have wire outside M6 and M7 (route-12: 278 of 1,313; route-8: 252 of 1,254); every trunk net with its wire per layer is written to `build/own/clock_route.csv` |
-| Clock skew, insertion delay and port registers at SS, TT, FF and FF_aged (limit 100 ps), from extracted wires, by tier | `make clock-skew` | fails: clk 100.2 ps at SS (mean 570.4 ps, port registers 51.1 ps before the register mean; route-12 passed with 89.7 ps); apb_pclk 54.3 ps at SS. On route-3 it gives sign-off's figures and fails (184.1 ps) |
-| Cells by class and unit, each cell in exactly one class | `make cell-classes` | 133,722 standard cells: 22,651 scan flops, 57,969 logic, 33,464 repair buffers, 851 port buffers, 14,471 hold buffers, 616 input delay cells, 1,851 clock gates and clones, 1,835 tree cells |
-| SLVT share at most 32 % | `make slvt-share` | passed: 3.37 % of 133,722 routed cells |
-| Utilization, aspect, keep-outs, pin sides and order, macro orientation, chains, layers | `make check-floorplan` | passed (`make signoff`) |
+| Clock nets ahead of the last buffer on M6 and M7 only | `make clock-route` | fails: 170 of 1,338 trunk nets have wire outside M6 and M7 (route-13: 286 of 1,334; route-8: 252 of 1,254); every trunk net with its wire per layer is written to `build/own/clock_route.csv` |
+| Clock skew, insertion delay and port registers at SS, TT, FF and FF_aged (limit 100 ps), from extracted wires, by tier | `make clock-skew` | fails: clk 100.7 ps at SS (mean 575.1 ps, port registers within 25.9 ps of the register mean; route-13: 100.2 ps; route-12 passed with 89.7 ps); apb_pclk 57.2 ps at SS. On route-3 it gives sign-off's figures and fails (184.1 ps) |
+| Cells by class and unit, each cell in exactly one class | `make cell-classes` | 133,486 standard cells in 17 classes: 22,651 scan flops, 57,969 logic, 33,470 repair buffers, 14,221 hold buffers, 620 input delay cells, 1,839 tree cells, and the rest in `build/own/cell_classes/6_final.txt` |
+| SLVT share at most 32 % | `make slvt-share` | passed: 3.26 % of 133,486 routed cells |
+| Utilization, aspect, keep-outs, pin sides and order, macro orientation, chains, layers | `make check-floorplan` | passed (`make check-floorplan` after `make signoff`, whose run of it failed on synthesis reports missing from route-14's copied build; `runs/route14/own_checks.txt`) |
 | Grade derates and clock limit in the SDC at SS and FF_aged | `make check-grade` | passed (`make signoff`) |
 | CMD_STATUS.busy and command_done of RBLD_REQ (interface, Commands) | `make command-status` | passes since the fix of this miss; it failed on the RTL of commit 9d2c28e |
 | The ECO stage's selections keep a database only where it gains | `make check-eco-select`, `make check-eco-keep-buffers` (in `make ci`) | pass on their cases: a truncated log, a log without the transition counts, a missing router report and missing databases or figures fail; a setup loss, more pins over the limit or a router marker keep the database before; the database kept and its figures are written for the next selection (two mutants of the pass selection, wrong figures and the wrong database, each fail it) |
@@ -198,22 +196,15 @@ the rest, and each has been seen to fail on a bad input in `tests/cases/`.
 ## Open items
 
 Each miss stands in `signoff/pending` with its figure. The records of runs
-route-1 to route-13 give the causes. The main ones are:
+route-1 to route-14 give the causes. The main ones are:
 
-- Port skew. Route-13 misses the 50 ps port skew at SS by 1.1 ps on one
-  port register, `u_peer_tx.join_slot[3][3]` (519.3 ps against the mean
-  of 570.4 ps), and `make clock-skew` fails with it (100.2 ps against
-  100 ps). The south branches arrive earlier than in route-12 (earliest
-  sink 515.1 ps against 528.0 ps): route-13 made 80 clock buffer twins in
-  three rounds where route-12 made 59 in one, a twin takes half of its
-  buffer's sinks, and the twin rule does not bound the arrival that it
-  moves. Route-12 had 43.5 ps. Which new twins moved the south branches
-  was not read.
-- Transition. Route-13 leaves 28 pins over 75 ps at SS (route-12: 56) and
-  none at the other corners. Seven of their eleven nets are three- or
-  four-pin QN nets of SDFHx1 scan flops that stayed SDFHx1; pass 2 sized
-  the 51 flops whose QN net read over the design limit on pass 1's
-  extraction, and why these were left was not read.
+- Clock skew over every sink. `make clock-skew` reads 100.7 ps at SS
+  against the project's 100 ps in route-14 (route-13: 100.2 ps), from
+  519.7 ps in the south region to 620.4 ps. The port registers, which the
+  ECO stage now guards (a delay buffer ahead of each clock driver whose port
+  registers arrive more than 45 ps before their mean in the flow's timing),
+  stand within 25.9 ps of their mean; nothing bounds the spread over the
+  other sinks after the tree stage.
 - The input window. The inputs are timed against a reference register, and
   a path from a port gets no common path pessimism removal, so the
   reference's early arrival against the capture register's late one costs a
@@ -228,26 +219,29 @@ route-1 to route-13 give the causes. The main ones are:
   buffers and sizes, and each time the router failed. The stage now swaps
   threshold flavours, which share every shape of a cell and need no router,
   and runs the buffer step in two passes. Pass 1 removes every wire and
-  routes the block again from its guides (4,770 s at ten threads, peak
-  47.7 GB, no marker in route-13); its routed database reads less setup
-  and hold than its edits (+10.9 to -46.9 ps and +14.3 to -5.0 ps in
-  route-13), which the swaps and pass 2 win back. Pass 2 removes only the
-  changed nets' wires (301 in route-13; 2,486 s, peak 47.6 GB, no
-  marker). A router attempt that stops on a pin without access (DRT-1231,
-  as in route-12's pass 2) is followed by one in a new process (commit
-  55623c7); no attempt stopped in route-13.
-- Clock routing. `make clock-route` fails on 286 of 1,334 trunk nets in
-  route-13 (278 in route-12). 112 are hops from leaf delay buffers to their
-  clock gates; in route-12 every such failing hop had a pin gap of 1.0 um
-  or more, since the legaliser had put the buffer rows away from its gate.
-  Commit 844240e moves the buffers beside their loads in the tree stage;
-  trial clock-pads-1 ran it to global route, with every gap within
-  0.64 um and the tree's timing unchanged, and it has not been routed. Of
-  the others, some trunk nets get no M6 or M7 guide from the global
-  router (nine in clock-pads-1's global route, 11 in route-12's), though no
-  pin of theirs is a register clock, and the detailed router leaves M6 and
-  M7 for M3 to M5 within a few microns of the pins of the rest. No routed
-  fix of those has run.
+  routes the block again from its guides (4,526 s at ten threads, peak
+  47.8 GB, no marker in route-14); its routed database reads less setup
+  than its edits (+10.4 to -46.6 ps in route-14), which the swaps win back.
+  Pass 2 removes only the changed nets' wires (67 in route-14; 2,592 s,
+  peak 47.8 GB, no marker); its routed database read hold +3.7 ps, under
+  the step's margin of 5 ps, and sign-off read the same at FF_aged. A
+  router attempt that stops on a pin without access (DRT-1231, as in
+  route-12's pass 2) is followed by one in a new process (commit 55623c7);
+  no attempt stopped in route-13 or route-14. The router's peak of 47.8 GB
+  leaves no room for any other large job on this 48 GB machine.
+- Clock routing. `make clock-route` fails on 170 of 1,338 trunk nets in
+  route-14 (route-13: 286 of 1,334). Three fixes have run: the leaf delay
+  buffers beside their loads (commit 844240e) took the failing hops from
+  leaf delay buffers from 110 to none; the trunk nets' guides cut down to
+  their pins' global route cells and joined by M6 and M7 legs (commit
+  e7f3a52) gave every trunk net wire on M6 or M7 in the detailed route
+  stage (route-10's routed database: 121 nets without); a tree stage with
+  clusters of six in place of ten ran as a scratch trial only, and left one
+  leaf 185 ps late. What fails is the tree builder's nets from a BUFx24 to
+  ten or so clock gates that stand in a column (136 nets, against 141 in
+  route-14's detailed route stage and 142 in route-10's), which the router
+  joins on M3 and M4 runs of one to four microns, and 33 nets of the ECO
+  stage's twins. The class stays in `signoff/pending`.
 - DRC. The V1.S.2 markers of route-3 and route-5 are gone with the V1
   keep-outs around the clock gates' CLK pin cuts; the drc check failed only on
   its stale pending row, which is removed.
