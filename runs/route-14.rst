@@ -165,8 +165,12 @@ fail only on their pending rows (``runs/route14/signoff.txt``):
 - **electrical** passes every item: no pin exceeds the transition or load
   limits at any corner (route-13: 28 pins at SS), and sign-off asks for the
   row ``pse:electrical`` to be removed.
-- Both rows are removed (``signoff/pending``). No sign-off run has read the
-  new pending list yet; with the same database, both checks' items pass.
+- Both rows are removed (``signoff/pending``). ``signoff run --only
+  electrical`` on the same build with the new pending list passes 17 of 17
+  items (SIGNOFF PARTIAL, as for any run of some checks). A whole sign-off
+  run with the new list (commit f386da7) passed 20 checks, slack, drc,
+  ir and routing among them, and was stopped unfinished before clocks
+  ended, at the end of the session's work; it has no verdict.
 - Hold at FF_aged is +3.7 ps, under the ECO stage's margin of 5 ps (route-13:
   +5.1 ps), on a scan input hop.
 
@@ -213,6 +217,6 @@ What is open after route-14
   of six is not usable as it stands (one leaf 185 ps late).
 - ``make clock-skew``: 100.7 ps over every sink at SS against the project's
   100 ps; the port register step bounds the port registers only.
-- A sign-off run that reads the pending list without ``pse:clocks`` and
-  ``pse:electrical``.
+- A whole sign-off run that reads the pending list without ``pse:clocks``
+  and ``pse:electrical`` to its verdict.
 - Hold at FF_aged is +3.7 ps, under the ECO stage's 5 ps margin.

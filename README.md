@@ -25,8 +25,9 @@ it changes, each followed by the swaps.
 The sign-off run gives SIGNOFF FAIL with 25 checks passed: clocks and
 electrical fail only on their pending rows, since every one of their items
 passes (port skew 25.9 ps at SS against 50 ps; no pin over the transition
-limit at any corner), and both rows are removed. No sign-off run has read
-the new pending list yet. Setup is met at every corner (+13.2 ps at SS) and
+limit at any corner), and both rows are removed. With the new pending list,
+electrical alone passes; a whole sign-off run with it was stopped before
+its clocks check ended and has no verdict. Setup is met at every corner (+13.2 ps at SS) and
 hold at every corner (+3.7 ps at FF_aged, +8.9 ps at FF). Two of the
 project's own checks still fail, so `make signoff` fails:
 
@@ -102,7 +103,7 @@ stages only) have their run records too.
 | Global route overflow | none | none | route-8 |
 | DRC, LVS, antennas | clean | router 0 violations, routing rules, LVS and drc pass with no sampled marker beyond the stock classes; the kit has no antenna rules | route-14 (sign-off) |
 | RTL against the routed netlist | every register | passes | route-6 (sign-off rtl) |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; clocks and electrical fail only on their pending rows, now removed, since all their items pass; no run has read the new list yet (route-13: SIGNOFF FAIL with clocks failing and electrical open) | route-14 (`make signoff`, commit b7df7cf) |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; clocks and electrical fail only on their pending rows, now removed, since all their items pass; no whole run with the new list has ended (route-13: SIGNOFF FAIL with clocks failing and electrical open) | route-14 (`make signoff`, commit b7df7cf) |
 
 `PEER_QUEUE_DEPTH` is 4, the smallest depth that keeps the peer rate. The
 placed count at depth 4 is about twice the plan's estimate, so the planned size
