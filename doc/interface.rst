@@ -380,8 +380,8 @@ word.
 Register map
 ------------
 
-The registers are listed below. Counters reset to zero on a main reset only, and
-the rebuild response registers have no reset.
+The registers are listed below. Counters and MAP_ERROR reset to zero on a main
+reset only, and the rebuild response registers have no reset.
 
 =============  ====================  =======  ===========  ===========================================
 Address        Name                  Access   Reset        Content
@@ -403,14 +403,15 @@ Address        Name                  Access   Reset        Content
 0x114          CNT_TIMEOUT           RO       0            tags that reached the age limit
 0x118          CNT_LOST              RO       0            map entries marked lost
 0x11C          STATUS                RO       0x00000000   main-domain status, table below
+0x120          MAP_ERROR             RC       0x00000000   uncorrectable map entry, table below
 0x200 - 0x23C  RBLD_PARITY[0:15]     RO       none         rebuild parity, word n = bits 32n + 31 to
                                                            32n
 0x240 - 0x24C  RBLD_MEMBER[0:3]      RO       none         RBLD_MEMBER data bits 127:0, word n =
                                                            bits 32n + 31 to 32n
 =============  ====================  =======  ===========  ===========================================
 
-Bits not named read as zero and are ignored on write. Counters saturate at
-2\ :sup:`32` - 1. The
+Bits not named read as zero and are ignored on write. A read of an RC register
+clears it. Counters saturate at 2\ :sup:`32` - 1. The
 block has no interrupt pin, so IRQ_ENABLE does not change IRQ_STATUS and
 firmware polls IRQ_STATUS.
 
@@ -429,7 +430,7 @@ Bit  Name                 Set by
 6    rebuild_done         the arrival of a complete rebuild response
 ===  ===================  ======================================================
 
-The bits of CMD_STATUS and STATUS are listed below.
+The bits of CMD_STATUS, STATUS and MAP_ERROR are listed below.
 
 =============  =====  ================  ==================================================
 Register       Bits   Name              Meaning
@@ -444,7 +445,16 @@ STATUS         8      purge_busy        a purge is running (flush, sweep or drai
 STATUS         9      sweep_busy        a map sweep (memory sweep or failed holder)
                                         is running
 STATUS         23:16  failed            holders declared failed
+MAP_ERROR      10:0   slot              slot whose map entry was read with a double
+                                        error, zero while valid is 0
+MAP_ERROR      31     valid             a slot is reported
 =============  =====  ================  ==================================================
+
+MAP_ERROR reports every map read that finds a double error. It holds the first
+slot reported until a read of MAP_ERROR, and until then later events are only
+counted in CNT_ECC_UNCORR. An event in the cycle of that read is held as the
+next report. The Fillmore-PSE specification, section Error-correcting codes,
+gives the reads and what a report means for the slot's stripe.
 
 The memory select of INJECT takes the values below. Single injection flips bit 0
 of the next word written to that macro, and double injection flips bits 0 and 1.
@@ -514,7 +524,8 @@ Opcode  Command           Argument                    Effect and end
                                                       map sweep.
 2       RESTORE_HOLDER    [2:0] holder H              clear the failed mark of H. Ends at once.
 3       CLEAR_LOST        [10:0] slot                 clear the slot's map entry to zero if it
-                                                      is lost. Ends with the map write.
+                                                      is lost or uncorrectable. Ends with the
+                                                      map write.
 4       PURGE_MEMBER      [2:0] node E                remove E from every stripe held here,
                                                       send dropped notices to the other members,
                                                       zero the entries and clear their live
@@ -664,7 +675,7 @@ The cases on one slot are listed below.
    * - a dropped notice for a slot with a delta in flight
      - The entry is marked lost. The delta completes as its acknowledgment
        says, and later lines fail until CLEAR_LOST.
-   * - CLEAR_LOST for a slot that is not lost
+   * - CLEAR_LOST for a slot that is neither lost nor uncorrectable
      - No change.
    * - a completion without a tag (lost slot, uncorrectable entry, failed
        holder, failed join round) and a tag completion waiting together
@@ -781,6 +792,9 @@ The cases on registers and commands are listed below.
        free.
    * - a main reset during an access to the main domain
      - PSLVERR.
+   * - an APB reset during a read of MAP_ERROR
+     - The report is cleared if the main domain had taken the read, and is
+       otherwise kept.
    * - an APB reset during a command
      - The command takes effect if the main domain had taken it, and is
        otherwise lost. It can be repeated without harm.

@@ -561,10 +561,22 @@ Memory          Single error                            Double error
 parity banks    corrected, written back                 operation suppressed, error
                                                         acknowledgment or rebuild error
 map             corrected in the lookup, not written    the line completes with an error
-                back (the next write repairs it)        as for a lost slot
+                back (the next write repairs it)        as for a lost slot, the slot is
+                                                        reported in MAP_ERROR
 membership      corrected, written back by a leave or   reported in a rebuild snapshot
                 join                                    (bit 113)
 ==============  ======================================  =================================
+
+An uncorrectable map entry hides the holder and stripe of its slot, so the
+engine cannot send a leave for it. The holder goes on listing the slot in that
+stripe, whose parity still holds the slot's data from before the failure. The
+slot's later lines never reach that stripe, so its parity no longer matches the
+cache, and a rebuild of any other member of the stripe returns wrong data. The
+position is never freed. Every map read that finds a double error (a lookup,
+a failed-holder sweep or a CLEAR_LOST) therefore reports the slot in register
+MAP_ERROR, which tells firmware that a rebuild from the stripe listing this
+engine's node with that slot is wrong. A failed-holder sweep writes an
+uncorrectable entry that it reads as lost.
 
 Error injection (register INJECT) flips bit 0, or bits 0 and 1, of the next word
 written to the selected macro.
@@ -618,6 +630,11 @@ lacks that delta. Completions of a holder declared failed are left to the sweep.
 bit. Each later line of a lost slot completes at once with ``cache_ack_error``
 until firmware runs CLEAR_LOST for that slot. The next line of the slot then
 joins a stripe again, and as after every join its delta must be the full line.
+
+CLEAR_LOST writes the entry to zero when it is lost or uncorrectable and leaves
+any other entry unchanged. It reads an uncorrectable entry once more, so that
+read is counted and reported as above. When the next line of the slot joins, its
+old stripe still lists it, because no leave was sent.
 
 Purge
 -----

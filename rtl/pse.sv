@@ -750,6 +750,7 @@ module pse #(
     .ev_protocol          ({member_protocol_error, tags_protocol_error, intake_protocol_error, rx_protocol_error}),
     .ev_ecc_corrected     ({member_ecc_corrected, map_ecc_corrected, bank_ecc_corrected}),
     .ev_ecc_uncorrectable ({member_ecc_uncorrectable, map_ecc_uncorrectable, bank_ecc_uncorrectable}),
+    .map_error_slot       (result_slot),
     .ev_error_ack_sent    (error_ack_sent),
     .ev_error_completion  (error_completion),
     .ev_timeout           (timeout),

@@ -61,6 +61,7 @@ module pse_regs (
   input  logic [3:0]   ev_protocol,
   input  logic [3:0]   ev_ecc_corrected,
   input  logic [3:0]   ev_ecc_uncorrectable,
+  input  logic [10:0]  map_error_slot,
   input  logic         ev_error_ack_sent,
   input  logic         ev_error_completion,
   input  logic         ev_timeout,
@@ -81,6 +82,7 @@ module pse_regs (
   localparam logic [9:0]  WORD_CMD_STATUS  = 10'h007;
   localparam logic [9:0]  WORD_INJECT      = 10'h008;
   localparam logic [9:0]  WORD_COUNTERS    = 10'h040;
+  localparam logic [9:0]  WORD_MAP_ERROR   = 10'h048;
   localparam logic [9:0]  WORD_RBLD_FIRST  = 10'h080;
   localparam logic [9:0]  WORD_RBLD_LAST   = 10'h093;
 
@@ -142,6 +144,7 @@ module pse_regs (
   logic        access;
   logic        is_local;
   logic        is_counter;
+  logic        is_map_error;
   logic        is_rebuild;
   logic        is_command;
   logic [3:0]  opcode;
@@ -155,11 +158,12 @@ module pse_regs (
   assign access         = apb_psel & apb_penable;
   assign is_local       = word <= WORD_INJECT;
   assign is_counter     = word[9:3] == WORD_COUNTERS[9:3];
+  assign is_map_error   = word == WORD_MAP_ERROR;
   assign is_rebuild     = (word >= WORD_RBLD_FIRST) & (word <= WORD_RBLD_LAST);
   assign is_command     = apb_pwrite & (word == WORD_CMD);
   assign opcode         = apb_pwdata[31:28];
   assign opcode_valid   = (opcode >= OP_FAIL_HOLDER) & (opcode <= OP_RBLD_REQ);
-  assign needs_transfer = (!apb_pwrite & (is_counter | is_rebuild)) | (is_command & opcode_valid);
+  assign needs_transfer = (!apb_pwrite & (is_counter | is_map_error | is_rebuild)) | (is_command & opcode_valid);
   assign strobe_mask    = {{8{apb_pstrb[1]}}, {8{apb_pstrb[0]}}};
 
   // ==========================================================================
@@ -182,7 +186,7 @@ module pse_regs (
         apb_pready = 1'b0;
       end
     end else if (access) begin
-      apb_pslverr = !(is_local | is_counter | is_rebuild) | (is_command & !opcode_valid);
+      apb_pslverr = !(is_local | is_counter | is_map_error | is_rebuild) | (is_command & !opcode_valid);
     end
 
     // an access in the release cycles of the reset waits for its end
@@ -498,6 +502,7 @@ module pse_regs (
   // ==========================================================================
 
   logic        request_is_command;
+  logic [9:0]  request_address;
   logic [3:0]  request_opcode;
   logic [27:0] request_argument;
   logic        command_accept;
@@ -510,6 +515,7 @@ module pse_regs (
   logic        command_done;
 
   assign request_is_command = request_word[32];
+  assign request_address    = request_word[11:2];
   assign request_opcode     = request_word[31:28];
   assign request_argument   = request_word[27:0];
 
@@ -803,6 +809,35 @@ module pse_regs (
   assign counter_lost             = counter[6];
 
   // ==========================================================================
+  // Main domain: uncorrectable map entry
+  // ==========================================================================
+
+  // The first slot is held until a read of MAP_ERROR takes it. An event in
+  // the cycle of that read is held as the next report.
+  logic        map_error_event;
+  logic        map_error_read;
+  logic        map_error_valid;
+  logic [10:0] map_error_held;
+
+  // event sources: bank 0, bank 1, map, membership
+  assign map_error_event = ev_ecc_uncorrectable[2];
+  assign map_error_read  = request_valid & !request_is_command & (request_address == WORD_MAP_ERROR);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      map_error_valid <= 1'b0;
+    end else begin
+      map_error_valid <= (map_error_valid & !map_error_read) | map_error_event;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (map_error_event & (!map_error_valid | map_error_read)) begin
+      map_error_held <= map_error_slot;
+    end
+  end
+
+  // ==========================================================================
   // Main domain: events for the status poll
   // ==========================================================================
 
@@ -833,10 +868,7 @@ module pse_regs (
   // Main domain: read data
   // ==========================================================================
 
-  logic [9:0]  request_address;
   logic [31:0] read_data;
-
-  assign request_address = request_word[11:2];
 
   always_comb begin
     read_data = 32'd0;
@@ -851,6 +883,8 @@ module pse_regs (
         3'd6:    read_data = counter_lost;
         default: read_data = {8'd0, failed_mask, 6'd0, sweep_busy, purge_busy, 7'd0, main_ready};
       endcase
+    end else if (request_address[9:3] == WORD_MAP_ERROR[9:3]) begin
+      read_data = {map_error_valid, 20'd0, map_error_valid ? map_error_held : 11'd0};
     end else if (request_address[4]) begin
       case (request_address[1:0])
         2'd0:    read_data = rebuild_member[31:0];

@@ -34,6 +34,7 @@ class pse_tb_env;
   localparam logic [11:0] ADDR_CNT_TIMEOUT    = 12'h114;
   localparam logic [11:0] ADDR_CNT_LOST       = 12'h118;
   localparam logic [11:0] ADDR_STATUS         = 12'h11C;
+  localparam logic [11:0] ADDR_MAP_ERROR      = 12'h120;
   localparam logic [11:0] ADDR_RBLD_PARITY    = 12'h200;
   localparam logic [11:0] ADDR_RBLD_MEMBER    = 12'h240;
 
@@ -1653,6 +1654,8 @@ class pse_tb_env;
       read_counter(ADDR_CNT_ECC_UNCORR, value);
       check(value >= uncorrected + 1, $sformatf("membership double error: CNT_ECC_UNCORR %0d -> %0d", uncorrected, value));
     end
+
+    map_error_report();
   endtask
 
   // ==========================================================================
@@ -3206,6 +3209,78 @@ class pse_tb_env;
     end
     hub_reset();
   endfunction
+
+  // ==========================================================================
+  // ECC run: slot of an uncorrectable map entry
+  // ==========================================================================
+
+  localparam int REPORTED_SLOT = 77;
+
+  task expect_map_error(bit valid, int slot, string what);
+    logic [31:0] value;
+    apb_read(ADDR_MAP_ERROR, value);
+    check(value == {valid, 20'd0, slot[10:0]},
+          $sformatf("%s: MAP_ERROR reads %h, expected %h", what, value, {valid, 20'd0, slot[10:0]}));
+  endtask
+
+  // Slot 42 of the map part is reported first and held while the new slot's
+  // entry fails, which only counts.
+  task map_error_report();
+    int slot;
+    int uncorrected;
+    int value;
+    int requests;
+    int lost;
+    slot = REPORTED_SLOT;
+    read_counter(ADDR_CNT_ECC_UNCORR, uncorrected);
+
+    // join whose map write takes a double flip
+    inject(0, 1'b1);
+    member.map_corrupt[slot] = 1'b1;
+    send_line(slot);
+    wait_quiet("join with a double error in its map write");
+    send_line(slot);
+    wait_quiet("line of an uncorrectable map entry");
+    read_counter(ADDR_CNT_ECC_UNCORR, value);
+    check(value >= uncorrected + 2,
+          $sformatf("uncorrectable map entry of slot %0d: CNT_ECC_UNCORR %0d -> %0d", slot, uncorrected, value));
+    expect_map_error(1'b1, 42, "first uncorrectable map entry held");
+    expect_map_error(1'b0, 0, "report after its read");
+
+    // every lookup of the entry reports it again
+    send_line(slot);
+    wait_quiet("second line of an uncorrectable map entry");
+    expect_map_error(1'b1, slot, "uncorrectable map entry of a later line");
+    expect_map_error(1'b0, 0, "report after its read");
+
+    // CLEAR_LOST reads the entry once more, reports it and clears it
+    read_counter(ADDR_CNT_ECC_UNCORR, uncorrected);
+    command(OP_CLEAR_LOST, slot);
+    expect_counter(ADDR_CNT_ECC_UNCORR, uncorrected + 1, "CLEAR_LOST of an uncorrectable map entry");
+    expect_map_error(1'b1, slot, "CLEAR_LOST of an uncorrectable map entry");
+
+    // entry cleared, next line joins again
+    member.map_corrupt[slot] = 1'b0;
+    member.clear_lost(slot);
+    requests = join_requests_seen;
+    send_line(slot);
+    wait_quiet("line after CLEAR_LOST of an uncorrectable map entry");
+    check(join_requests_seen == requests + 1, "line after CLEAR_LOST of an uncorrectable map entry did not join");
+    expect_counter(ADDR_CNT_ECC_UNCORR, uncorrected + 1, "line after CLEAR_LOST");
+    expect_map_error(1'b0, 0, "line after CLEAR_LOST");
+
+    // A failed-holder sweep reports slot 42 and writes its entry lost. The
+    // own node names no entry, so nothing else changes.
+    read_counter(ADDR_CNT_LOST, lost);
+    command(OP_FAIL_HOLDER, own_node);
+    command(OP_RESTORE_HOLDER, own_node);
+    expect_counter(ADDR_CNT_ECC_UNCORR, uncorrected + 2, "failed-holder sweep over an uncorrectable map entry");
+    expect_counter(ADDR_CNT_LOST, lost + 1, "failed-holder sweep over an uncorrectable map entry");
+    expect_map_error(1'b1, 42, "failed-holder sweep over an uncorrectable map entry");
+    command(OP_CLEAR_LOST, 42);
+    expect_counter(ADDR_CNT_ECC_UNCORR, uncorrected + 2, "CLEAR_LOST of an entry that the sweep wrote lost");
+    expect_map_error(1'b0, 0, "CLEAR_LOST of an entry that the sweep wrote lost");
+  endtask
 
   // ==========================================================================
   // Clock loop and watchdog
