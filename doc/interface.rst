@@ -96,7 +96,8 @@ APB4
 ----
 
 The APB4 ports are listed below. The port follows the AMBA APB4 protocol with a
-12-bit address and 32-bit data. ``apb_pprot`` is ignored.
+12-bit address and 32-bit data. ``apb_pprot`` is ignored. Address bits 1:0 are
+ignored.
 
 =================  ===  =====  ==========  ====  ==========================================
 Port               Dir  Width  Clock       Edge  Function
@@ -275,7 +276,8 @@ next outgoing beat. When no message is waiting and a credit is free, the engine
 sends a NONE message to carry it. An error acknowledgment always travels alone,
 as a NONE message with ``ack_valid`` = 1 and arg bit 8 = 1, and is never carried
 in another message's beat. Acknowledgments in incoming headers are taken at the
-register stage and never queued.
+register stage and never queued. This holds also for a beat that is dropped as a
+protocol error.
 
 A holder sends an error acknowledgment for a delta to a stripe that is not live,
 for a delta whose stored parity word has a double error, and for a leave from a
@@ -360,9 +362,10 @@ its line by any time, since it waits for the holder's acknowledgment.
 
 A line completes with an error when its holder sends an error acknowledgment,
 when its holder is declared failed while the line waits, when its slot is lost
-or its map entry cannot be corrected, and when every holder in one round of the
-rotation answered its join with full. An acknowledgment that takes longer than
-the age limit does not complete the line.
+or its map entry cannot be corrected, when it is a leave line and its slot has
+no valid entry, and when every holder in one round of the rotation answered its
+join with full or dropped out of the round. An acknowledgment that takes longer
+than the age limit does not complete the line.
 
 An error acknowledgment also marks the slot lost in the map, because the stripe's
 parity then lacks that delta. Later lines of the slot complete with an error until
@@ -390,6 +393,7 @@ Address        Name                  Access   Reset        Content
 0x004          CTRL                  RW       0x00000000   [2:0] node_id, [8] enable
 0x008          HOLDERS               RW       0x00000000   [7:0] holders in the join rotation
 0x00C          AGE_TICK              RW       0x00000100   [15:0] cycles of ``clk`` per age tick
+                                                           (0 counts as 1)
 0x010          IRQ_STATUS            RW1C     0x00000000   event bits, table below
 0x014          IRQ_ENABLE            RW       0x00000000   same bits as IRQ_STATUS
 0x018          CMD                   WO       0x00000000   [31:28] opcode, [27:0] argument
@@ -427,7 +431,8 @@ Bit  Name                 Set by
 3    timeout              a tag reaching the age limit
 4    lost                 a map entry marked lost
 5    command_done         the end of a command
-6    rebuild_done         the arrival of a complete rebuild response
+6    rebuild_done         the arrival of a complete rebuild response, or the
+                          end of a rebuild read by FAIL_HOLDER
 ===  ===================  ======================================================
 
 The bits of CMD_STATUS, STATUS and MAP_ERROR are listed below.
@@ -439,7 +444,8 @@ CMD_STATUS     0      busy              a command is in transfer or running
 CMD_STATUS     1      main_ready        main domain out of reset and swept
 CMD_STATUS     2      rebuild_busy      a rebuild read waits for its response
 CMD_STATUS     3      rebuild_error     the last rebuild response reported a double
-                                        error (RBLD_MEMBER bit 112 or 113)
+                                        error (RBLD_MEMBER bit 112 or 113), or the
+                                        read was ended by FAIL_HOLDER
 STATUS         0      init_done         the memory sweep has ended
 STATUS         8      purge_busy        a purge is running (flush, sweep or drain)
 STATUS         9      sweep_busy        a map sweep (memory sweep or failed holder)
@@ -459,7 +465,8 @@ gives the reads and what a report means for the slot's stripe.
 The memory select of INJECT takes the values below. Single injection flips bit 0
 of the next word written to that macro, and double injection flips bits 0 and 1.
 The request is used once, in the main domain, and a new write to INJECT arms a
-new one.
+new one. Writes to CTRL, HOLDERS and AGE_TICK copy INJECT without arming it.
+With both bits set the injection is double, and selects 13 to 15 inject nothing.
 
 =======  ========================
 Value    Macro
@@ -493,8 +500,8 @@ write to CMD                                ``apb_pready`` low until the main do
                                             if ``main_ready`` is 0 or falls during the
                                             transfer, or if the opcode is not defined.
 read from 0x100                             ``apb_pready`` low until the value returns. PSLVERR
-                                            and zero data if ``main_ready`` is 0 or falls
-                                            during the transfer.
+                                            if ``main_ready`` is 0 or falls during the
+                                            transfer, and the read data is then undefined.
 read of CMD                                 zero, no wait state
 write to a read-only register               ignored, no error
 any access to an unmapped address           PSLVERR, zero data
@@ -539,13 +546,18 @@ Opcode  Command           Argument                    Effect and end
 5       RBLD_REQ          [2:0] holder, [12:4]        send RBLD_REQ for the stripe to the
                           stripe                      holder. Ends when the request is sent.
                                                       CMD_STATUS.rebuild_busy then stays set
-                                                      until RBLD_MEMBER arrives.
+                                                      until RBLD_MEMBER arrives or
+                                                      FAIL_HOLDER ends the read.
 ======  ================  ==========================  =========================================
 
 A rebuild read is issued while no other is busy. An RBLD_REQ written while
 CMD_STATUS.rebuild_busy is set ends with PSLVERR. The response fills RBLD_PARITY
 from the two RBLD_DATA beats and RBLD_MEMBER from the RBLD_MEMBER message, and
-its end sets IRQ_STATUS.rebuild_done.
+its end sets IRQ_STATUS.rebuild_done. FAIL_HOLDER of the holder of an outstanding
+rebuild read ends it. CMD_STATUS.rebuild_busy then falls, and
+CMD_STATUS.rebuild_error and IRQ_STATUS.rebuild_done are set. The holder of a
+rebuild read may be the engine's own node, and the request then goes to the hub
+like any other.
 
 PURGE_MEMBER(E) ends only after the hub has taken every message for E that was
 waiting in the intake's output stage or the peer out queue, so it waits on hub
@@ -610,9 +622,12 @@ The cases on one stripe are listed below.
      - All are applied at the full rate. The two banks never start in the same
        cycle.
    * - a rebuild read during updates
-     - The rebuild waits until the bank and the membership unit are idle, then
-       goes ahead of the next delta. Its parity and membership include every
-       delta dispatched before it and none after it.
+     - An RBLD_REQ waits in the rebuild request store while the rebuild
+       response buffer is busy, and deltas dispatched meanwhile are in its
+       snapshot. Once the buffer is free, the rebuild waits until the bank and
+       the membership unit are idle, then goes ahead of the next delta. Its
+       parity and membership include every delta dispatched before it and none
+       after it.
    * - a delta after a double error on the stripe
      - It is suppressed as well and gets an error acknowledgment.
    * - a leave and a delta from another member
@@ -668,8 +683,8 @@ The cases on one slot are listed below.
        the new stripe.
    * - a new line while the slot's leave is in flight
      - The line waits for the leave's acknowledgment. After a good one the map
-       entry is cleared and the line joins. After an error the entry is
-       unchanged and the line goes to the same stripe.
+       entry is cleared and the line joins. After an error the slot is marked
+       lost and the line completes with ``cache_ack_error``.
    * - a line of a lost slot
      - It completes at once with an error and no message is sent.
    * - a dropped notice for a slot with a delta in flight
@@ -704,7 +719,8 @@ The cases on one tag are listed below.
    * - an acknowledgment from a failed holder
      - Protocol error, dropped.
    * - an acknowledgment after a main reset for a tag from before it
-     - No tag is waiting, so it is a protocol error and is dropped.
+     - None arrives, because the hub holds the port of a reset engine down
+       until the recovery has ended.
    * - FAIL_HOLDER while a join is in flight to that holder
      - The join counts as a full answer and goes to the next holder. A JOIN_RSP
        that the failed holder sends later is a protocol error.
@@ -780,9 +796,8 @@ The cases on registers and commands are listed below.
    * - an RBLD_REQ while a rebuild is busy
      - PSLVERR, no effect.
    * - an APB write to CTRL during a copy
-     - The access waits with ``apb_pready`` low until the running copy has
-       returned to idle, then makes its own copy. The main domain ends with the
-       later value.
+     - No wait state. The write is copied once the running copy has ended, and
+       the main domain ends with the later value.
    * - a write to CTRL and a command
      - The main domain takes them in the order of the APB accesses.
    * - a clearing write to IRQ_STATUS and an event of that bit in one cycle

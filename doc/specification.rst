@@ -235,10 +235,11 @@ CLEAR       zero, used when a join allocates a stripe that is not live
 ==========  ==================================================================
 
 A rebuild is dispatched only when the bank and the membership unit are idle and
-the rebuild response buffer is free. Once a rebuild is pending it goes ahead of
-the next delta. Its parity and its membership snapshot therefore include every
-delta dispatched before it and none after it, and the corrected word is written
-back.
+the rebuild response buffer is free. An RBLD_REQ waits in the rebuild request
+store while the rebuild response buffer is busy, and deltas dispatched meanwhile
+are in its snapshot. Once the buffer is free, a pending rebuild goes ahead of the
+next delta. Its parity and its membership snapshot therefore include every delta
+dispatched before it and none after it, and the corrected word is written back.
 
 Double errors and leave abort
 -----------------------------
@@ -254,6 +255,9 @@ valid check bits until a CLEAR operation replaces it.
 A leave also needs the membership unit, which reports in the operation's EN
 cycle (dispatch + 4) whether the leaving member was listed. When it was not, the
 bank operation is suppressed in the same way and the acknowledgment is an error.
+A leave whose parity word has a double error still removes the member from the
+membership entry (generation + 1, live bit cleared with the last member), and
+its acknowledgment is an error.
 
 Memories
 ========
@@ -380,6 +384,8 @@ valid, not lost                      allocate a tag (stall while none is free), 
 lost, or uncorrectable entry         complete the line at once with
                                      ``cache_ack_error``, no tag, no message
 valid, holder declared failed        as lost
+a leave line, not valid              complete the line at once with
+                                     ``cache_ack_error``, no tag, no message
 not valid, no join in flight         allocate a tag for the join, send JOIN_REQ to
                                      the next holder in the rotation, park the line
 not valid, a join in flight          park the line
@@ -442,7 +448,10 @@ generation and slot. A full table answers JOIN_RSP (full).
 The member writes its map entry from a joined answer, frees the join's tag and
 looks up its parked lines again. A full answer sends the join to the next holder.
 After one whole round of full answers, the parked lines of that slot complete
-with ``cache_ack_error`` and the next line of the slot starts a new round.
+with ``cache_ack_error`` and the next line of the slot starts a new round. A
+holder that is declared failed or leaves HOLDERS while a round runs drops out of
+it. A round with no eligible holder ends at once in the same way, with no
+message.
 
 Leaves
 ------
@@ -453,7 +462,7 @@ fixed four-cycle read, correct, clear, re-encode and write on the stripe's entry
 in step with the bank operation. It clears the member's position, increments the
 generation and clears the live bit when no position remains. On a good
 acknowledgment the member clears its map entry. After an error acknowledgment
-the map entry is left as it was.
+the slot is marked lost.
 
 Tag table
 ---------
@@ -462,9 +471,8 @@ A tag is free, waiting (holder, slot, leave flag, join flag) or done (status),
 and a done tag waits for the completion port. An acknowledgment from holder H for
 tag T completes T when T is waiting on H, and is otherwise a protocol error. The
 completion port takes one completion per cycle and has no back-pressure, so
-completions wait in the table. Completions of one slot leave in the order in
-which its lines were accepted, and completions of different slots leave in any
-order. Join tags never complete on the port.
+completions wait in the table. Completions leave in any order, also for lines
+of one slot. Join tags never complete on the port.
 
 An acknowledgment is registered as it enters the tag table, so a line whose
 acknowledgment is in the header of a ``peer_in`` beat in cycle a is on
@@ -487,9 +495,11 @@ credit, so with that hub an entry goes round in 8 cycles from first beat to firs
 beat.
 
 An entry carries one line per round trip R, so D entries carry D / R lines per
-cycle, and the port itself caps the rate at one line every two cycles. The table
-below gives the peer rate for each legal depth with R = 8, and the longest round
-trip at which the depth still keeps the full rate (2D cycles).
+cycle, except at R = 2D + 1, which gives D / (R + 1) because the start rule's
+one-cycle wait then falls in every round. The port itself caps the rate at one
+line every two cycles. The table below gives the peer rate for each legal depth
+with R = 8, and the longest round trip at which the depth still keeps the full
+rate (2D cycles).
 
 =====  ================  ===============  ==================================
 Depth  Lines per cycle   Cycles per line  Longest round trip at full rate
@@ -511,9 +521,11 @@ simulation at that depth. The cell counts and the chosen depth are in the run
 records.
 
 A beat that never takes an entry (a NONE message, a stray DELTA_HI, or a first
-beat lost to a missing second) also returns its credit, one cycle later than an
-entry freed at the head would, so that the decode of the input registers stays
-off the credit register.
+beat lost to a missing second) also returns its credit. A NONE message or a stray
+DELTA_HI on the pins in cycle c returns it in c + 3, the same cycle as an entry
+freed at the head, and a first beat in cycle c that loses its second returns it
+in c + 4. These credits are counted from a register behind the input decode, so
+that the decode stays off the credit register.
 
 The engine counts hub credits for ``peer_out`` in a 4-bit counter that starts at
 0 and saturates at 15. A message leaves only while the counter is above zero.
@@ -554,6 +566,9 @@ Error-correcting codes
 
 Every memory is protected, and a detected error is handled as listed below.
 Every corrected or uncorrectable event is counted and raises its interrupt bit.
+An event is counted when an operation uses the word. A bank word replaced by a
+forwarded result and membership rows read by a join or purge scan are not
+counted.
 
 ==============  ======================================  =================================
 Memory          Single error                            Double error
@@ -604,10 +619,10 @@ Age limit
 Each waiting tag has a 2-bit age that advances on a tick every AGE_TICK cycles.
 At age 3 the tag raises the timeout interrupt bit and counts once in CNT_TIMEOUT.
 It is not completed. It stays waiting until its acknowledgment arrives or its
-holder is declared failed, and firmware has no command to release it. After a
-main reset no tag is handed out until four ticks have passed after
-``main_ready``, so a late acknowledgment of a tag from before the reset finds no
-waiting tag and is dropped as a protocol error.
+holder is declared failed, and firmware has no command to release it. No
+acknowledgment from before a main reset reaches the engine, because the hub holds
+its port down until the recovery has ended (section `Reset of an engine in the
+array`_).
 
 Failed holder
 -------------
