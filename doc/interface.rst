@@ -288,9 +288,9 @@ entry no longer lists the member.
 Protocol errors
 ---------------
 
-The cases below are protocol errors. Each is counted in CNT_PROTOCOL, sets the
-protocol bit of IRQ_STATUS and is dropped. A dropped message still frees its
-queue entry and returns its credit.
+The cases below are protocol errors. Each is counted once in CNT_PROTOCOL, also
+a message of two beats, sets the protocol bit of IRQ_STATUS and is dropped. A
+dropped message still frees its queue entry and returns its credit.
 
 * DELTA_HI, or the second beat of RBLD_DATA, without its first beat in the
   previous cycle,

@@ -657,10 +657,12 @@ module pse_regs (
   end
 
   // The expected kind is held one-hot and is zero while no rebuild is busy.
+  // An unrequested message is counted once, at its first beat, so the second
+  // beat of RBLD_DATA never counts.
   assign rebuild_busy   = rebuild_wait != 3'd0;
   assign rebuild_take   = {3{response_valid & response_for_request & !rreq_valid}} & response_kind_hot & rebuild_wait;
   assign rebuild_match  = rebuild_take != 3'd0;
-  assign rebuild_protocol_error = response_valid & !rebuild_match;
+  assign rebuild_protocol_error = response_valid & !rebuild_match & !response_kind_hot[1];
   assign rebuild_cancel = start_fail & rebuild_busy & (request_argument[2:0] == rreq_holder);
 
   always_ff @(posedge clk) begin

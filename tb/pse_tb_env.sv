@@ -1521,11 +1521,11 @@ class pse_tb_env;
     own_rbld_decoy_node   = 6;
     own_rbld_decoy_stripe = 0;
     own_rebuild(2, 77, 3'b100);
-    expect_protocol(protocol, 2, 3, "RBLD_DATA and RBLD_MEMBER from a holder that was not asked");
+    expect_protocol(protocol, 2, 2, "RBLD_DATA and RBLD_MEMBER from a holder that was not asked");
     own_rbld_decoy_node   = 3;
     own_rbld_decoy_stripe = 1;
     own_rebuild(3, 130, 3'b100);
-    expect_protocol(protocol, 2, 3, "RBLD_DATA and RBLD_MEMBER for a stripe that was not asked");
+    expect_protocol(protocol, 2, 2, "RBLD_DATA and RBLD_MEMBER for a stripe that was not asked");
     own_rbld_decoy_node = -1;
     wait_quiet("rebuild responses that match no request");
   endtask
@@ -1783,7 +1783,7 @@ class pse_tb_env;
     hub_raw(make_header(TYPE_RBLD_DATA, 3'd2, 9'd7, 1'b0, 3'd0, 5'd0), random_beat(), 2,
             make_header(TYPE_RBLD_DATA, 3'd2, 9'd7, 1'b0, 3'd0, 5'd0), random_beat());
     wait_quiet("RBLD_DATA without request");
-    expect_protocol(protocol, 1, 2, "RBLD_DATA without request");
+    expect_protocol(protocol, 1, 1, "RBLD_DATA without request");
     hub_raw(make_header(TYPE_RBLD_MEMBER, 3'd2, 9'd7, 1'b0, 3'd0, 5'd0), random_beat());
     hub_raw(make_header(TYPE_JOIN_RSP, 3'd2, 9'd7, 1'b0, 3'd0, 5'd0), random_beat() & {245'd0, 11'h0FF});
     wait_quiet("responses without request");
@@ -1950,6 +1950,7 @@ class pse_tb_env;
     commands_while_busy();
     member_reset_flush();
     member_reset_intake();
+    unrequested_rebuild_data();
   endtask
 
   // ==========================================================================
@@ -3280,6 +3281,30 @@ class pse_tb_env;
     command(OP_CLEAR_LOST, 42);
     expect_counter(ADDR_CNT_ECC_UNCORR, uncorrected + 2, "CLEAR_LOST of an entry that the sweep wrote lost");
     expect_map_error(1'b0, 0, "CLEAR_LOST of an entry that the sweep wrote lost");
+  endtask
+
+  // ==========================================================================
+  // Errors run: one count for each unrequested rebuild response
+  // ==========================================================================
+
+  task unrequested_rebuild_data();
+    int protocol;
+    logic [23:0] header;
+    read_counter(ADDR_CNT_PROTOCOL, protocol);
+    header = make_header(TYPE_RBLD_DATA, 3'd3, 9'd9, 1'b0, 3'd0, 5'd0);
+    hub_raw(header, random_beat(), 2, header, random_beat());
+    wait_quiet("one RBLD_DATA without a request");
+    expect_protocol(protocol, 1, 1, "one RBLD_DATA without a request");
+
+    hub_raw(header, random_beat(), 2, header, random_beat());
+    hub_raw(header, random_beat(), 2, header, random_beat());
+    wait_quiet("two RBLD_DATA without a request");
+    expect_protocol(protocol, 2, 2, "two RBLD_DATA back to back without a request");
+
+    hub_raw(header, random_beat(), 2, header, random_beat());
+    hub_raw(make_header(TYPE_RBLD_MEMBER, 3'd3, 9'd9, 1'b0, 3'd0, 5'd0), random_beat());
+    wait_quiet("a whole rebuild response without a request");
+    expect_protocol(protocol, 2, 2, "RBLD_DATA and RBLD_MEMBER without a request");
   endtask
 
   // ==========================================================================
