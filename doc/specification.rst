@@ -805,7 +805,11 @@ copied into the main domain on a handshake. Commands are sent in the same way.
 Counters, status and the rebuild response are read from the main domain on a
 handshake. The APB side starts a main-domain transfer only while ``main_ready``,
 synchronized into the APB domain, is 1, and it ends the access with PSLVERR and
-drops its request if ``main_ready`` falls during the transfer.
+drops its request if ``main_ready`` falls during the transfer. Because the APB
+side sees ``main_ready`` fall two or three ``apb_pclk`` cycles late, it can start
+a transfer just after a main reset. The main side of every handshake therefore
+takes a request only once ``main_ready`` has risen after its reset and the
+request has been seen low, so such a transfer is discarded.
 
 Each reset alone
 ----------------
@@ -877,8 +881,8 @@ of a transfer as listed below.
      - Recovery
    * - main reset during an APB access to a main-domain register or a command
      - The APB side sees ``main_ready`` fall, drops its request and ends the
-       access with PSLVERR. After its reset the main side ignores a request
-       that is already high until it has seen it low.
+       access with PSLVERR. The main side takes no request before
+       ``main_ready`` rises (section Crossings).
    * - main reset during a configuration copy
      - The copy is discarded. The main copy is reset anyway, so firmware
        writes HOLDERS, AGE_TICK and then CTRL again.

@@ -19,6 +19,7 @@ module pse_cdc_handshake #(
   // destination side
   input  logic                 dst_clk,
   input  logic                 dst_rst_n,
+  input  logic                 dst_ready,
   output logic                 dst_valid,
   output logic [REQ_WIDTH-1:0] dst_data,
   input  logic [RSP_WIDTH-1:0] dst_response
@@ -110,23 +111,14 @@ module pse_cdc_handshake #(
     .q     (request_sync)
   );
 
-  // A request that is already high when the destination leaves reset belongs
-  // to a transfer from before the reset, so it is ignored until seen low.
-  logic [1:0] dst_settle;
-  logic       dst_settled;
-  logic       armed;
-  logic       capture;
+  // After its reset the destination arms only once dst_ready has risen and
+  // the request reads low. The source can still raise a request in the few
+  // cycles before it sees dst_ready fall, and dst_ready stays low far longer
+  // than the source needs to see it and drop that request.
+  logic armed;
+  logic capture;
 
-  assign dst_settled = dst_settle == 2'd3;
-  assign capture     = armed & request_sync & !acknowledge & !dst_valid;
-
-  always_ff @(posedge dst_clk) begin
-    if (!dst_rst_n) begin
-      dst_settle <= 2'd0;
-    end else if (!dst_settled) begin
-      dst_settle <= dst_settle + 2'd1;
-    end
-  end
+  assign capture = armed & request_sync & !acknowledge & !dst_valid;
 
   always_ff @(posedge dst_clk) begin
     if (!dst_rst_n) begin
@@ -134,7 +126,7 @@ module pse_cdc_handshake #(
       dst_valid   <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      if (dst_settled & !request_sync) begin
+      if (dst_ready & !request_sync) begin
         armed <= 1'b1;
       end
       dst_valid <= capture;

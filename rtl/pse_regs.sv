@@ -407,6 +407,7 @@ module pse_regs (
     .src_response (),
     .dst_clk      (clk),
     .dst_rst_n    (rst_n),
+    .dst_ready    (main_ready),
     .dst_valid    (config_valid),
     .dst_data     (config_word),
     .dst_response (1'b0)
@@ -427,6 +428,7 @@ module pse_regs (
     .src_response (request_response),
     .dst_clk      (clk),
     .dst_rst_n    (rst_n),
+    .dst_ready    (main_ready),
     .dst_valid    (request_valid),
     .dst_data     (request_word),
     .dst_response (request_answer)
@@ -447,6 +449,7 @@ module pse_regs (
     .src_response (poll_response),
     .dst_clk      (clk),
     .dst_rst_n    (rst_n),
+    .dst_ready    (main_ready),
     .dst_valid    (poll_valid),
     .dst_data     (),
     .dst_response (poll_answer)

@@ -3081,6 +3081,8 @@ class pse_tb_env;
       hub_delta(1, member_stripes[1][i]);
     rebuild_stripes(member_stripes[1]);
     wait_quiet("traffic after the last main reset");
+
+    reset_across_config_write();
   endtask
 
   task apb_reset_pulse(int delay);
@@ -3281,6 +3283,78 @@ class pse_tb_env;
     command(OP_CLEAR_LOST, 42);
     expect_counter(ADDR_CNT_ECC_UNCORR, uncorrected + 2, "CLEAR_LOST of an entry that the sweep wrote lost");
     expect_map_error(1'b0, 0, "CLEAR_LOST of an entry that the sweep wrote lost");
+  endtask
+
+  // ==========================================================================
+  // Main reset run: main reset around the end of a configuration write
+  // ==========================================================================
+
+  localparam int    COPY_STEPS     = 61;
+  localparam real   COPY_FIRST_NS  = -5.0;
+  localparam real   COPY_LAST_NS   = 0.25;
+
+  // rst_n falls at one of COPY_STEPS instants from 5 ns before to 0.25 ns
+  // after the end of a write to HOLDERS, with CTRL.enable 1 in the APB
+  // register, and is held for 4 to 6 clk cycles. The copy that this write
+  // starts must be discarded, so the engine stays disabled after the sweep.
+  task reset_across_config_write();
+    int  enabled_steps;
+    real first_enabled_ns;
+    enabled_steps    = 0;
+    first_enabled_ns = 0.0;
+    for (int step = 0; step < COPY_STEPS; step++) begin
+      real    offset_ns;
+      realtime write_start;
+      realtime write_end;
+      int     ready_cycles;
+      offset_ns = COPY_FIRST_NS + (COPY_LAST_NS - COPY_FIRST_NS) * step / (COPY_STEPS - 1);
+      configure();
+
+      // The write starts at the next apb_pclk edge and ends two edges later. The
+      // master returns apb_skew_ns after that edge.
+      @(posedge vif.apb_pclk);
+      write_start = $realtime;
+      fork
+        begin
+          apb_write(ADDR_HOLDERS, {24'd0, holders_mask});
+          write_end = $realtime;
+        end
+        begin
+          #(30.0 + offset_ns);
+          vif.rst_n = 1'b0;
+          cache_queue.delete();
+          member.reset();
+          holder.reset();
+          #(real'(4 + step % 3) * period_ns);
+          vif.rst_n = 1'b1;
+          release_cycle = cycle;
+        end
+      join
+      check(write_end - write_start == 30.0 + apb_skew_ns,
+            $sformatf("HOLDERS write returned after %0.2f ns, the sweep assumes %0.2f ns",
+                      write_end - write_start, 30.0 + apb_skew_ns));
+
+      // no APB write after the reset
+      wait_main_ready();
+      ready_cycles = 0;
+      repeat (100) begin
+        @(posedge vif.clk) #0.01;
+        if (vif.cache_ready)
+          ready_cycles++;
+      end
+      if (ready_cycles != 0) begin
+        if (enabled_steps == 0)
+          first_enabled_ns = offset_ns;
+        enabled_steps++;
+      end
+      apb_expect(ADDR_CTRL, 32'h100 | own_node, 32'h107);
+    end
+    check(enabled_steps == 0,
+          $sformatf("cache_ready high after the sweep in %0d of %0d steps, the first with rst_n at %0.4f ns from the end of a HOLDERS write",
+                    enabled_steps, COPY_STEPS, first_enabled_ns));
+    configure();
+    local_join('{650, 651});
+    wait_quiet("lines after the main resets around a HOLDERS write");
   endtask
 
   // ==========================================================================
