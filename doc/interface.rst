@@ -300,7 +300,8 @@ dropped message still frees its queue entry and returns its credit.
   for that stripe,
 * JOIN_RSP joined or full without an outstanding join to that holder with that
   tag,
-* JOIN_REQ from the engine's own node,
+* JOIN_REQ from the engine's own node (none from a main reset until
+  CTRL.node_id has been copied into the main domain),
 * JOIN_REQ from a node that is being purged (while PURGE_MEMBER of that node
   runs),
 * a second JOIN_REQ or RBLD_REQ from a node whose previous one is still pending,
@@ -492,9 +493,11 @@ read of a register at 0x000 to 0x020        no wait state
 write to IRQ_STATUS or IRQ_ENABLE           no wait state
 write to CTRL, HOLDERS, AGE_TICK or INJECT  no wait state. CTRL, HOLDERS, AGE_TICK and INJECT
                                             are then copied together into the main domain
-                                            once ``main_ready`` is 1. A main reset discards
-                                            a copy not yet taken, so firmware writes
-                                            HOLDERS, AGE_TICK and then CTRL after it.
+                                            once ``main_ready`` is 1. The main domain takes
+                                            only the bytes of CTRL, HOLDERS and AGE_TICK
+                                            written since the last APB reset. A main reset
+                                            discards a copy not yet taken, so firmware
+                                            writes HOLDERS, AGE_TICK and then CTRL after it.
 write to CMD                                ``apb_pready`` low until the main domain has taken
                                             the command. PSLVERR, with no effect, if busy,
                                             if ``main_ready`` is 0 or falls during the

@@ -823,7 +823,8 @@ Reset            Cleared                               Kept
                  tags, queues, credits, counters,      HOLDERS, AGE_TICK, INJECT,
                  failed mask, acknowledgment and       IRQ_STATUS and IRQ_ENABLE
                  request stores, and the main copy
-                 of the configuration (enable 0)
+                 of the configuration (enable 0,
+                 no own node)
 ``apb_presetn``  APB registers to their reset values,  every main-domain state, which
                  APB side of every handshake           runs on with its last
                                                        configuration copy
@@ -832,7 +833,9 @@ Reset            Cleared                               Kept
 After a main reset the configuration is copied again only on the next APB write
 to it, so firmware rewrites CTRL, HOLDERS and AGE_TICK and the engine stays idle
 until it does. After an APB reset alone the APB registers no longer match the
-main copy until firmware writes them again.
+main copy until firmware writes them again. A copy then updates only the bytes
+that firmware has written since the APB reset, so the main domain keeps its
+copy of the others.
 
 While ``rst_n`` or the memory sweep is active, no port behind the main domain
 accepts a transfer. ``cache_ready`` is low, ``peer_in_credit`` gives no pulse,

@@ -551,7 +551,7 @@ module pse #(
     .test_mode           (test_mode),
     .main_ready          (main_ready),
     .cfg_enable          (cfg_enable),
-    .cfg_node_id         (cfg_node_id),
+    .cfg_node_hot        (cfg_node_hot),
     .cfg_holders         (cfg_holders),
     .failed_mask         (failed_mask),
     .cache_valid         (cache_valid),

@@ -8,7 +8,7 @@ module pse_intake (
   input  logic         test_mode,
   input  logic         main_ready,
   input  logic         cfg_enable,
-  input  logic [2:0]   cfg_node_id,
+  input  logic [7:0]   cfg_node_hot,
   input  logic [7:0]   cfg_holders,
   input  logic [7:0]   failed_mask,
 
@@ -420,7 +420,7 @@ module pse_intake (
   // The failed mask stays unregistered, so a holder is skipped from the
   // cycle it is declared failed.
   always_ff @(posedge clk) begin
-    join_rotation <= cfg_holders & ~(8'd1 << cfg_node_id);
+    join_rotation <= cfg_holders & ~cfg_node_hot;
   end
 
   assign join_eligible = join_rotation & ~failed_mask & ~join_tried;

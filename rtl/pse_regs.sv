@@ -107,7 +107,7 @@ module pse_regs (
   // Crossing nets
   // ==========================================================================
 
-  localparam int CONFIG_WIDTH  = 35;
+  localparam int CONFIG_WIDTH  = 40;
   localparam int REQUEST_WIDTH = 33;
   localparam int RESPONSE_WIDTH = 33;
   localparam int POLL_WIDTH    = 10;
@@ -224,6 +224,7 @@ module pse_regs (
   logic        inject_single_bit;
   logic        inject_double_bit;
   logic        config_dirty;
+  logic [4:0]  config_written;
   logic        inject_new;
   logic        main_ready_last;
   logic        main_ready_fall;
@@ -282,6 +283,23 @@ module pse_regs (
     end
   end
 
+  // Byte lanes of CTRL, HOLDERS and AGE_TICK written since the APB reset.
+  // A copy updates only these in the main domain, so the first write after
+  // an APB reset does not carry the reset values of the other registers.
+  always_ff @(posedge apb_pclk) begin
+    if (!apb_rst_n) begin
+      config_written <= 5'd0;
+    end else if (write_local) begin
+      case (word)
+        WORD_CTRL:     config_written[1:0] <= config_written[1:0] | apb_pstrb[1:0];
+        WORD_HOLDERS:  config_written[2]   <= config_written[2] | apb_pstrb[0];
+        WORD_AGE_TICK: config_written[4:3] <= config_written[4:3] | apb_pstrb[1:0];
+        default: begin
+        end
+      endcase
+    end
+  end
+
   // A main reset discards the copy and any write not yet sent. Writes made
   // while main_ready is low are sent once it rises.
   always_ff @(posedge apb_pclk) begin
@@ -305,8 +323,8 @@ module pse_regs (
   end
 
   assign config_start  = config_dirty & main_ready_sync & !config_busy;
-  assign config_source = {inject_new, inject_double_bit, inject_single_bit, inject_select,
-                          age_tick, holders, ctrl_enable, ctrl_node_id};
+  assign config_source = {config_written, inject_new, inject_double_bit, inject_single_bit,
+                          inject_select, age_tick, holders, ctrl_enable, ctrl_node_id};
 
   // ==========================================================================
   // APB domain: status poll
@@ -459,33 +477,46 @@ module pse_regs (
   // Main domain: configuration copy
   // ==========================================================================
 
-  logic       config_inject_new;
-  logic       config_inject_double;
-  logic       config_inject_single;
-  logic [3:0] config_inject_select;
+  logic [4:0]  config_update;
+  logic        config_inject_new;
+  logic        config_inject_double;
+  logic        config_inject_single;
+  logic [3:0]  config_inject_select;
   logic [12:0] inject_target;
 
+  assign config_update        = {5{config_valid}} & config_word[39:35];
   assign config_inject_new    = config_word[34];
   assign config_inject_double = config_word[33];
   assign config_inject_single = config_word[32];
   assign config_inject_select = config_word[31:28];
   assign inject_target        = (config_valid & config_inject_new) ? 13'd1 << config_inject_select : 13'd0;
 
-  // The membership unit at the south edge takes the node in one-hot form
-  // from its own register, loaded in the same cycle as the others.
+  // The own node is held one-hot, and it is zero (no own node) from a main
+  // reset until a copy carries CTRL.node_id.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_node_id  <= 3'd0;
-      cfg_node_hot <= 8'd1;
+      cfg_node_hot <= 8'd0;
       cfg_enable   <= 1'b0;
       cfg_holders  <= 8'd0;
       cfg_age_tick <= 16'h0100;
-    end else if (config_valid) begin
-      cfg_node_id  <= config_word[2:0];
-      cfg_node_hot <= 8'd1 << config_word[2:0];
-      cfg_enable   <= config_word[3];
-      cfg_holders  <= config_word[11:4];
-      cfg_age_tick <= config_word[27:12];
+    end else begin
+      if (config_update[0]) begin
+        cfg_node_id  <= config_word[2:0];
+        cfg_node_hot <= 8'd1 << config_word[2:0];
+      end
+      if (config_update[1]) begin
+        cfg_enable <= config_word[3];
+      end
+      if (config_update[2]) begin
+        cfg_holders <= config_word[11:4];
+      end
+      if (config_update[3]) begin
+        cfg_age_tick[7:0] <= config_word[19:12];
+      end
+      if (config_update[4]) begin
+        cfg_age_tick[15:8] <= config_word[27:20];
+      end
     end
   end
 

@@ -3082,6 +3082,7 @@ class pse_tb_env;
     rebuild_stripes(member_stripes[1]);
     wait_quiet("traffic after the last main reset");
 
+    joins_before_ctrl();
     reset_across_config_write();
   endtask
 
@@ -3146,6 +3147,8 @@ class pse_tb_env;
     wait_quiet("traffic across an APB reset");
     rebuild_stripes(member_stripes[1]);
     wait_quiet("rebuild reads after APB resets");
+
+    holders_first_after_apb_reset();
   endtask
 
   task test_reset_both();
@@ -3286,6 +3289,55 @@ class pse_tb_env;
   endtask
 
   // ==========================================================================
+  // Main reset run: JOIN_REQs of nodes 0 and 1 before CTRL is copied
+  // ==========================================================================
+
+  task wait_joins_answered(int nodes[$], string what);
+    int waited;
+    waited = 0;
+    while (waited < 5000) begin
+      bit done;
+      done = 1'b1;
+      foreach (nodes[i])
+        if (joined_q[nodes[i]].size() == 0)
+          done = 1'b0;
+      if (done)
+        break;
+      @(posedge vif.clk) #0.01;
+      waited++;
+    end
+    foreach (nodes[i]) begin
+      check(joined_q[nodes[i]].size() == 1,
+            $sformatf("%s: %0d JOIN_RSPs to member %0d", what, joined_q[nodes[i]].size(), nodes[i]));
+      joined_q[nodes[i]].delete();
+    end
+  endtask
+
+  // From a main reset until a copy carries CTRL.node_id the engine has no
+  // own node, so a JOIN_REQ of node 0 is answered like any other.
+  task joins_before_ctrl();
+    int nodes[$];
+    nodes = '{0, 1};
+    main_reset_begin();
+    main_reset_end();
+    wait_main_ready();
+
+    hub_join(0, 640);
+    hub_join(1, 641);
+    wait_joins_answered(nodes, "JOIN_REQs before CTRL is copied");
+    wait_quiet("JOIN_REQs before CTRL is copied");
+    expect_counter(ADDR_CNT_PROTOCOL, 0, "JOIN_REQs of nodes 0 and 1 before CTRL is copied");
+
+    // node 0 joins again once CTRL names the own node
+    configure();
+    hub_join(0, 642);
+    hub_join(1, 643);
+    wait_joins_answered(nodes, "JOIN_REQs after CTRL is copied");
+    wait_quiet("JOIN_REQs after CTRL is copied");
+    expect_counter(ADDR_CNT_PROTOCOL, 0, "JOIN_REQs of nodes 0 and 1 after CTRL is copied");
+  endtask
+
+  // ==========================================================================
   // Main reset run: main reset around the end of a configuration write
   // ==========================================================================
 
@@ -3355,6 +3407,47 @@ class pse_tb_env;
     configure();
     local_join('{650, 651});
     wait_quiet("lines after the main resets around a HOLDERS write");
+  endtask
+
+  // ==========================================================================
+  // APB reset run: HOLDERS written first after an APB reset
+  // ==========================================================================
+
+  // HOLDERS names every node, the own node included, and a round of full
+  // join answers runs across the APB reset. After the reset only HOLDERS is
+  // written, so the main copy of CTRL must stay as it was: no join to the own
+  // node, node 0 answered, and new lines taken.
+  task holders_first_after_apb_reset();
+    int protocol;
+    int nodes[$];
+    read_counter(ADDR_CNT_PROTOCOL, protocol);
+    for (int n = 0; n < NODES; n++)
+      join_mode[n] = MODE_FULL;
+    join_delay = 40;
+    send_line(660);
+    repeat (60) @(posedge vif.clk) #0.01;
+
+    apb_reset_pulse(0);
+    if (!vif.apb_presetn)
+      @(posedge vif.apb_presetn);
+    apb_write(ADDR_HOLDERS, 32'hFF);
+    apb_expect(ADDR_CTRL, 32'h0, 32'h107);
+    nodes = '{0};
+    hub_join(0, 661);
+    wait_joins_answered(nodes, "JOIN_REQ of node 0 after HOLDERS alone");
+    wait_quiet("join round across an APB reset", 40000);
+
+    for (int n = 0; n < NODES; n++)
+      join_mode[n] = MODE_GOOD;
+    join_delay = 3;
+    send_line(662);
+    send_line(662);
+    wait_quiet("lines after HOLDERS alone", 40000);
+    expect_protocol(protocol, 0, 0, "HOLDERS alone after an APB reset");
+
+    configure();
+    send_line(662);
+    wait_quiet("lines after CTRL is written again");
   endtask
 
   // ==========================================================================
