@@ -1007,7 +1007,7 @@ module pse_intake (
     end else begin
       for (int i = 0; i < 8; i++) begin
         if (done_valid && done_leave && !done_join && leave_valid[i] && !leave_clear[i] &&
-            leave_slot[i] == done_slot) begin
+            !(leave_pending && leave_pending_entry == 3'(i)) && leave_slot[i] == done_slot) begin
           leave_valid[i] <= !done_error;
           leave_clear[i] <= !done_error;
         end
@@ -1025,8 +1025,9 @@ module pse_intake (
 
   // The slot of a new leave is written one cycle late from the registered
   // buffer index, to keep the line decision off the leave slot enables. The
-  // buffer keeps its slot during that cycle, and no ack or map write can use
-  // the entry yet.
+  // buffer keeps its slot during that cycle. The entry still holds the slot
+  // of its previous leave then, so acks skip it. Its own ack cannot come yet,
+  // because its tag enters the tag table only in that cycle.
   logic       leave_pending;
   logic [2:0] leave_pending_entry;
   logic [1:0] leave_pending_line;

@@ -418,6 +418,8 @@ class pse_tb_env;
     case (header0[23:21])
       TYPE_DELTA_LO: begin
         deltas_seen++;
+        if (node == guard_node && arg == guard_stripe)
+          guard_deltas++;
         check(header1[16:14] == 3'd0, $sformatf("DELTA_HI arg[7:5] = %0d, expected zero", header1[16:14]));
         check(header1[20:18] == header0[20:18], "DELTA_HI to another node than its DELTA_LO");
         report(member.delta_sent(node, arg, header1[13:9], header1[17], {data1, data0}));
@@ -428,6 +430,8 @@ class pse_tb_env;
         int status;
         join_requests_seen++;
         join_last_node = node;
+        if (guard_slot >= 0 && data0[10:0] == guard_slot)
+          guard_joins++;
         report(member.join_request_sent(node, arg[4:0], data0[10:0]));
         if (join_mode[node] != MODE_SILENT) begin
           status = join_mode[node] == MODE_FULL ? STATUS_FULL : STATUS_JOINED;
@@ -1391,6 +1395,7 @@ class pse_tb_env;
     member.clear_lost(11);
     send_line(11);
     wait_quiet("line after CLEAR_LOST");
+    ack_beside_new_leave();
 
     // the engine as holder answers seven members until full
     nodes = '{};
@@ -3472,6 +3477,144 @@ class pse_tb_env;
     hub_raw(make_header(TYPE_RBLD_MEMBER, 3'd3, 9'd9, 1'b0, 3'd0, 5'd0), random_beat());
     wait_quiet("a whole rebuild response without a request");
     expect_protocol(protocol, 2, 2, "RBLD_DATA and RBLD_MEMBER without a request");
+  endtask
+
+  // ==========================================================================
+  // Joins run: a leave ack at its race cycle
+  // ==========================================================================
+
+  localparam int RACE_SPAN      = 3;
+  localparam int LEAVE_SLOT     = 40;
+  localparam int EARLIER_SLOT   = 41;
+  localparam int HOLDING_SLOT   = 42;
+  localparam int LEAVE_HOLD     = 120;
+
+  // Cycles from the start of each attempt. At offset 0 the earlier slot's
+  // ack completes in the cycle after the new leave takes its entry.
+  localparam int ACK_DELAY      = 2;
+
+  // DELTAs to one stripe and JOIN_REQs of one slot, counted by hub_message
+  int guard_node   = -1;
+  int guard_stripe = -1;
+  int guard_slot   = -1;
+  int guard_deltas = 0;
+  int guard_joins  = 0;
+
+  task wait_until_cycle(longint target);
+    while (cycle < target)
+      @(posedge vif.clk) #0.01;
+  endtask
+
+  // A line's leave is on its way once its DELTA has reached the hub.
+  task wait_leave_sent(int slot, string where);
+    int waited;
+    waited = 0;
+    while (!member.leave_in_flight[slot] && waited < 400) begin
+      @(posedge vif.clk) #0.01;
+      waited++;
+    end
+    check(member.leave_in_flight[slot], $sformatf("%s: leave of slot %0d not sent", where, slot));
+  endtask
+
+  // The held ack of the slot's line moves to the front of the hub's acks,
+  // due in the given cycle. An error ack is a NONE message of its own.
+  function void release_ack(int slot, longint due);
+    foreach (ack_queue[i]) begin
+      if (member.tag_busy[ack_queue[i].tag] && member.tag_slot[ack_queue[i].tag] == slot) begin
+        hub_ack_t entry;
+        entry     = ack_queue[i];
+        entry.due = due;
+        ack_queue.delete(i);
+        ack_queue.push_front(entry);
+        return;
+      end
+    end
+    foreach (hub_queue[i]) begin
+      if (hub_queue[i].header0[23:21] == TYPE_NONE && hub_queue[i].header0[8] &&
+          member.tag_busy[hub_queue[i].tag] && member.tag_slot[hub_queue[i].tag] == slot) begin
+        hub_message_t message;
+        message            = hub_queue[i];
+        message.not_before = due;
+        hub_queue.delete(i);
+        hub_queue.push_front(message);
+        return;
+      end
+    end
+    fail($sformatf("no held ack for a line of slot %0d", slot));
+  endfunction
+
+  // The ack of the earlier slot's leave completes in the cycle after a new
+  // leave of the leave slot has taken the entry of the earlier slot's
+  // previous leave, which still holds the earlier slot in that cycle. The
+  // line behind the new leave must wait for its own ack. The earlier slot's
+  // ack is good in the first pass and an error in the second.
+  task ack_beside_new_leave();
+    longint start;
+    int     done;
+    int     earlier_holder;
+    string  where;
+    string  kind[2] = '{"good", "error"};
+    for (int error = 0; error < 2; error++) begin
+      for (int offset = -RACE_SPAN; offset <= RACE_SPAN; offset++) begin
+        where = $sformatf("%s ack beside a new leave, offset %0d", kind[error], offset);
+        local_join('{LEAVE_SLOT, EARLIER_SLOT, HOLDING_SLOT});
+
+        // the holding slot's leave keeps entry 0, the earlier slot's takes entry 1
+        ack_not_before = cycle + 1000000;
+        send_line(HOLDING_SLOT, 1'b1);
+        wait_leave_sent(HOLDING_SLOT, where);
+        send_line(EARLIER_SLOT, 1'b1);
+        wait_leave_sent(EARLIER_SLOT, where);
+        release_ack(EARLIER_SLOT, cycle + 2);
+        wait_cycles_until_completions(EARLIER_SLOT, slot_completions[EARLIER_SLOT] + 1, 400);
+        release_held_acks();
+        wait_quiet(where);
+
+        // the earlier slot joins again, and its second leave takes entry 0
+        send_line(EARLIER_SLOT);
+        wait_quiet(where);
+        earlier_holder = member.map_holder[EARLIER_SLOT];
+        ack_not_before = cycle + 1000000;
+        if (error)
+          ack_mode[earlier_holder] = MODE_ERROR;
+        send_line(EARLIER_SLOT, 1'b1);
+        wait_leave_sent(EARLIER_SLOT, where);
+        ack_mode[earlier_holder] = MODE_GOOD;
+
+        // the new leave takes entry 1, with a line of its slot right behind it
+        done  = slot_completions[LEAVE_SLOT];
+        start = cycle + 2 * RACE_SPAN;
+        release_ack(EARLIER_SLOT, start + ACK_DELAY + offset);
+        wait_until_cycle(start);
+        send_line(LEAVE_SLOT, 1'b1);
+        send_line(LEAVE_SLOT);
+        wait_leave_sent(LEAVE_SLOT, where);
+        guard_node   = member.map_holder[LEAVE_SLOT];
+        guard_stripe = member.map_stripe[LEAVE_SLOT];
+        guard_slot   = LEAVE_SLOT;
+        guard_deltas = 0;
+        guard_joins  = 0;
+        repeat (LEAVE_HOLD) @(posedge vif.clk) #0.01;
+        check(member.leave_in_flight[LEAVE_SLOT],
+              $sformatf("%s: leave of slot %0d acknowledged while its ack was held", where, LEAVE_SLOT));
+        check(guard_deltas == 0 && guard_joins == 0,
+              $sformatf("%s: %0d DELTAs and %0d JOIN_REQs of slot %0d while its leave waits for its ack", where,
+                        guard_deltas, guard_joins, LEAVE_SLOT));
+
+        // after the new leave's good ack the line joins again
+        release_held_acks();
+        wait_quiet(where);
+        check(slot_completions[LEAVE_SLOT] == done + 2 && guard_joins == 1,
+              $sformatf("%s: %0d completions of slot %0d and %0d JOIN_REQs after its leave, expected 2 and 1", where,
+                        slot_completions[LEAVE_SLOT] - done, LEAVE_SLOT, guard_joins));
+        guard_node = -1;
+        guard_slot = -1;
+        if (error) begin
+          command(OP_CLEAR_LOST, EARLIER_SLOT);
+          member.clear_lost(EARLIER_SLOT);
+        end
+      end
+    end
   endtask
 
   // ==========================================================================
