@@ -725,8 +725,10 @@ The cases on one tag are listed below.
      - None arrives, because the hub holds the port of a reset engine down
        until the recovery has ended.
    * - FAIL_HOLDER while a join is in flight to that holder
-     - The join counts as a full answer and goes to the next holder. A JOIN_RSP
-       that the failed holder sends later is a protocol error.
+     - The join counts as a full answer and goes to the next holder. The failed
+       holder's answer to the join is a protocol error if it reaches the engine
+       after the command. A joined answer taken before it leaves the slot lost,
+       and the parked line completes with an error.
    * - FAIL_HOLDER while deltas wait on that holder
      - Every one of them completes with an error.
    * - a lookup naming a failed holder before the sweep reaches its entry

@@ -627,13 +627,14 @@ array`_).
 Failed holder
 -------------
 
-FAIL_HOLDER(H) declares holder H failed. From then on acknowledgments from H are
-dropped and counted as protocol errors, and H is skipped in the join rotation.
-Every tag waiting on H completes with ``cache_ack_error``. A join in flight to H
-is treated as a full answer. The map is then swept in the free map cycles, and
-every valid entry that names H is marked lost. A lookup that finds a valid entry
-naming a failed holder before the sweep reaches it is treated as lost, so no tag
-is ever allocated for H. RESTORE_HOLDER(H) clears the failed mark.
+FAIL_HOLDER(H) declares holder H failed. From then on acknowledgments and joined
+or full answers from H are dropped and counted as protocol errors, and H is
+skipped in the join rotation. Every tag waiting on H completes with
+``cache_ack_error``. A join in flight to H is treated as a full answer. The map
+is then swept in the free map cycles, and every valid entry that names H is
+marked lost. A lookup that finds a valid entry naming a failed holder before the
+sweep reaches it is treated as lost, so no tag is ever allocated for H.
+RESTORE_HOLDER(H) clears the failed mark.
 
 Lost slots
 ----------

@@ -345,6 +345,7 @@ package pse_ref;
 
     bit           join_active;
     int           join_slot;
+    int           join_holder;
     logic [7:0]   join_full_holders;
     logic [7:0]   eligible;
     int           own_node;
@@ -371,6 +372,7 @@ package pse_ref;
       lines_open        = 0;
       completions_open  = 0;
       join_active       = 1'b0;
+      join_holder       = -1;
       join_full_holders = '0;
     endfunction
 
@@ -425,11 +427,15 @@ package pse_ref;
         return $sformatf("JOIN_REQ with tag %0d, which is still outstanding", tag);
       join_active                 = 1'b1;
       join_slot                   = slot;
+      join_holder                 = holder;
       error_without_message[slot] = 1'b0;
       return "";
     endfunction
 
+    // An answer that the join no longer waits for is a protocol error.
     function void join_joined(int holder, int s, int slot);
+      if (!join_active || holder != join_holder)
+        return;
       join_active       = 1'b0;
       join_full_holders = '0;
       map_valid[slot]   = 1'b1;
@@ -448,6 +454,9 @@ package pse_ref;
     endfunction
 
     function void join_full(int holder, int slot);
+      if (!join_active || holder != join_holder)
+        return;
+      join_holder               = -1;
       join_full_holders[holder] = 1'b1;
       if ((eligible & ~join_full_holders) == '0) begin
         join_active                 = 1'b0;
@@ -488,8 +497,11 @@ package pse_ref;
       return 1'b1;
     endfunction
 
+    // a join in flight to the failed holder counts as a full answer
     function void fail_holder(int holder);
       eligible[holder] = 1'b0;
+      if (join_active && join_holder == holder)
+        join_full(holder, join_slot);
       for (int t = 0; t < TAGS; t++)
         if (tag_busy[t] && tag_holder[t] == holder[2:0]) begin
           tag_busy[t] = 1'b0;

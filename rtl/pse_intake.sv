@@ -805,8 +805,11 @@ module pse_intake (
   logic rsp_dropped;
   logic join_failed;
 
+  // An answer from a holder already marked failed is refused. Its join ends
+  // as a full answer when the tag table completes the join tag.
   assign rsp_match   = join_state == JOIN_WAIT && rsp_tag == join_tag &&
-                       rsp_holder == join_holder && rsp_slot == join_slot;
+                       rsp_holder == join_holder && rsp_slot == join_slot &&
+                       !failed_mask[rsp_holder];
   assign rsp_joined  = rsp_valid && rsp_status == STATUS_JOINED && rsp_match;
   assign rsp_full    = rsp_valid && rsp_status == STATUS_FULL && rsp_match;
   assign rsp_dropped = rsp_valid && rsp_status == STATUS_DROPPED;
@@ -844,6 +847,7 @@ module pse_intake (
   logic       leave_write;
   logic [2:0] leave_write_index;
   logic       join_write;
+  logic       join_write_lost;
   logic       mapw_fire;
 
   always_comb begin
@@ -861,6 +865,11 @@ module pse_intake (
   assign mapw_fire   = mapw_valid && mapw_ready;
   assign drop_pop    = drop_pending && mapw_ready;
 
+  // A join whose holder is marked failed by the time of its map write is
+  // written lost, so that no valid entry names a failed holder whatever the
+  // order of this write and the failed-holder sweep.
+  assign join_write_lost = join_write && failed_mask[join_holder];
+
   always_comb begin
     mapw_slot        = leave_slot[leave_write_index];
     mapw_entry_valid = 1'b0;
@@ -870,6 +879,9 @@ module pse_intake (
     mapw_generation  = '0;
     if (drop_pending) begin
       mapw_slot = drop_slot[0];
+      mapw_lost = 1'b1;
+    end else if (join_write_lost) begin
+      mapw_slot = join_slot;
       mapw_lost = 1'b1;
     end else if (join_write) begin
       mapw_slot        = join_slot;
@@ -907,7 +919,7 @@ module pse_intake (
       lost_marked    <= 1'b0;
       protocol_error <= 1'b0;
     end else begin
-      lost_marked    <= drop_pop;
+      lost_marked    <= drop_pop || (mapw_fire && join_write_lost && !drop_pending);
       protocol_error <= (rsp_valid && !rsp_joined && !rsp_full && !rsp_dropped) || drop_overflow;
     end
   end

@@ -1956,6 +1956,7 @@ class pse_tb_env;
     member_reset_flush();
     member_reset_intake();
     unrequested_rebuild_data();
+    join_answer_at_failure();
   endtask
 
   // ==========================================================================
@@ -3480,17 +3481,25 @@ class pse_tb_env;
   endtask
 
   // ==========================================================================
-  // Joins run: a leave ack at its race cycle
+  // Joins and errors runs: join answers and leave acks at their race cycles
   // ==========================================================================
 
   localparam int RACE_SPAN      = 3;
+  localparam int FAILING_HOLDER = 3;
+  localparam int NEXT_HOLDER    = 4;
+  localparam int SWEEP_SLOT     = 0;
   localparam int LEAVE_SLOT     = 40;
   localparam int EARLIER_SLOT   = 41;
   localparam int HOLDING_SLOT   = 42;
   localparam int LEAVE_HOLD     = 120;
 
-  // Cycles from the start of each attempt. At offset 0 the earlier slot's
-  // ack completes in the cycle after the new leave takes its entry.
+  // Cycles from the start of each attempt. At offset 0 the join answer is
+  // registered in the cycle in which the failed mask rises, and the earlier
+  // slot's ack completes in the cycle after the new leave takes its entry.
+  // The model takes the failure one cycle before the engine, so that an
+  // answer sent after that is refused by both.
+  localparam int ANSWER_DELAY   = 32;
+  localparam int MODEL_DELAY    = 34;
   localparam int ACK_DELAY      = 2;
 
   // DELTAs to one stripe and JOIN_REQs of one slot, counted by hub_message
@@ -3503,6 +3512,16 @@ class pse_tb_env;
   task wait_until_cycle(longint target);
     while (cycle < target)
       @(posedge vif.clk) #0.01;
+  endtask
+
+  task wait_held_join(string where);
+    int waited;
+    waited = 0;
+    while (held_joins.size() == 0 && waited < 400) begin
+      @(posedge vif.clk) #0.01;
+      waited++;
+    end
+    check(held_joins.size() == 1, $sformatf("%s: %0d JOIN_REQs held, expected one", where, held_joins.size()));
   endtask
 
   // A line's leave is on its way once its DELTA has reached the hub.
@@ -3542,6 +3561,110 @@ class pse_tb_env;
     end
     fail($sformatf("no held ack for a line of slot %0d", slot));
   endfunction
+
+  // Holder H's joined answer for slot 0 reaches the intake around the cycle
+  // in which FAIL_HOLDER(H) takes effect. Slot 0 is the first slot that the
+  // map sweep reads. An answer taken before the failure leaves the slot lost,
+  // and a later one is a protocol error that sends the join on to the next
+  // holder. Either way no valid entry may name H once the command has ended.
+  task join_answer_at_failure();
+    logic [7:0] all_holders;
+    longint     start;
+    int         requests;
+    int         protocol;
+    int         lost;
+    int         errors_before;
+    int         stripe;
+    int         taken_count;
+    bit         taken;
+    string      where;
+    all_holders = holders_mask;
+    taken_count = 0;
+    ack_mode[FAILING_HOLDER] = MODE_GOOD;
+    ack_mode[NEXT_HOLDER]    = MODE_GOOD;
+    join_mode[NEXT_HOLDER]   = MODE_GOOD;
+    for (int offset = -RACE_SPAN; offset <= RACE_SPAN; offset++) begin
+      where = $sformatf("join answer at FAIL_HOLDER, offset %0d", offset);
+
+      // the join waits at H alone, and H's answer is timed against the command
+      set_holders(8'd1 << FAILING_HOLDER);
+      join_mode[FAILING_HOLDER] = MODE_HELD;
+      requests      = join_requests_seen;
+      errors_before = error_completions_seen;
+      send_line(SWEEP_SLOT);
+      wait_held_join(where);
+      if (held_joins.size() != 1)
+        return;
+      stripe = held_joins[0].stripe;
+      set_holders((8'd1 << FAILING_HOLDER) | (8'd1 << NEXT_HOLDER));
+      read_counter(ADDR_CNT_PROTOCOL, protocol);
+      read_counter(ADDR_CNT_LOST, lost);
+      lost += member.lost_count(FAILING_HOLDER);
+
+      // The APB setup phase starts at the next edge of apb_pclk.
+      @(posedge vif.apb_pclk);
+      start = cycle;
+      held_joins[0].not_before = start + ANSWER_DELAY + offset;
+      release_joins();
+      fork
+        apb_write(ADDR_CMD, {4'(OP_FAIL_HOLDER), 28'(FAILING_HOLDER)});
+        begin
+          wait_until_cycle(start + MODEL_DELAY);
+          member.fail_holder(FAILING_HOLDER);
+          failed_mask[FAILING_HOLDER] = 1'b1;
+        end
+      join
+      wait_command_end(where);
+      wait_quiet(where);
+
+      taken = join_requests_seen - requests == 1;
+      taken_count += taken;
+      if (taken) begin
+        check(error_completions_seen - errors_before == 1,
+              $sformatf("%s: answer taken, but the line of slot %0d did not complete with an error", where,
+                        SWEEP_SLOT));
+        expect_counter(ADDR_CNT_LOST, lost + 1, $sformatf("%s, answer taken", where));
+        expect_counter(ADDR_CNT_PROTOCOL, protocol, $sformatf("%s, answer taken", where));
+      end else begin
+        check(join_requests_seen - requests == 2 && join_last_node == NEXT_HOLDER,
+              $sformatf("%s: %0d JOIN_REQs, the last to holder %0d, expected a second one to holder %0d", where,
+                        join_requests_seen - requests, join_last_node, NEXT_HOLDER));
+        check(error_completions_seen == errors_before,
+              $sformatf("%s: line of slot %0d completed with an error after joining the next holder", where,
+                        SWEEP_SLOT));
+        expect_counter(ADDR_CNT_LOST, lost, $sformatf("%s, answer refused", where));
+        expect_counter(ADDR_CNT_PROTOCOL, protocol + 1, $sformatf("%s, answer refused", where));
+      end
+
+      // the next line of the slot after H is restored must not reach H's stripe
+      command(OP_RESTORE_HOLDER, FAILING_HOLDER);
+      failed_mask[FAILING_HOLDER]     = 1'b0;
+      member.eligible[FAILING_HOLDER] = 1'b1;
+      join_mode[FAILING_HOLDER]       = MODE_GOOD;
+      guard_node   = FAILING_HOLDER;
+      guard_stripe = stripe;
+      guard_deltas = 0;
+      send_line(SWEEP_SLOT);
+      wait_quiet(where);
+      check(guard_deltas == 0,
+            $sformatf("%s: line of slot %0d sent as a DELTA to stripe %0d of holder %0d, which had failed", where,
+                      SWEEP_SLOT, stripe, FAILING_HOLDER));
+      guard_node = -1;
+
+      // slot 0 without an entry for the next offset
+      if (taken) begin
+        command(OP_CLEAR_LOST, SWEEP_SLOT);
+        member.clear_lost(SWEEP_SLOT);
+      end else begin
+        send_line(SWEEP_SLOT, 1'b1);
+        wait_quiet(where);
+      end
+    end
+    check(taken_count > 0 && taken_count < 2 * RACE_SPAN + 1,
+          $sformatf("join answer taken at %0d of %0d offsets, so the sweep missed the failure", taken_count,
+                    2 * RACE_SPAN + 1));
+    set_holders(all_holders);
+  endtask
 
   // The ack of the earlier slot's leave completes in the cycle after a new
   // leave of the leave slot has taken the entry of the earlier slot's
