@@ -1003,6 +1003,11 @@ module pse_intake (
 
   assign leave_start = act_send && line_leave[act_index];
 
+  // leave slot written one cycle late
+  logic       leave_pending;
+  logic [2:0] leave_pending_entry;
+  logic [1:0] leave_pending_line;
+
   always_comb begin
     leave_free_index = '0;
     for (int i = 7; i >= 0; i--) begin
@@ -1040,10 +1045,6 @@ module pse_intake (
   // buffer keeps its slot during that cycle. The entry still holds the slot
   // of its previous leave then, so acks skip it. Its own ack cannot come yet,
   // because its tag enters the tag table only in that cycle.
-  logic       leave_pending;
-  logic [2:0] leave_pending_entry;
-  logic [1:0] leave_pending_line;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       leave_pending <= 1'b0;
