@@ -545,6 +545,14 @@ sustains under the start rule. The local stream needs one map lookup every two
 cycles. Acknowledgments ride in the beats of other messages and need no beats of
 their own while local deltas flow.
 
+Under load, acknowledgments wait in two stores in peer_tx, one for normal and one
+for error acknowledgments, each with one bit for every member and tag. Each store
+offers one acknowledgment and keeps offering it until a beat takes it. A normal
+acknowledgment leaves in the next beat that is not an error NONE. An error
+acknowledgment needs a message start of its own. While error acknowledgments
+wait, message starts alternate between an error NONE and the head of the peer out
+queue, so at most one queued message starts ahead of each error NONE.
+
 The testbench measures these figures in two runs. The workload run prints
 ``FIGURE local_cycles_per_line`` and ``FIGURE peer_cycles_per_line`` with both
 streams running at once on distinct stripes, each taken as the cycles between

@@ -177,8 +177,9 @@ module pse_peer_tx #(
 
   // Store 0 holds normal acks, store 1 error acks, one bit per {node, tag}.
   // A registered pick (node round-robin, then lowest tag) offers an ack from
-  // the map, and the ack set in the last cycle is offered directly so that it
-  // leaves in the next header.
+  // the map, and the ack set in the last cycle is offered directly when no
+  // pick waits, so that it leaves in the next header. An offer stays until a
+  // beat takes it.
   logic [255:0] ack_map     [2];
   logic [255:0] ack_set     [2];
   logic         fresh_valid [2];
@@ -227,6 +228,9 @@ module pse_peer_tx #(
     logic [7:0]   pick_node_hot;
     logic [31:0]  pick_tag_hot;
     logic [7:0]   fresh_offer_hot;
+    logic [7:0]   offer_node_hot;
+    logic         offer_kept;
+    logic         fresh_kept;
 
     assign offer_valid[s] = pick_valid[s] | fresh_valid[s];
     assign offer_index[s] = pick_valid[s] ? pick_index[s] : fresh_index[s];
@@ -236,6 +240,7 @@ module pse_peer_tx #(
     // when their source is empty, so the mask is an AND-OR of the two and
     // pick_valid reaches only the eight node terms, not the 256 mask bits.
     assign fresh_offer_hot = fresh_node_hot & {8{!pick_valid[s]}};
+    assign offer_node_hot  = pick_node_hot | fresh_offer_hot;
 
     always_comb begin
       for (int n = 0; n < 8; n++) begin
@@ -244,9 +249,15 @@ module pse_peer_tx #(
       end
     end
 
-    // The next pick assumes that the current offer is taken. An offer that
-    // is not taken stays in the map and is picked again one cycle later.
-    assign remaining = ack_map[s] & ~offer_mask;
+    // The next pick leaves out the current offer and is loaded only when a
+    // beat takes the offer. Until then the registers of the offer hold, so
+    // the late offer_taken reaches their clock gate and not the pick logic.
+    // An offer of a node being purged is dropped. A kept fresh offer stays
+    // in the fresh registers with the pick empty, and acks set meanwhile
+    // wait in the map for the pick.
+    assign remaining  = ack_map[s] & ~offer_mask;
+    assign offer_kept = offer_valid[s] & !offer_taken[s] & ((offer_node_hot & purge_node_hot) == 8'd0);
+    assign fresh_kept = offer_kept & !pick_valid[s];
 
     // Whether a node keeps a request after the offer is formed for both
     // offer sources from the map alone, so the offer select comes last.
@@ -292,25 +303,36 @@ module pse_peer_tx #(
       end
     end
 
+    // The wide registers have no reset and load in every reset cycle, since
+    // no offer is kept then.
     always_ff @(posedge clk) begin
-      fresh_node_hot <= {7'd0, fresh_next[s]} << fresh_next_index[s][7:5];
-      fresh_tag_hot  <= 32'd1 << fresh_next_index[s][4:0];
-      pick_node_hot  <= node_grant;
-      pick_tag_hot   <= grant_tag_hot;
+      if (!fresh_kept) begin
+        fresh_index[s] <= fresh_next_index[s];
+        fresh_node_hot <= {7'd0, fresh_next[s]} << fresh_next_index[s][7:5];
+        fresh_tag_hot  <= 32'd1 << fresh_next_index[s][4:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!offer_kept) begin
+        pick_index[s] <= {encode8(node_grant), grant_tag};
+        pick_node_hot <= node_grant;
+        pick_tag_hot  <= grant_tag_hot;
+      end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         fresh_valid[s] <= 1'b0;
-        fresh_index[s] <= '0;
         pick_valid[s]  <= 1'b0;
-        pick_index[s]  <= '0;
         pick_first[s]  <= '0;
       end else begin
-        fresh_valid[s] <= fresh_next[s];
-        fresh_index[s] <= fresh_next_index[s];
-        pick_valid[s]  <= node_any != 8'd0;
-        pick_index[s]  <= {encode8(node_grant), grant_tag};
+        if (!fresh_kept) begin
+          fresh_valid[s] <= fresh_next[s];
+        end
+        if (!offer_kept) begin
+          pick_valid[s] <= node_any != 8'd0;
+        end
         if (offer_taken[s] & pick_valid[s]) begin
           pick_first[s] <= pick_index[s][7:5] + 3'd1;
         end

@@ -1851,6 +1851,7 @@ class pse_tb_env;
     check(error_acks_seen - error_acks == 300, $sformatf("%0d error acks for 300 deltas to stripes that are not live",
                                                          error_acks_seen - error_acks));
     expect_counter(ADDR_CNT_ERR_ACK, value + 303, "error acks for 303 deltas to stripes that are not live");
+    error_ack_waits(1, 8);
 
     // a holder that never answers
     silent_slot   = 50;
@@ -3741,6 +3742,215 @@ class pse_tb_env;
   endtask
 
   // ==========================================================================
+  // Acknowledgment waits under load
+  // ==========================================================================
+
+  // DELTA_HI to acknowledgment without contention, counted as the latency
+  // run counts it
+  localparam int ACK_UNCONTENDED = 10;
+
+  typedef struct {
+    int     node;
+    int     tag;
+    bit     error;
+    longint due;
+    bit     counting;
+    longint normal_base;
+    longint start_base;
+  } ack_wait_t;
+
+  ack_wait_t wait_list [$];
+  bit        wait_watch = 1'b0;
+  bit        wait_second = 1'b0;
+  longint    wait_normal_count = 0;
+  longint    wait_start_count = 0;
+  int        wait_normal_bound = 0;
+  int        wait_start_bound = 0;
+  int        wait_normal_worst = 0;
+  int        wait_start_worst = 0;
+  int        wait_normal_closed = 0;
+  int        wait_error_closed = 0;
+  longint    wait_beats = 0;
+
+  function int wait_ahead(ack_wait_t watch);
+    if (!watch.counting)
+      return 0;
+    if (watch.error)
+      return int'(wait_start_count - watch.start_base);
+    return int'(wait_normal_count - watch.normal_base);
+  endfunction
+
+  function void wait_judge(ack_wait_t watch, bit left);
+    int    ahead;
+    int    bound;
+    string kind;
+    string state;
+    string counted;
+    ahead   = wait_ahead(watch);
+    bound   = watch.error ? wait_start_bound : wait_normal_bound;
+    kind    = watch.error ? "error" : "normal";
+    state   = left ? "left with" : "still waits with";
+    counted = watch.error ? "message starts" : "normal acknowledgments";
+    if (watch.error && ahead > wait_start_worst)
+      wait_start_worst = ahead;
+    if (!watch.error && ahead > wait_normal_worst)
+      wait_normal_worst = ahead;
+    if (ahead > bound)
+      fail($sformatf("%s acknowledgment of member %0d tag %0d %s %0d %s ahead of it, bound %0d",
+                     kind, watch.node, watch.tag, state, ahead, counted, bound));
+  endfunction
+
+  // Each DELTA_HI on peer_in opens a watch. From the cycle in which its
+  // acknowledgment would be seen without contention, the watch counts the
+  // normal acknowledgments (for a normal one) or the message starts (for an
+  // error one) on peer_out ahead of it.
+  task ack_wait_step();
+    logic [23:0] header;
+    bit          first;
+    bit          error;
+    int          index;
+    if (!wait_watch)
+      return;
+    header = vif.peer_out_header;
+    foreach (wait_list[i])
+      if (!wait_list[i].counting && wait_list[i].due <= cycle) begin
+        wait_list[i].counting    = 1'b1;
+        wait_list[i].normal_base = wait_normal_count;
+        wait_list[i].start_base  = wait_start_count;
+      end
+
+    // the beat on peer_out
+    first = vif.peer_out_valid && !wait_second;
+    error = header[23:21] == TYPE_NONE && header[17];
+    if (vif.peer_out_valid)
+      wait_second = first && (header[23:21] == TYPE_DELTA_LO || header[23:21] == TYPE_RBLD_DATA);
+    if (vif.peer_out_valid && header[8]) begin
+      index = -1;
+      foreach (wait_list[i])
+        if (index < 0 && wait_list[i].node == header[7:5] && wait_list[i].tag == header[4:0]
+            && wait_list[i].error == error)
+          index = i;
+      if (index >= 0) begin
+        wait_judge(wait_list[index], 1'b1);
+        if (error)
+          wait_error_closed++;
+        else
+          wait_normal_closed++;
+        wait_list.delete(index);
+      end
+    end
+    if (vif.peer_out_valid)
+      wait_beats++;
+    if (vif.peer_out_valid && header[8] && !error)
+      wait_normal_count++;
+    if (first)
+      wait_start_count++;
+
+    // waits past their bound end at once
+    index = 0;
+    while (index < wait_list.size()) begin
+      if (wait_ahead(wait_list[index]) > (wait_list[index].error ? wait_start_bound : wait_normal_bound)) begin
+        wait_judge(wait_list[index], 1'b0);
+        wait_list.delete(index);
+      end else begin
+        index++;
+      end
+    end
+
+    // a DELTA_HI driven for the next edge
+    if (vif.peer_in_valid && vif.peer_in_header[23:21] == TYPE_DELTA_HI) begin
+      ack_wait_t watch;
+      watch.node     = vif.peer_in_header[20:18];
+      watch.tag      = vif.peer_in_header[13:9];
+      watch.error    = holder.expected_ack[watch.node][watch.tag] == 2;
+      watch.due      = cycle + 1 + ACK_UNCONTENDED;
+      watch.counting = 1'b0;
+      wait_list.push_back(watch);
+    end
+  endtask
+
+  task wait_watch_begin(int normal_bound, int start_bound);
+    wait_list.delete();
+    wait_second        = 1'b0;
+    wait_normal_bound  = normal_bound;
+    wait_start_bound   = start_bound;
+    wait_normal_worst  = 0;
+    wait_start_worst   = 0;
+    wait_normal_closed = 0;
+    wait_error_closed  = 0;
+    wait_watch         = 1'b1;
+  endtask
+
+  task wait_watch_end(string where, int expected);
+    wait_watch = 1'b0;
+    check(wait_normal_closed + wait_error_closed == expected && wait_list.size() == 0,
+          $sformatf("%s: %0d of %0d acknowledgments watched to their end, %0d still open", where,
+                    wait_normal_closed + wait_error_closed, expected, wait_list.size()));
+    if (wait_normal_closed != 0)
+      $display("%s: %0d normal acknowledgments, at most %0d others ahead of one (bound %0d)",
+               where, wait_normal_closed, wait_normal_worst, wait_normal_bound);
+    if (wait_error_closed != 0)
+      $display("%s: %0d error acknowledgments, at most %0d message starts ahead of one (bound %0d)",
+               where, wait_error_closed, wait_start_worst, wait_start_bound);
+  endtask
+
+  // The cache sends lines of joined slots at the full rate, so peer_out
+  // carries a DELTA beat in every cycle, while a member sends deltas to a
+  // stripe that is not live, one at a time. With no other error
+  // acknowledgment ahead, at most one queued message may start first.
+  task error_ack_waits(int node, int deltas);
+    int slots[$];
+    int stripe;
+    int errors_before;
+    int lines_before;
+    int delay_min;
+    int delay_max;
+    int waited;
+    longint beats;
+    longint cycles;
+    for (int i = 0; i < 64; i++)
+      slots.push_back(800 + i);
+    local_join(slots);
+    stripe = -1;
+    for (int s = STRIPES - 1; s >= 0 && stripe < 0; s--)
+      if (!holder.live[s])
+        stripe = s;
+    errors_before = error_acks_seen;
+    delay_min     = ack_delay_min;
+    delay_max     = ack_delay_max;
+    ack_delay_min = 2;
+    ack_delay_max = 4;
+    wait_watch_begin(0, 1);
+    for (int r = 0; r < 2 * deltas; r++)
+      foreach (slots[i])
+        send_line(slots[i]);
+    lines_before = lines_accepted;
+    waited = 0;
+    while (lines_accepted < lines_before + 16 && waited < 1000) begin
+      @(posedge vif.clk) #0.01;
+      waited++;
+    end
+    beats  = wait_beats;
+    cycles = cycle;
+    for (int d = 0; d < deltas; d++) begin
+      hub_delta(node, stripe);
+      repeat (100) @(posedge vif.clk) #0.01;
+    end
+    beats  = wait_beats - beats;
+    cycles = cycle - cycles;
+    check(cache_queue.size() != 0 && beats * 10 >= cycles * 9,
+          $sformatf("peer_out carried %0d beats in %0d cycles beside the deltas to a stripe that is not live",
+                    beats, cycles));
+    wait_quiet("error acknowledgments beside lines at the full rate", 40000);
+    ack_delay_min = delay_min;
+    ack_delay_max = delay_max;
+    check(error_acks_seen - errors_before == deltas,
+          $sformatf("%0d error acknowledgments for %0d deltas to a stripe that is not live", error_acks_seen - errors_before,
+                    deltas));
+    wait_watch_end("error acknowledgments beside lines at the full rate", deltas);
+  endtask
+
+  // ==========================================================================
   // Clock loop and watchdog
   // ==========================================================================
 
@@ -3750,6 +3960,7 @@ class pse_tb_env;
     forever begin
       @(posedge vif.clk) #0.01;
       hub_step();
+      ack_wait_step();
       cache_step();
       completion_step();
       reset_output_step();
