@@ -272,10 +272,13 @@ Acknowledgments
 
 Every beat of any message, the second beat of a two-beat message included, can
 carry one acknowledgment in its header. A normal acknowledgment rides in the
-next outgoing beat. When no message is waiting and a credit is free, the engine
-sends a NONE message to carry it. An error acknowledgment always travels alone,
-as a NONE message with ``ack_valid`` = 1 and arg bit 8 = 1, and is never carried
-in another message's beat. Acknowledgments in incoming headers are taken at the
+next outgoing beat when no other one waits. When no message is waiting and a
+credit is free, the engine sends a NONE message to carry it. An error
+acknowledgment always travels alone, as a NONE message with ``ack_valid`` = 1 and
+arg bit 8 = 1, and is never carried in another message's beat. Waiting
+acknowledgments leave in round-robin order over members and tags, and the
+Fillmore-PSE specification, section Acknowledgment latency and throughput, gives
+the bound on each wait. Acknowledgments in incoming headers are taken at the
 register stage and never queued. This holds also for a beat that is dropped as a
 protocol error.
 

@@ -547,11 +547,23 @@ their own while local deltas flow.
 
 Under load, acknowledgments wait in two stores in peer_tx, one for normal and one
 for error acknowledgments, each with one bit for every member and tag. Each store
-offers one acknowledgment and keeps offering it until a beat takes it. A normal
-acknowledgment leaves in the next beat that is not an error NONE. An error
-acknowledgment needs a message start of its own. While error acknowledgments
-wait, message starts alternate between an error NONE and the head of the peer out
-queue, so at most one queued message starts ahead of each error NONE.
+offers one acknowledgment and keeps offering it until a beat takes it. The next
+offer is picked round robin, first over the members after the member last picked
+and then over that member's tags after the tag last picked for it.
+
+Every outgoing beat other than an error NONE takes the current normal offer.
+While normal acknowledgments of M members wait, each one leaves after at most 32M
+other normal acknowledgments, counted from the cycle in which it is queued (cycle
+AK in section `Cycle table`_). With seven members this is 224.
+
+An error acknowledgment needs a message start of its own. While error
+acknowledgments wait, message starts alternate between an error NONE and the head
+of the peer out queue, so at most one queued message starts ahead of each error
+NONE. An error acknowledgment with E other error acknowledgments ahead of it
+therefore leaves after at most 2E + 1 other message starts, counted in the same
+way, and E is at most 32M when error acknowledgments of M members wait. Both
+bounds count beats and message starts rather than cycles, because the hub's
+credits set how often a message can start.
 
 The testbench measures these figures in two runs. The workload run prints
 ``FIGURE local_cycles_per_line`` and ``FIGURE peer_cycles_per_line`` with both

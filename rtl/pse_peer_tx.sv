@@ -111,6 +111,18 @@ module pse_peer_tx #(
     return request & (~request + 8'd1);
   endfunction
 
+  function automatic logic [7:0] grant_after(
+    input logic [7:0] request,
+    input logic [7:0] after
+  );
+    logic [7:0] upper;
+    upper = request & after;
+    if (upper != 8'd0) begin
+      return upper & (~upper + 8'd1);
+    end
+    return request & (~request + 8'd1);
+  endfunction
+
   function automatic logic [2:0] encode8(input logic [7:0] onehot);
     logic [2:0] index;
     index = 3'd0;
@@ -176,17 +188,17 @@ module pse_peer_tx #(
   // ==========================================================================
 
   // Store 0 holds normal acks, store 1 error acks, one bit per {node, tag}.
-  // A registered pick (node round-robin, then lowest tag) offers an ack from
-  // the map, and the ack set in the last cycle is offered directly when no
-  // pick waits, so that it leaves in the next header. An offer stays until a
-  // beat takes it.
+  // A registered pick offers an ack from the map, and the ack set in the last
+  // cycle is offered directly when no pick waits, so that it leaves in the
+  // next header. An offer stays until a beat takes it. The pick is round
+  // robin over the nodes after the one last picked, then over the tags after
+  // the one last picked for that node.
   logic [255:0] ack_map     [2];
   logic [255:0] ack_set     [2];
   logic         fresh_valid [2];
   logic [7:0]   fresh_index [2];
   logic         pick_valid  [2];
   logic [7:0]   pick_index  [2];
-  logic [2:0]   pick_first  [2];
   logic         offer_valid [2];
   logic [7:0]   offer_index [2];
   logic         offer_taken [2];
@@ -218,6 +230,9 @@ module pse_peer_tx #(
     logic [255:0] offer_mask;
     logic [255:0] remaining;
     logic [7:0]   node_any;
+    logic [7:0]   node_after;
+    logic [31:0]  tag_after [8];
+    logic [4:0]   tag_last [8];
     logic [4:0]   node_lowest [8];
     logic [31:0]  node_lowest_hot [8];
     logic [7:0]   node_grant;
@@ -259,13 +274,23 @@ module pse_peer_tx #(
     assign offer_kept = offer_valid[s] & !offer_taken[s] & ((offer_node_hot & purge_node_hot) == 8'd0);
     assign fresh_kept = offer_kept & !pick_valid[s];
 
+    // Round-robin masks decoded from registers
+    always_comb begin
+      for (int n = 0; n < 8; n++) begin
+        node_after[n] = 3'(n) > pick_index[s][7:5];
+        tag_after[n]  = ~((32'd2 << tag_last[n]) - 32'd1);
+      end
+    end
+
     // Whether a node keeps a request after the offer is formed for both
     // offer sources from the map alone, so the offer select comes last.
     always_comb begin
       for (int n = 0; n < 8; n++) begin
-        logic map_any;
-        logic pick_rest;
-        logic fresh_rest;
+        logic        map_any;
+        logic        pick_rest;
+        logic        fresh_rest;
+        logic [31:0] node_rest;
+        logic [31:0] node_upper;
         map_any    = ack_map[s][32*n +: 32] != 32'd0;
         pick_rest  = (ack_map[s][32*n +: 32] & ~pick_tag_hot) != 32'd0;
         fresh_rest = (ack_map[s][32*n +: 32] & ~fresh_tag_hot) != 32'd0;
@@ -276,12 +301,19 @@ module pse_peer_tx #(
         end else begin
           node_any[n] = map_any;
         end
-        node_lowest[n]     = lowest32(remaining[32*n +: 32]);
-        node_lowest_hot[n] = remaining[32*n +: 32] & (~remaining[32*n +: 32] + 32'd1);
+        node_rest  = remaining[32*n +: 32];
+        node_upper = node_rest & tag_after[n];
+        if (node_upper != 32'd0) begin
+          node_lowest[n]     = lowest32(node_upper);
+          node_lowest_hot[n] = node_upper & (~node_upper + 32'd1);
+        end else begin
+          node_lowest[n]     = lowest32(node_rest);
+          node_lowest_hot[n] = node_rest & (~node_rest + 32'd1);
+        end
       end
     end
 
-    assign node_grant = grant_round_robin(node_any, pick_first[s]);
+    assign node_grant = grant_after(node_any, node_after);
 
     always_comb begin
       grant_tag     = '0;
@@ -313,11 +345,16 @@ module pse_peer_tx #(
       end
     end
 
+    // tag_last shares the enable of the pick, and its reset comes through
+    // the data, because no offer is kept during reset.
     always_ff @(posedge clk) begin
       if (!offer_kept) begin
         pick_index[s] <= {encode8(node_grant), grant_tag};
         pick_node_hot <= node_grant;
         pick_tag_hot  <= grant_tag_hot;
+        for (int n = 0; n < 8; n++) begin
+          tag_last[n] <= (node_grant[n] ? node_lowest[n] : tag_last[n]) & {5{rst_n}};
+        end
       end
     end
 
@@ -325,16 +362,12 @@ module pse_peer_tx #(
       if (!rst_n) begin
         fresh_valid[s] <= 1'b0;
         pick_valid[s]  <= 1'b0;
-        pick_first[s]  <= '0;
       end else begin
         if (!fresh_kept) begin
           fresh_valid[s] <= fresh_next[s];
         end
         if (!offer_kept) begin
           pick_valid[s] <= node_any != 8'd0;
-        end
-        if (offer_taken[s] & pick_valid[s]) begin
-          pick_first[s] <= pick_index[s][7:5] + 3'd1;
         end
       end
     end

@@ -161,6 +161,9 @@ class pse_tb_env;
   bit           out_hold = 1'b0;
   bit           out_stray = 1'b0;
   int           out_extra_delay = 0;
+  int           out_return_delay = HUB_RETURN;
+  int           out_capacity = HUB_ENTRIES;
+  int           out_parked = 0;
 
   bit           rx_second = 1'b0;
   logic [23:0]  rx_header0;
@@ -168,6 +171,9 @@ class pse_tb_env;
 
   bit           member_tag_busy [NODES][TAGS];
   int           member_tag_next [NODES];
+  bit           member_lowest_tag = 1'b0;
+  int           delta_gap = 0;
+  longint       delta_last_start = 0;
   int           join_tag_next = 0;
   int           joined_q [NODES][$];
   bit           rbld_busy [NODES];
@@ -251,11 +257,12 @@ class pse_tb_env;
     return !advertising && credit_ready.size() != 0 && credit_ready[0] <= cycle + 1;
   endfunction
 
-  // member engines hand out their tags in rotation, so every tag is used
+  // member engines hand out their tags in rotation, so every tag is used,
+  // or each its lowest free tag
   function int free_member_tag(int node);
     for (int i = 0; i < TAGS; i++) begin
       int t;
-      t = (member_tag_next[node] + i) % TAGS;
+      t = member_lowest_tag ? i : (member_tag_next[node] + i) % TAGS;
       if (!member_tag_busy[node][t] && !holder.ack_outstanding(node, t))
         return t;
     end
@@ -272,6 +279,7 @@ class pse_tb_env;
         message.header1[13:9] = tag[4:0];
         member_tag_busy[message.node][tag] = 1'b1;
         member_tag_next[message.node]      = (tag + 1) % TAGS;
+        delta_last_start                   = cycle + 1;
         holder.delta(message.node, message.stripe, tag, message.leave, {message.data1, message.data0});
       end
       ACTION_JOIN_REQ:
@@ -292,6 +300,8 @@ class pse_tb_env;
     if (message.not_before > cycle + 1)
       return 1'b0;
     if (message.action == ACTION_DELTA && free_member_tag(message.node) < 0)
+      return 1'b0;
+    if (message.action == ACTION_DELTA && cycle + 1 < delta_last_start + delta_gap)
       return 1'b0;
     return hub_credit_usable();
   endfunction
@@ -368,9 +378,14 @@ class pse_tb_env;
     end
   endtask
 
+  // Credits beyond the hub's capacity are parked until it is raised again.
   function void schedule_return();
     longint due;
-    due = cycle + HUB_RETURN + (out_extra_delay > 0 ? $urandom_range(out_extra_delay, 0) : 0);
+    if (out_given - out_messages + out_return_due.size() >= out_capacity) begin
+      out_parked++;
+      return;
+    end
+    due = cycle + out_return_delay + (out_extra_delay > 0 ? $urandom_range(out_extra_delay, 0) : 0);
     if (out_return_due.size() != 0 && out_return_due[$] > due)
       due = out_return_due[$];
     out_return_due.push_back(due);
@@ -1746,6 +1761,8 @@ class pse_tb_env;
     out_extra_delay = 0;
     wait_quiet("credits at the end");
     check(holder.rebuilds_checked >= 120, $sformatf("%0d rebuild reads checked", holder.rebuilds_checked));
+
+    normal_ack_waits('{0, 1, 3}, 100);
   endtask
 
   // ==========================================================================
@@ -3892,6 +3909,41 @@ class pse_tb_env;
     if (wait_error_closed != 0)
       $display("%s: %0d error acknowledgments, at most %0d message starts ahead of one (bound %0d)",
                where, wait_error_closed, wait_start_worst, wait_start_bound);
+  endtask
+
+  // Members send deltas with their lowest free tags while the hub keeps one
+  // peer_out credit and returns it ten cycles after each message, so normal
+  // acknowledgments pile up in the engine. The deltas are six cycles apart,
+  // so no bank waits and every acknowledgment is queued nine cycles after
+  // its DELTA_HI. The bound is 32 others for each member that sends.
+  task normal_ack_waits(int nodes[$], int rounds);
+    int waited;
+    wait_watch_begin(32 * nodes.size(), 0);
+    member_lowest_tag = 1'b1;
+    delta_gap         = 6;
+    out_capacity      = 1;
+    out_return_delay  = 10;
+    for (int r = 0; r < rounds; r++)
+      foreach (nodes[i])
+        hub_delta(nodes[i], member_stripes[nodes[i]][0]);
+    waited = 0;
+    while (hub_queue.size() != 0 && waited < 40000) begin
+      @(posedge vif.clk) #0.01;
+      waited++;
+    end
+    check(hub_queue.size() == 0, $sformatf("%0d deltas not sent under one hub credit", hub_queue.size()));
+
+    // the hub's whole capacity again
+    out_capacity     = HUB_ENTRIES;
+    out_return_delay = HUB_RETURN;
+    while (out_parked > 0) begin
+      out_parked--;
+      schedule_return();
+    end
+    wait_quiet("normal acknowledgments under one hub credit", 40000);
+    member_lowest_tag = 1'b0;
+    delta_gap         = 0;
+    wait_watch_end("normal acknowledgments under one hub credit", rounds * nodes.size());
   endtask
 
   // The cache sends lines of joined slots at the full rate, so peer_out
