@@ -264,11 +264,41 @@ puts [format "cts_pre: trunk of %d buffers from the clk pin to the hub at %.1f %
 global_connect
 
 # ----------------------------------------------------------------------------
+# Root buffer of apb_pclk
+# ----------------------------------------------------------------------------
+
+# The port's driving cell alone reached the tree's first buffer over a long
+# wire, at 101 ps of transition at SS on the dry run's tree against the
+# 45 ps clock limit. A buffer at the pin drives that wire instead.
+set apb_port [$block findBTerm apb_pclk]
+set apb_net [$apb_port getNet]
+set apb_box [[lindex [$apb_port getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set apb_x [pse_microns [expr {([$apb_box xMin] + [$apb_box xMax]) / 2}]]
+set apb_y [pse_microns [expr {([$apb_box yMin] + [$apb_box yMax]) / 2}]]
+set apb_x [expr {min(max($apb_x, [pse_microns [$core xMin]] + 2.0), [pse_microns [$core xMax]] - 2.0)}]
+set apb_y [expr {min(max($apb_y, [pse_microns [$core yMin]] + 2.0), [pse_microns [$core yMax]] - 2.0)}]
+set apb_loads {}
+foreach iterm [$apb_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend apb_loads $iterm
+    }
+}
+set apb_root [pse_clock_buffer $trunk_master clktrunk_apb_pclk $apb_x $apb_y $apb_net]
+foreach iterm $apb_loads {
+    $iterm disconnect
+    $iterm connect [pse_output_net $apb_root]
+}
+set apb_tree_net [[pse_output_net $apb_root] getName]
+puts [format "cts_pre: apb_pclk root buffer at %.1f %.1f, %d loads" $apb_x $apb_y [llength $apb_loads]]
+global_connect
+
+# ----------------------------------------------------------------------------
 # Tree builder
 # ----------------------------------------------------------------------------
 
 # A tree under each region tap and a tree under the APB clock. Every sink is
 # now a driver of the same kind, so no insertion delay is modelled.
 set tap_nets [lmap tap [dict values $taps] {[pse_output_net $tap] getName}]
-set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -no_insertion_delay -clk_nets [list [concat $tap_nets apb_pclk]]]
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -no_insertion_delay -clk_nets [list [concat $tap_nets $apb_tree_net]]]
 puts "cts_pre: clock_tree_synthesis $::env(CTS_ARGS)"

@@ -25,7 +25,10 @@ export PSE_CLOCK_TRUNK_CELL     = BUFx24_ASAP7_75t_R
 export PSE_CLOCK_TAP_CELL       = BUFx24_ASAP7_75t_R
 export PSE_CLOCK_LEAF_CELL      = BUFx8_ASAP7_75t_R
 export PSE_CLOCK_REGION_PAD_CELL = BUFx4_ASAP7_75t_R
-export PSE_CLOCK_PAD_CELL       = BUFx2_ASAP7_75t_R
+# Leaf delay buffers and port register pads drive one clock pin each. A BUFx2
+# into a clock gate read up to 50.7 ps at SS on the dry run's tree (estimated
+# wires), over the 45 ps clock limit; a BUFx3 gives 33.8 ps at that load.
+export PSE_CLOCK_PAD_CELL       = BUFx3_ASAP7_75t_R
 # Largest gap in x or y from a leaf delay buffer's output pin to its load pin
 # (um); run route-12's failing hops had 1.0 um or more, the rest less
 export PSE_CLOCK_PAD_REACH      = 0.5
