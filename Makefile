@@ -35,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: all grade synth floorplan place gplace cts grt route eco final flow-reports check-grade check-floorplan check-eco-select check-eco-keep-buffers \
-        ci-flow ci clean-flow bench sim command-status depth-rate four-state slvt-share signoff FORCE
+        check-signoff-verdict ci-flow ci clean-flow bench sim command-status depth-rate four-state slvt-share signoff FORCE
 
 all: place
 
@@ -315,6 +315,21 @@ check-eco-select:
 	! $(ES) tests/cases/eco_select/no_slews.log tests/cases/eco_select/clean_drc.rpt
 	! $(ES) tests/cases/eco_select/gain.log tests/cases/eco_select/missing_drc.rpt
 
+# The verdict of the sign-off command in make signoff: only SIGNOFF PASS with
+# exit 0 passes, SIGNOFF OPEN is refused as open, and a failed or truncated
+# log fails
+SV_CASES = tests/cases/signoff_verdict
+SV_WORK  = build/signoff_verdict
+SV       = scripts/signoff_verdict.sh
+check-signoff-verdict:
+	rm -rf $(SV_WORK) && mkdir -p $(SV_WORK)
+	$(SV) $(SV_CASES)/pass.log 0 | grep -qx "PASS  signoff"
+	status=0; $(SV) $(SV_CASES)/open.log 0 > $(SV_WORK)/open.txt || status=$$?; test $$status -eq 2
+	grep -q "^OPEN  signoff" $(SV_WORK)/open.txt
+	status=0; $(SV) $(SV_CASES)/fail.log 1 > $(SV_WORK)/fail.txt || status=$$?; test $$status -eq 1
+	status=0; $(SV) $(SV_CASES)/pass.log 1 > $(SV_WORK)/pass_status.txt || status=$$?; test $$status -eq 1
+	status=0; $(SV) $(SV_CASES)/truncated.log 0 > $(SV_WORK)/truncated.txt || status=$$?; test $$status -eq 1
+
 final: $(RESULTS)/6_final.gds
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sum
@@ -376,7 +391,7 @@ ci-flow: check-grade $(RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory check-floorplan
 	signoff run signoff/pse.toml --early $(RESULTS)/3_3_place_gp.odb
 
-ci: bench four-state check-eco-select check-eco-keep-buffers ci-flow
+ci: bench four-state check-eco-select check-eco-keep-buffers check-signoff-verdict ci-flow
 
 # ============================================================================
 # Model, bench and sign-off

@@ -65,17 +65,17 @@ step clock-skew   make clock-skew OWN_ODB=$final_odb
 step cell-classes make cell-classes OWN_ODB=$final_odb
 step handoff      make handoff
 
-if wait "$signoff_pid"; then
-    verdicts=("PASS  signoff" "${verdicts[@]}")
-else
-    verdicts=("FAIL  signoff (build/logs/signoff.log)" "${verdicts[@]}")
-    failed=1
-fi
+wait "$signoff_pid"
+signoff_status=$?
 tail -n 3 build/logs/signoff.log
-grep -E "^SIGNOFF " build/logs/signoff.log || verdicts+=("FAIL  signoff printed no verdict")
-if ! grep -qE "^SIGNOFF (PASS|OPEN)" build/logs/signoff.log; then
-    failed=1
-fi
+open=0
+verdict=$(scripts/signoff_verdict.sh build/logs/signoff.log "$signoff_status")
+case $? in
+    0) ;;
+    2) open=1 ;;
+    *) failed=1 ;;
+esac
+verdicts=("$verdict" "${verdicts[@]}")
 
 # ----------------------------------------------------------------------------
 # Summary
@@ -85,6 +85,10 @@ echo
 printf '%s\n' "${verdicts[@]}"
 if [ "$failed" -ne 0 ]; then
     echo "MAKE SIGNOFF FAIL"
+    exit 1
+fi
+if [ "$open" -ne 0 ]; then
+    echo "MAKE SIGNOFF OPEN: not signed off"
     exit 1
 fi
 echo "MAKE SIGNOFF PASS"

@@ -143,7 +143,7 @@ command, which the project needs), Yosys, OpenROAD with ORFS in
 |---|---|
 | `bash .ci/run` | the test command: `make ci` with an empty home folder |
 | `make ci` | bench, coverage and mutants through `signoff`, the four-state check, then the flow through global placement, its checks and `signoff run --early` |
-| `make signoff` | every result rebuilt from the committed files to GDS, the whole `signoff run signoff/pse.toml`, then the own checks, each with its verdict (hours; outside CI) |
+| `make signoff` | every result rebuilt from the committed files to GDS, the whole `signoff run signoff/pse.toml`, then the own checks, each with its verdict; it passes only on SIGNOFF PASS with every own check passing, and reports SIGNOFF OPEN as open (hours; outside CI) |
 | `make bench` | `signoff run signoff/pse.toml --only lock,design,bench,coverage,mutants` |
 | `make sim` | the twelve bench runs in Verilator alone |
 | `make command-status` | the directed run of the command status (outside CI) |
@@ -177,6 +177,7 @@ the rest, and each has been seen to fail on a bad input in `tests/cases/`.
 | Grade derates and clock limit in the SDC at SS and FF_aged | `make check-grade` | passed (`make signoff`) |
 | CMD_STATUS.busy and command_done of RBLD_REQ (interface, Commands) | `make command-status` | passes since the fix of this miss; it failed on the RTL of commit 9d2c28e |
 | The ECO stage's selections keep a database only where it gains | `make check-eco-select`, `make check-eco-keep-buffers` (in `make ci`) | pass on their cases: a truncated log, a log without the transition counts, a missing router report and missing databases or figures fail; a setup loss, more pins over the limit or a router marker keep the database before; the database kept and its figures are written for the next selection (two mutants of the pass selection, wrong figures and the wrong database, each fail it) |
+| `make signoff` passes only on SIGNOFF PASS | `make check-signoff-verdict` (in `make ci`) | passes on its cases: a log that ends with SIGNOFF OPEN is refused as open, one that ends with SIGNOFF FAIL, a truncated log and a non-zero exit after SIGNOFF PASS fail, and SIGNOFF PASS with exit 0 passes |
 | Peer rate at depth 3 | `make depth-rate` | 2.667 cycles per line, as derived |
 | Surviving mutants 7 and 21 change no output in mode func (test_mode low) | `make mutant-proofs` | proved: 7 on the bank, 21 on the map, the intake and the peer transmit unit, each under the input rule that the unit before it is proved to meet (`make mutant-proofs` on this change). Each of the four bad cases fails with a counterexample, the map's at step 2,048, after the memory sweep. Both mutants do show with test_mode high, so neither is equivalent without that condition |
 
