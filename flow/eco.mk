@@ -3,7 +3,8 @@
 # ============================================================================
 
 # Margins over the extracted wires of the flow's own extraction, which read
-# within a few ps of sign-off's on route-3 at SS.
+# within a few ps of sign-off's on route-3 at SS. The transition margin is
+# taken from the 75 ps data limit and from the 45 ps clock limit alike.
 #
 # The setup margin also covers the port budgets' reference register. The
 # sign-off tool times each corner in a run of its own and takes the register

@@ -22,8 +22,9 @@
 #
 # Every swap is timed at once with the extracted wires of both corners and is
 # taken back when any pin of the cell then reads a setup or hold slack below
-# the margin and below its slack before the swap, or a transition over the
-# limit less the margin where it was within it before.
+# the margin and below its slack before the swap, or a transition over its
+# limit less the margin where it was within it before (45 ps on a clock pin,
+# 75 ps on the others).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] setup.tcl]
@@ -81,6 +82,7 @@ set ::pse_flavours {R L SL}
 set ::pse_setup_margin $::env(PSE_ECO_SETUP_MARGIN)
 set ::pse_hold_margin  $::env(PSE_ECO_HOLD_MARGIN)
 set ::pse_slew_limit   [expr {75.0 - $::env(PSE_ECO_SLEW_MARGIN)}]
+set ::pse_clock_limit  [expr {45.0 - $::env(PSE_ECO_SLEW_MARGIN)}]
 set ::pse_swaps        [dict create]
 
 proc pse_flavour {inst} {
@@ -111,7 +113,8 @@ proc pse_swappable {inst} {
     return 1
 }
 
-# Worst setup and hold slack and worst transition over a cell's pins, in ps
+# Worst setup and hold slack, worst transition over a cell's data pins and
+# over its clock pins, in ps
 proc pse_value {pin property default} {
     set value [get_property $pin $property]
     return [expr {[string is double -strict $value] ? $value : $default}]
@@ -121,23 +124,29 @@ proc pse_pin_state {inst} {
     set setup 1e6
     set hold 1e6
     set slew 0.0
+    set clock_slew 0.0
     foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[$iterm getSigType] in {POWER GROUND} || $net eq "NULL"} continue
         set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
         if {$pin eq "NULL" || $pin eq ""} continue
         set setup [expr {min($setup, [pse_value $pin slack_max 1e6])}]
         set hold  [expr {min($hold, [pse_value $pin slack_min 1e6])}]
-        set slew  [expr {max($slew, [pse_value $pin slew_max 0.0])}]
+        if {[$net getSigType] eq "CLOCK"} {
+            set clock_slew [expr {max($clock_slew, [pse_value $pin slew_max 0.0])}]
+            continue
+        }
+        set slew [expr {max($slew, [pse_value $pin slew_max 0.0])}]
         # A driver's loads see its transition too.
         if {[$iterm isOutputSignal]} {
-            foreach load [[$iterm getNet] getITerms] {
+            foreach load [$net getITerms] {
                 set pin [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
                 if {$pin eq "NULL" || $pin eq ""} continue
                 set slew [expr {max($slew, [pse_value $pin slew_max 0.0])}]
             }
         }
     }
-    return [list $setup $hold $slew]
+    return [list $setup $hold $slew $clock_slew]
 }
 
 # Swap a cell one flavour slower (-1) or faster (+1). It stays swapped only
@@ -155,12 +164,13 @@ proc pse_try_swap {inst step} {
     if {$new eq "NULL"} {
         return 0
     }
-    lassign [pse_pin_state $inst] setup0 hold0 slew0
+    lassign [pse_pin_state $inst] setup0 hold0 slew0 clock0
     replace_cell [$inst getName] [lindex [get_lib_cells */$name] 0]
-    lassign [pse_pin_state $inst] setup1 hold1 slew1
+    lassign [pse_pin_state $inst] setup1 hold1 slew1 clock1
     if {($setup1 < $::pse_setup_margin && $setup1 < $setup0 - 0.1) ||
         ($hold1 < $::pse_hold_margin && $hold1 < $hold0 - 0.1) ||
-        ($slew1 > $::pse_slew_limit && $slew1 > $slew0 + 0.1)} {
+        ($slew1 > $::pse_slew_limit && $slew1 > $slew0 + 0.1) ||
+        ($clock1 > $::pse_clock_limit && $clock1 > $clock0 + 0.1)} {
         replace_cell [$inst getName] [lindex [get_lib_cells */[$old getName]] 0]
         return 0
     }

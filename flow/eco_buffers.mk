@@ -7,8 +7,9 @@
 # extracted wires until the step's own extraction.
 export PSE_ECO_DESIGN_MARGIN       = 15
 
-# Clock pins whose transition reads over the limit less this margin (ps) get
-# a twin of their buffer.
+# Clock pins whose transition reads over the 45 ps clock limit less this
+# margin (ps) get a twin of their buffer. Input delay cells' nets are
+# buffered over the 75 ps data limit less the same margin.
 export PSE_ECO_CLOCK_SLEW_MARGIN   = 10
 
 # Setup and hold margins (ps) of the buffer step's timing repair. The nets

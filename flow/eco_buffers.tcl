@@ -16,11 +16,12 @@
 # changed) set a pass. A pass repairs what a swap cannot:
 #   - scan flops whose output net reads over the transition limit: the same
 #     flop one drive stronger (see the flop section below);
-#   - clock pins over the transition limit: a leaf clock buffer whose sinks
-#     read over it gets a twin on the same input, which takes the farther
-#     half of its sinks, so no sink goes deeper into the tree (run route-8:
-#     36 leaf nets of BUFx24 buffers with 10 to 20 clock pins, mostly ICGx8DC
-#     gates of 5.5 fF, at 92 fF the buffer alone gives 79 ps at SS);
+#   - clock pins over the 45 ps clock limit less a margin: a leaf clock
+#     buffer whose sinks read over it gets a twin on the same input, which
+#     takes the farther half of its sinks, so no sink goes deeper into the
+#     tree (run route-8: 36 leaf nets of BUFx24 buffers with 10 to 20 clock
+#     pins, mostly ICGx8DC gates of 5.5 fF, at 92 fF the buffer alone gives
+#     79 ps at SS);
 #   - data pins over the limit (repair_design: flop QN and SI pins, input
 #     delay cells and repair buffers on long nets);
 #   - hold and setup misses (repair_timing), hold with delay buffers.
@@ -67,7 +68,6 @@ proc pse_slew_count {title} {
     puts "eco_buffers: $title, [sta::max_slew_violation_count] pins over the transition limit"
 }
 
-set limit [expr {75.0 - $::env(PSE_ECO_CLOCK_SLEW_MARGIN)}]
 pse_figures "before"
 pse_slew_count "before"
 report_check_types -max_slew -max_capacitance -violators \
@@ -239,8 +239,9 @@ proc pse_twin_round {pass limit} {
     }
     return $nets
 }
+set clock_limit [expr {45.0 - $::env(PSE_ECO_CLOCK_SLEW_MARGIN)}]
 set ::twins 0
-set twin_nets [pse_twin_round $pass $limit]
+set twin_nets [pse_twin_round $pass $clock_limit]
 global_connect
 puts "eco_buffers: $::twins clock buffer twins"
 
@@ -295,7 +296,7 @@ pse_slew_count "after the clock twins"
 # 61.6 ps in the round (a scratch run of the round on pass 1's database).
 # A second round after the estimate twins such drivers.
 set first_round $::twins
-set more [lsort -unique [pse_twin_round $pass $limit]]
+set more [lsort -unique [pse_twin_round $pass $clock_limit]]
 global_connect
 puts "eco_buffers: [expr {$::twins - $first_round}] clock buffer twins in the second round"
 set twin_nets [lsort -unique [concat $twin_nets $more]]
@@ -523,7 +524,8 @@ pse_figures "after the second setup repair"
 
 # The input delay cells get their masters back, and a last setup pass sizes
 # other cells only, with the input delay cells kept, as in flow/cts.tcl.
-pse_restore_delays $delay_masters $limit
+# Their nets are data nets, held to the 75 ps data limit less the same margin.
+pse_restore_delays $delay_masters [expr {75.0 - $::env(PSE_ECO_CLOCK_SLEW_MARGIN)}]
 set_dont_touch [get_cells inpad_*]
 unset_dont_use $slvt_cells
 repair_timing -setup -skip_buffer_removal -skip_buffering -skip_gate_cloning \
