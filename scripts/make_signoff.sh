@@ -62,6 +62,7 @@ step slvt-share   make slvt-share SLVT_ODB=$final_odb
 step scan-shift   make scan-shift OWN_ODB=$final_odb
 step clock-route  make clock-route OWN_ODB=$final_odb
 step clock-skew   make clock-skew OWN_ODB=$final_odb
+step clock-slew   make clock-slew OWN_ODB=$final_odb
 step cell-classes make cell-classes OWN_ODB=$final_odb
 step handoff      make handoff
 

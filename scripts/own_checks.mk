@@ -6,6 +6,7 @@ OWN_ODB          ?= build/flow/results/asap7/pse/base/6_final.odb
 SCAN_SHIFT_ODB   ?= $(OWN_ODB)
 CLOCK_ROUTE_ODB  ?= $(OWN_ODB)
 CLOCK_SKEW_ODB   ?= $(OWN_ODB)
+CLOCK_SLEW_ODB   ?= $(OWN_ODB)
 CELL_CLASSES_ODB ?= $(OWN_ODB)
 
 # No skew limit is stated for the design. Sign-off holds ASAP7 port registers
@@ -15,11 +16,18 @@ CELL_CLASSES_ODB ?= $(OWN_ODB)
 CLOCK_SKEW_LIMIT_PS ?= 100
 CLOCK_SKEW_CORNERS  ?= SS TT FF FF_aged
 
+# The grade's clock transition limit, at every sign-off corner. Parasitics are
+# extracted from the routed wires; estimate takes them from placement for a
+# database before routing, whose figures are not sign-off figures.
+CLOCK_SLEW_LIMIT_PS   ?= 45
+CLOCK_SLEW_CORNERS    ?= SS TT FF FF_aged
+CLOCK_SLEW_PARASITICS ?= extract
+
 OWN_WORK     := build/own
 OWN_CASES    := $(OWN_WORK)/cases
 OWN_OPENROAD := openroad -no_init -no_splash -exit -threads 4
 
-.PHONY: scan-shift clock-route clock-skew cell-classes
+.PHONY: scan-shift clock-route clock-skew clock-slew cell-classes
 
 # ============================================================================
 # Scan shift
@@ -67,6 +75,31 @@ clock-skew:
 	for corner in $(CLOCK_SKEW_CORNERS); do \
 	    CHECK_ODB=$(CLOCK_SKEW_ODB) CHECK_CORNER=$$corner CHECK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) \
 	        CHECK_SPEF_OUT=$(OWN_WORK)/clock_skew_$$corner.spef $(OWN_OPENROAD) scripts/clock_skew.tcl || status=1; \
+	done; \
+	exit $$status
+
+# ============================================================================
+# Clock transitions
+# ============================================================================
+
+CLOCK_SLEW = CHECK_SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) CHECK_PARASITICS=$(CLOCK_SLEW_PARASITICS) \
+             $(OWN_OPENROAD) scripts/clock_slew.tcl
+
+clock-slew:
+	@mkdir -p $(OWN_CASES)
+	rm -f $(OWN_WORK)/clock_slew_weak_leaf.csv
+	CHECK_ODB=$(CLOCK_SLEW_ODB) CHECK_OUTPUT=$(OWN_CASES)/clock_slew_weak_leaf.odb \
+	    $(OWN_OPENROAD) tests/cases/clock_slew_bad.tcl > $(OWN_WORK)/clock_slew_weak_leaf_case.log
+	! CHECK_ODB=$(OWN_CASES)/clock_slew_weak_leaf.odb CHECK_CORNER=FF CHECK_CSV=$(OWN_WORK)/clock_slew_weak_leaf.csv \
+	    CHECK_SPEF_OUT=$(OWN_WORK)/clock_slew_weak_leaf.spef $(CLOCK_SLEW) > $(OWN_WORK)/clock_slew_weak_leaf.log
+	grep -q "clock pins over" $(OWN_WORK)/clock_slew_weak_leaf.log
+	pin=$$(sed -n 's/^clock_slew_bad: weak leaf \([^ ]*\) .*/\1/p' $(OWN_WORK)/clock_slew_weak_leaf_case.log); \
+	    test -n "$$pin" && awk -F, -v pin="\"$$pin\"" -v limit=$(CLOCK_SLEW_LIMIT_PS) \
+	    '$$3 == pin && $$5 > limit { found = 1 } END { exit !found }' $(OWN_WORK)/clock_slew_weak_leaf.csv
+	status=0; \
+	for corner in $(CLOCK_SLEW_CORNERS); do \
+	    CHECK_ODB=$(CLOCK_SLEW_ODB) CHECK_CORNER=$$corner CHECK_CSV=$(OWN_WORK)/clock_slew_$$corner.csv \
+	        CHECK_SPEF_OUT=$(OWN_WORK)/clock_slew_$$corner.spef $(CLOCK_SLEW) || status=1; \
 	done; \
 	exit $$status
 

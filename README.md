@@ -151,7 +151,7 @@ command, which the project needs), Yosys, OpenROAD with ORFS in
 | `make four-state` | Icarus from reset: no control output may be X or Z |
 | `make mutant-proofs` | equivalence proofs of the surviving mutants 7 and 21 in mode func, each with its bad cases (Yosys and sby; about seven minutes; outside CI) |
 | `make slvt-share` | the SLVT share of the placed cells (`SLVT_ODB` for another database) |
-| `make scan-shift`, `make clock-route`, `make clock-skew`, `make cell-classes` | own checks on the final database (`OWN_ODB`); the cell count by class and unit |
+| `make scan-shift`, `make clock-route`, `make clock-skew`, `make clock-slew`, `make cell-classes` | own checks on the final database (`OWN_ODB`); the cell count by class and unit |
 | `make model` | the two Murphi models (Debian package rumur; about six minutes; outside CI) |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow, one saved database a stage; `make route` routes (`5_2_drt.odb`), then runs the ECO stage (also `make eco`), each step in a process of its own with a database of its own: the flow's extraction, threshold swaps on the routed database and their selection, pass 1 of the buffer step (scan flops one drive stronger, clock buffer twins, transition repair and delay buffers, the block routed again from its guides) with its extraction, threshold swaps on its database and its selection, then pass 2 (the same repairs, only the changed nets routed again), its swaps and its selection (`5_2_route.odb`); `PSE_BUFFER_PASSES=1` ends the stage after pass 1; `FLOW_WORK` moves its folder, `FLOW_CORES` sets its threads (8) |
 | `make handoff` | the views for chip integration from the final database into `build/handoff/`, and their checks (see `doc/integration.rst`) |
@@ -171,6 +171,7 @@ the rest, and each has been seen to fail on a bad input in `tests/cases/`.
 | No control output unknown after reset (Icarus, RTL) | `make four-state` | passed |
 | Clock nets ahead of the last buffer on M6 and M7 only | `make clock-route` | fails: 170 of 1,338 trunk nets have wire outside M6 and M7 (route-13: 286 of 1,334; route-8: 252 of 1,254); every trunk net with its wire per layer is written to `build/own/clock_route.csv` |
 | Clock skew, insertion delay and port registers at SS, TT, FF and FF_aged (limit 100 ps), from extracted wires, by tier | `make clock-skew` | fails: clk 100.7 ps at SS (mean 575.1 ps, port registers within 25.9 ps of the register mean; route-13: 100.2 ps; route-12 passed with 89.7 ps); apb_pclk 57.2 ps at SS. On route-3 it gives sign-off's figures and fails (184.1 ps) |
+| Transition of every clock network pin from the clock ports to the register and macro clock pins at most 45 ps at SS, TT, FF and FF_aged, from extracted wires | `make clock-slew` | not run on a routed database yet; a leaf clock buffer swapped for HB1xp67 fails it at FF; every pin with its transition is written to `build/own/clock_slew_CORNER.csv`, and `CLOCK_SLEW_PARASITICS=estimate` takes placement estimates for a database before routing |
 | Cells by class and unit, each cell in exactly one class | `make cell-classes` | 133,486 standard cells in 17 classes: 22,651 scan flops, 57,969 logic, 33,470 repair buffers, 14,221 hold buffers, 620 input delay cells, 1,839 tree cells, and the rest in `build/own/cell_classes/6_final.txt` |
 | SLVT share at most 32 % | `make slvt-share` | passed: 3.26 % of 133,486 routed cells |
 | Utilization, aspect, keep-outs, pin sides and order, macro orientation, chains, layers | `make check-floorplan` | passed (`make check-floorplan` after `make signoff`, whose run of it failed on synthesis reports missing from route-14's copied build; `runs/route14/own_checks.txt`) |
