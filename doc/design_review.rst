@@ -121,10 +121,13 @@ review.
      - The 45 ps clock limit was held only at register clock pins at the typical
        corner, and nothing failed if the SDC lacked the 1.07 aging factor.
      - minor
-     - The grade script puts both transition limits in the SDC, so sign-off
-       applies them at every corner. A project check fails when the SDC at SS or
-       FF_aged lacks the aging factor or the clock limit.
-     - the grade check in CI, seen to fail once on an SDC without the factor
+     - The grade script puts both transition limits in the SDC. Sign-off holds
+       every pin to 75 ps at each corner, and the 45 ps clock limit at register
+       clock pins at TT only, so a project check compares every clock network
+       pin with 45 ps at every corner. A project check fails when the SDC at SS
+       or FF_aged lacks the aging factor or the clock limit.
+     - the grade check in CI, seen to fail once on an SDC without the factor;
+       the clock transition check, seen to fail on a weak leaf buffer
    * - R12
      - The cell ceiling of 100,000 lets the size check pass 150,000 synthesized
        cells.

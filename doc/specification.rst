@@ -1489,9 +1489,12 @@ Item           Plan
 Grade set-up   a script run at build time from the installed kit adds the +7% late
                derate to every cell delay (data and clock) on top of OCV at SS and
                FF_aged, puts the 75 ps data and 45 ps clock transition limits in
-               the SDC so that sign-off applies them at every corner, and sets the
-               clock routing layers. A project check fails when the SDC read at SS
-               or FF_aged lacks the aging factor or the clock limit.
+               the SDC, and sets the clock routing layers. A project check fails
+               when the SDC read at SS or FF_aged lacks the aging factor or the
+               clock limit. Sign-off judges every pin against 75 ps at each corner
+               but register clock pins against 45 ps only at TT, so a project
+               check compares every clock network pin with 45 ps at SS, TT, FF
+               and FF_aged on the routed database.
 Corners        SS (aged, setup), TT, FF (hold without the aging derate), FF_aged
                (hold with it)
 Derates        5% early and late on cells and nets, 10% on the macros because their
