@@ -532,6 +532,8 @@ class pse_tb_env;
       error_acks_seen++;
       check(header[20:18] == header[7:5], "error ack NONE whose node is not its ack_node");
     end
+    if (ack_order_watch)
+      ack_order.push_back('{node: node, tag: tag, error: error});
     if (holder.ack_outstanding(node, tag)) begin
       if (measure) begin
         int latency;
@@ -1763,6 +1765,7 @@ class pse_tb_env;
     check(holder.rebuilds_checked >= 120, $sformatf("%0d rebuild reads checked", holder.rebuilds_checked));
 
     normal_ack_waits('{0, 1, 3}, 100);
+    ack_store_order(slots);
   endtask
 
   // ==========================================================================
@@ -3173,6 +3176,7 @@ class pse_tb_env;
     wait_quiet("rebuild reads after APB resets");
 
     holders_first_after_apb_reset();
+    ctrl_first_after_apb_reset();
   endtask
 
   task test_reset_both();
@@ -3472,6 +3476,34 @@ class pse_tb_env;
     configure();
     send_line(662);
     wait_quiet("lines after CTRL is written again");
+  endtask
+
+  // ==========================================================================
+  // APB reset run: CTRL written first after an APB reset
+  // ==========================================================================
+
+  // After the reset only CTRL is written, while HOLDERS reads 0 on the APB
+  // side. The main copy of HOLDERS must stay as it was, so a line of a new
+  // slot joins a holder of the rotation.
+  task ctrl_first_after_apb_reset();
+    int requests;
+    int slot;
+    slot = 670;
+    apb_reset_pulse(0);
+    if (!vif.apb_presetn)
+      @(posedge vif.apb_presetn);
+    apb_write(ADDR_CTRL, 32'h100 | own_node);
+    apb_expect(ADDR_HOLDERS, 32'h0, 32'hFF);
+
+    // copy in the main domain before the line
+    apb_idle(8);
+    requests = join_requests_seen;
+    send_line(slot);
+    wait_quiet("line of a new slot after CTRL alone");
+    check(join_requests_seen == requests + 1 && member.map_valid[slot],
+          $sformatf("%0d JOIN_REQs for a new slot after CTRL alone, slot joined %0d", join_requests_seen - requests,
+                    member.map_valid[slot]));
+    configure();
   endtask
 
   // ==========================================================================
@@ -4000,6 +4032,114 @@ class pse_tb_env;
           $sformatf("%0d error acknowledgments for %0d deltas to a stripe that is not live", error_acks_seen - errors_before,
                     deltas));
     wait_watch_end("error acknowledgments beside lines at the full rate", deltas);
+  endtask
+
+  // ==========================================================================
+  // Credits run: acknowledgment order behind withheld credits
+  // ==========================================================================
+
+  typedef struct {
+    int node;
+    int tag;
+    bit error;
+  } ack_seen_t;
+
+  bit        ack_order_watch = 1'b0;
+  ack_seen_t ack_order [$];
+
+  // The hub keeps every credit that comes back while the engine spends its
+  // own on error acknowledgments, so the acknowledgments that follow wait in
+  // the stores. The last message start is then an error NONE.
+  task spend_out_credits(int node, int stripe);
+    int errors_before;
+    int waited;
+    out_hold      = 1'b1;
+    errors_before = error_acks_seen;
+    for (int i = 0; i < HUB_ENTRIES; i++)
+      hub_delta(node, stripe);
+    waited = 0;
+    while ((error_acks_seen - errors_before < HUB_ENTRIES || out_given != out_messages) && waited < 2000) begin
+      @(posedge vif.clk) #0.01;
+      waited++;
+    end
+    check(error_acks_seen - errors_before == HUB_ENTRIES && out_given == out_messages,
+          $sformatf("%0d error acknowledgments for %0d deltas, %0d peer out credits left", error_acks_seen - errors_before,
+                    HUB_ENTRIES, out_given - out_messages));
+  endtask
+
+  // a delta of a member with a chosen tag, its acknowledgment queued before
+  // the task returns
+  task delta_with_tag(int node, int stripe, int tag);
+    int waited;
+    member_tag_next[node] = tag;
+    hub_delta(node, stripe);
+    waited = 0;
+    while (hub_queue.size() != 0 && waited < 200) begin
+      @(posedge vif.clk) #0.01;
+      waited++;
+    end
+    check(member_tag_busy[node][tag], $sformatf("delta of member %0d did not start with tag %0d", node, tag));
+    repeat (12) @(posedge vif.clk) #0.01;
+  endtask
+
+  // Member 3's tag 10 and member 1's tag 20 are picked last. Member 3's tags
+  // 10, 5 and 15 then arrive in that order behind withheld credits, and tag
+  // 10, offered as it arrives, leaves first. Round robin after tag 10 must
+  // then give 15 ahead of 5, whatever member 1's last tag.
+  task ack_store_order(int slots[$]);
+    int    stripe;
+    int    tags[$];
+    string order;
+    stripe = -1;
+    for (int s = STRIPES - 1; s >= 0 && stripe < 0; s--)
+      if (!holder.live[s])
+        stripe = s;
+
+    // last picks of members 1 and 3
+    spend_out_credits(1, stripe);
+    delta_with_tag(3, member_stripes[3][0], 9);
+    delta_with_tag(3, member_stripes[3][1], 10);
+    delta_with_tag(1, member_stripes[1][0], 20);
+    out_hold = 1'b0;
+    wait_quiet("acknowledgments picked for members 1 and 3");
+
+    // member 3's tags on both sides of its last pick
+    spend_out_credits(1, stripe);
+    ack_order.delete();
+    ack_order_watch = 1'b1;
+    delta_with_tag(3, member_stripes[3][0], 10);
+    delta_with_tag(3, member_stripes[3][1], 5);
+    delta_with_tag(3, member_stripes[3][2], 15);
+    out_hold = 1'b0;
+    wait_quiet("acknowledgments of member 3 around its last pick");
+    ack_order_watch = 1'b0;
+    order = "";
+    foreach (ack_order[i])
+      if (ack_order[i].node == 3 && !ack_order[i].error) begin
+        tags.push_back(ack_order[i].tag);
+        order = $sformatf("%s %0d", order, ack_order[i].tag);
+      end
+    check(tags.size() == 3 && tags[0] == 10 && tags[1] == 15 && tags[2] == 5,
+          $sformatf("member 3's acknowledgments left in tag order%s after tag 10 was picked last, expected 10 15 5", order));
+
+    // An error acknowledgment arrives while normal ones wait and two local
+    // lines wait at the head of peer_out. The last start was an error NONE,
+    // so the first line alone starts ahead of it.
+    spend_out_credits(1, stripe);
+    send_line(slots[0]);
+    send_line(slots[1]);
+    repeat (60) @(posedge vif.clk) #0.01;
+    wait_watch_begin(32, 1);
+    delta_with_tag(3, member_stripes[3][0], 1);
+    delta_with_tag(3, member_stripes[3][1], 2);
+    delta_with_tag(3, member_stripes[3][2], 3);
+    delta_with_tag(1, stripe, 7);
+    repeat (20) @(posedge vif.clk) #0.01;
+    out_hold = 1'b0;
+    wait_quiet("error acknowledgment beside waiting normal ones");
+    wait_watch_end("error acknowledgment beside waiting normal ones", 4);
+    check(wait_start_worst == 1,
+          $sformatf("%0d message starts ahead of the error acknowledgment, expected the first line alone", wait_start_worst));
   endtask
 
   // ==========================================================================
