@@ -98,8 +98,9 @@ review.
        reset could match a reused tag.
      - serious
      - Error acknowledgment in a NONE message with an error flag. A tag waits
-       until its acknowledgment or FAIL_HOLDER (see S5). After reset no tag is
-       handed out for one age limit.
+       until its acknowledgment or FAIL_HOLDER (see S5). No acknowledgment
+       from before a main reset arrives, because the hub holds the engine's
+       port down until the recovery has ended.
      - errors, ecc, reset_main
    * - R9
      - In an array of four or fewer controllers every holder could answer full,
