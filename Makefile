@@ -60,13 +60,13 @@ FLOORPLAN_INPUTS := flow/setup.tcl flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl
                     flow/scan/scan_swap.tcl
 PLACE_INPUTS     := flow/setup.tcl flow/scan/scan_stitch.tcl flow/gates.tcl flow/place.tcl
 CTS_INPUTS       := flow/setup.tcl flow/layout.mk flow/cts_pre.tcl flow/cts.tcl \
-                    flow/clock_pads.tcl flow/scan/scan_order.tcl
+                    flow/clock_pads.tcl flow/clock_twins.tcl flow/scan/scan_order.tcl
 ROUTE_INPUTS     := flow/route.tcl
 DRT_INPUTS       := flow/drt.mk flow/route_pre.tcl flow/clock_guides.tcl
 EXTRACT_INPUTS   := flow/eco_extract.tcl
 ECO_INPUTS       := flow/eco.mk flow/setup.tcl flow/wire_digest.tcl flow/eco.tcl
 BUFFERS_INPUTS   := flow/eco_buffers.mk flow/setup.tcl flow/eco_buffers.tcl flow/eco_route.tcl \
-                    flow/eco_buffers_extract.tcl flow/clock_guides.tcl
+                    flow/eco_buffers_extract.tcl flow/clock_guides.tcl flow/clock_twins.tcl
 SELECT_INPUTS    := flow/eco_select.sh flow/eco_keep_buffers.sh
 FINAL_INPUTS     := flow/final.tcl
 

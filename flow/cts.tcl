@@ -302,6 +302,26 @@ foreach net [$block getNets] {
 }
 puts "cts: $repeaters clock repeaters, $long_left clock nets over their span"
 
+# ----------------------------------------------------------------------------
+# Clock nets over the transition limit
+# ----------------------------------------------------------------------------
+
+# The tree builder sizes its nets against the Liberty limits only. On run
+# route-15's first tree its nets of 11 to 23 clock gates read up to 117 ps
+# at SS (estimated wires) against the 45 ps clock limit. A twin of the
+# driver takes the farther half of such a net's sinks, and the balance below
+# evens out the arrivals that the twins move.
+source [file join [file dirname [info script]] clock_twins.tcl]
+set ::twins 0
+for {set round 0} {$round < 3} {incr round} {
+    set before $::twins
+    pse_twin_round 0 $::env(PSE_CTS_CLOCK_SLEW_PS) cts
+    if {$::twins == $before} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "cts: $::twins clock buffer twins"
+
 set balance_report [open [file join $reports cts_balance.txt] w]
 fconfigure $balance_report -buffering line
 pse_report_regions $balance_report "clk leaf arrivals after the tree builder (late, slow corner, placement parasitics)" \

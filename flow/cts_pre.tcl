@@ -269,7 +269,9 @@ global_connect
 
 # The port's driving cell alone reached the tree's first buffer over a long
 # wire, at 101 ps of transition at SS on the dry run's tree against the
-# 45 ps clock limit. A buffer at the pin drives that wire instead.
+# 45 ps clock limit. A buffer at the pin drives that wire instead. The tree
+# builder moves the driver of each net that it builds to the net's root, so
+# the buffer at the pin drives a second one that heads the tree.
 set apb_port [$block findBTerm apb_pclk]
 set apb_net [$apb_port getNet]
 set apb_box [[lindex [$apb_port getBPins] 0] getBBox]
@@ -285,11 +287,12 @@ foreach iterm [$apb_net getITerms] {
     }
 }
 set apb_root [pse_clock_buffer $trunk_master clktrunk_apb_pclk $apb_x $apb_y $apb_net]
+set apb_head [pse_clock_buffer $trunk_master clktrunk_apb_pclk_head $apb_x $apb_y [pse_output_net $apb_root]]
 foreach iterm $apb_loads {
     $iterm disconnect
-    $iterm connect [pse_output_net $apb_root]
+    $iterm connect [pse_output_net $apb_head]
 }
-set apb_tree_net [[pse_output_net $apb_root] getName]
+set apb_tree_net [[pse_output_net $apb_head] getName]
 puts [format "cts_pre: apb_pclk root buffer at %.1f %.1f, %d loads" $apb_x $apb_y [llength $apb_loads]]
 global_connect
 

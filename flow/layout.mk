@@ -43,6 +43,10 @@ export PSE_CLOCK_PAD_REACH      = 0.5
 export PSE_CLOCK_TRUNK_SPAN     = 100
 export PSE_CLOCK_NET_SPAN       = 60
 export PSE_CLOCK_BALANCE_PS     = 6
+# Clock nets of the tree are twinned down to 35 ps at SS on placement
+# parasitics: route-14's register clock pins read about a quarter more
+# routed than estimated, which leaves about 44 ps against the 45 ps limit.
+export PSE_CTS_CLOCK_SLEW_PS    = 35
 export PSE_CLOCK_LEAF_PERCENTILE = 90
 
 # Setup margin after the tree: global route took 36.6 ps and detailed route
