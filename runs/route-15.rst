@@ -1,0 +1,105 @@
+=====================================================================
+route-15: the mended RTL from synthesis, clock twins in the tree stage
+=====================================================================
+
+Run route-15 lays out the RTL with the eight port-level defects mended
+(commits 0899795 to 9ce41b7, listed below) from synthesis, in a new build.
+Synthesis and placement ran at commit 9ce41b7, the tree stage at commit
+41fac76, global and detailed routing at commit 41fac76 as well. The tree and
+global route stages ran at ten threads, the detailed route stage at eight.
+Excerpts are in ``runs/route15/``. The ECO, final and sign-off stages have
+not run yet.
+
+RTL changes from route-14
+=========================
+
+Each mend has a testbench phase that fails on the RTL of commit bad2392 and
+passes after it (the commit messages give the failing lines).
+
+- A join answer from a holder already declared failed is refused, and a join
+  map write for a failed holder is written lost (``pse_intake``).
+- A leave acknowledgment skips the leave entry started in the previous
+  cycle, whose slot is written one cycle late (``pse_intake``).
+- Normal acknowledgments are picked round robin over the tags of a node, and
+  an acknowledgment offer stays until a beat takes it (``pse_peer_tx``).
+- No node counts as the engine's own node until CTRL is copied after a main
+  reset, and a configuration copy updates only the bytes written since an
+  APB reset (``pse_regs``, ``pse_intake``).
+- The main side of each handshake arms only once ``main_ready`` has risen
+  after a main reset (``pse_cdc_handshake``).
+- An unrequested RBLD_DATA counts one protocol error (``pse_regs``).
+- MAP_ERROR reports the slot of an uncorrectable map entry (``pse_regs``).
+
+Synthesis and placement
+=======================
+
+.. code-block:: text
+
+   synthesis       90,812 cells, 32,026.4 um2 (RTL of bad2392 in a dry run of make place:
+                   86,538 cells, 31,524.5 um2)
+   placement       120,112 cells, utilization 63.3 %, setup +28.5 ps, TNS 0, hold -11.2 ps
+                   before the tree (dry run: 114,598 cells, +30.7 ps; the mends without
+                   the peer transmit unit's: 114,936 cells, +40.4 ps)
+
+The peer transmit unit grew from 15,873 to 20,348 placed cells with the
+round-robin pick over 32 tags per node and store.
+
+Tree stage
+==========
+
+The own clock transition check (``scripts/clock_slew.tcl`` with placement
+estimates, clock wires as M6) was run at SS on each tree database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Clock pins over 45 ps at SS
+     - Worst (ps)
+     - Setup (ps)
+     - Hold (ps)
+   * - dry run (flow of bad2392, old RTL)
+     - 3,006 of 29,948
+     - 123.6
+     - not read
+     - not read
+   * - trial A (commit 921d759: BUFx3 leaf delay buffers, a buffer at the apb_pclk pin)
+     - 1,456 of 30,099
+     - 117.0
+     - +20.9
+     - +5.5
+   * - trial B (A with clusters of five)
+     - 876 of 29,620
+     - 117.0
+     - +18.4
+     - -48.6
+   * - route-15 (commit 41fac76: A with twins at 35 ps and a second apb_pclk buffer)
+     - 38 of 29,511
+     - 68.5
+     - +26.3
+     - -4.3
+
+In trial A, 120 nets of the tree builder's BUFx24 with 11 to 23 clock gates
+read up to 117 ps, and the apb_pclk port net read 103.5 ps, because the tree
+builder moves the driver of each net that it builds to the net's root: the
+new buffer ended 90 um from the pin. Trial B's smaller clusters left one
+leaf of ``bank0_pair1`` at 889.7 ps against a mean of 639 ps, as the scratch
+trial with clusters of six did before, and its hold repair stopped at its
+cap (RSZ-0060). The run therefore keeps clusters of ten, and the tree stage
+twins every clock net over 35 ps at SS (the ECO stage's twin round, now
+shared in ``flow/clock_twins.tcl``), up to three rounds, before the balance:
+551 twins. The worst pins left are the inputs of twinned buffers, whose
+nets the twins load (68.5 ps at ``clktwin_0_373/A``). The leaf means after
+the balance span 606.4 to 680.1 ps (trial B: 617.6 to 889.7 ps).
+
+Global route
+============
+
+From ``5_1_grt.log``:
+
+.. code-block:: text
+
+   overflow        none; M2 30.7 %, M3 48.0 %, M4 16.2 %, M5 27.6 %, M6 8.3 %, M7 9.9 %
+                   of the resources; 1,288,838 um of wire on 135,472 nets
+   timing          setup +14.8 ps, TNS 0, hold -5.9 ps before and after the stage's repair
+   runtime         11.5 minutes at ten threads, peak 4.7 GB

@@ -8,38 +8,31 @@ write-back pipeline. It is one flat level, `pse`, with 13 SRAM macros, built on
 ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C with a ten-year aging derate.
 
 The design is **not signed off**. Release 1.0 is commit 2157747 (run
-route-6). The latest whole run, route-14, took the tree and global route of
-trial clock-pads-1 (route-6's placement, the hand-built clock trunk, and the
-leaf delay buffers beside their loads of commit 844240e) through the
-detailed route stage, with the clock trunk nets' guides cut down to their
-pins' cells (commit e7f3a52), and through the ECO stage, the final stage and
-`make signoff` at commit 26d28f5. The ECO stage runs the threshold swaps on
-the routed database (now with scan flops swapped faster on QN nets over the
-transition limit), then the buffer step twice: pass 1 (scan flops one drive
-stronger, clock buffer twins up to level 2 of the tree in two rounds, a
-delay buffer ahead of each clock driver whose port registers the twins left
-early, transition repair and delay buffers, the block routed again from its
-guides) and pass 2 on pass 1's database, which reroutes only the nets that
-it changes, each followed by the swaps.
+route-6). The RTL now carries the mends of eight defects found at the
+ports (commits 0899795 to 9ce41b7: a join answer at FAIL_HOLDER, a leave
+acknowledgment beside a new leave, acknowledgment starvation in the peer
+transmit unit, the own node before CTRL is copied, a main reset across a
+configuration copy, the protocol count of RBLD_DATA, and the report of an
+uncorrectable map entry in MAP_ERROR). Run route-15 lays out the mended RTL
+from synthesis. Its tree stage now twins every clock net over 35 ps at SS
+and buffers the apb_pclk pin (commit 41fac76), for the 45 ps clock
+transition limit, which a new own check (`make clock-slew`) measures at
+every corner. Route-15 has run synthesis, placement, the tree and global
+route; its detailed route, ECO, final and sign-off stages have not run, so
+the figures of the targets table come from route-14, on the RTL before the
+mends, except where a row names route-15.
 
-The sign-off run gives SIGNOFF FAIL with 25 checks passed: clocks and
-electrical fail only on their pending rows, since every one of their items
-passes (port skew 25.9 ps at SS against 50 ps; no pin over the transition
-limit at any corner), and both rows are removed. With the new pending list,
-electrical alone passes; a whole sign-off run with it was stopped before
-its clocks check ended and has no verdict. Setup is met at every corner (+13.2 ps at SS) and
-hold at every corner (+3.7 ps at FF_aged, +8.9 ps at FF). Two of the
-project's own checks still fail, so `make signoff` fails:
-
-- `make clock-route`: 170 of 1,338 clock trunk nets leave M6 and M7 away
-  from their pins (route-13: 286 of 1,334). No hop from a leaf delay buffer
-  fails any more, and every net that got no M6 or M7 guide now has one. The
-  failing nets are nets of the tree builder from a BUFx24 to ten or so clock
-  gates in a column (136), which the router joins on M3 and M4, and nets of
-  the ECO stage's clock buffer twins (33).
-- `make clock-skew`: clk's arrivals spread over 100.7 ps at SS against the
-  project's 100 ps (route-13: 100.2 ps), from 519.7 ps in the south region
-  to 620.4 ps.
+The last whole run, route-14, took the tree and global route of trial
+clock-pads-1 through the detailed route, ECO and final stages of commit
+26d28f5. Its sign-off run gave SIGNOFF FAIL with 25 checks passed: clocks
+and electrical failed only on their pending rows, since every one of their
+items passed (port skew 25.9 ps at SS against 50 ps; no pin over the 75 ps
+transition limit at any corner). Setup was met at every corner (+13.2 ps at
+SS) and hold at every corner (+3.7 ps at FF_aged, +8.9 ps at FF). Two of
+the project's own checks failed on it: `make clock-route` (170 of 1,338
+clock trunk nets leave M6 and M7 away from their pins) and `make
+clock-skew` (100.7 ps at SS against the project's 100 ps). `make
+clock-slew` did not exist then.
 
 ![Layout of run route-14, cells by unit and macros](runs/route14/layout.png)
 
@@ -80,13 +73,13 @@ stages only) have their run records too.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Main clock at SS aged | 1.0 GHz, setup slack >= 0 | met at every corner: +13.2 ps at SS, from the input `cache_data[186]` to `u_intake.beat_data[186]` (routed, sign-off; route-13: +15.7 ps) | route-14 |
-| Placed slack within 5% of the period | WNS >= -50 ps | +31.1 ps, TNS 0, placed with a 40 ps setup margin (+39.6 ps in place-11) | place-12 (RTL 4c4bd99) |
+| Placed slack within 5% of the period | WNS >= -50 ps | +28.5 ps, TNS 0, placed with a 40 ps setup margin (place-12 on the RTL before the mends: +31.1 ps) | route-15 (placement, RTL 9ce41b7) |
 | Hold, every corner | >= 0 | met: +20.6 ps at SS, +19.1 ps at TT, +8.9 ps at FF, +3.7 ps at FF_aged, in func and shift (routed, sign-off; route-13: +5.1 ps at FF_aged; route-12: -0.4 ps) | route-14 |
 | Local delta rate | <= 2.0 cycles per line | 2.000 | bench, workload (`make sim` on commit 428859b) |
 | Peer update rate | <= 2.0 cycles per line | 2.000 | bench, workload |
 | Acknowledgment latency | <= 10 cycles | 10 | bench, latency |
 | Peer rate at depth 3 | 2.67 cycles per line (derived) | 2.667 | `make depth-rate` |
-| Placed cells | about 50,000 (an estimate; about 111,300 placed and 132,100 routed as derived in the specification, section Size) | 114,607 placed (place-12); 133,486 routed with both passes of the ECO buffer step: 22,651 scan flops, 57,969 logic, 33,470 repair buffers, 14,221 hold buffers, 620 input delay cells, 1,839 tree cells (route-13: 133,722; route-8 without the step: 130,248) | place-12, route-14, `make cell-classes` |
+| Placed cells | about 50,000 (an estimate; about 111,300 placed and 132,100 routed as derived in the specification, section Size) | 120,112 placed with the mends (route-15; the peer transmit unit's round-robin pick adds about 4,500); 114,607 placed (place-12); 133,486 routed with both passes of the ECO buffer step: 22,651 scan flops, 57,969 logic, 33,470 repair buffers, 14,221 hold buffers, 620 input delay cells, 1,839 tree cells (route-13: 133,722; route-8 without the step: 130,248) | place-12, route-14, `make cell-classes` |
 | Utilization at the floorplan | 52 % | 52.0 % | place-4 |
 | Outline | 2:1 rectangle | core 174.04 x 348.03 um, die 178.11 x 352.21 um | place-4 |
 | Scan | 32 chains within one flop, lockup latch at the clock change | 32 chains of 707 or 708 flops, one lockup latch, ordered by clock leaf driver, shift passes | route-8, `make scan-shift` |
@@ -96,7 +89,7 @@ stages only) have their run records too.
 | SLVT share | <= 32 % of cells | passed: 3.26 % of 133,486 routed cells (route-13: 3.37 % of 133,722) | route-14, `make slvt-share` |
 | No control output unknown after reset | none | none | `make four-state` |
 | Static IR drop | <= 3 % per rail | VDD 1.85 %, VSS 1.82 %, ideal supplies at the M9 pins (route-13: 2.04 % and 1.81 %) | route-14 (sign-off ir) |
-| Maximum transition | 75 ps data, 45 ps clock | met: no pin over 75 ps at any corner; register clock pins within 45 ps at TT (32.2 ps) (route-13: 28 pins at SS, worst 106.6 ps; route-8 before the ECO buffer step: 1,165 at SS) | route-14 (sign-off) |
+| Maximum transition | 75 ps data, 45 ps clock | data: no pin over 75 ps at any corner (route-14, sign-off; route-13: 28 pins at SS, worst 106.6 ps). Clock: not measured on a routed database at any corner (`make clock-slew`, listed in `signoff/pending`); route-14's sign-off held only register clock pins to 45 ps, at TT (32.2 ps). On route-15's tree with placement estimates, 38 of 29,511 clock pins read over 45 ps at SS, worst 68.5 ps (trial A without the tree stage's twins: 1,456, worst 117.0 ps) | route-14 (sign-off), route-15 (tree, `scripts/clock_slew.tcl` with estimates) |
 | Clock routing on M6 and M7 | every net ahead of the last buffer | 170 of 1,338 trunk nets leave M6 and M7 away from their pins: 136 tree builder nets from a BUFx24 to their clock gates, 33 twin nets, one port register pad (route-13: 286 of 1,334, 112 of them leaf delay buffer hops, none now) | route-14, `make clock-route` |
 | Clock skew (project limit 100 ps) | none stated | fails: clk 100.7 ps at SS (mean 575.1 ps), with extracted wires and sign-off's mean of early and late arrival; port registers within 25.9 ps of the register mean (route-13: 100.2 ps and 51.1 ps) | route-14, `make clock-skew` |
 | Clock port skew | 50 ps | met: 25.9 ps at SS, 18.8 ps at TT, 17.0 ps at FF, 17.1 ps at FF_aged, over 886 port registers (route-13: 51.1 ps at SS) | route-14 (sign-off clocks) |
@@ -199,7 +192,37 @@ the rest, and each has been seen to fail on a bad input in `tests/cases/`.
 ## Open items
 
 Each miss stands in `signoff/pending` with its figure. The records of runs
-route-1 to route-14 give the causes. The main ones are:
+route-1 to route-15 give the causes. The main ones are:
+
+- The layout of the mended RTL. Route-15 has run up to global route; the
+  detailed route stage, the ECO stage (with the clock pins now repaired to 45 ps less the
+  margin), the final stage and `make signoff` have not run, so no sign-off
+  figure exists for the mended RTL. The figures of route-14 in the targets
+  table are of the RTL before the mends.
+- The 45 ps clock limit. Sign-off holds only register clock pins to it, at
+  TT. `make clock-slew` holds every clock network pin to it at every corner
+  but has not run on a routed database. On route-15's tree, with placement
+  estimates, 38 clock pins read over it at SS (worst 68.5 ps), all inputs of
+  tree buffers whose nets the tree stage's 551 twins load. The ECO stage
+  twins only buffers at tree level 2 or below, so over-limit pins higher in
+  the tree stay as they are.
+- Timing of the peer transmit unit. The round-robin pick over 32 tags per
+  node and store (defect 3's mend) added about 4,500 cells; route-15 placed
+  at +28.5 ps and global-routed at +14.8 ps of setup, against +30.7 ps placed
+  on the RTL before the mends.
+- Tests of the mends. Each mend's phase fails on the RTL before it, except
+  the second half of the failed-holder mend (a join map write that lands
+  after the sweep has passed its slot is written lost), which no port-level
+  case reaches once the first half refuses the answer. The race phases of
+  the leave and join mends sweep a few cycles around delays measured on the
+  present pipeline, and a pipeline shift beyond them would leave the race
+  untested without failing. Mutant 108 of the control draw (the map's
+  uncorrectable flag without its reset) survives; every unit's reset comes
+  from one synchronizer, so the register file is in reset on the same edges,
+  and only a one-edge reset in test mode, which the specification rules out,
+  shows it. It has no proof.
+- `cfg_node_id` in the register file now has no load (the peer units' ports
+  that it reaches were already unused); synthesis removes it.
 
 - Clock skew over every sink. `make clock-skew` reads 100.7 ps at SS
   against the project's 100 ps in route-14 (route-13: 100.2 ps), from
