@@ -1,14 +1,13 @@
-=====================================================================
+======================================================================
 route-15: the mended RTL from synthesis, clock twins in the tree stage
-=====================================================================
+======================================================================
 
 Run route-15 lays out the RTL with the eight port-level defects mended
 (commits 0899795 to 9ce41b7, listed below) from synthesis, in a new build.
 Synthesis and placement ran at commit 9ce41b7, the tree stage at commit
-41fac76, global and detailed routing at commit 41fac76 as well. The tree and
-global route stages ran at ten threads, the detailed route stage at eight.
-Excerpts are in ``runs/route15/``. The ECO, final and sign-off stages have
-not run yet.
+41fac76, and global routing at the same commit. The tree and global route
+stages ran at ten threads. The detailed route, ECO, final and sign-off
+stages have not run yet.
 
 RTL changes from route-14
 =========================
