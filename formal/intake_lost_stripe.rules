@@ -20,8 +20,9 @@ endports
   assign changed_result_stripe = result_lost ? result_stripe_lost : result_stripe;
 
   // Output rules
-  // A map write differs only in stripe bit 0 of a write with the lost flag
-  // (the input rule of map_lost_stripe), and a local message differs only in
-  // the stripe of a JOIN_REQ (type 3), which carries none.
-  always_comb assert (changed_mapw_stripe == (gold_mapw_lost ? gold_mapw_stripe ^ 9'd1 : gold_mapw_stripe));
+  // A map write differs at most in stripe bit 0 of a write with the lost
+  // flag (the input rule of map_lost_stripe), and a local message differs
+  // only in the stripe of a JOIN_REQ (type 3), which carries none.
+  always_comb assert (gold_mapw_lost ? changed_mapw_stripe[8:1] == gold_mapw_stripe[8:1]
+                                     : changed_mapw_stripe == gold_mapw_stripe);
   always_comb assert (!gold_local_valid || gold_local_type == 3'd3 || gold_local_stripe == changed_local_stripe);

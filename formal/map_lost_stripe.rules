@@ -2,6 +2,7 @@
 // map_lost_stripe.rules : map with the stripe of lost writes changed
 // ============================================================================
 input  logic [8:0]  mapw_stripe
+input  logic        mapw_stripe_flip
 input  logic [38:0] read_input
 input  logic        read_input_differs
 endports
@@ -13,9 +14,10 @@ endports
 
   // Input rule
   // Both maps see the same requests, except that a write with the lost flag
-  // carries stripe bit 0 inverted into the changed map, as in mutant 21.
+  // may carry stripe bit 0 inverted into the changed map, as mutant 21 does
+  // for a drop notice's write and not for a failed holder's join write.
   assign gold_mapw_stripe    = mapw_stripe;
-  assign changed_mapw_stripe = mapw_lost ? mapw_stripe ^ 9'd1 : mapw_stripe;
+  assign changed_mapw_stripe = mapw_lost && mapw_stripe_flip ? mapw_stripe ^ 9'd1 : mapw_stripe;
 
   // Related words
   // Equal, or the changed word is the gold one with stripe bit 0 (entry bit
