@@ -89,7 +89,7 @@ stages only) have their run records too.
 | SLVT share | <= 32 % of cells | passed: 3.26 % of 133,486 routed cells (route-13: 3.37 % of 133,722) | route-14, `make slvt-share` |
 | No control output unknown after reset | none | none | `make four-state` |
 | Static IR drop | <= 3 % per rail | VDD 1.85 %, VSS 1.82 %, ideal supplies at the M9 pins (route-13: 2.04 % and 1.81 %) | route-14 (sign-off ir) |
-| Maximum transition | 75 ps data, 45 ps clock | data: no pin over 75 ps at any corner (route-14, sign-off; route-13: 28 pins at SS, worst 106.6 ps). Clock: not measured on a routed database at any corner (`make clock-slew`, listed in `signoff/pending`); route-14's sign-off held only register clock pins to 45 ps, at TT (32.2 ps). On route-15's tree with placement estimates, 38 of 29,511 clock pins read over 45 ps at SS, worst 68.5 ps (trial A without the tree stage's twins: 1,456, worst 117.0 ps) | route-14 (sign-off), route-15 (tree, `scripts/clock_slew.tcl` with estimates) |
+| Maximum transition | 75 ps data, 45 ps clock | data: no pin over 75 ps at any corner (route-14, sign-off; route-13: 28 pins at SS, worst 106.6 ps). Clock: not measured on a routed database at any corner (`make clock-slew`, listed in `signoff/pending`); route-14's sign-off held only register clock pins to 45 ps, at TT (32.2 ps). On route-15's tree with placement estimates, 38 of 29,511 clock pins read over 45 ps at SS (worst 68.5 ps), 9 at TT (58.9 ps), 9 at FF (56.9 ps) and 9 at FF_aged (56.9 ps), all at the input of a twinned tree buffer (trial A without the tree stage's twins: 1,456 at SS, worst 117.0 ps) | route-14 (sign-off), route-15 (tree, `scripts/clock_slew.tcl` with estimates) |
 | Clock routing on M6 and M7 | every net ahead of the last buffer | 170 of 1,338 trunk nets leave M6 and M7 away from their pins: 136 tree builder nets from a BUFx24 to their clock gates, 33 twin nets, one port register pad (route-13: 286 of 1,334, 112 of them leaf delay buffer hops, none now) | route-14, `make clock-route` |
 | Clock skew (project limit 100 ps) | none stated | fails: clk 100.7 ps at SS (mean 575.1 ps), with extracted wires and sign-off's mean of early and late arrival; port registers within 25.9 ps of the register mean (route-13: 100.2 ps and 51.1 ps) | route-14, `make clock-skew` |
 | Clock port skew | 50 ps | met: 25.9 ps at SS, 18.8 ps at TT, 17.0 ps at FF, 17.1 ps at FF_aged, over 886 port registers (route-13: 51.1 ps at SS) | route-14 (sign-off clocks) |
