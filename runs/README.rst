@@ -310,6 +310,16 @@ the flow's own timing at the stage reached.
      - 0 router markers
      - 20,327 (sign-off)
      - `route-14 <route-14.rst>`_
+   * - route-15
+     - 9ce41b7 (flow 41fac76)
+     - detailed route (``5_2_drt.odb``); ECO not run
+     - +14.8 (global route)
+     - 0
+     - -5.9 (global route)
+     - none
+     - 0 router markers
+     - not read
+     - `route-15 <route-15.rst>`_
 
 On the frozen RTL (commit 9d2c28e) the bench gives local and peer rates of
 2.000 cycles per line and an acknowledgment latency of 10 cycles (``make sim``);

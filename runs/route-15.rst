@@ -5,9 +5,10 @@ route-15: the mended RTL from synthesis, clock twins in the tree stage
 Run route-15 lays out the RTL with the eight port-level defects mended
 (commits 0899795 to 9ce41b7, listed below) from synthesis, in a new build.
 Synthesis and placement ran at commit 9ce41b7, the tree stage at commit
-41fac76, and global routing at the same commit. The tree and global route
-stages ran at ten threads. The detailed route, ECO, final and sign-off
-stages have not run yet.
+41fac76, and global and detailed routing at the same commit. The tree and
+global route stages ran at ten threads, the detailed route stage at eight
+(the make default). The ECO, final and sign-off stages have not run yet.
+Excerpts and the layout picture are in ``runs/route15/``.
 
 RTL changes from route-14
 =========================
@@ -87,8 +88,11 @@ trial with clusters of six did before, and its hold repair stopped at its
 cap (RSZ-0060). The run therefore keeps clusters of ten, and the tree stage
 twins every clock net over 35 ps at SS (the ECO stage's twin round, now
 shared in ``flow/clock_twins.tcl``), up to three rounds, before the balance:
-551 twins. The worst pins left are the inputs of twinned buffers, whose
-nets the twins load (68.5 ps at ``clktwin_0_373/A``). The leaf means after
+551 twins. The pins left over 45 ps at SS are 21 inputs of tree buffers,
+whose nets the twins load (68.5 ps at ``clktwin_0_373/A``), the outputs of
+the 13 SRAM leaf buffers (a BUFx8 into each SRAM's clock pin, 59.5 ps), 3
+SRAM clock pins (45.1 ps) and one other buffer output. At TT, FF and
+FF_aged 9 tree buffer inputs read over it (58.9, 56.9 and 56.9 ps). The leaf means after
 the balance span 606.4 to 680.1 ps (trial B: 617.6 to 889.7 ps).
 
 Global route
@@ -102,3 +106,51 @@ From ``5_1_grt.log``:
                    of the resources; 1,288,838 um of wire on 135,472 nets
    timing          setup +14.8 ps, TNS 0, hold -5.9 ps before and after the stage's repair
    runtime         11.5 minutes at ten threads, peak 4.7 GB
+
+Detailed route stage
+====================
+
+From ``5_2_route.log`` (``runs/route15/flow.txt``):
+
+.. code-block:: text
+
+   guides          1,047 trunk nets on their pins' cells, 3,530 M6 or M7 legs; 14 nets
+                   that had no M6 or M7 guide; 20 local nets left as they were
+   router          63 minutes of routing, 74.6 minutes in all, peak 46.7 GB at eight threads
+                   (route-14: 59 and 74 minutes, 47.1 GB at ten); markers per pass 38,082,
+                   5,975, 4,186, 107, 6, 0
+   wires           1,050,199 um, 1,384,419 vias; M6 49,359 um, M7 58,516 um
+
+The router's peak resident size was 46.7 GB (44.5 GiB), with 47.2 GiB on the
+machine and no other large job running.
+
+The clock route check (``scripts/clock_route.tcl``, run by hand on
+``5_2_drt.odb``) fails on 312 of 1,067 trunk nets (route-14's detailed
+route stage: 141 of 1,254):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver
+     - Failing
+     - Trunk nets
+   * - tree stage twins (``clktwin_0_*``)
+     - 189
+     - 538
+   * - tree builder buffers (``clkbuf_*``)
+     - 117
+     - 296
+   * - taps, tiers, region pads and repeaters
+     - 6
+     - 40
+   * - leaf delay buffers (``clkpad_leaf_*``)
+     - 0
+     - 183
+   * - trunk, hub, branches and ports
+     - 0
+     - 10
+
+The twins' nets carry three to five clock gates each, which the router
+joins on M3 and M4 as it joined the tree builder's nets of ten. The twins
+that meet the clock transition limit thus double the clock route check's
+failing class; the trade stands open.
