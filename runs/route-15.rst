@@ -150,7 +150,8 @@ route stage: 141 of 1,254):
      - 0
      - 10
 
-The twins' nets carry three to five clock gates each, which the router
-joins on M3 and M4 as it joined the tree builder's nets of ten. The twins
-that meet the clock transition limit thus double the clock route check's
-failing class; the trade stands open.
+The failing twin nets carry 3.8 cells on average and 2.3 um of wire off
+M6 and M7 each, 2.1 um of it on M3; the failing tree builder nets carry 4.2
+cells and 2.1 um off M6 and M7, 2.4 um of wire on M3. The twins that bring
+the clock pins near the transition limit thus more than double the clock
+route check's failing nets; the trade stands open.
