@@ -155,3 +155,16 @@ M6 and M7 each, 2.1 um of it on M3; the failing tree builder nets carry 4.2
 cells and 2.1 um off M6 and M7, 2.4 um of wire on M3. The twins that bring
 the clock pins near the transition limit thus more than double the clock
 route check's failing nets; the trade stands open.
+
+The clock transition check (``scripts/clock_slew.tcl``, run by hand on
+``5_2_drt.odb`` with its own extraction, written once and read at each
+corner):
+
+.. code-block:: text
+
+   SS        49 of 29,511 clock pins over 45 ps, worst 72.2 ps at clktwin_0_373/A;
+             31 tree buffer inputs, 14 buffer outputs (13 SRAM leaf buffers), 4 SRAM
+             clock pins; register clock pins at most 40.5 ps
+   TT        18 over, worst 65.7 ps; register clock pins at most 30.1 ps
+   FF        17 over, worst 65.1 ps; register clock pins at most 25.8 ps
+   FF_aged   17 over, worst 65.1 ps; register clock pins at most 25.8 ps

@@ -90,7 +90,7 @@ stages only) have their run records too.
 | SLVT share | <= 32 % of cells | passed: 3.26 % of 133,486 routed cells (route-13: 3.37 % of 133,722) | route-14, `make slvt-share` |
 | No control output unknown after reset | none | none | `make four-state` |
 | Static IR drop | <= 3 % per rail | VDD 1.85 %, VSS 1.82 %, ideal supplies at the M9 pins (route-13: 2.04 % and 1.81 %) | route-14 (sign-off ir) |
-| Maximum transition | 75 ps data, 45 ps clock | data: no pin over 75 ps at any corner (route-14, sign-off; route-13: 28 pins at SS, worst 106.6 ps). Clock: not measured on a routed database at any corner (`make clock-slew`, listed in `signoff/pending`); route-14's sign-off held only register clock pins to 45 ps, at TT (32.2 ps). On route-15's tree with placement estimates, 38 of 29,511 clock pins read over 45 ps at SS (worst 68.5 ps: 21 inputs of tree buffers whose nets the twins load, the outputs of the 13 SRAM leaf buffers at 59.5 ps, 3 SRAM clock pins at 45.1 ps and one other buffer output), and 9 tree buffer inputs at TT (58.9 ps), FF (56.9 ps) and FF_aged (56.9 ps) (trial A without the tree stage's twins: 1,456 at SS, worst 117.0 ps) | route-14 (sign-off), route-15 (tree, `scripts/clock_slew.tcl` with estimates) |
+| Maximum transition | 75 ps data, 45 ps clock | data: no pin over 75 ps at any corner (route-14, sign-off; route-13: 28 pins at SS, worst 106.6 ps). Clock (`scripts/clock_slew.tcl`, extracted wires, on route-15's routed database before the ECO stage; not yet on a final database, listed in `signoff/pending`): 49 of 29,511 clock pins over 45 ps at SS (worst 72.2 ps), 18 at TT (65.7 ps), 17 at FF and at FF_aged (65.1 ps), nearly all inputs of tree buffers and the outputs of the SRAM leaf buffers; register clock pins at most 40.5, 30.1, 25.8 and 25.8 ps. Route-14's sign-off held only register clock pins to 45 ps, at TT (32.2 ps). On route-15's tree with placement estimates, 38 of 29,511 clock pins read over 45 ps at SS (worst 68.5 ps: 21 inputs of tree buffers whose nets the twins load, the outputs of the 13 SRAM leaf buffers at 59.5 ps, 3 SRAM clock pins at 45.1 ps and one other buffer output), and 9 tree buffer inputs at TT (58.9 ps), FF (56.9 ps) and FF_aged (56.9 ps) (trial A without the tree stage's twins: 1,456 at SS, worst 117.0 ps) | route-14 (sign-off), route-15 (`5_2_drt.odb` and tree, `scripts/clock_slew.tcl`) |
 | Clock routing on M6 and M7 | every net ahead of the last buffer | route-15 after detailed routing (no ECO yet): 312 of 1,067 trunk nets fail, 189 of them nets of the tree stage's 551 twins and 117 of the tree builder (route-14 at the same stage: 141 of 1,254). Route-14's final database: 170 of 1,338 trunk nets leave M6 and M7 away from their pins: 136 tree builder nets from a BUFx24 to their clock gates, 33 twin nets, one port register pad (route-13: 286 of 1,334, 112 of them leaf delay buffer hops, none now) | route-15 (`scripts/clock_route.tcl` on `5_2_drt.odb`), route-14 (`make clock-route`) |
 | Clock skew (project limit 100 ps) | none stated | fails: clk 100.7 ps at SS (mean 575.1 ps), with extracted wires and sign-off's mean of early and late arrival; port registers within 25.9 ps of the register mean (route-13: 100.2 ps and 51.1 ps) | route-14, `make clock-skew` |
 | Clock port skew | 50 ps | met: 25.9 ps at SS, 18.8 ps at TT, 17.0 ps at FF, 17.1 ps at FF_aged, over 886 port registers (route-13: 51.1 ps at SS) | route-14 (sign-off clocks) |
@@ -202,10 +202,12 @@ route-1 to route-15 give the causes. The main ones are:
   table are of the RTL before the mends.
 - The 45 ps clock limit. Sign-off holds only register clock pins to it, at
   TT. `make clock-slew` holds every clock network pin to it at every corner
-  but has not run on a routed database. On route-15's tree, with placement
-  estimates, 38 clock pins read over it at SS (worst 68.5 ps): inputs of
-  tree buffers whose nets the tree stage's 551 twins load, and the SRAM leaf
-  buffers (a BUFx8 into each SRAM's clock pin, 59.5 ps at its output). The ECO stage
+  but has not run on a final database. On route-15's routed database
+  before the ECO stage (extracted wires), 49 clock pins read over it at SS
+  (worst 72.2 ps) and 17 or 18 at the other corners: inputs of tree buffers
+  whose nets the tree stage's 551 twins load, and the SRAM leaf buffers (a
+  BUFx8 into each SRAM's clock pin). Register clock pins read at most
+  40.5 ps at SS. The ECO stage
   twins only buffers at tree level 2 or below, so over-limit pins higher in
   the tree stay as they are.
 - Timing of the peer transmit unit. The round-robin pick over 32 tags per
