@@ -168,3 +168,12 @@ corner):
    TT        18 over, worst 65.7 ps; register clock pins at most 30.1 ps
    FF        17 over, worst 65.1 ps; register clock pins at most 25.8 ps
    FF_aged   17 over, worst 65.1 ps; register clock pins at most 25.8 ps
+
+The clock skew script (``scripts/clock_skew.tcl`` at SS, with the same
+extraction) reads clk's arrivals from 539.7 to 630.5 ps over every sink,
+90.8 ps against the project's 100 ps (route-14's final database: 100.7 ps).
+The port registers, however, spread over 82.3 ps, and
+``u_peer_rx.beat_low_reg`` arrives 58.3 ps after their mean, beyond
+sign-off's port skew limit of 50 ps; the ECO stage's port register pads
+delay only early drivers, so this late one stays unless the stage learns
+to move it. apb_pclk spreads over 73.8 ps.

@@ -225,6 +225,11 @@ route-1 to route-15 give the causes. The main ones are:
   from one synchronizer, so the register file is in reset on the same edges,
   and only a one-edge reset in test mode, which the specification rules out,
   shows it. It has no proof.
+- Port skew on route-15. On its routed database before the ECO stage
+  (extracted wires, `scripts/clock_skew.tcl` at SS), clk's sinks spread over
+  90.8 ps, but the port register `u_peer_rx.beat_low_reg` arrives 58.3 ps
+  after the port registers' mean, against sign-off's 50 ps. The ECO stage's
+  port register pads delay only drivers whose port registers are early.
 - `cfg_node_id` in the register file now has no load (the peer units' ports
   that it reaches were already unused); synthesis removes it.
 
