@@ -313,9 +313,9 @@ the flow's own timing at the stage reached.
    * - route-15
      - 9ce41b7 (flow 41fac76)
      - detailed route (``5_2_drt.odb``); ECO not run
-     - +14.8 (global route)
-     - 0
-     - -5.9 (global route)
+     - -9.5 (routed, flow extraction)
+     - -18.7
+     - -7.0 (routed)
      - none
      - 0 router markers
      - not read

@@ -120,6 +120,9 @@ From ``5_2_route.log`` (``runs/route15/flow.txt``):
                    (route-14: 59 and 74 minutes, 47.1 GB at ten); markers per pass 38,082,
                    5,975, 4,186, 107, 6, 0
    wires           1,050,199 um, 1,384,419 vias; M6 49,359 um, M7 58,516 um
+   timing          setup -9.5 ps, TNS -18.7 ps, hold -7.0 ps, 1,481 pins over the transition
+                   limit (flow extraction, first lines of the ECO stage's 5_2_eco.log;
+                   route-14: +0.3 ps, hold -10.5 ps, 2,082 pins)
 
 The router's peak resident size was 46.7 GB (44.5 GiB), with 47.2 GiB on the
 machine and no other large job running.
