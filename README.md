@@ -213,7 +213,10 @@ route-1 to route-15 give the causes. The main ones are:
 - Timing of the peer transmit unit. The round-robin pick over 32 tags per
   node and store (defect 3's mend) added about 4,500 cells; route-15 placed
   at +28.5 ps and global-routed at +14.8 ps of setup, against +30.7 ps placed
-  on the RTL before the mends.
+  on the RTL before the mends. Its routed database reads -9.5 ps of setup
+  and -7.0 ps of hold in the flow's extraction before the ECO stage
+  (route-14: +0.3 and -10.5 ps), which the ECO stage's swaps and repairs
+  address; the threshold swaps alone took setup to +16.4 ps.
 - Tests of the mends. Each mend's phase fails on the RTL before it, except
   the second half of the failed-holder mend (a join map write that lands
   after the sweep has passed its slot is written lost), which no port-level
