@@ -312,7 +312,7 @@ the flow's own timing at the stage reached.
      - `route-14 <route-14.rst>`_
    * - route-15
      - 9ce41b7 (flow 41fac76)
-     - detailed route (``5_2_drt.odb``); ECO not run
+     - detailed route and the ECO stage's threshold swaps (``5_2_select.odb``); buffer step not run
      - -9.5 (routed, flow extraction)
      - -18.7
      - -7.0 (routed)

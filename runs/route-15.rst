@@ -180,3 +180,23 @@ The port registers, however, spread over 82.3 ps, and
 sign-off's port skew limit of 50 ps; the ECO stage's port register pads
 delay only early drivers, so this late one stays unless the stage learns
 to move it. apb_pclk spreads over 73.8 ps.
+
+ECO stage, first step
+=====================
+
+The ECO stage's extraction and threshold swaps ran on ``5_2_drt.odb``
+(``make .../5_2_select.odb`` at commit 41fac76, eight threads, 23 minutes),
+and its selection kept the swapped database:
+
+.. code-block:: text
+
+   eco: routed, setup -9.5 ps, TNS -18.7 ps, hold -7.0 ps
+   eco: routed, 1481 pins over the transition limit
+   eco: transition pass 0, 2890 drivers over 65.0 ps, 2683 cells faster
+   eco: transition pass 1, 581 drivers over 65.0 ps, 483 cells faster
+   eco: swaps 62 slower, 3200 faster
+   eco: after the ECO, setup 16.9 ps, TNS 0.0 ps, hold -6.7 ps
+   eco: after the ECO, 126 pins over the transition limit
+
+The buffer step's two passes, the final stage and ``make signoff`` have not
+run; they are the next step of this run (``make final`` from this build).
