@@ -18,8 +18,10 @@ from synthesis. Its tree stage now twins every clock net over 35 ps at SS
 and buffers the apb_pclk pin (commit 41fac76), for the 45 ps clock
 transition limit, which a new own check (`make clock-slew`) measures at
 every corner. Route-15 has run synthesis, placement, the tree, global
-route and detailed route (no router marker); its ECO, final and sign-off
-stages have not run, so
+route and detailed route (no router marker), and the ECO stage's
+threshold swaps on the routed database (setup +16.9 ps, hold -6.7 ps, 126
+pins over the transition limit, flow extraction); the ECO stage's buffer
+step, the final stage and sign-off have not run, so
 the figures of the targets table come from route-14, on the RTL before the
 mends, except where a row names route-15.
 
@@ -195,11 +197,11 @@ the rest, and each has been seen to fail on a bad input in `tests/cases/`.
 Each miss stands in `signoff/pending` with its figure. The records of runs
 route-1 to route-15 give the causes. The main ones are:
 
-- The layout of the mended RTL. Route-15 has run up to the detailed route
-  stage; the ECO stage (with the clock pins now repaired to 45 ps less the
-  margin), the final stage and `make signoff` have not run, so no sign-off
-  figure exists for the mended RTL. The figures of route-14 in the targets
-  table are of the RTL before the mends.
+- The layout of the mended RTL. Route-15 has run up to the ECO stage's
+  threshold swaps; the buffer step (with clock pins now repaired to 45 ps
+  less the margin), the final stage and `make signoff` have not run, so no
+  sign-off figure exists for the mended RTL. The figures of route-14 in the
+  targets table are of the RTL before the mends.
 - The 45 ps clock limit. Sign-off holds only register clock pins to it, at
   TT. `make clock-slew` holds every clock network pin to it at every corner
   but has not run on a final database. On route-15's routed database
