@@ -181,6 +181,17 @@ sign-off's port skew limit of 50 ps; the ECO stage's port register pads
 delay only early drivers, so this late one stays unless the stage learns
 to move it. apb_pclk spreads over 73.8 ps.
 
+Its clock path, read from ``5_2_drt.odb``, runs from the ``bank0_pair1``
+region tap at (83.6, 233.0) down through the tree builder's buffers, the
+long-net repeater ``clkrep107073`` that the tree stage put on a net of 11
+sinks up to 109 um apart, the twin ``clktwin_0_7`` and the leaf buffer
+``clkleaf_clk_167`` to the register at (54.5, 190.4), in the channel
+between the two banks' macros, 43 um below the tap. The repeater stage is
+what makes it late. A register in that channel would sit nearer the
+``bank1`` taps' trees; the region split of the tree stage puts it under
+``bank0_pair1``. This was read after the run and nothing was changed for
+it.
+
 ECO stage, first step
 =====================
 
