@@ -186,11 +186,9 @@ region tap at (83.6, 233.0) down through the tree builder's buffers, the
 long-net repeater ``clkrep107073`` that the tree stage put on a net of 11
 sinks up to 109 um apart, the twin ``clktwin_0_7`` and the leaf buffer
 ``clkleaf_clk_167`` to the register at (54.5, 190.4), in the channel
-between the two banks' macros, 43 um below the tap. The repeater stage is
-what makes it late. A register in that channel would sit nearer the
-``bank1`` taps' trees; the region split of the tree stage puts it under
-``bank0_pair1``. This was read after the run and nothing was changed for
-it.
+between the two banks' macros, 43 um below the tap and at the edge of its
+region. The repeater stage is the likely cause of the lateness; its delay
+was not read. This was read after the run and nothing was changed for it.
 
 ECO stage, first step
 =====================
