@@ -35,3 +35,12 @@ export PSE_ECO_DESIGN2_MARGIN      = 10
 # 10 ps left cover the placement estimate of the nets that the step changes
 # against their routed wires.
 export PSE_ECO_PORT_EARLY_PS       = 45
+
+# A port register that arrives more than PSE_ECO_PORT_EARLY_PS after the
+# mean moves to a leaf net whose driver stands within this distance (um) of
+# its clock pin (flow/eco_buffers.tcl); the move stands if the register then
+# arrives within PSE_ECO_PORT_EARLY_PS less PSE_ECO_PORT_MOVE_MARGIN_PS of
+# the mean on the placement's estimate, which leaves room for the routed
+# wire of the new connection.
+export PSE_ECO_PORT_MOVE_UM        = 50
+export PSE_ECO_PORT_MOVE_MARGIN_PS = 10

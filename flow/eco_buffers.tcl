@@ -205,8 +205,8 @@ pse_slew_count "after the second round of twins"
 # whose port registers arrive more than PSE_ECO_PORT_EARLY_PS before their
 # mean at the slow corner gets a delay buffer ahead of it, beside its input
 # pin, as the tree stage's leaf balance does (flow/cts.tcl). A register that
-# arrives as late past the mean is only reported: no edit here makes a clock
-# earlier.
+# arrives as late past the mean moves to a nearby leaf net that arrives
+# nearer the mean (see the moves below).
 
 # Port registers of clk: the registers clocked by clk that the inputs timed
 # against clk reach (the peer and cache interfaces and the scan inputs of
@@ -270,6 +270,19 @@ proc pse_port_arrivals {registers} {
     return [list $arrivals $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
+# The instance of a register that the timer names
+proc pse_register_inst {register} {
+    # The database keeps the escapes of a name that the netlist escaped.
+    set inst [[ord::get_db_block] findInst $register]
+    if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $register]]
+    }
+    if {$inst eq "NULL"} {
+        error "eco_buffers: no instance $register in the database"
+    }
+    return $inst
+}
+
 set port_registers [pse_port_registers]
 if {[llength $port_registers] < 100} {
     error "eco_buffers: only [llength $port_registers] port registers of clk found"
@@ -282,14 +295,7 @@ set drivers [dict create]
 foreach pair $arrivals {
     lassign $pair register arrival
     if {$arrival < $mean - $early} {
-        # The database keeps the escapes of a name that the netlist escaped.
-        set inst [[ord::get_db_block] findInst $register]
-        if {$inst eq "NULL"} {
-            set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $register]]
-        }
-        if {$inst eq "NULL"} {
-            error "eco_buffers: no instance $register in the database"
-        }
+        set inst [pse_register_inst $register]
         set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
         if {$driver eq "NULL"} {
             error "eco_buffers: no driver of the clock net of $register"
@@ -332,6 +338,145 @@ if {[llength $port_pad_nets]} {
 puts [format "eco_buffers: %d clock drivers padded for port registers; mean %.1f ps, earliest %.1f ps, latest %.1f ps, skew %.1f ps" \
     [dict size $drivers] $mean $lowest $highest [expr {max($mean - $lowest, $highest - $mean)}]]
 pse_figures "after the port register pads"
+
+# Late port registers. Run route-15's routed database had one port register,
+# u_peer_rx.beat_low_reg, 58.3 ps after the port registers' mean at SS
+# (scripts/clock_skew.tcl on its own extraction), clocked through a
+# long-net repeater that the tree builder put on a net of 11 sinks up to
+# 109 um apart, from a region tap 43 um away across the channel between two
+# banks' macros. No delay buffer makes a clock earlier, so such a register
+# is moved to another leaf net: one driven by a clock buffer below the same
+# clock gate (or below none, as the register was), whose driver stands
+# within PSE_ECO_PORT_MOVE_UM of the register's clock pin, whose register
+# sinks arrive on average within half of PSE_ECO_PORT_EARLY_PS of the mean,
+# nearest first. A move stands if, on the placement's estimate of both
+# nets, the register then arrives within PSE_ECO_PORT_EARLY_PS less
+# PSE_ECO_PORT_MOVE_MARGIN_PS of the mean, no port register is newly further
+# than PSE_ECO_PORT_EARLY_PS from it, and no input pin of the new net reads
+# over the clock limit less its margin unless it did before; else it is
+# undone and the next leaf net is tried, up to five. The moved register's
+# paths gain or lose the clock that it gains, and the step's timing repair
+# below sees them. The register keeps its place, so the scan order and the
+# gating (the same clock gate or none) stay as they are.
+
+# The first cell above a clock net that is not a buffer (a clock gate), or
+# the clock port that drives the net through buffers only
+proc pse_clock_gate_of {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+            return "port [lsort $ports]"
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return "cell [$inst getName]"
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return "open [$inst getName]"
+        }
+    }
+    error "eco_buffers: no clock gate or port within 64 buffers of [$net getName]"
+}
+
+# Mean late arrival (ps) of the register clock pins on a net, or -1 where it
+# has none
+proc pse_net_register_arrival {net} {
+    set values {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+        lappend values [pse_clock_arrival [string map {\\ ""} [$inst getName]]]
+    }
+    if {![llength $values]} {
+        return -1
+    }
+    return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
+}
+
+# Greatest distance (ps) of a port register from the port registers' mean
+proc pse_port_spread {arrivals mean} {
+    set spread 0.0
+    foreach pair $arrivals {
+        set spread [expr {max($spread, abs([lindex $pair 1] - $mean))}]
+    }
+    return $spread
+}
+
+set move_um     $::env(PSE_ECO_PORT_MOVE_UM)
+set move_margin $::env(PSE_ECO_PORT_MOVE_MARGIN_PS)
+set ::pse_port_moves 0
+set moved_nets {}
+sta::worst_slack_cmd max
+lassign [pse_port_arrivals $port_registers] arrivals mean lowest highest
+foreach pair $arrivals {
+    lassign $pair register arrival
+    if {$arrival <= $mean + $early} continue
+    set clock_pin [[pse_register_inst $register] findITerm CLK]
+    set old_net [$clock_pin getNet]
+    set gate [pse_clock_gate_of $old_net]
+    lassign [$clock_pin getAvgXY] found rx ry
+    set candidates {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getName] eq [$old_net getName]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        lassign [$driver getAvgXY] found dx dy
+        set distance [pse_microns [expr {abs($dx - $rx) + abs($dy - $ry)}]]
+        if {$distance > $move_um} continue
+        set net_arrival [pse_net_register_arrival $net]
+        if {$net_arrival < 0 || abs($net_arrival - $mean) > $early / 2.0} continue
+        if {[pse_clock_gate_of $net] ne $gate} continue
+        lappend candidates [list $distance $net $net_arrival]
+    }
+    puts [format "eco_buffers: port register %s (%s), %.1f ps after the mean, %d leaf nets to try" \
+        $register $gate [expr {$arrival - $mean}] [llength $candidates]]
+    set spread_before [pse_port_spread [lsearch -all -inline -not -exact -index 0 $arrivals $register] $mean]
+    set done 0
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 4] {
+        lassign $candidate distance net net_arrival
+        set slew_before [pse_net_slew $net]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        est::estimate_parasitic_net [get_nets [$old_net getName]]
+        est::estimate_parasitic_net [get_nets [$net getName]]
+        sta::delays_invalid
+        lassign [pse_port_arrivals $port_registers] trial trial_mean trial_lowest trial_highest
+        set new_arrival [pse_clock_arrival $register]
+        set slew_after [pse_net_slew $net]
+        set offset [expr {$new_arrival - $trial_mean}]
+        set spread_after [pse_port_spread [lsearch -all -inline -not -exact -index 0 $trial $register] $trial_mean]
+        set fits [expr {abs($offset) <= $early - $move_margin
+                        && $spread_after <= max($early, $spread_before)
+                        && $slew_after <= max($clock_limit, $slew_before)}]
+        puts [format "eco_buffers: %s on %s (%.1f um, its registers at %.1f ps): %.1f ps from the mean, new net's pins at most %.1f ps, %s" \
+            $register [$net getName] $distance $net_arrival $offset $slew_after [expr {$fits ? "kept" : "undone"}]]
+        if {$fits} {
+            lappend moved_nets [$old_net getName] [$net getName]
+            incr ::pse_port_moves
+            set done 1
+            break
+        }
+        $clock_pin disconnect
+        $clock_pin connect $old_net
+        est::estimate_parasitic_net [get_nets [$old_net getName]]
+        est::estimate_parasitic_net [get_nets [$net getName]]
+        sta::delays_invalid
+    }
+    if {!$done} {
+        puts "eco_buffers: port register $register stays on [$old_net getName]"
+    }
+}
+if {[llength $moved_nets]} {
+    set twin_nets [lsort -unique [concat $twin_nets $moved_nets]]
+    pse_edit_parasitics $twin_nets
+}
+lassign [pse_port_arrivals $port_registers] arrivals mean lowest highest
+puts [format "eco_buffers: %d late port registers moved; mean %.1f ps, earliest %.1f ps, latest %.1f ps, skew %.1f ps" \
+    $::pse_port_moves $mean $lowest $highest [expr {max($mean - $lowest, $highest - $mean)}]]
+pse_figures "after the port register moves"
 
 # ----------------------------------------------------------------------------
 # Data pins over the limit, setup and hold
