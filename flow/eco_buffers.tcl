@@ -396,13 +396,24 @@ proc pse_net_register_arrival {net} {
     return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
 }
 
-# Greatest distance (ps) of a port register from the port registers' mean
-proc pse_port_spread {arrivals mean} {
-    set spread 0.0
-    foreach pair $arrivals {
-        set spread [expr {max($spread, abs([lindex $pair 1] - $mean))}]
+# The port registers other than the moved one that were within the limit of
+# the mean before a trial and are beyond it after: a move may not push one
+# out, but the late registers not yet moved stay beyond it
+proc pse_pushed_out {before mean after new_mean limit moved} {
+    set within [dict create]
+    foreach pair $before {
+        if {abs([lindex $pair 1] - $mean) <= $limit} {
+            dict set within [lindex $pair 0] 1
+        }
     }
-    return $spread
+    set pushed {}
+    foreach pair $after {
+        lassign $pair register arrival
+        if {$register ne $moved && [dict exists $within $register] && abs($arrival - $new_mean) > $limit} {
+            lappend pushed $register
+        }
+    }
+    return $pushed
 }
 
 set move_um     $::env(PSE_ECO_PORT_MOVE_UM)
@@ -414,6 +425,8 @@ lassign [pse_port_arrivals $port_registers] arrivals mean lowest highest
 foreach pair $arrivals {
     lassign $pair register arrival
     if {$arrival <= $mean + $early} continue
+    # Arrivals are computed anew after the last trial's edit.
+    sta::worst_slack_cmd max
     set clock_pin [[pse_register_inst $register] findITerm CLK]
     set old_net [$clock_pin getNet]
     set gate [pse_clock_gate_of $old_net]
@@ -433,7 +446,6 @@ foreach pair $arrivals {
     }
     puts [format "eco_buffers: port register %s (%s), %.1f ps after the mean, %d leaf nets to try" \
         $register $gate [expr {$arrival - $mean}] [llength $candidates]]
-    set spread_before [pse_port_spread [lsearch -all -inline -not -exact -index 0 $arrivals $register] $mean]
     set done 0
     foreach candidate [lrange [lsort -real -index 0 $candidates] 0 4] {
         lassign $candidate distance net net_arrival
@@ -447,12 +459,12 @@ foreach pair $arrivals {
         set new_arrival [pse_clock_arrival $register]
         set slew_after [pse_net_slew $net]
         set offset [expr {$new_arrival - $trial_mean}]
-        set spread_after [pse_port_spread [lsearch -all -inline -not -exact -index 0 $trial $register] $trial_mean]
-        set fits [expr {abs($offset) <= $early - $move_margin
-                        && $spread_after <= max($early, $spread_before)
+        set pushed [pse_pushed_out $arrivals $mean $trial $trial_mean $early $register]
+        set fits [expr {abs($offset) <= $early - $move_margin && ![llength $pushed]
                         && $slew_after <= max($clock_limit, $slew_before)}]
-        puts [format "eco_buffers: %s on %s (%.1f um, its registers at %.1f ps): %.1f ps from the mean, new net's pins at most %.1f ps, %s" \
-            $register [$net getName] $distance $net_arrival $offset $slew_after [expr {$fits ? "kept" : "undone"}]]
+        puts [format "eco_buffers: %s on %s (%.1f um, its registers at %.1f ps): %.1f ps from the mean, new net's pins at most %.1f ps, %d other port registers pushed beyond %.0f ps, %s" \
+            $register [$net getName] $distance $net_arrival $offset $slew_after [llength $pushed] $early \
+            [expr {$fits ? "kept" : "undone"}]]
         if {$fits} {
             lappend moved_nets [$old_net getName] [$net getName]
             incr ::pse_port_moves
