@@ -171,11 +171,12 @@ BUFFERS_RUN = MALLOC_ARENA_MAX=8 $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_buffe
 EXTRACT_RUN = $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_buffers_extract.tcl)
 ROUTE_RUN   = MALLOC_ARENA_MAX=8 $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl)
 
-# Later router attempts of a buffer pass, each in a new process, after an
-# attempt stopped on a pin without access (flow/eco_route.tcl): $(1) the
-# pass's database stem, $(2) its log stem, $(3) its router report.
+# Router attempts of a buffer pass, each in a new process: the first on the
+# database that the pass's edits wrote, each later one after an attempt
+# stopped on a pin without access (flow/eco_route.tcl): $(1) the pass's
+# database stem, $(2) its log stem, $(3) its router report.
 define buffers_retry
-	for attempt in 2 3 4; do \
+	for attempt in 1 2 3 4; do \
 	    test -f $(RESULTS)/$(1)_retry.odb || break; \
 	    mv $(RESULTS)/$(1)_retry.odb $(RESULTS)/$(1)_attempt.odb; \
 	    PSE_BUF_RETRY=$(1)_attempt.odb PSE_BUF_ATTEMPT=$$attempt PSE_BUF_OUT=$(1).odb \
@@ -201,8 +202,8 @@ $(RESULTS)/5_2_select.odb: $(RESULTS)/5_2_eco.odb $(STAMPS)/select.sum
 	rm -f $@ $(RESULTS)/5_2_select.txt
 	flow/eco_select.sh $(RESULTS) $(LOGS)/5_2_eco.log $(REPORTS)/5_route_drc.rpt
 
-# One pass of the buffer step (flow/eco_buffers.tcl), its later router
-# attempts and its extraction: $(1) pass, $(2) input database, $(3) its
+# One pass of the buffer step (flow/eco_buffers.tcl), its router attempts
+# and its extraction: $(1) pass, $(2) input database, $(3) its
 # extraction, $(4) the pass's database stem, $(5) its log stem, $(6) its
 # router report, $(7) the wires removed (all or changed), $(8) settings of
 # the pass, $(9) the pass's extraction.
@@ -210,7 +211,8 @@ define buffers_pass
 	rm -f $(RESULTS)/$(4).odb $(RESULTS)/$(4)_retry.odb $(RESULTS)/$(9) $(REPORTS)/$(6)
 	PSE_BUF_PASS=$(1) PSE_BUF_IN=$(2) PSE_BUF_SPEF=$(3) PSE_BUF_OUT=$(4).odb \
 	    PSE_BUF_LOG=$(5) PSE_BUF_DRC=$(6) PSE_BUF_REROUTE=$(7) $(8) \
-	    $(BUFFERS_RUN) RUN_LOG_NAME_STEM=$(5) || test -f $(RESULTS)/$(4)_retry.odb
+	    $(BUFFERS_RUN) RUN_LOG_NAME_STEM=$(5)
+	test -s $(RESULTS)/$(4)_retry.odb
 	$(call buffers_retry,$(4),$(5),$(6))
 	PSE_EXTRACT_IN=$(4).odb PSE_EXTRACT_OUT=$(9) \
 	    $(EXTRACT_RUN) RUN_LOG_NAME_STEM=$(5)_extract
@@ -235,9 +237,13 @@ $(RESULTS)/5_2_pass1.odb: $(RESULTS)/5_2_select.odb $(RESULTS)/5_2_beco.odb $(ST
 	test -s $(RESULTS)/5_pass1.spef
 
 # PSE_BUFFER_PASSES = 1 ends the ECO stage after pass 1 (5_2_pass1.odb is
-# copied to 5_2_route.odb). Run route-12 used it after pass 2's router was
-# stopped by the kernel for want of memory (see runs/route-12.rst).
-PSE_BUFFER_PASSES ?= 2
+# copied to 5_2_route.odb); 2 runs pass 2 as well. Run route-12 used 1 after
+# pass 2's router was stopped by the kernel for want of memory (see
+# runs/route-12.rst). Run route-15 uses 1, the default now: its pass 1 had
+# to run again after its first router was killed for want of memory, and
+# pass 2 (about an hour and a half with its swaps) did not fit in the time
+# left for the final stage and sign-off (see runs/route-15.rst).
+PSE_BUFFER_PASSES ?= 1
 ifeq ($(PSE_BUFFER_PASSES),1)
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_pass1.odb
 	rm -f $@ $(RESULTS)/5_2_route.txt

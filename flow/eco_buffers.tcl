@@ -27,9 +27,8 @@
 #   - hold and setup misses (repair_timing), hold with delay buffers.
 # Only new and resized cells move in legalization. The global route of the
 # changed nets is made anew (global_route -start_incremental and
-# -end_incremental) before the detailed route (see the route section below).
-# A net whose pin the router still finds without access loses its wires and
-# the router runs again in a process of its own (flow/eco_route.tcl).
+# -end_incremental). The detailed route runs in processes of its own
+# (flow/eco_route.tcl; see the route section below).
 #
 # The repairs time the nets that they change with the placement's estimate
 # (see the parasitics section below).
@@ -707,5 +706,11 @@ if {[llength $clock_touched]} {
 # Detailed route (flow/eco_route.tcl)
 # ----------------------------------------------------------------------------
 
-set ::pse_route_attempt 1
-source [file join [file dirname [info script]] eco_route.tcl]
+# The router runs in a new process on the database written here, with the
+# suffix _retry (the Makefile's router attempts). In run route-15, pass 1's
+# router in this process, beside the timer and the extraction read at four
+# corners, was killed by the kernel for want of memory in its first
+# iteration (46.1 GB by the router's count, 49.0 GB resident); the detailed
+# route stage alone had peaked at 46.7 GB on the same block.
+orfs_write_db [file join $::env(RESULTS_DIR) [file rootname $::env(PSE_BUF_OUT)]_retry.odb]
+puts "eco_buffers: database for the router written; edits took [expr {[clock seconds] - $t0}] s"

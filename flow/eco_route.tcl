@@ -2,12 +2,13 @@
 # eco_route.tcl : detailed route of a pass of the ECO buffer step
 # ============================================================================
 
-# The first attempt runs in the buffer step's own process: flow/eco_buffers.tcl
-# sources this file after the global route of its edits. Where the router
-# stops on a pin without access (DRT-1231), each such pin's net loses its
-# wires, the database is written as PSE_BUF_OUT with the suffix _retry, and
-# the process ends with status 3; the Makefile then runs this file alone on
-# that database (PSE_BUF_RETRY) in a new process, up to the fourth attempt.
+# Each attempt runs in a new process on the database that the buffer step
+# (flow/eco_buffers.tcl) or the previous attempt wrote with the suffix
+# _retry (PSE_BUF_RETRY, attempt PSE_BUF_ATTEMPT), as the Makefile's router
+# attempts run it. Where the router stops on a pin without access
+# (DRT-1231), each such pin's net loses its wires, the database is written
+# as PSE_BUF_OUT with the suffix _retry, and the process ends with status 3;
+# the Makefile then runs the next attempt, up to the fourth.
 #
 # The router does not give its memory back after such a stop: in run
 # route-12, pass 2's first attempt stopped with DRT-1231 on
@@ -16,12 +17,9 @@
 # iteration in the first attempt, 47.1 GB in the second) was killed by the
 # kernel for want of memory.
 
-if {![info exists ::pse_route_attempt]} {
-    # A new process for a later attempt
-    source $::env(SCRIPTS_DIR)/load.tcl
-    load_design $::env(PSE_BUF_RETRY) 5_1_grt.sdc
-    set ::pse_route_attempt $::env(PSE_BUF_ATTEMPT)
-}
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(PSE_BUF_RETRY) 5_1_grt.sdc
+set ::pse_route_attempt $::env(PSE_BUF_ATTEMPT)
 set route_log [file join $::env(LOG_DIR) $::env(PSE_BUF_LOG).log]
 set route_out [file join $::env(RESULTS_DIR) $::env(PSE_BUF_OUT)]
 
