@@ -311,14 +311,14 @@ the flow's own timing at the stage reached.
      - 20,327 (sign-off)
      - `route-14 <route-14.rst>`_
    * - route-15
-     - 9ce41b7 (flow 41fac76)
-     - detailed route and the ECO stage's threshold swaps (``5_2_select.odb``); buffer step not run
-     - -9.5 (routed, flow extraction)
-     - -18.7
-     - -7.0 (routed)
+     - 9ce41b7 (flow 41fac76; ECO and final stages df39c54)
+     - GDS; whole sign-off run (ECO buffer step pass 1 only)
+     - +12.7 (sign-off)
+     - 0
+     - +13.2 (FF), +4.0 (FF_aged)
      - none
      - 0 router markers
-     - not read
+     - 21,082 (sign-off)
      - `route-15 <route-15.rst>`_
 
 On the frozen RTL (commit 9d2c28e) the bench gives local and peer rates of

@@ -7,7 +7,7 @@ Run route-15 lays out the RTL with the eight port-level defects mended
 Synthesis and placement ran at commit 9ce41b7, the tree stage at commit
 41fac76, and global and detailed routing at the same commit. The tree and
 global route stages ran at ten threads, the detailed route stage at eight
-(the make default). The ECO, final and sign-off stages have not run yet.
+(the make default). The ECO stage, the final stage and sign-off ran at commit df39c54 (see below).
 Excerpts and the layout picture are in ``runs/route15/``.
 
 RTL changes from route-14
@@ -207,5 +207,140 @@ and its selection kept the swapped database:
    eco: after the ECO, setup 16.9 ps, TNS 0.0 ps, hold -6.7 ps
    eco: after the ECO, 126 pins over the transition limit
 
-The buffer step's two passes, the final stage and ``make signoff`` have not
-run; they are the next step of this run (``make final`` from this build).
+ECO stage, buffer step
+======================
+
+``make final`` from this build ran the buffer step three times:
+
+- At commit 41fac76, pass 1's log showed five port registers of
+  ``u_peer_rx`` 64.4 to 74.1 ps after the port registers' mean at the slow
+  corner (``beat_low``, ``in_header[21]`` to ``[23]``, ``in_valid``), which
+  the step could only report. The run was stopped before its router, and
+  the step learnt to move such a register to a nearby leaf net (commit
+  b700fdc). A scratch run of the new section on ``5_2_select.odb`` moved
+  all five to one leaf net 21 to 24 um away, and took the port registers'
+  spread from 69.6 to 29.4 ps on the placement estimate.
+- At commit b700fdc, every move of the first register was undone, since
+  the four late registers not yet moved counted against it, and the step
+  then stopped on a candidate net's register whose timing the undo had
+  left stale (commit e01d6da mends both).
+- At commit e01d6da, the moves stood (below), and pass 1's router, in the
+  step's own process beside the timer and the extraction read at four
+  corners, was killed by the kernel for want of memory at 90 % of its first
+  iteration (46.1 GB by the router's count, 49.0 GB resident, 17.7 minutes
+  in). Commit df39c54 runs the router in a process of its own, and makes
+  one pass the default, since pass 2 no longer fitted in the session's time
+  with the final stage and sign-off.
+
+Pass 1 at commit df39c54 (``5_2_eco_buffers.log``):
+
+.. code-block:: text
+
+   eco_buffers: 1989 scan flop sizings
+   eco_buffers: 48 clock buffer twins
+   eco_buffers: 7 clock buffer twins in the second round
+   eco_buffers: 887 port registers of clk, mean 630.9 ps, earliest 603.1 ps, latest 705.1 ps (slow corner)
+   beat_low_reg       clkleaf_clk_92_net  (22.6 um): 24.5 ps from the mean (after clkleaf_clk_93_net,
+                      whose pins would read 35.2 ps, over 35, was undone)
+   in_header[21]_reg  clkleaf_clk_159_net (25.1 um): 29.0 ps
+   in_header[22]_reg  clkleaf_clk_142_net (26.8 um): 27.6 ps
+   in_header[23]_reg  clkleaf_clk_161_net (26.3 um): 18.1 ps
+   in_valid_reg       clkleaf_clk_161_net (26.5 um): 19.2 ps
+   eco_buffers: 5 late port registers moved; mean 630.7 ps, earliest 603.1 ps, latest 668.6 ps, skew 37.9 ps
+   eco_buffers: after the port register moves, setup -21.5 ps, TNS -85.2 ps, hold -59.9 ps
+   eco_buffers: after hold repair, setup 10.0 ps, TNS 0.0 ps, hold 15.0 ps
+   eco_buffers: after hold repair, 0 pins over the transition limit
+   eco_buffers: 4136 new cells, 2414 resized or moved
+
+Its router (``5_2_eco_buffers_attempt1.log``, attempt 1 in a process of its
+own, eight threads) removed every wire and routed the block again from its
+guides with 881 clock nets given a new global route:
+
+.. code-block:: text
+
+   router          90.3 minutes of routing, 103.5 minutes for the attempt, peak 45.1 GB
+                   by the router's count (the detailed route stage: 63 minutes, 45.6 GB);
+                   markers per pass 39,160, 6,065, 4,064, 188, 8, 0; no attempt stopped
+   routed          setup -48.7 ps, TNS -211.3 ps, hold +4.0 ps, 210 pins over the
+                   transition limit (its own extraction, first lines of 5_2_beco.log)
+   swaps           666 cells faster; setup +15.2 ps, TNS 0, hold +4.0 ps, 61 pins over
+                   the transition limit
+   selection       kept over 5_2_select.odb (setup +16.9 ps, hold -6.7 ps, 126 pins
+                   over): 5_2_pass1.odb, copied to 5_2_route.odb (one pass)
+
+As in route-14, the routed database of the pass reads less setup than its
+edits (+10.0 ps), and the swaps win it back. The 61 pins over the
+transition limit are what pass 2 repaired in route-13 and route-14; pass 2
+did not run here.
+
+Final stage
+===========
+
+The filler and final stages of commit df39c54 (``make final``) wrote
+``6_final.odb`` and the GDS at 23:08; the third ``make final`` of the
+session, which reached them, began at 20:27. The picture
+``runs/route15/layout.png`` is of ``6_final.odb`` (``flow/pictures.tcl``).
+
+Sign-off
+========
+
+``make signoff`` at commit df39c54 in this build (the layout was up to date,
+so ``make final`` did nothing), 23:08 to 00:14; the sign-off run's
+summary is in ``runs/route15/signoff.txt`` and the own checks' verdicts in
+``runs/route15/own_checks.txt``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL pse (not signed off): 26 passed; failed: electrical; not applicable:
+   lock, frozen, antenna, rebuilt, levels, faults, record
+
+   slack       setup +12.7 ps at SS (cache_data[75] to u_intake.beat_data[75]_reg/D),
+               +183.7 TT, +239.1 FF, +208.6 FF_aged; hold +30.0 SS, +21.1 TT,
+               +13.2 FF, +4.0 ps FF_aged (u_peer_rx.entry_high[557]_reg/QN to
+               u_regs.response_data[45]_reg/D); the same in shift
+   clocks      port skew of clk 25.7 ps at SS (u_peer_rx.in_header[22]_reg, one of the
+               moved registers), 20.9 TT, 18.2 FF, 18.5 FF_aged; register clock pins
+               at most 30.7 ps at TT
+   electrical  FAIL: 61 pins over 75 ps at SS (worst place84629/A 212.0 ps, place82702/A
+               144.3 ps), 16 at TT, 12 at FF and FF_aged, in func and shift
+   ir          VDD 1.80 %, VSS 1.99 %
+   power       108.9 mW (workload, TT)
+   rtl, equiv  pass; drc, lvs, routing pass (0 router violations, 0 opens, 0 shorts)
+
+The electrical check had no pending row when the run began; the row was
+added after it, with its figures and cause. The two worst pins are the
+inputs of BUFx3 repair buffers on two-pin nets whose drivers, BUFx3 repair
+buffers of the SLVT flavour, stand 31 to 37 um away in the channel between
+the two west macro columns; their routes were not read. Pass 2 of the
+buffer step, which repairs pins over the limit on its own extraction, did
+not run.
+
+``make signoff`` ended with MAKE SIGNOFF FAIL (``runs/route15/own_checks.txt``):
+the sign-off run failed, and of the own checks ``make clock-route`` and
+``make clock-slew`` failed; the others passed (four-state, command-status,
+depth-rate, mutant-proofs, check-grade, floorplan, slvt-share 3.23 %,
+scan-shift, clock-skew, cell-classes 137,646 cells, handoff).
+
+- ``make clock-route``: 313 of 1,106 trunk nets leave M6 and M7 away from
+  their pins (312 of 1,067 after detailed routing).
+- ``make clock-skew``: clk 92.9 ps at SS (mean 570.7 ps), 68.7 TT, 56.4 FF,
+  57.9 FF_aged; port registers within 25.7 ps of the register mean at SS;
+  apb_pclk 66.6 ps at SS. Passes against 100 ps.
+- ``make clock-slew`` stopped in its bad case: on this database the weak
+  leaf case ended with ``2 clock nets have no parasitics, first
+  clktwin_0_194_net`` instead of pins over the limit, so the step failed
+  before it measured. Why the case's extraction leaves those nets bare was
+  not read. The script, run by hand on ``6_final.odb`` with its own
+  extraction (``runs/route15/clock_slew_final.txt``), reads 60 of 29,621
+  clock pins over 45 ps at SS (worst 69.2 ps at ``clktwin_0_60/A``), 17 at
+  TT (61.9 ps) and 17 at FF and FF_aged (60.5 ps). Register clock pins
+  read at most 40.8, 30.7, 26.6 and 26.6 ps. At SS the pins over are 41
+  inputs of BUFx24 tree buffers whose nets the tree stage's twins load, 14
+  buffer outputs (the 13 SRAM leaf buffers, BUFx8), 4 SRAM clock pins and
+  one apb_pclk repeater input. Before the ECO stage 49 pins read over at SS
+  (72.2 ps); pass 1's twins (55) were all at tree level 2 or below.
+
+What is open after this run: the 61 data pins over 75 ps (pass 2 of the
+buffer step, then sign-off again), the clock pins over 45 ps above the
+twins' reach and at the SRAM leaf buffers, the clock route check, and the
+bad case of ``make clock-slew``.

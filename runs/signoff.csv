@@ -2,16 +2,16 @@ name,figure,value
 pse,bench_ack_latency_cycles,10
 pse,bench_local_cycles_per_line,2
 pse,bench_peer_cycles_per_line,2
-pse,cell_area_um2,20327.4
+pse,cell_area_um2,21081.5
 pse,core_area_um2,60571.8
 pse,die_area_um2,62744.5
-pse,excepted_endpoints,432
+pse,excepted_endpoints,452
 pse,exceptions,11
-pse,hold_slack_ns,0.003732
+pse,hold_slack_ns,0.004044
 pse,max_delays_ns,1
 pse,period_ns,1
-pse,power_mw,103.637
-pse,setup_slack_ns,0.013181
-pse,synth_cells,86525
-pse,timed_endpoints,98194
-pse,wire_length_um,1.0308e+06
+pse,power_mw,108.9
+pse,setup_slack_ns,0.01271
+pse,synth_cells,90799
+pse,timed_endpoints,98674
+pse,wire_length_um,1.06961e+06

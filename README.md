@@ -14,30 +14,28 @@ acknowledgment beside a new leave, acknowledgment starvation in the peer
 transmit unit, the own node before CTRL is copied, a main reset across a
 configuration copy, the protocol count of RBLD_DATA, and the report of an
 uncorrectable map entry in MAP_ERROR). Run route-15 lays out the mended RTL
-from synthesis. Its tree stage now twins every clock net over 35 ps at SS
-and buffers the apb_pclk pin (commit 41fac76), for the 45 ps clock
-transition limit, which a new own check (`make clock-slew`) measures at
-every corner. Route-15 has run synthesis, placement, the tree, global
-route and detailed route (no router marker), and the ECO stage's
-threshold swaps on the routed database (setup +16.9 ps, hold -6.7 ps, 126
-pins over the transition limit, flow extraction); the ECO stage's buffer
-step, the final stage and sign-off have not run, so
-the figures of the targets table come from route-14, on the RTL before the
-mends, except where a row names route-15.
+from synthesis to GDS. Its tree stage twins every clock net over 35 ps at
+SS and buffers the apb_pclk pin (commit 41fac76), for the 45 ps clock
+transition limit, which an own check (`make clock-slew`) measures at every
+corner; its ECO stage (commit df39c54) moves late port registers to a
+nearer leaf net and ran one pass of the buffer step.
 
-The last whole run, route-14, took the tree and global route of trial
-clock-pads-1 through the detailed route, ECO and final stages of commit
-26d28f5. Its sign-off run gave SIGNOFF FAIL with 25 checks passed: clocks
-and electrical failed only on their pending rows, since every one of their
-items passed (port skew 25.9 ps at SS against 50 ps; no pin over the 75 ps
-transition limit at any corner). Setup was met at every corner (+13.2 ps at
-SS) and hold at every corner (+3.7 ps at FF_aged, +8.9 ps at FF). Two of
-the project's own checks failed on it: `make clock-route` (170 of 1,338
-clock trunk nets leave M6 and M7 away from their pins) and `make
-clock-skew` (100.7 ps at SS against the project's 100 ps). `make
-clock-slew` did not exist then.
+Route-15's sign-off run (`make signoff` at commit df39c54) gave SIGNOFF FAIL
+with 26 checks passed and one failed: electrical, with 61 pins over the
+75 ps data transition limit at SS (worst 212.0 ps), 16 at TT and 12 at FF
+and FF_aged, which the second pass of the ECO stage's buffer step repaired
+in route-13 and route-14 but which did not run here. Setup is met at every
+corner (+12.7 ps at SS) and hold at every corner (+4.0 ps at FF_aged);
+port skew is 25.7 ps at SS against 50 ps (the five late port registers
+moved), register clock pins read at most 30.7 ps at TT, and drc, LVS, IR
+drop, the RTL and netlist proofs pass. Of the project's own checks, `make
+clock-route` fails (313 of 1,106 clock trunk nets leave M6 and M7), `make
+clock-slew` stopped in its bad case, and its script, run by hand on the
+final database, reads 60 clock pins over 45 ps at SS (worst 69.2 ps) and
+17 at TT, FF and FF_aged; `make clock-skew` passes (92.9 ps at SS against
+100 ps).
 
-![Layout of run route-15 after detailed routing, cells by unit and macros](runs/route15/layout.png)
+![Layout of run route-15, final database, cells by unit and macros](runs/route15/layout.png)
 
 ## Targets and results
 
@@ -75,31 +73,31 @@ stages only) have their run records too.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock at SS aged | 1.0 GHz, setup slack >= 0 | met at every corner: +13.2 ps at SS, from the input `cache_data[186]` to `u_intake.beat_data[186]` (routed, sign-off; route-13: +15.7 ps) | route-14 |
+| Main clock at SS aged | 1.0 GHz, setup slack >= 0 | met at every corner: +12.7 ps at SS, from the input `cache_data[75]` to `u_intake.beat_data[75]`; +183.7 ps at TT, +239.1 ps at FF, +208.6 ps at FF_aged (routed, sign-off; route-14 on the RTL before the mends: +13.2 ps) | route-15 |
 | Placed slack within 5% of the period | WNS >= -50 ps | +28.5 ps, TNS 0, placed with a 40 ps setup margin (place-12 on the RTL before the mends: +31.1 ps) | route-15 (placement, RTL 9ce41b7) |
-| Hold, every corner | >= 0 | met: +20.6 ps at SS, +19.1 ps at TT, +8.9 ps at FF, +3.7 ps at FF_aged, in func and shift (routed, sign-off; route-13: +5.1 ps at FF_aged; route-12: -0.4 ps) | route-14 |
+| Hold, every corner | >= 0 | met: +30.0 ps at SS, +21.1 ps at TT, +13.2 ps at FF, +4.0 ps at FF_aged, in func and shift (routed, sign-off; route-14: +3.7 ps at FF_aged) | route-15 |
 | Local delta rate | <= 2.0 cycles per line | 2.000 | bench, workload (`make sim` on commit 428859b) |
 | Peer update rate | <= 2.0 cycles per line | 2.000 | bench, workload |
 | Acknowledgment latency | <= 10 cycles | 10 | bench, latency |
 | Peer rate at depth 3 | 2.67 cycles per line (derived) | 2.667 | `make depth-rate` |
-| Placed cells | about 50,000 (an estimate; about 111,300 placed and 132,100 routed as derived in the specification, section Size) | 120,112 placed with the mends (route-15; the peer transmit unit's round-robin pick adds about 4,500); 114,607 placed (place-12); 133,486 routed with both passes of the ECO buffer step: 22,651 scan flops, 57,969 logic, 33,470 repair buffers, 14,221 hold buffers, 620 input delay cells, 1,839 tree cells (route-13: 133,722; route-8 without the step: 130,248) | place-12, route-14, `make cell-classes` |
+| Placed cells | about 50,000 (an estimate; about 111,300 placed and 132,100 routed as derived in the specification, section Size) | 120,112 placed with the mends (route-15; the peer transmit unit's round-robin pick adds about 4,500); 137,646 routed after one pass of the ECO buffer step: 22,743 scan flops, 61,783 logic, 34,852 repair buffers, 13,147 hold buffers, 736 input delay cells, 1,579 tree cells (route-14 on the RTL before the mends: 133,486) | route-15, `make cell-classes` |
 | Utilization at the floorplan | 52 % | 52.0 % | place-4 |
 | Outline | 2:1 rectangle | core 174.04 x 348.03 um, die 178.11 x 352.21 um | place-4 |
 | Scan | 32 chains within one flop, lockup latch at the clock change | 32 chains of 707 or 708 flops, one lockup latch, ordered by clock leaf driver, shift passes | route-8, `make scan-shift` |
 | Bench coverage | 90 % lines and branches | passed | `make ci` on commit 29119af |
 | Mutants | 26 of 30, 14 of 20 in control | passed: 28 of 30 and 19 of 20 (2 more of the control draw proved equivalent by the sign-off run); survivors 7 and 21 of the full draw, proved to change no output while test_mode is low (`make mutant-proofs` on commit ed16c7c); survivor 108 of the control draw (the map's uncorrectable flag without its reset) has no test and no proof, see Open items | `make ci` on commit 41fac76 |
 | Crossings | every crossing listed | 7 of 7 items passed | route-8 (sign-off) |
-| SLVT share | <= 32 % of cells | passed: 3.26 % of 133,486 routed cells (route-13: 3.37 % of 133,722) | route-14, `make slvt-share` |
+| SLVT share | <= 32 % of cells | passed: 3.23 % of 137,646 routed cells (route-14: 3.26 % of 133,486) | route-15, `make slvt-share` |
 | No control output unknown after reset | none | none | `make four-state` |
-| Static IR drop | <= 3 % per rail | VDD 1.85 %, VSS 1.82 %, ideal supplies at the M9 pins (route-13: 2.04 % and 1.81 %) | route-14 (sign-off ir) |
-| Maximum transition | 75 ps data, 45 ps clock | data: no pin over 75 ps at any corner (route-14, sign-off; route-13: 28 pins at SS, worst 106.6 ps). Clock (`scripts/clock_slew.tcl`, extracted wires, on route-15's routed database before the ECO stage; not yet on a final database, listed in `signoff/pending`): 49 of 29,511 clock pins over 45 ps at SS (worst 72.2 ps), 18 at TT (65.7 ps), 17 at FF and at FF_aged (65.1 ps), nearly all inputs of tree buffers and the outputs of the SRAM leaf buffers; register clock pins at most 40.5, 30.1, 25.8 and 25.8 ps. Route-14's sign-off held only register clock pins to 45 ps, at TT (32.2 ps). On route-15's tree with placement estimates, 38 of 29,511 clock pins read over 45 ps at SS (worst 68.5 ps: 21 inputs of tree buffers whose nets the twins load, the outputs of the 13 SRAM leaf buffers at 59.5 ps, 3 SRAM clock pins at 45.1 ps and one other buffer output), and 9 tree buffer inputs at TT (58.9 ps), FF (56.9 ps) and FF_aged (56.9 ps) (trial A without the tree stage's twins: 1,456 at SS, worst 117.0 ps) | route-14 (sign-off), route-15 (`5_2_drt.odb` and tree, `scripts/clock_slew.tcl`) |
-| Clock routing on M6 and M7 | every net ahead of the last buffer | route-15 after detailed routing (no ECO yet): 312 of 1,067 trunk nets fail, 189 of them nets of the tree stage's 551 twins and 117 of the tree builder (route-14 at the same stage: 141 of 1,254). Route-14's final database: 170 of 1,338 trunk nets leave M6 and M7 away from their pins: 136 tree builder nets from a BUFx24 to their clock gates, 33 twin nets, one port register pad (route-13: 286 of 1,334, 112 of them leaf delay buffer hops, none now) | route-15 (`scripts/clock_route.tcl` on `5_2_drt.odb`), route-14 (`make clock-route`) |
-| Clock skew (project limit 100 ps) | none stated | fails: clk 100.7 ps at SS (mean 575.1 ps), with extracted wires and sign-off's mean of early and late arrival; port registers within 25.9 ps of the register mean (route-13: 100.2 ps and 51.1 ps) | route-14, `make clock-skew` |
-| Clock port skew | 50 ps | met: 25.9 ps at SS, 18.8 ps at TT, 17.0 ps at FF, 17.1 ps at FF_aged, over 886 port registers (route-13: 51.1 ps at SS) | route-14 (sign-off clocks) |
+| Static IR drop | <= 3 % per rail | VDD 1.80 %, VSS 1.99 %, ideal supplies at the M9 pins (route-14: 1.85 % and 1.82 %) | route-15 (sign-off ir) |
+| Maximum transition | 75 ps data, 45 ps clock | fails. Data (sign-off electrical): 61 pins over 75 ps at SS (worst 212.0 ps at `place84629/A`), 16 at TT (195.1 ps), 12 at FF and FF_aged (186.5 ps); pass 2 of the ECO buffer step did not run (route-14: none over). Clock (`scripts/clock_slew.tcl`, extracted wires, every clock network pin): 60 of 29,621 pins over 45 ps at SS (worst 69.2 ps), 17 at TT (61.9 ps), 17 at FF and FF_aged (60.5 ps): 41 inputs of BUFx24 tree buffers whose nets the tree stage's twins load, the outputs of the 13 SRAM leaf buffers (59.9 ps), 4 SRAM clock pins (45.7 ps) and one apb_pclk repeater input at SS; register clock pins at most 40.8 ps at SS, 30.7 ps at TT (sign-off clocks: 30.7 ps), 26.6 ps at FF and FF_aged. Both are listed in `signoff/pending` | route-15 (sign-off electrical; `scripts/clock_slew.tcl` by hand on `6_final.odb`, since `make clock-slew` stopped in its bad case) |
+| Clock routing on M6 and M7 | every net ahead of the last buffer | fails: 313 of 1,106 trunk nets leave M6 and M7 away from their pins on the final database (312 of 1,067 after detailed routing, 189 of them nets of the tree stage's 551 twins and 117 of the tree builder); route-14: 170 of 1,338 | route-15 (`make clock-route`) |
+| Clock skew (project limit 100 ps) | none stated | met: clk 92.9 ps at SS (mean 570.7 ps), 68.7 ps at TT, 56.4 ps at FF, 57.9 ps at FF_aged, with extracted wires and sign-off's mean of early and late arrival; port registers within 25.7 ps of the register mean; apb_pclk 66.6 ps at SS (route-14: 100.7 ps, failed) | route-15, `make clock-skew` |
+| Clock port skew | 50 ps | met: 25.7 ps at SS, 20.9 ps at TT, 18.2 ps at FF, 18.5 ps at FF_aged, over 887 port registers, after the ECO stage moved five late ones (64.4 to 74.1 ps after the mean in the flow's timing before) to nearer leaf nets (route-14: 25.9 ps at SS) | route-15 (sign-off clocks) |
 | Global route overflow | none | none | route-8 |
-| DRC, LVS, antennas | clean | router 0 violations, routing rules, LVS and drc pass with no sampled marker beyond the stock classes; the kit has no antenna rules | route-14 (sign-off) |
-| RTL against the routed netlist | every register | passes | route-6 (sign-off rtl) |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; clocks and electrical fail only on their pending rows, now removed, since all their items pass; no whole run with the new list has ended (route-13: SIGNOFF FAIL with clocks failing and electrical open) | route-14 (`make signoff`, commit b7df7cf) |
+| DRC, LVS, antennas | clean | router 0 violations, routing rules, LVS and drc pass; the kit has no antenna rules | route-15 (sign-off) |
+| RTL against the routed netlist | every register | passes: 330 of 330 outputs, 22,623 of 22,802 registers' next states (the rest as the check counts them), every clock and reset | route-15 (sign-off rtl) |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, electrical fails (61 pins over 75 ps at SS; its row in `signoff/pending` was added after the run); `make signoff` then fails, with `make clock-route` and `make clock-slew` failing among the own checks (route-14: SIGNOFF FAIL, 25 passed) | route-15 (`make signoff`, commit df39c54) |
 
 `PEER_QUEUE_DEPTH` is 4, the smallest depth that keeps the peer rate. The
 placed count at depth 4 is about twice the plan's estimate, so the planned size
@@ -149,7 +147,7 @@ command, which the project needs), Yosys, OpenROAD with ORFS in
 | `make slvt-share` | the SLVT share of the placed cells (`SLVT_ODB` for another database) |
 | `make scan-shift`, `make clock-route`, `make clock-skew`, `make clock-slew`, `make cell-classes` | own checks on the final database (`OWN_ODB`); the cell count by class and unit |
 | `make model` | the two Murphi models (Debian package rumur; about six minutes; outside CI) |
-| `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow, one saved database a stage; `make route` routes (`5_2_drt.odb`), then runs the ECO stage (also `make eco`), each step in a process of its own with a database of its own: the flow's extraction, threshold swaps on the routed database and their selection, pass 1 of the buffer step (scan flops one drive stronger, clock buffer twins, transition repair and delay buffers, the block routed again from its guides) with its extraction, threshold swaps on its database and its selection, then pass 2 (the same repairs, only the changed nets routed again), its swaps and its selection (`5_2_route.odb`); `PSE_BUFFER_PASSES=1` ends the stage after pass 1; `FLOW_WORK` moves its folder, `FLOW_CORES` sets its threads (8) |
+| `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow, one saved database a stage; `make route` routes (`5_2_drt.odb`), then runs the ECO stage (also `make eco`), each step in a process of its own with a database of its own: the flow's extraction, threshold swaps on the routed database and their selection, pass 1 of the buffer step (scan flops one drive stronger, clock buffer twins, delay buffers for early port registers and moves of late ones to a nearer leaf net, transition repair and delay buffers, then the block routed again from its guides in a router process of its own) with its extraction, threshold swaps on its database and its selection (`5_2_route.odb`); `PSE_BUFFER_PASSES=2` adds pass 2 (the same repairs, only the changed nets routed again), its swaps and its selection; `FLOW_WORK` moves its folder, `FLOW_CORES` sets its threads (8) |
 | `make handoff` | the views for chip integration from the final database into `build/handoff/`, and their checks (see `doc/integration.rst`) |
 | `make flow-reports` | the pictures and report excerpts of a placement |
 
@@ -161,15 +159,15 @@ is redone when the content of its inputs changes, not their dates.
 The sign-off command judges most of the design. The project's own scripts cover
 the rest, and each has been seen to fail on a bad input in `tests/cases/`.
 
-| Check | Command | Result on run route-14 (6_final.odb, `make signoff` at commit b7df7cf) unless named |
+| Check | Command | Result on run route-15 (6_final.odb, `make signoff` at commit df39c54) unless named |
 |---|---|---|
-| Scan shift through all 32 chains, both clocks, Icarus on the final netlist | `make scan-shift` | passed, 32 chains of 707 or 708 flops; a swapped and an open chain fail |
+| Scan shift through all 32 chains, both clocks, Icarus on the final netlist | `make scan-shift` | passed, 32 chains of 710 or 711 flops, one lockup latch; a swapped and an open chain fail |
 | No control output unknown after reset (Icarus, RTL) | `make four-state` | passed |
-| Clock nets ahead of the last buffer on M6 and M7 only | `make clock-route` | fails: 170 of 1,338 trunk nets have wire outside M6 and M7 (route-13: 286 of 1,334; route-8: 252 of 1,254); every trunk net with its wire per layer is written to `build/own/clock_route.csv` |
-| Clock skew, insertion delay and port registers at SS, TT, FF and FF_aged (limit 100 ps), from extracted wires, by tier | `make clock-skew` | fails: clk 100.7 ps at SS (mean 575.1 ps, port registers within 25.9 ps of the register mean; route-13: 100.2 ps; route-12 passed with 89.7 ps); apb_pclk 57.2 ps at SS. On route-3 it gives sign-off's figures and fails (184.1 ps) |
-| Transition of every clock network pin from the clock ports to the register and macro clock pins at most 45 ps at SS, TT, FF and FF_aged, from extracted wires | `make clock-slew` | not run on a routed database yet; a leaf clock buffer swapped for HB1xp67 fails it at FF; every pin with its transition is written to `build/own/clock_slew_CORNER.csv`, and `CLOCK_SLEW_PARASITICS=estimate` takes placement estimates for a database before routing |
-| Cells by class and unit, each cell in exactly one class | `make cell-classes` | 133,486 standard cells in 17 classes: 22,651 scan flops, 57,969 logic, 33,470 repair buffers, 14,221 hold buffers, 620 input delay cells, 1,839 tree cells, and the rest in `build/own/cell_classes/6_final.txt` |
-| SLVT share at most 32 % | `make slvt-share` | passed: 3.26 % of 133,486 routed cells |
+| Clock nets ahead of the last buffer on M6 and M7 only | `make clock-route` | fails: 313 of 1,106 trunk nets have wire outside M6 and M7 (route-14: 170 of 1,338; route-13: 286 of 1,334); every trunk net with its wire per layer is written to `build/own/clock_route.csv` |
+| Clock skew, insertion delay and port registers at SS, TT, FF and FF_aged (limit 100 ps), from extracted wires, by tier | `make clock-skew` | passed: clk 92.9 ps at SS (mean 570.7 ps, port registers within 25.7 ps of the register mean), 68.7 ps at TT, 56.4 ps at FF, 57.9 ps at FF_aged; apb_pclk 66.6 ps at SS (route-14: 100.7 ps at SS, failed). On route-3 it gives sign-off's figures and fails (184.1 ps) |
+| Transition of every clock network pin from the clock ports to the register and macro clock pins at most 45 ps at SS, TT, FF and FF_aged, from extracted wires | `make clock-slew` | fails: it stopped in its bad case on route-15's final database (the weak leaf case ended with 2 clock nets without parasitics instead of pins over the limit; not yet read); its script run by hand reads 60 of 29,621 pins over at SS (69.2 ps) and 17 at TT, FF and FF_aged (`runs/route15/clock_slew_final.txt`); when the check was written (commit 82353de) its bad case, a leaf clock buffer swapped for HB1xp67, failed it at FF; every pin with its transition is written to `build/own/clock_slew_CORNER.csv`, and `CLOCK_SLEW_PARASITICS=estimate` takes placement estimates for a database before routing |
+| Cells by class and unit, each cell in exactly one class | `make cell-classes` | 137,646 standard cells in 17 classes: 22,743 scan flops, 61,783 logic, 34,852 repair buffers, 13,147 hold buffers, 736 input delay cells, 1,579 tree cells, 885 port buffers, and the rest in `build/own/cell_classes/6_final.txt` (route-14: 133,486) |
+| SLVT share at most 32 % | `make slvt-share` | passed: 3.23 % of 137,646 routed cells |
 | Utilization, aspect, keep-outs, pin sides and order, macro orientation, chains, layers | `make check-floorplan` | passed (`make check-floorplan` after `make signoff`, whose run of it failed on synthesis reports missing from route-14's copied build; `runs/route14/own_checks.txt`) |
 | Grade derates and clock limit in the SDC at SS and FF_aged | `make check-grade` | passed (`make signoff`) |
 | CMD_STATUS.busy and command_done of RBLD_REQ (interface, Commands) | `make command-status` | passes since the fix of this miss; it failed on the RTL of commit 9d2c28e |
@@ -197,28 +195,31 @@ the rest, and each has been seen to fail on a bad input in `tests/cases/`.
 Each miss stands in `signoff/pending` with its figure. The records of runs
 route-1 to route-15 give the causes. The main ones are:
 
-- The layout of the mended RTL. Route-15 has run up to the ECO stage's
-  threshold swaps; the buffer step (with clock pins now repaired to 45 ps
-  less the margin), the final stage and `make signoff` have not run, so no
-  sign-off figure exists for the mended RTL. The figures of route-14 in the
-  targets table are of the RTL before the mends.
+- Transition of data pins. Route-15's sign-off run fails electrical on 61
+  pins over 75 ps at SS (worst 212.0 ps at `place84629/A`, a two-pin net
+  from a BUFx3 repair buffer 37 um away in the channel between the two west
+  macro columns), 16 at TT and 12 at FF and FF_aged. The ECO stage ran one
+  pass of the buffer step: pass 1 had to run again after the kernel killed
+  its router for want of memory (the router now runs in a process of its
+  own, commit df39c54), and pass 2, which repaired such pins in route-13
+  and route-14, did not fit in the time left (`PSE_BUFFER_PASSES` is 1).
+  Running pass 2 (`make final PSE_BUFFER_PASSES=2`, about an hour and a
+  half) and sign-off again is the next step.
 - The 45 ps clock limit. Sign-off holds only register clock pins to it, at
-  TT. `make clock-slew` holds every clock network pin to it at every corner
-  but has not run on a final database. On route-15's routed database
-  before the ECO stage (extracted wires), 49 clock pins read over it at SS
-  (worst 72.2 ps) and 17 or 18 at the other corners: inputs of tree buffers
-  whose nets the tree stage's 551 twins load, and the SRAM leaf buffers (a
-  BUFx8 into each SRAM's clock pin). Register clock pins read at most
-  40.5 ps at SS. The ECO stage
-  twins only buffers at tree level 2 or below, so over-limit pins higher in
-  the tree stay as they are.
+  TT (30.7 ps in route-15). `make clock-slew` holds every clock network pin
+  to it at every corner. On route-15's final database its script (run by
+  hand, since `make clock-slew` stopped in its bad case: the case's database
+  ended with two clock nets without parasitics, a fault of the case not yet
+  read) reads 60 of 29,621 clock pins over at SS (worst 69.2 ps at
+  `clktwin_0_60/A`), 17 at TT (61.9 ps), FF and FF_aged (60.5 ps); register
+  clock pins at most 40.8, 30.7, 26.6 and 26.6 ps. The ECO stage twins only
+  buffers at tree level 2 or below, so over-limit pins higher in the tree,
+  the inputs of tree buffers whose nets the tree stage's twins load, and
+  the SRAM leaf buffers stay as they are.
 - Timing of the peer transmit unit. The round-robin pick over 32 tags per
-  node and store (defect 3's mend) added about 4,500 cells; route-15 placed
-  at +28.5 ps and global-routed at +14.8 ps of setup, against +30.7 ps placed
-  on the RTL before the mends. Its routed database reads -9.5 ps of setup
-  and -7.0 ps of hold in the flow's extraction before the ECO stage
-  (route-14: +0.3 and -10.5 ps), which the ECO stage's swaps and repairs
-  address; the threshold swaps alone took setup to +16.4 ps.
+  node and store (defect 3's mend) added about 4,500 cells. Route-15 meets
+  setup by 12.7 ps at SS after the ECO stage, on an input path of the
+  intake; its routed database read -9.5 ps before the stage.
 - Tests of the mends. Each mend's phase fails on the RTL before it, except
   the second half of the failed-holder mend (a join map write that lands
   after the sweep has passed its slot is written lost), which no port-level
@@ -230,21 +231,21 @@ route-1 to route-15 give the causes. The main ones are:
   from one synchronizer, so the register file is in reset on the same edges,
   and only a one-edge reset in test mode, which the specification rules out,
   shows it. It has no proof.
-- Port skew on route-15. On its routed database before the ECO stage
-  (extracted wires, `scripts/clock_skew.tcl` at SS), clk's sinks spread over
-  90.8 ps, but the port register `u_peer_rx.beat_low_reg` arrives 58.3 ps
-  after the port registers' mean, against sign-off's 50 ps. The ECO stage's
-  port register pads delay only drivers whose port registers are early.
+- Port skew. The ECO stage moves a port register that arrives more than
+  45 ps after the port registers' mean to a leaf net within 50 um, under
+  the same clock gate or none, whose registers arrive near the mean (commit
+  e01d6da). In route-15 it moved five `u_peer_rx` registers (64.4 to 74.1 ps
+  late in the flow's timing at SS), and sign-off read 25.7 ps at SS. Sign-off's
+  rtl check proves every register's clock and edge equal to the RTL's on
+  the result (22,791 of 22,791), the moved ones among them.
 - `cfg_node_id` in the register file now has no load (the peer units' ports
   that it reaches were already unused); synthesis removes it.
 
-- Clock skew over every sink. `make clock-skew` reads 100.7 ps at SS
-  against the project's 100 ps in route-14 (route-13: 100.2 ps), from
-  519.7 ps in the south region to 620.4 ps. The port registers, which the
-  ECO stage now guards (a delay buffer ahead of each clock driver whose port
-  registers arrive more than 45 ps before their mean in the flow's timing),
-  stand within 25.9 ps of their mean; nothing bounds the spread over the
-  other sinks after the tree stage.
+- Clock skew over every sink. `make clock-skew` reads 92.9 ps at SS on
+  route-15 against the project's 100 ps (route-14: 100.7 ps, route-13:
+  100.2 ps). Nothing in the flow bounds the spread over sinks other than
+  the port registers after the tree stage, so the margin of 7.1 ps is not
+  held by any step.
 - The input window. The inputs are timed against a reference register, and
   a path from a port gets no common path pessimism removal, so the
   reference's early arrival against the capture register's late one costs a
