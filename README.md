@@ -259,19 +259,21 @@ route-1 to route-15 give the causes. The main ones are:
 - The ECO stage. Route-4 to route-6 repaired on the routed database with
   buffers and sizes, and each time the router failed. The stage now swaps
   threshold flavours, which share every shape of a cell and need no router,
-  and runs the buffer step in two passes. Pass 1 removes every wire and
-  routes the block again from its guides (4,526 s at ten threads, peak
-  47.8 GB, no marker in route-14); its routed database reads less setup
-  than its edits (+10.4 to -46.6 ps in route-14), which the swaps win back.
-  Pass 2 removes only the changed nets' wires (67 in route-14; 2,592 s,
-  peak 47.8 GB, no marker); its routed database read hold +3.7 ps, under
-  the step's margin of 5 ps, and sign-off read the same at FF_aged. A
-  router attempt that stops on a pin without access (DRT-1231, as in
-  route-12's pass 2) is followed by one in a new process (commit 55623c7);
-  no attempt stopped in route-13 or route-14. The router's peak of 47.8 GB
-  leaves no room for any other large job on this 48 GB machine.
-- Clock routing. `make clock-route` fails on 170 of 1,338 trunk nets in
-  route-14 (route-13: 286 of 1,334). Three fixes have run: the leaf delay
+  and runs the buffer step: pass 1 removes every wire and routes the block
+  again from its guides, pass 2 (`PSE_BUFFER_PASSES=2`) only the changed
+  nets. In route-15, pass 1's router, run inside the step's process beside
+  the timer and the extraction read at four corners, was killed by the
+  kernel for want of memory; each router attempt now runs in a process of
+  its own (commit df39c54), and attempt 1 routed the block in 103.5 minutes
+  at eight threads, peak 45.1 GB by the router's count, with no marker. Its
+  routed database read setup -48.7 ps against +10.0 ps after the edits,
+  which the swaps won back (+15.2 ps). Pass 2 did not run in route-15 for
+  want of time; in route-14 it removed 67 nets' wires, routed them with no
+  marker and left hold at +3.7 ps. The router's peak leaves no room for any
+  other large job on this 48 GB machine.
+- Clock routing. `make clock-route` fails on 313 of 1,106 trunk nets in
+  route-15, whose tree stage twins every clock net over 35 ps (route-14:
+  170 of 1,338; route-13: 286 of 1,334). Three fixes have run: the leaf delay
   buffers beside their loads (commit 844240e) took the failing hops from
   leaf delay buffers from 110 to none; the trunk nets' guides cut down to
   their pins' global route cells and joined by M6 and M7 legs (commit
