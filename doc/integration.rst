@@ -84,16 +84,21 @@ Run route-13 took route-12's build through both passes of the buffer step
 its sign-off run failed on port skew (51.1 ps at SS) and had 28 pins over
 the transition limit at SS (run record route-13).
 
-The latest whole run, route-14, took a new tree (leaf delay buffers beside
-their loads), detailed route and ECO stage to the final stage, and ran the
-whole sign-off: SIGNOFF FAIL, with 25 checks passed and clocks and
-electrical failing only on their pending rows, since every item of both
-passes; the rows are removed. It meets setup (+13.2 ps at SS) and hold
-(+3.7 ps at FF_aged) at every corner, the port registers of ``clk`` stand
-within 25.9 ps of their mean at SS against the 50 ps limit, and no pin
-exceeds the transition limit (run record route-14). The mean arrival of
-``clk`` at its port registers is 575.1 ps at SS, 414.4 ps at TT, 330.4 ps
-at FF and 340.3 ps at FF_aged. Route-14 is not a release; its views were
+Run route-14 took a new tree (leaf delay buffers beside their loads),
+detailed route and ECO stage to the final stage on the RTL before the
+mends of eight port-level defects; its sign-off run passed every item of
+clocks and electrical, with setup +13.2 ps at SS and hold +3.7 ps at
+FF_aged (run record route-14).
+
+The latest whole run, route-15, lays out the mended RTL from synthesis to
+the final stage and ran the whole sign-off: SIGNOFF FAIL, with 26 checks
+passed and electrical failing on 61 pins over the 75 ps transition limit
+at SS (the second pass of the ECO stage's buffer step did not run). It
+meets setup (+12.7 ps at SS) and hold (+4.0 ps at FF_aged) at every
+corner, and the port registers of ``clk`` stand within 25.7 ps of their
+mean at SS against the 50 ps limit (run record route-15). The mean arrival
+of ``clk`` at its registers is 570.7 ps at SS, 413.5 ps at TT, 331.0 ps at
+FF and 340.9 ps at FF_aged. Route-15 is not a release; its views were
 built by ``make handoff`` in its ``make signoff`` run, and the tables below
 stay those of route-6.
 
