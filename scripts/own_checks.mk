@@ -85,23 +85,33 @@ clock-skew:
 CLOCK_SLEW = CHECK_SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) CHECK_PARASITICS=$(CLOCK_SLEW_PARASITICS) \
              $(OWN_OPENROAD) scripts/clock_slew.tcl
 
+# The measurement runs first; its exit status is kept while the weak leaf
+# case runs, and the target fails on either. With extracted wires the case
+# reads the measured database's extraction at FF: on route-15's final
+# database the case's own extraction left the swapped leaf's input and
+# output nets without parasitics (HB1xp67's pins stand elsewhere than the
+# buffer's, so the routed wires no longer reach them), and the case stopped
+# on that, not on its transitions.
+CLOCK_SLEW_CASE_SPEF = $(if $(filter extract,$(CLOCK_SLEW_PARASITICS)),CHECK_SPEF=$(OWN_WORK)/clock_slew_FF.spef)
+
 clock-slew:
 	@mkdir -p $(OWN_CASES)
-	rm -f $(OWN_WORK)/clock_slew_weak_leaf.csv
-	CHECK_ODB=$(CLOCK_SLEW_ODB) CHECK_OUTPUT=$(OWN_CASES)/clock_slew_weak_leaf.odb \
-	    $(OWN_OPENROAD) tests/cases/clock_slew_bad.tcl > $(OWN_WORK)/clock_slew_weak_leaf_case.log
-	! CHECK_ODB=$(OWN_CASES)/clock_slew_weak_leaf.odb CHECK_CORNER=FF CHECK_CSV=$(OWN_WORK)/clock_slew_weak_leaf.csv \
-	    CHECK_SPEF_OUT=$(OWN_WORK)/clock_slew_weak_leaf.spef $(CLOCK_SLEW) > $(OWN_WORK)/clock_slew_weak_leaf.log
-	grep -q "clock pins over" $(OWN_WORK)/clock_slew_weak_leaf.log
-	pin=$$(sed -n 's/^clock_slew_bad: weak leaf \([^ ]*\) .*/\1/p' $(OWN_WORK)/clock_slew_weak_leaf_case.log); \
-	    test -n "$$pin" && awk -F, -v pin="\"$$pin\"" -v limit=$(CLOCK_SLEW_LIMIT_PS) \
-	    '$$3 == pin && $$5 > limit { found = 1 } END { exit !found }' $(OWN_WORK)/clock_slew_weak_leaf.csv
+	rm -f $(OWN_WORK)/clock_slew_weak_leaf.csv $(OWN_WORK)/clock_slew_status
 	status=0; \
 	for corner in $(CLOCK_SLEW_CORNERS); do \
 	    CHECK_ODB=$(CLOCK_SLEW_ODB) CHECK_CORNER=$$corner CHECK_CSV=$(OWN_WORK)/clock_slew_$$corner.csv \
 	        CHECK_SPEF_OUT=$(OWN_WORK)/clock_slew_$$corner.spef $(CLOCK_SLEW) || status=1; \
 	done; \
-	exit $$status
+	echo $$status > $(OWN_WORK)/clock_slew_status
+	CHECK_ODB=$(CLOCK_SLEW_ODB) CHECK_OUTPUT=$(OWN_CASES)/clock_slew_weak_leaf.odb \
+	    $(OWN_OPENROAD) tests/cases/clock_slew_bad.tcl > $(OWN_WORK)/clock_slew_weak_leaf_case.log
+	! CHECK_ODB=$(OWN_CASES)/clock_slew_weak_leaf.odb CHECK_CORNER=FF CHECK_CSV=$(OWN_WORK)/clock_slew_weak_leaf.csv \
+	    $(CLOCK_SLEW_CASE_SPEF) $(CLOCK_SLEW) > $(OWN_WORK)/clock_slew_weak_leaf.log
+	grep -q "clock pins over" $(OWN_WORK)/clock_slew_weak_leaf.log
+	pin=$$(sed -n 's/^clock_slew_bad: weak leaf \([^ ]*\) .*/\1/p' $(OWN_WORK)/clock_slew_weak_leaf_case.log); \
+	    test -n "$$pin" && awk -F, -v pin="\"$$pin\"" -v limit=$(CLOCK_SLEW_LIMIT_PS) \
+	    '$$3 == pin && $$5 > limit { found = 1 } END { exit !found }' $(OWN_WORK)/clock_slew_weak_leaf.csv
+	test "$$(cat $(OWN_WORK)/clock_slew_status)" = 0
 
 # ============================================================================
 # Cell classes
