@@ -269,9 +269,8 @@ guides with 881 clock nets given a new global route:
                    over): 5_2_pass1.odb, copied to 5_2_route.odb (one pass)
 
 As in route-14, the routed database of the pass reads less setup than its
-edits (+10.0 ps), and the swaps win it back. The 61 pins over the
-transition limit are what pass 2 repaired in route-13 and route-14; pass 2
-did not run here.
+edits (+10.0 ps), and the swaps win it back. Pass 2, which left no pin over
+the transition limit in route-14 (route-13: 28 at SS), did not run here.
 
 Final stage
 ===========

@@ -23,8 +23,8 @@ nearer leaf net and ran one pass of the buffer step.
 Route-15's sign-off run (`make signoff` at commit df39c54) gave SIGNOFF FAIL
 with 26 checks passed and one failed: electrical, with 61 pins over the
 75 ps data transition limit at SS (worst 212.0 ps), 16 at TT and 12 at FF
-and FF_aged, which the second pass of the ECO stage's buffer step repaired
-in route-13 and route-14 but which did not run here. Setup is met at every
+and FF_aged; pass 2 of the ECO stage's buffer step, which left none over
+in route-14 (route-13: 28 at SS), did not run here. Setup is met at every
 corner (+12.7 ps at SS) and hold at every corner (+4.0 ps at FF_aged);
 port skew is 25.7 ps at SS against 50 ps (the five late port registers
 moved), register clock pins read at most 30.7 ps at TT, and drc, LVS, IR
@@ -201,8 +201,8 @@ route-1 to route-15 give the causes. The main ones are:
   macro columns), 16 at TT and 12 at FF and FF_aged. The ECO stage ran one
   pass of the buffer step: pass 1 had to run again after the kernel killed
   its router for want of memory (the router now runs in a process of its
-  own, commit df39c54), and pass 2, which repaired such pins in route-13
-  and route-14, did not fit in the time left (`PSE_BUFFER_PASSES` is 1).
+  own, commit df39c54), and pass 2, which left no pin over in route-14
+  (route-13: 28 at SS), did not fit in the time left (`PSE_BUFFER_PASSES` is 1).
   Running pass 2 (`make final PSE_BUFFER_PASSES=2`, about an hour and a
   half) and sign-off again is the next step.
 - The 45 ps clock limit. Sign-off holds only register clock pins to it, at
