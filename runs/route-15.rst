@@ -328,9 +328,13 @@ scan-shift, clock-skew, cell-classes 137,646 cells, handoff).
 - ``make clock-slew`` stopped in its bad case: on this database the weak
   leaf case ended with ``2 clock nets have no parasitics, first
   clktwin_0_194_net`` instead of pins over the limit, so the step failed
-  before it measured. Why the case's extraction leaves those nets bare was
-  not read. The script, run by hand on ``6_final.odb`` with its own
-  extraction (``runs/route15/clock_slew_final.txt``), reads 60 of 29,621
+  before it measured; HB1xp67's pins stand elsewhere than the buffer's, so
+  the routed wires no longer reach them. Commit 4eaea5c runs the
+  measurement first and lets the case read its extraction; ``make
+  clock-slew`` at that commit on ``6_final.odb`` then failed on the
+  measurement, and its case failed as it should (37 pins over at FF, worst
+  131.5 ps at a register of the weak leaf). The script (first by hand, then
+  in that run, the same figures; ``runs/route15/clock_slew_final.txt``) reads 60 of 29,621
   clock pins over 45 ps at SS (worst 69.2 ps at ``clktwin_0_60/A``), 17 at
   TT (61.9 ps) and 17 at FF and FF_aged (60.5 ps). Register clock pins
   read at most 40.8, 30.7, 26.6 and 26.6 ps. At SS the pins over are 41
@@ -342,4 +346,4 @@ scan-shift, clock-skew, cell-classes 137,646 cells, handoff).
 What is open after this run: the 61 data pins over 75 ps (pass 2 of the
 buffer step, then sign-off again), the clock pins over 45 ps above the
 twins' reach and at the SRAM leaf buffers, the clock route check, and the
-bad case of ``make clock-slew``.
+the port register move has no test of its own.

@@ -30,9 +30,9 @@ port skew is 25.7 ps at SS against 50 ps (the five late port registers
 moved), register clock pins read at most 30.7 ps at TT, and drc, LVS, IR
 drop, the RTL and netlist proofs pass. Of the project's own checks, `make
 clock-route` fails (313 of 1,106 clock trunk nets leave M6 and M7), `make
-clock-slew` stopped in its bad case, and its script, run by hand on the
-final database, reads 60 clock pins over 45 ps at SS (worst 69.2 ps) and
-17 at TT, FF and FF_aged; `make clock-skew` passes (92.9 ps at SS against
+clock-slew` (in `make signoff` it stopped in its bad case; run again after
+the case was mended in commit 4eaea5c) reads 60 clock pins over 45 ps at
+SS (worst 69.2 ps) and 17 at TT, FF and FF_aged; `make clock-skew` passes (92.9 ps at SS against
 100 ps).
 
 ![Layout of run route-15, final database, cells by unit and macros](runs/route15/layout.png)
@@ -90,7 +90,7 @@ stages only) have their run records too.
 | SLVT share | <= 32 % of cells | passed: 3.23 % of 137,646 routed cells (route-14: 3.26 % of 133,486) | route-15, `make slvt-share` |
 | No control output unknown after reset | none | none | `make four-state` |
 | Static IR drop | <= 3 % per rail | VDD 1.80 %, VSS 1.99 %, ideal supplies at the M9 pins (route-14: 1.85 % and 1.82 %) | route-15 (sign-off ir) |
-| Maximum transition | 75 ps data, 45 ps clock | fails. Data (sign-off electrical): 61 pins over 75 ps at SS (worst 212.0 ps at `place84629/A`), 16 at TT (195.1 ps), 12 at FF and FF_aged (186.5 ps); pass 2 of the ECO buffer step did not run (route-14: none over). Clock (`scripts/clock_slew.tcl`, extracted wires, every clock network pin): 60 of 29,621 pins over 45 ps at SS (worst 69.2 ps), 17 at TT (61.9 ps), 17 at FF and FF_aged (60.5 ps): 41 inputs of BUFx24 tree buffers whose nets the tree stage's twins load, the outputs of the 13 SRAM leaf buffers (59.9 ps), 4 SRAM clock pins (45.7 ps) and one apb_pclk repeater input at SS; register clock pins at most 40.8 ps at SS, 30.7 ps at TT (sign-off clocks: 30.7 ps), 26.6 ps at FF and FF_aged. Both are listed in `signoff/pending` | route-15 (sign-off electrical; `scripts/clock_slew.tcl` by hand on `6_final.odb`, since `make clock-slew` stopped in its bad case) |
+| Maximum transition | 75 ps data, 45 ps clock | fails. Data (sign-off electrical): 61 pins over 75 ps at SS (worst 212.0 ps at `place84629/A`), 16 at TT (195.1 ps), 12 at FF and FF_aged (186.5 ps); pass 2 of the ECO buffer step did not run (route-14: none over). Clock (`scripts/clock_slew.tcl`, extracted wires, every clock network pin): 60 of 29,621 pins over 45 ps at SS (worst 69.2 ps), 17 at TT (61.9 ps), 17 at FF and FF_aged (60.5 ps): 41 inputs of BUFx24 tree buffers whose nets the tree stage's twins load, the outputs of the 13 SRAM leaf buffers (59.9 ps), 4 SRAM clock pins (45.7 ps) and one apb_pclk repeater input at SS; register clock pins at most 40.8 ps at SS, 30.7 ps at TT (sign-off clocks: 30.7 ps), 26.6 ps at FF and FF_aged. Both are listed in `signoff/pending` | route-15 (sign-off electrical; `make clock-slew` at commit 4eaea5c on `6_final.odb`) |
 | Clock routing on M6 and M7 | every net ahead of the last buffer | fails: 313 of 1,106 trunk nets leave M6 and M7 away from their pins on the final database (312 of 1,067 after detailed routing, 189 of them nets of the tree stage's 551 twins and 117 of the tree builder); route-14: 170 of 1,338 | route-15 (`make clock-route`) |
 | Clock skew (project limit 100 ps) | none stated | met: clk 92.9 ps at SS (mean 570.7 ps), 68.7 ps at TT, 56.4 ps at FF, 57.9 ps at FF_aged, with extracted wires and sign-off's mean of early and late arrival; port registers within 25.7 ps of the register mean; apb_pclk 66.6 ps at SS (route-14: 100.7 ps, failed) | route-15, `make clock-skew` |
 | Clock port skew | 50 ps | met: 25.7 ps at SS, 20.9 ps at TT, 18.2 ps at FF, 18.5 ps at FF_aged, over 887 port registers, after the ECO stage moved five late ones (64.4 to 74.1 ps after the mean in the flow's timing before) to nearer leaf nets (route-14: 25.9 ps at SS) | route-15 (sign-off clocks) |
@@ -165,7 +165,7 @@ the rest, and each has been seen to fail on a bad input in `tests/cases/`.
 | No control output unknown after reset (Icarus, RTL) | `make four-state` | passed |
 | Clock nets ahead of the last buffer on M6 and M7 only | `make clock-route` | fails: 313 of 1,106 trunk nets have wire outside M6 and M7 (route-14: 170 of 1,338; route-13: 286 of 1,334); every trunk net with its wire per layer is written to `build/own/clock_route.csv` |
 | Clock skew, insertion delay and port registers at SS, TT, FF and FF_aged (limit 100 ps), from extracted wires, by tier | `make clock-skew` | passed: clk 92.9 ps at SS (mean 570.7 ps, port registers within 25.7 ps of the register mean), 68.7 ps at TT, 56.4 ps at FF, 57.9 ps at FF_aged; apb_pclk 66.6 ps at SS (route-14: 100.7 ps at SS, failed). On route-3 it gives sign-off's figures and fails (184.1 ps) |
-| Transition of every clock network pin from the clock ports to the register and macro clock pins at most 45 ps at SS, TT, FF and FF_aged, from extracted wires | `make clock-slew` | fails: it stopped in its bad case on route-15's final database (the weak leaf case ended with 2 clock nets without parasitics instead of pins over the limit; not yet read); its script run by hand reads 60 of 29,621 pins over at SS (69.2 ps) and 17 at TT, FF and FF_aged (`runs/route15/clock_slew_final.txt`); when the check was written (commit 82353de) its bad case, a leaf clock buffer swapped for HB1xp67, failed it at FF; every pin with its transition is written to `build/own/clock_slew_CORNER.csv`, and `CLOCK_SLEW_PARASITICS=estimate` takes placement estimates for a database before routing |
+| Transition of every clock network pin from the clock ports to the register and macro clock pins at most 45 ps at SS, TT, FF and FF_aged, from extracted wires | `make clock-slew` | fails (commit 4eaea5c, on route-15's final database): 60 of 29,621 pins over at SS (69.2 ps) and 17 at TT, FF and FF_aged (`runs/route15/clock_slew_final.txt`); its bad case, the leaf buffer with the most register clock pins swapped for HB1xp67, fails it at FF (37 pins over, worst 131.5 ps). In `make signoff` at df39c54 it stopped in that case, whose own extraction left the swapped leaf's nets without parasitics; the case now reads the measured extraction; every pin with its transition is written to `build/own/clock_slew_CORNER.csv`, and `CLOCK_SLEW_PARASITICS=estimate` takes placement estimates for a database before routing |
 | Cells by class and unit, each cell in exactly one class | `make cell-classes` | 137,646 standard cells in 17 classes: 22,743 scan flops, 61,783 logic, 34,852 repair buffers, 13,147 hold buffers, 736 input delay cells, 1,579 tree cells, 885 port buffers, and the rest in `build/own/cell_classes/6_final.txt` (route-14: 133,486) |
 | SLVT share at most 32 % | `make slvt-share` | passed: 3.23 % of 137,646 routed cells |
 | Utilization, aspect, keep-outs, pin sides and order, macro orientation, chains, layers | `make check-floorplan` | passed (`make check-floorplan` after `make signoff`, whose run of it failed on synthesis reports missing from route-14's copied build; `runs/route14/own_checks.txt`) |
@@ -207,10 +207,9 @@ route-1 to route-15 give the causes. The main ones are:
   half) and sign-off again is the next step.
 - The 45 ps clock limit. Sign-off holds only register clock pins to it, at
   TT (30.7 ps in route-15). `make clock-slew` holds every clock network pin
-  to it at every corner. On route-15's final database its script (run by
-  hand, since `make clock-slew` stopped in its bad case: the case's database
-  ended with two clock nets without parasitics, a fault of the case not yet
-  read) reads 60 of 29,621 clock pins over at SS (worst 69.2 ps at
+  to it at every corner. On route-15's final database it (commit 4eaea5c,
+  after its bad case was mended; in `make signoff` at df39c54 it stopped in
+  that case) reads 60 of 29,621 clock pins over at SS (worst 69.2 ps at
   `clktwin_0_60/A`), 17 at TT (61.9 ps), FF and FF_aged (60.5 ps); register
   clock pins at most 40.8, 30.7, 26.6 and 26.6 ps. The ECO stage twins only
   buffers at tree level 2 or below, so over-limit pins higher in the tree,
