@@ -236,14 +236,11 @@ $(RESULTS)/5_2_pass1.odb: $(RESULTS)/5_2_select.odb $(RESULTS)/5_2_beco.odb $(ST
 	    $(EXTRACT_RUN) RUN_LOG_NAME_STEM=5_2_pass1_extract
 	test -s $(RESULTS)/5_pass1.spef
 
-# PSE_BUFFER_PASSES = 1 ends the ECO stage after pass 1 (5_2_pass1.odb is
-# copied to 5_2_route.odb); 2 runs pass 2 as well. Run route-12 used 1 after
-# pass 2's router was stopped by the kernel for want of memory (see
-# runs/route-12.rst). Run route-15 uses 1, the default now: its pass 1 had
-# to run again after its first router was killed for want of memory, and
-# pass 2 (about an hour and a half with its swaps) did not fit in the time
-# left for the final stage and sign-off (see runs/route-15.rst).
-PSE_BUFFER_PASSES ?= 1
+# PSE_BUFFER_PASSES = 2 (the default) runs pass 2 after pass 1; 1 ends the
+# ECO stage after pass 1 (5_2_pass1.odb is copied to 5_2_route.odb). Pass 2
+# repairs the data pins that pass 1's routed wires leave over the transition
+# limit (see runs/route-14.rst and runs/route-15.rst).
+PSE_BUFFER_PASSES ?= 2
 ifeq ($(PSE_BUFFER_PASSES),1)
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_pass1.odb
 	rm -f $@ $(RESULTS)/5_2_route.txt
