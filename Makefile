@@ -68,6 +68,7 @@ ECO_INPUTS       := flow/eco.mk flow/setup.tcl flow/wire_digest.tcl flow/eco.tcl
 BUFFERS_INPUTS   := flow/eco_buffers.mk flow/setup.tcl flow/eco_buffers.tcl flow/eco_route.tcl \
                     flow/eco_buffers_extract.tcl flow/clock_guides.tcl flow/clock_twins.tcl
 SELECT_INPUTS    := flow/eco_select.sh flow/eco_keep_buffers.sh
+LIFT_INPUTS      := flow/clock_lift.tcl flow/clock_lift_route.tcl flow/clock_guides.tcl
 FINAL_INPUTS     := flow/final.tcl
 
 $(eval $(call stamp,grade,$(GRADE_INPUTS)))
@@ -81,6 +82,7 @@ $(eval $(call stamp,extract,$(EXTRACT_INPUTS)))
 $(eval $(call stamp,eco,$(ECO_INPUTS)))
 $(eval $(call stamp,select,$(SELECT_INPUTS)))
 $(eval $(call stamp,buffers,$(BUFFERS_INPUTS)))
+$(eval $(call stamp,lift,$(LIFT_INPUTS)))
 $(eval $(call stamp,final,$(FINAL_INPUTS)))
 
 # ============================================================================
@@ -242,14 +244,14 @@ $(RESULTS)/5_2_pass1.odb: $(RESULTS)/5_2_select.odb $(RESULTS)/5_2_beco.odb $(ST
 # limit (see runs/route-14.rst and runs/route-15.rst).
 PSE_BUFFER_PASSES ?= 2
 ifeq ($(PSE_BUFFER_PASSES),1)
-$(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_pass1.odb
-	rm -f $@ $(RESULTS)/5_2_route.txt
-	cp $(RESULTS)/5_2_pass1.txt $(RESULTS)/5_2_route.txt
+$(RESULTS)/5_2_kept.odb: $(RESULTS)/5_2_pass1.odb
+	rm -f $@ $(RESULTS)/5_2_kept.txt
+	cp $(RESULTS)/5_2_pass1.txt $(RESULTS)/5_2_kept.txt
 	cp $(RESULTS)/5_2_pass1.odb $@
 else ifeq ($(PSE_BUFFER_PASSES),2)
-$(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_pass1.odb $(RESULTS)/5_2_beco2.odb $(STAMPS)/select.sum
-	rm -f $@ $(RESULTS)/5_2_route.txt
-	flow/eco_keep_buffers.sh $(RESULTS) 5_2_pass1 5_2_beco2 5_2_route $(LOGS)/5_2_beco2.log \
+$(RESULTS)/5_2_kept.odb: $(RESULTS)/5_2_pass1.odb $(RESULTS)/5_2_beco2.odb $(STAMPS)/select.sum
+	rm -f $@ $(RESULTS)/5_2_kept.txt
+	flow/eco_keep_buffers.sh $(RESULTS) 5_2_pass1 5_2_beco2 5_2_kept $(LOGS)/5_2_beco2.log \
 	    $(REPORTS)/5_eco_buffers2_drc.rpt
 else
 $(error PSE_BUFFER_PASSES is 1 or 2, not '$(PSE_BUFFER_PASSES)')
@@ -266,6 +268,58 @@ $(RESULTS)/5_2_beco2.odb: $(RESULTS)/5_2_buffered2.odb $(STAMPS)/eco.sum
 	rm -f $@
 	PSE_ECO_IN=5_2_buffered2.odb PSE_ECO_SPEF=5_buffered2.spef PSE_ECO_OUT=5_2_beco2.odb PSE_ECO_REPORTS=beco2 \
 	    $(ECO_RUN) RUN_LOG_NAME_STEM=5_2_beco2
+	test -s $@
+
+# The clock trunk lift (flow/clock_lift.tcl) on the database that the buffer
+# passes kept (5_2_kept.odb): the trunk nets that the router took below M6
+# beyond pin access are routed again, their pins first to M6 block pins
+# above them (stubs), then the nets on those pins (trunk), each router run in
+# a process of its own (flow/clock_lift_route.tcl); the merge joins them and
+# writes 5_2_route.odb, and fails where a router run left a violation.
+LIFT_RUN   = $(ORFS) run RUN_SCRIPT=$(abspath flow/clock_lift.tcl)
+LIFT_ROUTE = MALLOC_ARENA_MAX=8 $(ORFS) run RUN_SCRIPT=$(abspath flow/clock_lift_route.tcl)
+
+$(RESULTS)/5_kept.spef: $(RESULTS)/5_2_kept.odb $(STAMPS)/buffers.sum
+	rm -f $@
+	PSE_EXTRACT_IN=5_2_kept.odb PSE_EXTRACT_OUT=5_kept.spef \
+	    $(EXTRACT_RUN) RUN_LOG_NAME_STEM=5_2_kept_extract
+	test -s $@
+
+$(RESULTS)/5_2_lift_repair.odb: $(RESULTS)/5_2_kept.odb $(RESULTS)/5_kept.spef $(STAMPS)/lift.sum
+	rm -f $@
+	PSE_LIFT_PHASE=repair PSE_LIFT_IN=5_2_kept.odb PSE_LIFT_SPEF=5_kept.spef PSE_LIFT_OUT=5_2_lift_repair.odb \
+	    $(LIFT_RUN) RUN_LOG_NAME_STEM=5_2_lift_repair
+	test -s $@
+
+$(RESULTS)/5_2_lift_stubs.odb: $(RESULTS)/5_2_lift_repair.odb $(STAMPS)/lift.sum
+	rm -f $@
+	PSE_LIFT_PHASE=stubs PSE_LIFT_IN=5_2_lift_repair.odb PSE_LIFT_OUT=5_2_lift_stubs.odb \
+	    $(LIFT_RUN) RUN_LOG_NAME_STEM=5_2_lift_stubs
+	test -s $@
+
+$(RESULTS)/5_2_lift_stubs_routed.odb: $(RESULTS)/5_2_lift_stubs.odb $(STAMPS)/lift.sum
+	rm -f $@ $(REPORTS)/5_lift_stubs_drc.rpt
+	PSE_LIFT_IN=5_2_lift_stubs.odb PSE_LIFT_OUT=5_2_lift_stubs_routed.odb PSE_LIFT_DRC=5_lift_stubs_drc.rpt \
+	    $(LIFT_ROUTE) RUN_LOG_NAME_STEM=5_2_lift_stubs_route
+	test -s $@
+
+$(RESULTS)/5_2_lift_trunk.odb: $(RESULTS)/5_2_lift_stubs_routed.odb $(STAMPS)/lift.sum
+	rm -f $@
+	PSE_LIFT_PHASE=trunk PSE_LIFT_IN=5_2_lift_stubs_routed.odb PSE_LIFT_OUT=5_2_lift_trunk.odb \
+	    $(LIFT_RUN) RUN_LOG_NAME_STEM=5_2_lift_trunk
+	test -s $@
+
+$(RESULTS)/5_2_lift_trunk_routed.odb: $(RESULTS)/5_2_lift_trunk.odb $(STAMPS)/lift.sum
+	rm -f $@ $(REPORTS)/5_lift_trunk_drc.rpt
+	PSE_LIFT_IN=5_2_lift_trunk.odb PSE_LIFT_OUT=5_2_lift_trunk_routed.odb PSE_LIFT_DRC=5_lift_trunk_drc.rpt \
+	    $(LIFT_ROUTE) RUN_LOG_NAME_STEM=5_2_lift_trunk_route
+	test -s $@
+
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_lift_trunk_routed.odb $(STAMPS)/lift.sum
+	rm -f $@
+	PSE_LIFT_PHASE=merge PSE_LIFT_IN=5_2_lift_trunk_routed.odb PSE_LIFT_OUT=5_2_route.odb \
+	    PSE_LIFT_DRC="5_lift_stubs_drc.rpt 5_lift_trunk_drc.rpt" \
+	    $(LIFT_RUN) RUN_LOG_NAME_STEM=5_2_lift_merge
 	test -s $@
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
