@@ -156,16 +156,16 @@ $(RESULTS)/5_2_drt.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.sum
 #   - pass 2 of the buffer step on 5_2_pass1.odb with its extraction, which
 #     routes only the nets that it changes: 5_2_buffered2.odb; its extraction
 #     and threshold swaps on it: 5_2_beco2.odb; kept over 5_2_pass1.odb where
-#     it gains: 5_2_route.odb.
+#     it gains: 5_2_kept.odb;
+#   - the clock trunk lift (flow/clock_lift.tcl) on 5_2_kept.odb with its
+#     extraction: a buffer for each net with data pins over the transition
+#     limit, then the trunk nets that the router took below M6 routed again
+#     from M6 block pins above their pins, in two router runs: 5_2_route.odb.
 # Each step writes a database or extraction of its own, so make restarts at
 # the step whose inputs changed. Threshold swaps change no shape, so each
-# router report stands for the swaps made on its database. Run route-9 ran
-# the buffer step after the swaps and lost 30 ps of setup in its routing,
-# which the swaps run after it on a scratch chain won back; hence this order.
-# Run route-10 (pass 1 alone) left hold -1.1 ps at FF_aged and 45 pins over
-# the transition limit at SS, and trial route-10b, a second pass on its
-# database in a scratch chain, met hold and setup at every corner; hence
-# pass 2.
+# router report stands for the swaps made on its database; the swaps follow
+# the buffer step, whose routing costs setup that they win back (run
+# records route-9 and route-10).
 eco: $(RESULTS)/5_2_route.odb
 
 ECO_RUN     = $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl)
@@ -276,8 +276,13 @@ $(RESULTS)/5_2_beco2.odb: $(RESULTS)/5_2_buffered2.odb $(STAMPS)/eco.sum
 # above them (stubs), then the nets on those pins (trunk), each router run in
 # a process of its own (flow/clock_lift_route.tcl); the merge joins them and
 # writes 5_2_route.odb, and fails where a router run left a violation.
+# The lift's router runs take LIFT_CORES threads (4): in run route-16 the
+# trunk run at eight threads grew from 42.6 to 49 GB in its third pass and
+# was killed by the kernel for want of memory (the stub run at eight had
+# peaked at 45.3 GB).
+LIFT_CORES ?= 4
 LIFT_RUN   = $(ORFS) run RUN_SCRIPT=$(abspath flow/clock_lift.tcl)
-LIFT_ROUTE = MALLOC_ARENA_MAX=8 $(ORFS) run RUN_SCRIPT=$(abspath flow/clock_lift_route.tcl)
+LIFT_ROUTE = MALLOC_ARENA_MAX=8 $(ORFS) NUM_CORES=$(LIFT_CORES) run RUN_SCRIPT=$(abspath flow/clock_lift_route.tcl)
 
 $(RESULTS)/5_kept.spef: $(RESULTS)/5_2_kept.odb $(STAMPS)/buffers.sum
 	rm -f $@
