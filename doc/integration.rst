@@ -90,17 +90,16 @@ mends of eight port-level defects; its sign-off run passed every item of
 clocks and electrical, with setup +13.2 ps at SS and hold +3.7 ps at
 FF_aged (run record route-14).
 
-The latest whole run, route-15, lays out the mended RTL from synthesis to
-the final stage and ran the whole sign-off: SIGNOFF FAIL, with 26 checks
-passed and electrical failing on 61 pins over the 75 ps transition limit
-at SS (the second pass of the ECO stage's buffer step did not run). It
-meets setup (+12.7 ps at SS) and hold (+4.0 ps at FF_aged) at every
-corner, and the port registers of ``clk`` stand within 25.7 ps of their
-mean at SS against the 50 ps limit (run record route-15). The mean arrival
-of ``clk`` at its registers is 570.7 ps at SS, 413.5 ps at TT, 331.0 ps at
-FF and 340.9 ps at FF_aged. Route-15 is not a release; its views were
-built by ``make handoff`` in its ``make signoff`` run, and the tables below
-stay those of route-6.
+The latest whole run, route-16, takes route-15's build (the mended RTL)
+through both passes of the ECO stage's buffer step, the clock trunk lift
+and the final stage, and ran the whole sign-off: SIGNOFF FAIL, with 22 checks passed. No pin is
+over the 75 ps transition limit, setup (+5.8 ps at SS) and hold (+6.0 ps at
+FF_aged) are met at every corner, and the port registers of ``clk`` stand
+within 36.2 ps of their mean at SS; but the lift's merge leaves routing,
+drc, LVS (one short between two clock nets) and parasitics failing (run
+record route-16). Route-16 is
+not a release; its views were built by ``make handoff`` in its ``make
+signoff`` run, and the tables below stay those of route-6.
 
 The views are built by ``make handoff`` (section `Building the views`_).
 

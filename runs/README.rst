@@ -320,6 +320,16 @@ the flow's own timing at the stage reached.
      - 0 router markers
      - 21,082 (sign-off)
      - `route-15 <route-15.rst>`_
+   * - route-16
+     - 9ce41b7 (route-15's build to pass 1; pass 2 021012b, lift 8e2605f and 6c494bd)
+     - GDS; whole sign-off run (routing, drc, lvs and parasitics fail on the lift)
+     - +5.8 (sign-off)
+     - 0
+     - +13.2 (FF), +6.0 (FF_aged)
+     - none
+     - 94 router rule violations (sign-off routing)
+     - 21,089 (sign-off)
+     - `route-16 <route-16.rst>`_
 
 On the frozen RTL (commit 9d2c28e) the bench gives local and peer rates of
 2.000 cycles per line and an acknowledgment latency of 10 cycles (``make sim``);

@@ -8,96 +8,64 @@ write-back pipeline. It is one flat level, `pse`, with 13 SRAM macros, built on
 ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C with a ten-year aging derate.
 
 The design is **not signed off**. Release 1.0 is commit 2157747 (run
-route-6). The RTL now carries the mends of eight defects found at the
-ports (commits 0899795 to 9ce41b7: a join answer at FAIL_HOLDER, a leave
-acknowledgment beside a new leave, acknowledgment starvation in the peer
-transmit unit, the own node before CTRL is copied, a main reset across a
-configuration copy, the protocol count of RBLD_DATA, and the report of an
-uncorrectable map entry in MAP_ERROR). Run route-15 lays out the mended RTL
-from synthesis to GDS. Its tree stage twins every clock net over 35 ps at
-SS and buffers the apb_pclk pin (commit 41fac76), for the 45 ps clock
-transition limit, which an own check (`make clock-slew`) measures at every
-corner; its ECO stage (commit df39c54) moves late port registers to a
-nearer leaf net and ran one pass of the buffer step.
+route-6). The RTL carries the mends of eight defects found at the ports
+(commits 0899795 to 9ce41b7, listed in `runs/route-15.rst`). The present
+layout is run route-16: the mended RTL through the flow of commits 8e2605f
+and 6c494bd,
+whose ECO stage runs two passes of the buffer step and then the clock trunk
+lift (`flow/clock_lift.tcl`), which gives each net with data pins over the
+75 ps transition limit a buffer and routes the clock trunk nets that the
+router took below M6 again from M6 pins above their pins.
 
-Route-15's sign-off run (`make signoff` at commit df39c54) gave SIGNOFF FAIL
-with 26 checks passed and one failed: electrical, with 61 pins over the
-75 ps data transition limit at SS (worst 212.0 ps), 16 at TT and 12 at FF
-and FF_aged; pass 2 of the ECO stage's buffer step, which left none over
-in route-14 (route-13: 28 at SS), did not run here. Setup is met at every
-corner (+12.7 ps at SS) and hold at every corner (+4.0 ps at FF_aged);
-port skew is 25.7 ps at SS against 50 ps (the five late port registers
-moved), register clock pins read at most 30.7 ps at TT, and drc, LVS, IR
-drop, the RTL and netlist proofs pass. Of the project's own checks, `make
-clock-route` fails (313 of 1,106 clock trunk nets leave M6 and M7), `make
-clock-slew` (in `make signoff` it stopped in its bad case; run again after
-the case was mended in commit 4eaea5c) reads 60 clock pins over 45 ps at
-SS (worst 69.2 ps) and 17 at TT, FF and FF_aged; `make clock-skew` passes (92.9 ps at SS against
-100 ps).
+Route-16's sign-off run (`make signoff` at commit 6c494bd) gives SIGNOFF
+FAIL with 22 checks passed. The data transition limit is met: no pin is
+over 75 ps at any corner (worst 72.9 ps at SS), so electrical fails only on
+its pending row, which is to be removed. Setup and hold are met at every
+corner (+5.8 ps at SS, +6.0 ps at FF_aged), port skew is 36.2 ps at SS
+against 50 ps, and `make clock-route` fails on 13 of 1,111 trunk nets. The
+lift's merge, however, breaks the layout: routing fails on 94 router rule
+violations on lifted clock nets (cut shorts, M6 spacing and one short), drc
+on four M6 spacings, one V5 and one V6 spacing, LVS on that short
+(`clktwin_0_28_net` to `clktwin_0_305_net`), and parasitics on 23 lifted
+clock nets that the extraction reads as partial, so the slack and clock
+figures time those nets without their full wires. The cause and the next
+step are under Open items.
 
-![Layout of run route-15, final database, cells by unit and macros](runs/route15/layout.png)
+![Layout of run route-16, final database, cells by unit and macros](runs/route16/layout.png)
 
 ## Targets and results
 
-The figures below come from the runs named; the records are in `runs/`. Runs
-place-4, route-1 and route-2 are on the frozen RTL (commit 9d2c28e); route-2
-uses the flow of commit 63664f7 and was signed off at commit d3a9e64. Place-9
-and route-3 are on the RTL of commit 6c0bc5f; route-3 uses the flow of commit
-f790f5f and was signed off there. Place-10 and route-4 are on the RTL of commit
-1236686 with the flow of commit 0072058 and the global route stage of commit
-49fc5c3, signed off at commit ed4e4ce. Place-11 and route-5 are on the RTL of
-commit 4c4bd99 with the flow of commit f0416c0, without the ECO stage, whose
-router failed, and were signed off at commit 870d2c0. Place-12 and route-6,
-the run of release 1.0, are on the same RTL with the flow of commit 2157747,
-which keeps the routed database where the ECO loses, and were signed off there
-by `make signoff`. Route-6e took route-6's routed database through the ECO,
-filler and final stages of commit c9bc613 and was signed off there by `make
-signoff`. Route-8 took route-6's placement (place-12) through the tree,
-route, ECO, filler and final stages of commit 8a71692 and was signed off there
-by `make signoff`. Route-9 took route-8's build through the buffer step of
-the ECO stage of commit 5715328 (`make final`, stopped after the selection
-kept route-8's database); a scratch chain then ran the flavour swaps on the
-buffered database and the final stage, and sign-off judged slack and
-electrical only (a partial run). Route-10 took route-8's build through the
-ECO stage of commit 4c8caf2, which runs the buffer step on the routed
-database and the swaps after it, and through the final stage, and was signed
-off there by `make signoff`. Route-12 took route-10's build through pass 1
-of the ECO stage's buffer step of commit 46afe27 (pass 2's router was killed
-for want of memory) and the final stage of commit 69a9998 with
-`PSE_BUFFER_PASSES=1`, and was signed off there by `make signoff`.
-Route-13 took route-12's build through the ECO stage (both passes of the
-buffer step) and the final stage of commit 7543118, and was signed off there
-by `make signoff`. Route-7 (stopped at global route), the trial route-8b
-(stopped at global route) and the trial clock-pads-1 (tree and global route
-stages only) have their run records too.
+The figures below come from the runs named. Each run has a record in
+`runs/`, and `runs/README.rst` lists them with the commits of their RTL and
+flow.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock at SS aged | 1.0 GHz, setup slack >= 0 | met at every corner: +12.7 ps at SS, from the input `cache_data[75]` to `u_intake.beat_data[75]`; +183.7 ps at TT, +239.1 ps at FF, +208.6 ps at FF_aged (routed, sign-off; route-14 on the RTL before the mends: +13.2 ps) | route-15 |
+| Main clock at SS aged | 1.0 GHz, setup slack >= 0 | met at every corner in the sign-off run: +5.8 ps at SS, from `u_peer_rx.read_next[0]` to `u_peer_rx.rebuild_stripe[2]`; +183.7 ps at TT, +238.7 ps at FF, +208.6 ps at FF_aged; 23 lifted clock nets were timed without their full parasitics (see the whole sign-off run) | route-16 |
 | Placed slack within 5% of the period | WNS >= -50 ps | +28.5 ps, TNS 0, placed with a 40 ps setup margin (place-12 on the RTL before the mends: +31.1 ps) | route-15 (placement, RTL 9ce41b7) |
-| Hold, every corner | >= 0 | met: +30.0 ps at SS, +21.1 ps at TT, +13.2 ps at FF, +4.0 ps at FF_aged, in func and shift (routed, sign-off; route-14: +3.7 ps at FF_aged) | route-15 |
+| Hold, every corner | >= 0 | met in the sign-off run: +30.3 ps at SS, +21.0 ps at TT, +13.2 ps at FF, +6.0 ps at FF_aged, in func and shift, with the same 23 nets partial | route-16 |
 | Local delta rate | <= 2.0 cycles per line | 2.000 | bench, workload (`make sim` on commit 428859b) |
 | Peer update rate | <= 2.0 cycles per line | 2.000 | bench, workload |
 | Acknowledgment latency | <= 10 cycles | 10 | bench, latency |
 | Peer rate at depth 3 | 2.67 cycles per line (derived) | 2.667 | `make depth-rate` |
-| Placed cells | about 50,000 (an estimate; about 111,300 placed and 132,100 routed as derived in the specification, section Size) | 120,112 placed with the mends (route-15; the peer transmit unit's round-robin pick adds about 4,500); 137,646 routed after one pass of the ECO buffer step: 22,743 scan flops, 61,783 logic, 34,852 repair buffers, 13,147 hold buffers, 736 input delay cells, 1,579 tree cells (route-14 on the RTL before the mends: 133,486) | route-15, `make cell-classes` |
+| Placed cells | about 50,000 (an estimate; about 111,300 placed and 132,100 routed as derived in the specification, section Size) | 120,112 placed with the mends (route-15; the peer transmit unit's round-robin pick adds about 4,500); 137,685 routed (sign-off size) | route-15 (placement), route-16 |
 | Utilization at the floorplan | 52 % | 52.0 % | place-4 |
 | Outline | 2:1 rectangle | core 174.04 x 348.03 um, die 178.11 x 352.21 um | place-4 |
 | Scan | 32 chains within one flop, lockup latch at the clock change | 32 chains of 707 or 708 flops, one lockup latch, ordered by clock leaf driver, shift passes | route-8, `make scan-shift` |
 | Bench coverage | 90 % lines and branches | passed | `make ci` on commit 29119af |
 | Mutants | 26 of 30, 14 of 20 in control | passed: 28 of 30 and 19 of 20 (2 more of the control draw proved equivalent by the sign-off run); survivors 7 and 21 of the full draw, proved to change no output while test_mode is low (`make mutant-proofs` on commit ed16c7c); survivor 108 of the control draw (the map's uncorrectable flag without its reset) has no test and no proof, see Open items | `make ci` on commit 41fac76 |
 | Crossings | every crossing listed | 7 of 7 items passed | route-8 (sign-off) |
-| SLVT share | <= 32 % of cells | passed: 3.23 % of 137,646 routed cells (route-14: 3.26 % of 133,486) | route-15, `make slvt-share` |
+| SLVT share | <= 32 % of cells | passed: 3.23 % of 137,685 routed cells | route-16, `make slvt-share` |
 | No control output unknown after reset | none | none | `make four-state` |
-| Static IR drop | <= 3 % per rail | VDD 1.80 %, VSS 1.99 %, ideal supplies at the M9 pins (route-14: 1.85 % and 1.82 %) | route-15 (sign-off ir) |
-| Maximum transition | 75 ps data, 45 ps clock | fails. Data (sign-off electrical): 61 pins over 75 ps at SS (worst 212.0 ps at `place84629/A`), 16 at TT (195.1 ps), 12 at FF and FF_aged (186.5 ps); pass 2 of the ECO buffer step did not run (route-14: none over). Clock (`scripts/clock_slew.tcl`, extracted wires, every clock network pin): 60 of 29,621 pins over 45 ps at SS (worst 69.2 ps), 17 at TT (61.9 ps), 17 at FF and FF_aged (60.5 ps): 41 inputs of BUFx24 tree buffers whose nets the tree stage's twins load, the outputs of the 13 SRAM leaf buffers (59.9 ps), 4 SRAM clock pins (45.7 ps) and one apb_pclk repeater input at SS; register clock pins at most 40.8 ps at SS, 30.7 ps at TT (sign-off clocks: 30.7 ps), 26.6 ps at FF and FF_aged. Both are listed in `signoff/pending` | route-15 (sign-off electrical; `make clock-slew` at commit 4eaea5c on `6_final.odb`) |
-| Clock routing on M6 and M7 | every net ahead of the last buffer | fails: 313 of 1,106 trunk nets leave M6 and M7 away from their pins on the final database (312 of 1,067 after detailed routing, 189 of them nets of the tree stage's 551 twins and 117 of the tree builder); route-14: 170 of 1,338 | route-15 (`make clock-route`) |
-| Clock skew (project limit 100 ps) | none stated | met: clk 92.9 ps at SS (mean 570.7 ps), 68.7 ps at TT, 56.4 ps at FF, 57.9 ps at FF_aged, with extracted wires and sign-off's mean of early and late arrival; port registers within 25.7 ps of the register mean; apb_pclk 66.6 ps at SS (route-14: 100.7 ps, failed) | route-15, `make clock-skew` |
-| Clock port skew | 50 ps | met: 25.7 ps at SS, 20.9 ps at TT, 18.2 ps at FF, 18.5 ps at FF_aged, over 887 port registers, after the ECO stage moved five late ones (64.4 to 74.1 ps after the mean in the flow's timing before) to nearer leaf nets (route-14: 25.9 ps at SS) | route-15 (sign-off clocks) |
+| Static IR drop | <= 3 % per rail | VDD 1.81 %, VSS 1.98 %, ideal supplies at the M9 pins | route-16 (sign-off ir) |
+| Maximum transition | 75 ps data, 45 ps clock | data met: no pin over 75 ps at any corner, worst `place85717/A` 72.9 ps at SS (sign-off electrical, whose only failing item is the pending row to be removed); route-15 had 61 over at SS. Clock: sign-off reads register clock pins at most 38.3 ps at TT; `make clock-slew` could not measure every clock network pin, since 23 lifted clock nets have no parasitics from its extraction (it fails on that); the figure before the lift is route-15's (60 of 29,621 pins over 45 ps at SS, worst 69.2 ps) | route-16 (sign-off electrical and clocks, `make clock-slew`) |
+| Clock routing on M6 and M7 | every net ahead of the last buffer | fails: 13 of 1,111 trunk nets have wire below M6 beyond pin access on the final database (route-15: 313 of 1,106; route-14: 170 of 1,338); the clock trunk lift routed 311 such nets again, and 13 kept wire below M6 from its trunk router run (0.1 to 36.4 um, 75.0 um in all) | route-16 (`make clock-route`) |
+| Clock skew (project limit 100 ps) | none stated | not measured: `make clock-skew` fails, since 22 lifted tree nets have no parasitics from its extraction; route-15 read 92.9 ps at SS | route-16, `make clock-skew` |
+| Clock port skew | 50 ps | met: 36.2 ps at SS, 27.9 ps at TT, 23.6 ps at FF, 24.3 ps at FF_aged, over 887 port registers (the same 23 nets partial) | route-16 (sign-off clocks) |
 | Global route overflow | none | none | route-8 |
-| DRC, LVS, antennas | clean | router 0 violations, routing rules, LVS and drc pass; the kit has no antenna rules | route-15 (sign-off) |
-| RTL against the routed netlist | every register | passes: 330 of 330 outputs, 22,623 of 22,802 registers' next states (the rest as the check counts them), every clock and reset | route-15 (sign-off rtl) |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, electrical fails (61 pins over 75 ps at SS; its row in `signoff/pending` was added after the run); `make signoff` then fails, with `make clock-route` and `make clock-slew` failing among the own checks (route-14: SIGNOFF FAIL, 25 passed) | route-15 (`make signoff`, commit df39c54) |
+| DRC, LVS, antennas | clean | fail: the routing check finds 94 router rule violations on lifted clock nets (cut shorts on V4 to V6, M6 spacing, one M6 short), drc four M6.S.2, one V5 and one V6 spacing, and LVS the short `clktwin_0_28_net` to `clktwin_0_305_net` (route-15: all clean); the kit has no antenna rules | route-16 (sign-off) |
+| RTL against the routed netlist | every register | passes (sign-off rtl, 7 of 7 items) | route-16 (sign-off rtl) |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; routing, drc, lvs and parasitics fail on the lift's merge, and electrical on its pending row alone; `make signoff` fails | route-16 (`make signoff`, commit 6c494bd) |
 
 `PEER_QUEUE_DEPTH` is 4, the smallest depth that keeps the peer rate. The
 placed count at depth 4 is about twice the plan's estimate, so the planned size
@@ -147,7 +115,7 @@ command, which the project needs), Yosys, OpenROAD with ORFS in
 | `make slvt-share` | the SLVT share of the placed cells (`SLVT_ODB` for another database) |
 | `make scan-shift`, `make clock-route`, `make clock-skew`, `make clock-slew`, `make cell-classes` | own checks on the final database (`OWN_ODB`); the cell count by class and unit |
 | `make model` | the two Murphi models (Debian package rumur; about six minutes; outside CI) |
-| `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow, one saved database a stage; `make route` routes (`5_2_drt.odb`), then runs the ECO stage (also `make eco`), each step in a process of its own with a database of its own: the flow's extraction, threshold swaps on the routed database and their selection, pass 1 of the buffer step (scan flops one drive stronger, clock buffer twins, delay buffers for early port registers and moves of late ones to a nearer leaf net, transition repair and delay buffers, then the block routed again from its guides in a router process of its own) with its extraction, threshold swaps on its database and its selection (`5_2_route.odb`); `PSE_BUFFER_PASSES=2` adds pass 2 (the same repairs, only the changed nets routed again), its swaps and its selection; `FLOW_WORK` moves its folder, `FLOW_CORES` sets its threads (8) |
+| `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow, one saved database a stage; `make route` routes (`5_2_drt.odb`), then runs the ECO stage (also `make eco`), each step in a process of its own with a database of its own: the flow's extraction, threshold swaps on the routed database and their selection; pass 1 of the buffer step (scan flops one drive stronger, clock buffer twins, delay buffers for early port registers and moves of late ones to a nearer leaf net, transition repair and delay buffers, then the block routed again from its guides in a router process of its own) with its extraction, swaps and selection; pass 2 (the same repairs, only the changed nets routed again) with its extraction, swaps and selection (`5_2_kept.odb`; `PSE_BUFFER_PASSES=1` skips pass 2); then the clock trunk lift on the kept database's extraction: a buffer for each net with data pins over 75 ps, and the clock trunk nets with wire below M6 beyond pin access routed again, first from each pin to an M6 block pin above it, then between those pins, two router runs in processes of their own (`5_2_route.odb`); `FLOW_WORK` moves its folder, `FLOW_CORES` sets its threads (8) |
 | `make handoff` | the views for chip integration from the final database into `build/handoff/`, and their checks (see `doc/integration.rst`) |
 | `make flow-reports` | the pictures and report excerpts of a placement |
 
@@ -159,15 +127,15 @@ is redone when the content of its inputs changes, not their dates.
 The sign-off command judges most of the design. The project's own scripts cover
 the rest, and each has been seen to fail on a bad input in `tests/cases/`.
 
-| Check | Command | Result on run route-15 (6_final.odb, `make signoff` at commit df39c54) unless named |
+| Check | Command | Result on run route-16 (6_final.odb, `make signoff` at commit 6c494bd) unless named |
 |---|---|---|
 | Scan shift through all 32 chains, both clocks, Icarus on the final netlist | `make scan-shift` | passed, 32 chains of 710 or 711 flops, one lockup latch; a swapped and an open chain fail |
 | No control output unknown after reset (Icarus, RTL) | `make four-state` | passed |
-| Clock nets ahead of the last buffer on M6 and M7 only | `make clock-route` | fails: 313 of 1,106 trunk nets have wire outside M6 and M7 (route-14: 170 of 1,338; route-13: 286 of 1,334); every trunk net with its wire per layer is written to `build/own/clock_route.csv` |
-| Clock skew, insertion delay and port registers at SS, TT, FF and FF_aged (limit 100 ps), from extracted wires, by tier | `make clock-skew` | passed: clk 92.9 ps at SS (mean 570.7 ps, port registers within 25.7 ps of the register mean), 68.7 ps at TT, 56.4 ps at FF, 57.9 ps at FF_aged; apb_pclk 66.6 ps at SS (route-14: 100.7 ps at SS, failed). On route-3 it gives sign-off's figures and fails (184.1 ps) |
-| Transition of every clock network pin from the clock ports to the register and macro clock pins at most 45 ps at SS, TT, FF and FF_aged, from extracted wires | `make clock-slew` | fails (commit 4eaea5c, on route-15's final database): 60 of 29,621 pins over at SS (69.2 ps) and 17 at TT, FF and FF_aged (`runs/route15/clock_slew_final.txt`); its bad case, the leaf buffer with the most register clock pins swapped for HB1xp67, fails it at FF (37 pins over, worst 131.5 ps). In `make signoff` at df39c54 it stopped in that case, whose own extraction left the swapped leaf's nets without parasitics; the case now reads the measured extraction; every pin with its transition is written to `build/own/clock_slew_CORNER.csv`, and `CLOCK_SLEW_PARASITICS=estimate` takes placement estimates for a database before routing |
+| Clock nets ahead of the last buffer on M6 and M7 only | `make clock-route` | fails: 13 of 1,111 trunk nets have wire below M6 beyond pin access (route-15: 313 of 1,106; route-14: 170 of 1,338); every trunk net with its wire per layer is written to `build/own/clock_route.csv` |
+| Clock skew, insertion delay and port registers at SS, TT, FF and FF_aged (limit 100 ps), from extracted wires, by tier | `make clock-skew` | fails: 22 lifted tree nets of clk and one of apb_pclk have no parasitics from its extraction, so it measures nothing (route-15: clk 92.9 ps at SS, passed). On route-3 it gives sign-off's figures and fails (184.1 ps) |
+| Transition of every clock network pin from the clock ports to the register and macro clock pins at most 45 ps at SS, TT, FF and FF_aged, from extracted wires | `make clock-slew` | fails: 23 clock nets (lifted ones) have no parasitics from its extraction (route-15: 60 of 29,621 pins over at SS, worst 69.2 ps); its bad case, the leaf buffer with the most register clock pins swapped for HB1xp67, failed it at FF on route-15 (37 pins over, worst 131.5 ps); every pin with its transition is written to `build/own/clock_slew_CORNER.csv`, and `CLOCK_SLEW_PARASITICS=estimate` takes placement estimates for a database before routing |
 | Cells by class and unit, each cell in exactly one class | `make cell-classes` | 137,646 standard cells in 17 classes: 22,743 scan flops, 61,783 logic, 34,852 repair buffers, 13,147 hold buffers, 736 input delay cells, 1,579 tree cells, 885 port buffers, and the rest in `build/own/cell_classes/6_final.txt` (route-14: 133,486) |
-| SLVT share at most 32 % | `make slvt-share` | passed: 3.23 % of 137,646 routed cells |
+| SLVT share at most 32 % | `make slvt-share` | passed: 3.23 % of 137,685 routed cells |
 | Utilization, aspect, keep-outs, pin sides and order, macro orientation, chains, layers | `make check-floorplan` | passed (`make check-floorplan` after `make signoff`, whose run of it failed on synthesis reports missing from route-14's copied build; `runs/route14/own_checks.txt`) |
 | Grade derates and clock limit in the SDC at SS and FF_aged | `make check-grade` | passed (`make signoff`) |
 | CMD_STATUS.busy and command_done of RBLD_REQ (interface, Commands) | `make command-status` | passes since the fix of this miss; it failed on the RTL of commit 9d2c28e |
@@ -192,33 +160,55 @@ the rest, and each has been seen to fail on a bad input in `tests/cases/`.
 
 ## Open items
 
-Each miss stands in `signoff/pending` with its figure. The records of runs
-route-1 to route-15 give the causes. The main ones are:
+Each miss stands in `signoff/pending` with its figure; the run records give
+the causes. The main ones are:
 
-- Transition of data pins. Route-15's sign-off run fails electrical on 61
-  pins over 75 ps at SS (worst 212.0 ps at `place84629/A`, a two-pin net
-  from a BUFx3 repair buffer 37 um away in the channel between the two west
-  macro columns), 16 at TT and 12 at FF and FF_aged. The ECO stage ran one
-  pass of the buffer step: pass 1 had to run again after the kernel killed
-  its router for want of memory (the router now runs in a process of its
-  own, commit df39c54), and pass 2, which left no pin over in route-14
-  (route-13: 28 at SS), did not fit in the time left (`PSE_BUFFER_PASSES` is 1).
-  Running pass 2 (`make final PSE_BUFFER_PASSES=2`, about an hour and a
-  half) and sign-off again is the next step.
+- The clock trunk lift's merge. In route-16 it left routing, drc, LVS and
+  parasitics failing: 94 router rule violations on lifted clock nets (cut
+  shorts on V4 to V6, M6 spacing, one M6 short between `clktwin_0_28_net`
+  and `clktwin_0_305_net`), four M6.S.2, one V5 and one V6 spacing in the
+  GDS, and 23 lifted nets that the extraction reads as partial, so `make
+  clock-skew` and `make clock-slew` measure nothing and sign-off times those
+  nets without their full wires. The likely causes, read from the step and
+  not yet proved: the stubs' wires are set aside during the trunk router
+  run, so that run can route across them (the short is 6 nm of overlap on
+  M6 between the two nets; which run drew each shape was not read), and
+  the merged wire joins a stub to its trunk only through the patch, which
+  the extraction may not follow. The next step is a router run on
+  the merged database, which sees every shape and repairs what overlaps,
+  or stubs that stay in place as obstacles in the trunk run. Each router run
+  of the lift takes 40 to 70 minutes at four threads.
+- The data transition limit is met in route-16 (worst 72.9 ps at SS) by
+  the lift's repair, which buffered 13 nets whose wires ran round the west
+  macro column; the row of `signoff/pending` for it is removed. The channel
+  between the two west macro columns has no vertical track left, and any
+  net routed again there may take the same detour.
 - The 45 ps clock limit. Sign-off holds only register clock pins to it, at
-  TT (30.7 ps in route-15). `make clock-slew` holds every clock network pin
-  to it at every corner. On route-15's final database it (commit 4eaea5c,
-  after its bad case was mended; in `make signoff` at df39c54 it stopped in
-  that case) reads 60 of 29,621 clock pins over at SS (worst 69.2 ps at
-  `clktwin_0_60/A`), 17 at TT (61.9 ps), FF and FF_aged (60.5 ps); register
-  clock pins at most 40.8, 30.7, 26.6 and 26.6 ps. The ECO stage twins only
-  buffers at tree level 2 or below, so over-limit pins higher in the tree,
-  the inputs of tree buffers whose nets the tree stage's twins load, and
-  the SRAM leaf buffers stay as they are.
-- Timing of the peer transmit unit. The round-robin pick over 32 tags per
-  node and store (defect 3's mend) added about 4,500 cells. Route-15 meets
-  setup by 12.7 ps at SS after the ECO stage, on an input path of the
-  intake; its routed database read -9.5 ps before the stage.
+  TT (38.3 ps in route-16). `make clock-slew` holds every clock network pin
+  to it at every corner; on route-15 it read 60 of 29,621 pins over at SS
+  (69.2 ps), the inputs of tree buffers whose nets the tree stage's twins
+  load and the SRAM leaf buffers, which the ECO stage's twins (tree level 2
+  or below) do not reach.
+- Clock routing. 13 of 1,111 trunk nets keep wire below M6 after the lift,
+  from its trunk router run (0.1 to 36.4 um each).
+- The build of route-16. Make keeps a stage whose inputs' content is
+  unchanged, so route-16 keeps route-15's databases from synthesis to pass 1
+  of the buffer step; route-15 ran the tree and global route stages at ten
+  threads where `make` runs eight. A clean build of commit 6c494bd was not
+  run, so the figures above are those of that mixed build.
+- The clock trunk lift. Its block pins keep 0.08 um from supply straps,
+  clock wires and each other; signal wires under them are routed again by
+  the router. The lift moves clock wire from M2 to M5 onto M6 and M7, which
+  changes clock arrivals that only sign-off and the own clock checks
+  measure; the step itself reads no timing. Its merge fails on a router
+  violation or a net apart from one of its pins, seen on a crop of
+  route-15's database (a trial left three spacing violations to a supply
+  strap and was refused; `tests/cases/clock_lift/swapped_stubs.tcl` swaps
+  two nets' stubs and the merge refuses them), and no committed test runs
+  it in CI, since it needs a routed database.
+- The transition repair of the lift puts one BUFx6f halfway, by distance,
+  from a driver to its loads over the limit; the router may route the two
+  halves round the same congestion.
 - Tests of the mends. Each mend's phase fails on the RTL before it, except
   the second half of the failed-holder mend (a join map write that lands
   after the sweep has passed its slot is written lost), which no port-level
@@ -232,68 +222,31 @@ route-1 to route-15 give the causes. The main ones are:
   shows it. It has no proof.
 - Port skew. The ECO stage moves a port register that arrives more than
   45 ps after the port registers' mean to a leaf net within 50 um, under
-  the same clock gate or none, whose registers arrive near the mean (commit
-  e01d6da). In route-15 it moved five `u_peer_rx` registers (64.4 to 74.1 ps
-  late in the flow's timing at SS), and sign-off read 25.7 ps at SS. Sign-off's
-  rtl check proves every register's clock and edge equal to the RTL's on
-  the result (22,791 of 22,791), the moved ones among them.
-- `cfg_node_id` in the register file now has no load (the peer units' ports
-  that it reaches were already unused); synthesis removes it.
-
-- Clock skew over every sink. `make clock-skew` reads 92.9 ps at SS on
-  route-15 against the project's 100 ps (route-14: 100.7 ps, route-13:
-  100.2 ps). Nothing in the flow bounds the spread over sinks other than
-  the port registers after the tree stage, so the margin of 7.1 ps is not
-  held by any step.
+  the same clock gate or none, whose registers arrive near the mean, and
+  pads early drivers. The move was judged on placement estimates and has no
+  test of its own; sign-off's rtl check proves every register's clock and
+  edge equal to the RTL's on the result.
+- `cfg_node_id` in the register file has no load (the peer units' ports that
+  it reaches are unused); synthesis removes it.
+- Clock skew over every sink. Nothing in the flow bounds the spread over
+  sinks other than the port registers after the tree stage, so the margin
+  that `make clock-skew` reads against the project's 100 ps is held by no
+  step.
 - The input window. The inputs are timed against a reference register, and
   a path from a port gets no common path pessimism removal, so the
   reference's early arrival against the capture register's late one costs a
-  share of the whole insertion delay on each side. Route-6, route-7 and
-  route-6e each missed one side with about 840 ps of insertion delay at SS.
-  Route-8 builds the trunk by hand from the floorplan, which took the mean
-  arrival at SS from 758.8 to 570.7 ps. Sign-off also picks the reference
-  register for each corner alone, so the swaps keep 15 ps of setup margin.
-  Route-13 meets setup at SS by 15.7 ps on an internal path; route-12's
-  worst was the input `peer_in_header[15]` at +0.3 ps.
-- The ECO stage. Route-4 to route-6 repaired on the routed database with
-  buffers and sizes, and each time the router failed. The stage now swaps
-  threshold flavours, which share every shape of a cell and need no router,
-  and runs the buffer step: pass 1 removes every wire and routes the block
-  again from its guides, pass 2 (`PSE_BUFFER_PASSES=2`) only the changed
-  nets. In route-15, pass 1's router, run inside the step's process beside
-  the timer and the extraction read at four corners, was killed by the
-  kernel for want of memory; each router attempt now runs in a process of
-  its own (commit df39c54), and attempt 1 routed the block in 103.5 minutes
-  at eight threads, peak 45.1 GB by the router's count, with no marker. Its
-  routed database read setup -48.7 ps against +10.0 ps after the edits,
-  which the swaps won back (+15.2 ps). Pass 2 did not run in route-15 for
-  want of time; in route-14 it removed 67 nets' wires, routed them with no
-  marker and left hold at +3.7 ps. The router's peak leaves no room for any
-  other large job on this 48 GB machine.
-- Clock routing. `make clock-route` fails on 313 of 1,106 trunk nets in
-  route-15, whose tree stage twins every clock net over 35 ps (route-14:
-  170 of 1,338; route-13: 286 of 1,334). Three fixes have run: the leaf delay
-  buffers beside their loads (commit 844240e) took the failing hops from
-  leaf delay buffers from 110 to none; the trunk nets' guides cut down to
-  their pins' global route cells and joined by M6 and M7 legs (commit
-  e7f3a52) gave every trunk net wire on M6 or M7 in the detailed route
-  stage (route-10's routed database: 121 nets without); a tree stage with
-  clusters of six in place of ten ran as a scratch trial only, and left one
-  leaf 185 ps late. What fails is the tree builder's nets from a BUFx24 to
-  ten or so clock gates that stand in a column (136 nets, against 141 in
-  route-14's detailed route stage and 142 in route-10's), which the router
-  joins on M3 and M4 runs of one to four microns, and 33 nets of the ECO
-  stage's twins. The class stays in `signoff/pending`.
-- DRC. The V1.S.2 markers of route-3 and route-5 are gone with the V1
-  keep-outs around the clock gates' CLK pin cuts; the drc check failed only on
-  its stale pending row, which is removed.
-- Mutants 7 and 21 of the full draw still survive in the sign-off run, which
-  cannot prove them, and `make mutant-proofs` proves that they change no output
-  while test_mode is low. With test_mode high every clock gate is open, and
-  both then differ at the outputs. The top-level wiring between the three units
-  of the proof of 21 was read, not proved.
+  share of the whole insertion delay on each side. The trunk built by hand
+  from the floorplan keeps the mean arrival near 570 ps at SS, and the swaps
+  keep 15 ps of setup margin, since sign-off picks the reference register
+  for each corner alone.
+- The router's memory. A router run of this block peaks at about 45 GB of
+  the machine's 48, so no other large job runs beside one; each router run
+  of the ECO stage has a process of its own.
+- Mutants 7 and 21 of the full draw survive in the sign-off run, which
+  cannot prove them, and `make mutant-proofs` proves that they change no
+  output while test_mode is low. With test_mode high every clock gate is
+  open, and both then differ at the outputs. The top-level wiring between
+  the three units of the proof of 21 was read, not proved.
 - The purge relies on a time bound for messages from the purged engine still
   in the peer in queue (design review, row P2), and on the hub discarding
   messages to a port that it holds down (row P4).
-- The route-3 record's hold buffer count was corrected: its database holds
-  19,818, not the 923 of the repair's last log line.
