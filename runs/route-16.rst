@@ -189,4 +189,23 @@ own extraction (``make clock-skew``, ``make clock-slew``) still give 22 to
 without their full wires, so their figures for the clock paths through
 them are not final.
 
-@@OWN@@
+``make signoff`` ended with MAKE SIGNOFF FAIL (``runs/route16/own_checks.txt``):
+the sign-off run failed, and of the own checks ``make clock-route``, ``make
+clock-skew``, ``make clock-slew`` and ``make cell-classes`` failed; the
+others passed (four-state, command-status, depth-rate, mutant-proofs,
+check-grade, floorplan, slvt-share 3.23 %, scan-shift, handoff).
+
+- ``make clock-route``: 13 of 1,111 trunk nets with wire below M6 beyond pin
+  access (route-15: 313 of 1,106), the 13 that the merge named.
+- ``make clock-skew``: it stopped in its late-sink bad case, whose run
+  found 22 tree nets of clk and one of apb_pclk without parasitics, before
+  it measured.
+- ``make clock-slew``: 23 clock nets have no parasitics, at every corner.
+- ``make cell-classes``: the 13 ``tranbuf_N`` buffers of the repair fell in
+  no class. The commit after the run adds the name to the repair buffers;
+  ``make cell-classes`` at that commit on the same database passes (137,685
+  standard cells, 34,882 repair buffers).
+
+What is open after this run: the lift's merge (routing, drc, LVS and
+parasitics), and with it the clock skew and clock transition measurements;
+13 trunk nets off M6 and M7; the mixed build.

@@ -56,8 +56,10 @@ set inverter_families {INV CKINVDC}
 # and clkpad, the ECO stage
 # its clock twins clktwin and the delay buffers ahead of clock drivers of
 # early port registers clkpad_port, and the input delays inpad (inpad_eco
-# for the buffers that the ECO stage puts after an input delay cell).
-set repair_names {place wire load_slew max_cap max_length fanout rebuffer split gain}
+# for the buffers that the ECO stage puts after an input delay cell). The
+# clock trunk lift's transition repair (flow/clock_lift.tcl) names its
+# buffers tranbuf_N.
+set repair_names {place wire load_slew max_cap max_length fanout rebuffer split gain tranbuf_}
 set repair_pattern "^([join $repair_names |])\[0-9\]+\$"
 set hold_pattern   {^hold[0-9]+$}
 set port_pattern   {^(input|output)[0-9]+$}

@@ -60,7 +60,7 @@ flow.
 | Static IR drop | <= 3 % per rail | VDD 1.81 %, VSS 1.98 %, ideal supplies at the M9 pins | route-16 (sign-off ir) |
 | Maximum transition | 75 ps data, 45 ps clock | data met: no pin over 75 ps at any corner, worst `place85717/A` 72.9 ps at SS (sign-off electrical, whose only failing item is the pending row to be removed); route-15 had 61 over at SS. Clock: sign-off reads register clock pins at most 38.3 ps at TT; `make clock-slew` could not measure every clock network pin, since 23 lifted clock nets have no parasitics from its extraction (it fails on that); the figure before the lift is route-15's (60 of 29,621 pins over 45 ps at SS, worst 69.2 ps) | route-16 (sign-off electrical and clocks, `make clock-slew`) |
 | Clock routing on M6 and M7 | every net ahead of the last buffer | fails: 13 of 1,111 trunk nets have wire below M6 beyond pin access on the final database (route-15: 313 of 1,106; route-14: 170 of 1,338); the clock trunk lift routed 311 such nets again, and 13 kept wire below M6 from its trunk router run (0.1 to 36.4 um, 75.0 um in all) | route-16 (`make clock-route`) |
-| Clock skew (project limit 100 ps) | none stated | not measured: `make clock-skew` fails, since 22 lifted tree nets have no parasitics from its extraction; route-15 read 92.9 ps at SS | route-16, `make clock-skew` |
+| Clock skew (project limit 100 ps) | none stated | not measured: `make clock-skew` stopped in its bad case on 23 lifted tree nets without parasitics; route-15 read 92.9 ps at SS | route-16, `make clock-skew` |
 | Clock port skew | 50 ps | met: 36.2 ps at SS, 27.9 ps at TT, 23.6 ps at FF, 24.3 ps at FF_aged, over 887 port registers (the same 23 nets partial) | route-16 (sign-off clocks) |
 | Global route overflow | none | none | route-8 |
 | DRC, LVS, antennas | clean | fail: the routing check finds 94 router rule violations on lifted clock nets (cut shorts on V4 to V6, M6 spacing, one M6 short), drc four M6.S.2, one V5 and one V6 spacing, and LVS the short `clktwin_0_28_net` to `clktwin_0_305_net` (route-15: all clean); the kit has no antenna rules | route-16 (sign-off) |
@@ -132,12 +132,12 @@ the rest, and each has been seen to fail on a bad input in `tests/cases/`.
 | Scan shift through all 32 chains, both clocks, Icarus on the final netlist | `make scan-shift` | passed, 32 chains of 710 or 711 flops, one lockup latch; a swapped and an open chain fail |
 | No control output unknown after reset (Icarus, RTL) | `make four-state` | passed |
 | Clock nets ahead of the last buffer on M6 and M7 only | `make clock-route` | fails: 13 of 1,111 trunk nets have wire below M6 beyond pin access (route-15: 313 of 1,106; route-14: 170 of 1,338); every trunk net with its wire per layer is written to `build/own/clock_route.csv` |
-| Clock skew, insertion delay and port registers at SS, TT, FF and FF_aged (limit 100 ps), from extracted wires, by tier | `make clock-skew` | fails: 22 lifted tree nets of clk and one of apb_pclk have no parasitics from its extraction, so it measures nothing (route-15: clk 92.9 ps at SS, passed). On route-3 it gives sign-off's figures and fails (184.1 ps) |
+| Clock skew, insertion delay and port registers at SS, TT, FF and FF_aged (limit 100 ps), from extracted wires, by tier | `make clock-skew` | fails: it stopped in its late-sink bad case, whose run found 22 tree nets of clk and one of apb_pclk (lifted ones) without parasitics, before it measured (route-15: clk 92.9 ps at SS, passed). On route-3 it gives sign-off's figures and fails (184.1 ps) |
 | Transition of every clock network pin from the clock ports to the register and macro clock pins at most 45 ps at SS, TT, FF and FF_aged, from extracted wires | `make clock-slew` | fails: 23 clock nets (lifted ones) have no parasitics from its extraction (route-15: 60 of 29,621 pins over at SS, worst 69.2 ps); its bad case, the leaf buffer with the most register clock pins swapped for HB1xp67, failed it at FF on route-15 (37 pins over, worst 131.5 ps); every pin with its transition is written to `build/own/clock_slew_CORNER.csv`, and `CLOCK_SLEW_PARASITICS=estimate` takes placement estimates for a database before routing |
-| Cells by class and unit, each cell in exactly one class | `make cell-classes` | 137,646 standard cells in 17 classes: 22,743 scan flops, 61,783 logic, 34,852 repair buffers, 13,147 hold buffers, 736 input delay cells, 1,579 tree cells, 885 port buffers, and the rest in `build/own/cell_classes/6_final.txt` (route-14: 133,486) |
+| Cells by class and unit, each cell in exactly one class | `make cell-classes` | failed in `make signoff`: the 13 buffers of the lift's repair (`tranbuf_N`) fell in no class; with that name added to the repair buffers (the commit after the run), `make cell-classes` on the same database passes: 137,685 standard cells in 17 classes, 22,743 scan flops, 61,783 logic, 34,882 repair buffers, 13,147 hold buffers, 736 input delay cells, 1,588 tree cells, 885 port buffers, and the rest in `build/own/cell_classes/6_final.txt` |
 | SLVT share at most 32 % | `make slvt-share` | passed: 3.23 % of 137,685 routed cells |
-| Utilization, aspect, keep-outs, pin sides and order, macro orientation, chains, layers | `make check-floorplan` | passed (`make check-floorplan` after `make signoff`, whose run of it failed on synthesis reports missing from route-14's copied build; `runs/route14/own_checks.txt`) |
-| Grade derates and clock limit in the SDC at SS and FF_aged | `make check-grade` | passed (`make signoff`) |
+| Utilization, aspect, keep-outs, pin sides and order, macro orientation, chains, layers | `make check-floorplan` | passed |
+| Grade derates and clock limit in the SDC at SS and FF_aged | `make check-grade` | passed |
 | CMD_STATUS.busy and command_done of RBLD_REQ (interface, Commands) | `make command-status` | passes since the fix of this miss; it failed on the RTL of commit 9d2c28e |
 | The ECO stage's selections keep a database only where it gains | `make check-eco-select`, `make check-eco-keep-buffers` (in `make ci`) | pass on their cases: a truncated log, a log without the transition counts, a missing router report and missing databases or figures fail; a setup loss, more pins over the limit or a router marker keep the database before; the database kept and its figures are written for the next selection (two mutants of the pass selection, wrong figures and the wrong database, each fail it) |
 | `make signoff` passes only on SIGNOFF PASS | `make check-signoff-verdict` (in `make ci`) | passes on its cases: a log that ends with SIGNOFF OPEN is refused as open, one that ends with SIGNOFF FAIL, a truncated log and a non-zero exit after SIGNOFF PASS fail, and SIGNOFF PASS with exit 0 passes |
