@@ -19,8 +19,8 @@ router took below M6 again from M6 pins above their pins.
 
 Route-16's sign-off run (`make signoff` at commit 6c494bd) gives SIGNOFF
 FAIL with 22 checks passed. The data transition limit is met: no pin is
-over 75 ps at any corner (worst 72.9 ps at SS), so electrical fails only on
-its pending row, which is to be removed. Setup and hold are met at every
+over 75 ps at any corner (worst 72.9 ps at SS), so electrical failed only on
+its pending row, which is now removed from `signoff/pending`. Setup and hold are met at every
 corner (+5.8 ps at SS, +6.0 ps at FF_aged), port skew is 36.2 ps at SS
 against 50 ps, and `make clock-route` fails on 13 of 1,111 trunk nets. The
 lift's merge, however, breaks the layout: routing fails on 94 router rule
@@ -58,7 +58,7 @@ flow.
 | SLVT share | <= 32 % of cells | passed: 3.23 % of 137,685 routed cells | route-16, `make slvt-share` |
 | No control output unknown after reset | none | none | `make four-state` |
 | Static IR drop | <= 3 % per rail | VDD 1.81 %, VSS 1.98 %, ideal supplies at the M9 pins | route-16 (sign-off ir) |
-| Maximum transition | 75 ps data, 45 ps clock | data met: no pin over 75 ps at any corner, worst `place85717/A` 72.9 ps at SS (sign-off electrical, whose only failing item is the pending row to be removed); route-15 had 61 over at SS. Clock: sign-off reads register clock pins at most 38.3 ps at TT; `make clock-slew` could not measure every clock network pin, since 23 lifted clock nets have no parasitics from its extraction (it fails on that); the figure before the lift is route-15's (60 of 29,621 pins over 45 ps at SS, worst 69.2 ps) | route-16 (sign-off electrical and clocks, `make clock-slew`) |
+| Maximum transition | 75 ps data, 45 ps clock | data met: no pin over 75 ps at any corner, worst `place85717/A` 72.9 ps at SS (sign-off electrical, whose only failing item was its pending row, now removed); route-15 had 61 over at SS. Clock: sign-off reads register clock pins at most 38.3 ps at TT; `make clock-slew` could not measure every clock network pin, since 23 lifted clock nets have no parasitics from its extraction (it fails on that); the figure before the lift is route-15's (60 of 29,621 pins over 45 ps at SS, worst 69.2 ps) | route-16 (sign-off electrical and clocks, `make clock-slew`) |
 | Clock routing on M6 and M7 | every net ahead of the last buffer | fails: 13 of 1,111 trunk nets have wire below M6 beyond pin access on the final database (route-15: 313 of 1,106; route-14: 170 of 1,338); the clock trunk lift routed 311 such nets again, and 13 kept wire below M6 from its trunk router run (0.1 to 36.4 um, 75.0 um in all) | route-16 (`make clock-route`) |
 | Clock skew (project limit 100 ps) | none stated | not measured: `make clock-skew` stopped in its bad case on 23 lifted tree nets without parasitics; route-15 read 92.9 ps at SS | route-16, `make clock-skew` |
 | Clock port skew | 50 ps | met: 36.2 ps at SS, 27.9 ps at TT, 23.6 ps at FF, 24.3 ps at FF_aged, over 887 port registers (the same 23 nets partial) | route-16 (sign-off clocks) |
