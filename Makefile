@@ -69,6 +69,7 @@ BUFFERS_INPUTS   := flow/eco_buffers.mk flow/setup.tcl flow/eco_buffers.tcl flow
                     flow/eco_buffers_extract.tcl flow/clock_guides.tcl flow/clock_twins.tcl
 SELECT_INPUTS    := flow/eco_select.sh flow/eco_keep_buffers.sh
 LIFT_INPUTS      := flow/clock_lift.tcl flow/clock_lift_route.tcl flow/clock_guides.tcl
+MERGE_INPUTS     := flow/clock_lift_merge.tcl
 FINAL_INPUTS     := flow/final.tcl
 
 $(eval $(call stamp,grade,$(GRADE_INPUTS)))
@@ -83,6 +84,7 @@ $(eval $(call stamp,eco,$(ECO_INPUTS)))
 $(eval $(call stamp,select,$(SELECT_INPUTS)))
 $(eval $(call stamp,buffers,$(BUFFERS_INPUTS)))
 $(eval $(call stamp,lift,$(LIFT_INPUTS)))
+$(eval $(call stamp,merge,$(MERGE_INPUTS)))
 $(eval $(call stamp,final,$(FINAL_INPUTS)))
 
 # ============================================================================
@@ -160,7 +162,8 @@ $(RESULTS)/5_2_drt.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.sum
 #   - the clock trunk lift (flow/clock_lift.tcl) on 5_2_kept.odb with its
 #     extraction: a buffer for each net with data pins over the transition
 #     limit, then the trunk nets that the router took below M6 routed again
-#     from M6 block pins above their pins, in two router runs: 5_2_route.odb.
+#     from M6 block pins above their pins, in two router runs, merged
+#     (flow/clock_lift_merge.tcl) and repaired by a third: 5_2_route.odb.
 # Each step writes a database or extraction of its own, so make restarts at
 # the step whose inputs changed. Threshold swaps change no shape, so each
 # router report stands for the swaps made on its database; the swaps follow
@@ -274,8 +277,12 @@ $(RESULTS)/5_2_beco2.odb: $(RESULTS)/5_2_buffered2.odb $(STAMPS)/eco.sum
 # passes kept (5_2_kept.odb): the trunk nets that the router took below M6
 # beyond pin access are routed again, their pins first to M6 block pins
 # above them (stubs), then the nets on those pins (trunk), each router run in
-# a process of its own (flow/clock_lift_route.tcl); the merge joins them and
-# writes 5_2_route.odb, and fails where a router run left a violation.
+# a process of its own (flow/clock_lift_route.tcl). The merge
+# (flow/clock_lift_merge.tcl) joins them, writes each merged net's wire again
+# in the router's form and writes 5_2_lift_merged.odb; it fails where a
+# router run left a violation or a merged net is not one piece with its pins.
+# A last router run on the merged database repairs what the merged stubs
+# break (the trunk run does not see them) and writes 5_2_route.odb.
 # The lift's router runs take LIFT_CORES threads (4): in run route-16 the
 # trunk run at eight threads grew from 42.6 to 49 GB in its third pass and
 # was killed by the kernel for want of memory (the stub run at eight had
@@ -320,11 +327,17 @@ $(RESULTS)/5_2_lift_trunk_routed.odb: $(RESULTS)/5_2_lift_trunk.odb $(STAMPS)/li
 	    $(LIFT_ROUTE) RUN_LOG_NAME_STEM=5_2_lift_trunk_route
 	test -s $@
 
-$(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_lift_trunk_routed.odb $(STAMPS)/lift.sum
+$(RESULTS)/5_2_lift_merged.odb: $(RESULTS)/5_2_lift_trunk_routed.odb $(STAMPS)/lift.sum $(STAMPS)/merge.sum
 	rm -f $@
-	PSE_LIFT_PHASE=merge PSE_LIFT_IN=5_2_lift_trunk_routed.odb PSE_LIFT_OUT=5_2_route.odb \
+	PSE_LIFT_IN=5_2_lift_trunk_routed.odb PSE_LIFT_OUT=5_2_lift_merged.odb \
 	    PSE_LIFT_DRC="5_lift_stubs_drc.rpt 5_lift_trunk_drc.rpt" \
-	    $(LIFT_RUN) RUN_LOG_NAME_STEM=5_2_lift_merge
+	    $(ORFS) run RUN_SCRIPT=$(abspath flow/clock_lift_merge.tcl) RUN_LOG_NAME_STEM=5_2_lift_merge
+	test -s $@
+
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_lift_merged.odb $(STAMPS)/lift.sum $(STAMPS)/merge.sum
+	rm -f $@ $(REPORTS)/5_lift_clean_drc.rpt
+	PSE_LIFT_IN=5_2_lift_merged.odb PSE_LIFT_OUT=5_2_route.odb PSE_LIFT_DRC=5_lift_clean_drc.rpt \
+	    $(LIFT_ROUTE) RUN_LOG_NAME_STEM=5_2_lift_clean_route
 	test -s $@
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb

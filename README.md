@@ -115,7 +115,7 @@ command, which the project needs), Yosys, OpenROAD with ORFS in
 | `make slvt-share` | the SLVT share of the placed cells (`SLVT_ODB` for another database) |
 | `make scan-shift`, `make clock-route`, `make clock-skew`, `make clock-slew`, `make cell-classes` | own checks on the final database (`OWN_ODB`); the cell count by class and unit |
 | `make model` | the two Murphi models (Debian package rumur; about six minutes; outside CI) |
-| `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow, one saved database a stage; `make route` routes (`5_2_drt.odb`), then runs the ECO stage (also `make eco`), each step in a process of its own with a database of its own: the flow's extraction, threshold swaps on the routed database and their selection; pass 1 of the buffer step (scan flops one drive stronger, clock buffer twins, delay buffers for early port registers and moves of late ones to a nearer leaf net, transition repair and delay buffers, then the block routed again from its guides in a router process of its own) with its extraction, swaps and selection; pass 2 (the same repairs, only the changed nets routed again) with its extraction, swaps and selection (`5_2_kept.odb`; `PSE_BUFFER_PASSES=1` skips pass 2); then the clock trunk lift on the kept database's extraction: a buffer for each net with data pins over 75 ps, and the clock trunk nets with wire below M6 beyond pin access routed again, first from each pin to an M6 block pin above it, then between those pins, two router runs in processes of their own (`5_2_route.odb`); `FLOW_WORK` moves its folder, `FLOW_CORES` sets its threads (8) |
+| `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow, one saved database a stage; `make route` routes (`5_2_drt.odb`), then runs the ECO stage (also `make eco`), each step in a process of its own with a database of its own: the flow's extraction, threshold swaps on the routed database and their selection; pass 1 of the buffer step (scan flops one drive stronger, clock buffer twins, delay buffers for early port registers and moves of late ones to a nearer leaf net, transition repair and delay buffers, then the block routed again from its guides in a router process of its own) with its extraction, swaps and selection; pass 2 (the same repairs, only the changed nets routed again) with its extraction, swaps and selection (`5_2_kept.odb`; `PSE_BUFFER_PASSES=1` skips pass 2); then the clock trunk lift on the kept database's extraction: a buffer for each net with data pins over 75 ps, and the clock trunk nets with wire below M6 beyond pin access routed again, first from each pin to an M6 block pin above it, then between those pins, two router runs in processes of their own, then merged (each merged net's wire written again in the router's form, `flow/clock_lift_merge.tcl`) and repaired by a third router run (`5_2_route.odb`); `FLOW_WORK` moves its folder, `FLOW_CORES` sets its threads (8) |
 | `make handoff` | the views for chip integration from the final database into `build/handoff/`, and their checks (see `doc/integration.rst`) |
 | `make flow-reports` | the pictures and report excerpts of a placement |
 
