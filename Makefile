@@ -69,7 +69,7 @@ BUFFERS_INPUTS   := flow/eco_buffers.mk flow/setup.tcl flow/eco_buffers.tcl flow
                     flow/eco_buffers_extract.tcl flow/clock_guides.tcl flow/clock_twins.tcl
 SELECT_INPUTS    := flow/eco_select.sh flow/eco_keep_buffers.sh
 LIFT_INPUTS      := flow/clock_lift.tcl flow/clock_lift_route.tcl flow/clock_guides.tcl
-MERGE_INPUTS     := flow/clock_lift_merge.tcl
+MERGE_INPUTS     := flow/clock_lift_merge.tcl flow/clock_lift_clean.tcl
 FINAL_INPUTS     := flow/final.tcl
 
 $(eval $(call stamp,grade,$(GRADE_INPUTS)))
@@ -334,10 +334,20 @@ $(RESULTS)/5_2_lift_merged.odb: $(RESULTS)/5_2_lift_trunk_routed.odb $(STAMPS)/l
 	    $(ORFS) run RUN_SCRIPT=$(abspath flow/clock_lift_merge.tcl) RUN_LOG_NAME_STEM=5_2_lift_merge
 	test -s $@
 
+# The router run on the merged database (flow/clock_lift_clean.tcl); where it
+# stops on DRT-1231 (a pin without an access point), once more with the
+# named pins' nets unrouted.
+LIFT_CLEAN = MALLOC_ARENA_MAX=8 $(ORFS) NUM_CORES=$(LIFT_CORES) run RUN_SCRIPT=$(abspath flow/clock_lift_clean.tcl)
+
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_lift_merged.odb $(STAMPS)/lift.sum $(STAMPS)/merge.sum
-	rm -f $@ $(REPORTS)/5_lift_clean_drc.rpt
+	rm -f $@ $(REPORTS)/5_lift_clean_drc.rpt $(LOGS)/5_2_lift_clean_route2.log
 	PSE_LIFT_IN=5_2_lift_merged.odb PSE_LIFT_OUT=5_2_route.odb PSE_LIFT_DRC=5_lift_clean_drc.rpt \
-	    $(LIFT_ROUTE) RUN_LOG_NAME_STEM=5_2_lift_clean_route
+	    $(LIFT_CLEAN) RUN_LOG_NAME_STEM=5_2_lift_clean_route || { \
+	    pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point/\1/p' $(LOGS)/5_2_lift_clean_route.log); \
+	    test -n "$$pins" || exit 1; \
+	    echo "clock_lift_clean: run again with the nets of $$pins unrouted"; \
+	    PSE_LIFT_UNROUTE_PINS="$$pins" PSE_LIFT_IN=5_2_lift_merged.odb PSE_LIFT_OUT=5_2_route.odb \
+	        PSE_LIFT_DRC=5_lift_clean_drc.rpt $(LIFT_CLEAN) RUN_LOG_NAME_STEM=5_2_lift_clean_route2; }
 	test -s $@
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb

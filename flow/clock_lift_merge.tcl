@@ -18,7 +18,8 @@
 #     (32 pins), though their shapes touch. Segments of one layer, track and
 #     width that overlap or touch become one interval, split at the centres
 #     of the vias on the track; a via drawn twice at one point is drawn once;
-#     each piece becomes a path of its own, as the router writes its wires.
+#     the router's minimum-area patches are kept as they are; each piece
+#     becomes a path of its own, as the router writes its wires.
 #     On a scratch extraction of route-16's trunk-routed database after the
 #     merge (only the merged nets' wires kept), this left no pin apart in
 #     any of the 311 nets, against the same 32 pins without it;
@@ -31,9 +32,57 @@
 unset -nocomplain ::env(PSE_LIFT_PHASE)
 source [file join [file dirname [info script]] clock_lift.tcl]
 
+# The rectangle patches of a wire (the router's minimum-area patches), which
+# the path iterator does not return: each as {layer x y dx1 dy1 dx2 dy2},
+# the point being the one that the patch's offsets count from. The decoder
+# gives each patch's layer and point, and the wire's opcode array its
+# offsets (an opcode of 14 in the low five bits, its datum the first offset,
+# the three following entries the others), in the same order.
+proc pse_lift_patches {wire} {
+    set places {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$op == $::odb::dbWireDecoder_RECT} {
+            lassign [$decoder getPoint] x y
+            lappend places [list [$decoder getLayer] $x $y]
+        }
+    }
+    set offsets {}
+    set length [$wire length]
+    for {set i 0} {$i < $length} {incr i} {
+        if {([$wire getOpcode $i] & 31) == 14} {
+            if {$i + 3 >= $length} {
+                error "clock_lift_merge: a patch of [[$wire getNet] getName] ends the wire's data"
+            }
+            for {set k 1} {$k <= 3} {incr k} {
+                if {([$wire getOpcode [expr {$i + $k}]] & 31) != 11} {
+                    error "clock_lift_merge: a patch of [[$wire getNet] getName] lacks its offsets"
+                }
+            }
+            lappend offsets [list [$wire getData $i] [$wire getData [expr {$i + 1}]] \
+                [$wire getData [expr {$i + 2}]] [$wire getData [expr {$i + 3}]]]
+            incr i 3
+        }
+    }
+    if {[llength $places] != [llength $offsets]} {
+        error "clock_lift_merge: [[$wire getNet] getName]: [llength $places] patches decoded, [llength $offsets] in the opcode array"
+    }
+    set patches {}
+    foreach place $places offset $offsets {
+        lassign $offset dx1 dy1 dx2 dy2
+        if {$dx1 >= $dx2 || $dy1 >= $dy2} {
+            error "clock_lift_merge: [[$wire getNet] getName] has a patch of offsets $offset"
+        }
+        lappend patches [concat $place $offset]
+    }
+    return $patches
+}
+
 # Write a net's wire again from its shapes: collinear segments of one layer,
 # track and width that overlap or touch are joined, split at via centres on
-# the track, and every piece and every distinct via is a path of its own.
+# the track, and every piece, every patch and every distinct via is a path
+# of its own.
 # Returns the count of paths written.
 proc pse_lift_normalize {net} {
     set wire [$net getWire]
@@ -43,6 +92,7 @@ proc pse_lift_normalize {net} {
     set segments [dict create]
     set vias [dict create]
     set rule NULL
+    set patches [pse_lift_patches $wire]
     set iterator [odb::dbWirePathItr]
     set path  [odb::dbWirePath]
     set piece [odb::dbWirePathShape]
@@ -167,6 +217,13 @@ proc pse_lift_normalize {net} {
                 incr count
             }
         }
+    }
+    foreach patch $patches {
+        lassign $patch layer x y dx1 dy1 dx2 dy2
+        $encoder newPath $layer ROUTED
+        $encoder addPoint $x $y
+        $encoder addRect $dx1 $dy1 $dx2 $dy2
+        incr count
     }
     foreach key [dict keys $vias] {
         lassign $key via tech vx vy
