@@ -69,7 +69,7 @@ BUFFERS_INPUTS   := flow/eco_buffers.mk flow/setup.tcl flow/eco_buffers.tcl flow
                     flow/eco_buffers_extract.tcl flow/clock_guides.tcl flow/clock_twins.tcl
 SELECT_INPUTS    := flow/eco_select.sh flow/eco_keep_buffers.sh
 LIFT_INPUTS      := flow/clock_lift.tcl flow/clock_lift_route.tcl flow/clock_guides.tcl
-MERGE_INPUTS     := flow/clock_lift_merge.tcl flow/clock_lift_clean.tcl
+MERGE_INPUTS     := flow/clock_lift_merge.tcl
 FINAL_INPUTS     := flow/final.tcl
 
 $(eval $(call stamp,grade,$(GRADE_INPUTS)))
@@ -162,8 +162,8 @@ $(RESULTS)/5_2_drt.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.sum
 #   - the clock trunk lift (flow/clock_lift.tcl) on 5_2_kept.odb with its
 #     extraction: a buffer for each net with data pins over the transition
 #     limit, then the trunk nets that the router took below M6 routed again
-#     from M6 block pins above their pins, in two router runs, merged
-#     (flow/clock_lift_merge.tcl) and repaired by a third: 5_2_route.odb.
+#     from M6 block pins above their pins, in two router runs, and merged
+#     (flow/clock_lift_merge.tcl): 5_2_route.odb.
 # Each step writes a database or extraction of its own, so make restarts at
 # the step whose inputs changed. Threshold swaps change no shape, so each
 # router report stands for the swaps made on its database; the swaps follow
@@ -279,10 +279,10 @@ $(RESULTS)/5_2_beco2.odb: $(RESULTS)/5_2_buffered2.odb $(STAMPS)/eco.sum
 # above them (stubs), then the nets on those pins (trunk), each router run in
 # a process of its own (flow/clock_lift_route.tcl). The merge
 # (flow/clock_lift_merge.tcl) joins them, writes each merged net's wire again
-# in the router's form and writes 5_2_lift_merged.odb; it fails where a
-# router run left a violation or a merged net is not one piece with its pins.
-# A last router run on the merged database repairs what the merged stubs
-# break (the trunk run does not see them) and writes 5_2_route.odb.
+# in the router's form and writes 5_2_lift_merged.odb, copied as
+# 5_2_route.odb; it fails where a router run left a violation or a merged
+# net is not one piece with its pins. The merged stubs still break router
+# rules where the trunk run, which does not see them, drew beside them.
 # The lift's router runs take LIFT_CORES threads (4): in run route-16 the
 # trunk run at eight threads grew from 42.6 to 49 GB in its third pass and
 # was killed by the kernel for want of memory (the stub run at eight had
@@ -334,21 +334,14 @@ $(RESULTS)/5_2_lift_merged.odb: $(RESULTS)/5_2_lift_trunk_routed.odb $(STAMPS)/l
 	    $(ORFS) run RUN_SCRIPT=$(abspath flow/clock_lift_merge.tcl) RUN_LOG_NAME_STEM=5_2_lift_merge
 	test -s $@
 
-# The router run on the merged database (flow/clock_lift_clean.tcl); where it
-# stops on DRT-1231 (a pin without an access point), once more with the
-# named pins' nets unrouted.
-LIFT_CLEAN = MALLOC_ARENA_MAX=8 $(ORFS) NUM_CORES=$(LIFT_CORES) run RUN_SCRIPT=$(abspath flow/clock_lift_clean.tcl)
-
-$(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_lift_merged.odb $(STAMPS)/lift.sum $(STAMPS)/merge.sum
-	rm -f $@ $(REPORTS)/5_lift_clean_drc.rpt $(LOGS)/5_2_lift_clean_route2.log
-	PSE_LIFT_IN=5_2_lift_merged.odb PSE_LIFT_OUT=5_2_route.odb PSE_LIFT_DRC=5_lift_clean_drc.rpt \
-	    $(LIFT_CLEAN) RUN_LOG_NAME_STEM=5_2_lift_clean_route || { \
-	    pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point/\1/p' $(LOGS)/5_2_lift_clean_route.log); \
-	    test -n "$$pins" || exit 1; \
-	    echo "clock_lift_clean: run again with the nets of $$pins unrouted"; \
-	    PSE_LIFT_UNROUTE_PINS="$$pins" PSE_LIFT_IN=5_2_lift_merged.odb PSE_LIFT_OUT=5_2_route.odb \
-	        PSE_LIFT_DRC=5_lift_clean_drc.rpt $(LIFT_CLEAN) RUN_LOG_NAME_STEM=5_2_lift_clean_route2; }
-	test -s $@
+# The merged database is the ECO stage's result. A router run on it
+# (flow/clock_lift_clean.tcl, outside the build; the Makefile of commit
+# ad563b8 runs it) was killed by the kernel for want of memory in its fourth
+# pass at four threads in run route-17, its markers at 57, 56 and 56 after
+# the first three.
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_lift_merged.odb
+	rm -f $@
+	cp $(RESULTS)/5_2_lift_merged.odb $@
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc

@@ -3,16 +3,24 @@
 # database
 # ============================================================================
 
+# Outside the build: the Makefile of commit ad563b8 runs it on
+# 5_2_lift_merged.odb to write 5_2_route.odb. In run route-17 it was killed
+# by the kernel for want of memory in its fourth pass at four threads
+# (45.7 GB by the router's count just before), with 57, 56 and 56 markers
+# after its first three, so the router did not mend them; the Makefile now
+# takes the merged database as the ECO stage's result.
+#
 # Runs in a process of its own on the merged database (PSE_LIFT_IN) and
 # writes PSE_LIFT_OUT with the router's report PSE_LIFT_DRC. Every net keeps
-# its wires; the router repairs what the merged stubs break, since the trunk
-# router run did not see them (flow/clock_lift_merge.tcl).
+# its wires; the router is to repair what the merged stubs break, since the
+# trunk router run did not see them (flow/clock_lift_merge.tcl).
 #
 # A router run on a routed database can stop with DRT-1231 (a pin without an
 # access point) on a net that the run did not change, once a repair reaches
-# it. The Makefile then runs this script again with PSE_LIFT_UNROUTE_PINS,
-# the pins that the first run named: their nets lose their wires before the
-# router starts, so that it routes them from their guides.
+# it. The Makefile of commit ad563b8 then runs this script again with
+# PSE_LIFT_UNROUTE_PINS, the pins that the first run named: their nets lose
+# their wires before the router starts, so that it routes them from their
+# guides.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(PSE_LIFT_IN) 5_1_grt.sdc
