@@ -25,9 +25,9 @@
 #     any of the 311 nets, against the same 32 pins without it;
 #   - fails where a merged net is not one piece with all its pins, by shapes
 #     (pse_lift_pieces), after the rewrite.
-# The router run that follows (flow/clock_lift_route.tcl, 5_2_route.odb)
-# repairs what the merged stubs break: the trunk router run does not see the
-# stubs, which are set aside during it.
+# The merged stubs can break router rules where the trunk router run, which
+# does not see them (they are set aside during it), drew beside them; the
+# merge does not repair that.
 
 unset -nocomplain ::env(PSE_LIFT_PHASE)
 source [file join [file dirname [info script]] clock_lift.tcl]
