@@ -330,6 +330,16 @@ the flow's own timing at the stage reached.
      - 94 router rule violations (sign-off routing)
      - 21,089 (sign-off)
      - `route-16 <route-16.rst>`_
+   * - route-17
+     - 9ce41b7 (route-16's build to the lift's trunk run; merge ad563b8, Makefile a4b7be3)
+     - GDS; whole sign-off run (routing, drc and lvs fail on the lift's stubs)
+     - +11.2 (sign-off)
+     - 0
+     - +12.6 (FF), +6.1 (FF_aged)
+     - none
+     - 58 router rule violations (sign-off routing)
+     - 21,089 (sign-off)
+     - `route-17 <route-17.rst>`_
 
 On the frozen RTL (commit 9d2c28e) the bench gives local and peer rates of
 2.000 cycles per line and an acknowledgment latency of 10 cycles (``make sim``);

@@ -7,11 +7,11 @@ pse,core_area_um2,60571.8
 pse,die_area_um2,62744.5
 pse,excepted_endpoints,452
 pse,exceptions,11
-pse,hold_slack_ns,0.006025
+pse,hold_slack_ns,0.006064
 pse,max_delays_ns,1
 pse,period_ns,1
-pse,power_mw,109.022
-pse,setup_slack_ns,0.005797
+pse,power_mw,109.038
+pse,setup_slack_ns,0.011211
 pse,synth_cells,90799
 pse,timed_endpoints,98674
-pse,wire_length_um,1.06862e+06
+pse,wire_length_um,1.06847e+06

@@ -10,28 +10,25 @@ ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C with a ten-year aging derate.
 The design is **not signed off**. Release 1.0 is commit 2157747 (run
 route-6). The RTL carries the mends of eight defects found at the ports
 (commits 0899795 to 9ce41b7, listed in `runs/route-15.rst`). The present
-layout is run route-16: the mended RTL through the flow of commits 8e2605f
-and 6c494bd,
+layout is run route-17: the mended RTL through the flow of commit a4b7be3,
 whose ECO stage runs two passes of the buffer step and then the clock trunk
-lift (`flow/clock_lift.tcl`), which gives each net with data pins over the
-75 ps transition limit a buffer and routes the clock trunk nets that the
-router took below M6 again from M6 pins above their pins.
+lift (`flow/clock_lift.tcl`, merged by `flow/clock_lift_merge.tcl`), which
+gives each net with data pins over the 75 ps transition limit a buffer and
+routes the clock trunk nets that the router took below M6 again from M6
+pins above their pins.
 
-Route-16's sign-off run (`make signoff` at commit 6c494bd) gives SIGNOFF
-FAIL with 22 checks passed. The data transition limit is met: no pin is
-over 75 ps at any corner (worst 72.9 ps at SS), so electrical failed only on
-its pending row, which is now removed from `signoff/pending`. Setup and hold are met at every
-corner (+5.8 ps at SS, +6.0 ps at FF_aged), port skew is 36.2 ps at SS
-against 50 ps, and `make clock-route` fails on 13 of 1,111 trunk nets. The
-lift's merge, however, breaks the layout: routing fails on 94 router rule
-violations on lifted clock nets (cut shorts, M6 spacing and one short), drc
-on four M6 spacings, one V5 and one V6 spacing, LVS on that short
-(`clktwin_0_28_net` to `clktwin_0_305_net`), and parasitics on 23 lifted
-clock nets that the extraction reads as partial, so the slack and clock
-figures time those nets without their full wires. The cause and the next
-step are under Open items.
+Route-17's sign-off run (`make signoff` at commit a4b7be3) gives SIGNOFF
+FAIL with 24 checks passed. Electrical passes with no pending row (no pin
+over 75 ps at any corner, worst 72.9 ps at SS), parasitics pass at every
+corner, setup and hold are met at every corner (+11.2 ps at SS, +6.1 ps at
+FF_aged), port skew is 36.6 ps at SS against 50 ps, and `make clock-route`
+fails on 13 of 1,111 trunk nets (route-14: 170). Routing, drc and LVS fail
+on the lift's merged stubs: 58 router rule violations on lifted clock nets
+(M6 end of line and spacing, cut spacing, one M6 short between
+`clktwin_0_28_net` and `clktwin_0_305_net`), four M6.S.2, one V5 and one V6
+spacing, and that short. See Open items.
 
-![Layout of run route-16, final database, cells by unit and macros](runs/route16/layout.png)
+![Layout of run route-17, final database, cells by unit and macros](runs/route17/layout.png)
 
 ## Targets and results
 
@@ -41,31 +38,31 @@ flow.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock at SS aged | 1.0 GHz, setup slack >= 0 | met at every corner in the sign-off run: +5.8 ps at SS, from `u_peer_rx.read_next[0]` to `u_peer_rx.rebuild_stripe[2]`; +183.7 ps at TT, +238.7 ps at FF, +208.6 ps at FF_aged; 23 lifted clock nets were timed without their full parasitics (see the whole sign-off run) | route-16 |
+| Main clock at SS aged | 1.0 GHz, setup slack >= 0 | met at every corner in the sign-off run: +11.2 ps at SS, from `cache_data[75]` to `u_intake.beat_data[75]`; +182.9 ps at TT, +238.4 ps at FF, +208.1 ps at FF_aged | route-17 |
 | Placed slack within 5% of the period | WNS >= -50 ps | +28.5 ps, TNS 0, placed with a 40 ps setup margin (place-12 on the RTL before the mends: +31.1 ps) | route-15 (placement, RTL 9ce41b7) |
-| Hold, every corner | >= 0 | met in the sign-off run: +30.3 ps at SS, +21.0 ps at TT, +13.2 ps at FF, +6.0 ps at FF_aged, in func and shift, with the same 23 nets partial | route-16 |
+| Hold, every corner | >= 0 | met in the sign-off run: +30.2 ps at SS, +21.0 ps at TT, +12.6 ps at FF, +6.1 ps at FF_aged, in func and shift | route-17 |
 | Local delta rate | <= 2.0 cycles per line | 2.000 | bench, workload (`make sim` on commit 428859b) |
 | Peer update rate | <= 2.0 cycles per line | 2.000 | bench, workload |
 | Acknowledgment latency | <= 10 cycles | 10 | bench, latency |
 | Peer rate at depth 3 | 2.67 cycles per line (derived) | 2.667 | `make depth-rate` |
-| Placed cells | about 50,000 (an estimate; about 111,300 placed and 132,100 routed as derived in the specification, section Size) | 120,112 placed with the mends (route-15; the peer transmit unit's round-robin pick adds about 4,500); 137,685 routed (sign-off size) | route-15 (placement), route-16 |
+| Placed cells | about 50,000 (an estimate; about 111,300 placed and 132,100 routed as derived in the specification, section Size) | 120,112 placed with the mends (route-15; the peer transmit unit's round-robin pick adds about 4,500); 137,685 routed (sign-off size) | route-15 (placement), route-17 |
 | Utilization at the floorplan | 52 % | 52.0 % | place-4 |
 | Outline | 2:1 rectangle | core 174.04 x 348.03 um, die 178.11 x 352.21 um | place-4 |
 | Scan | 32 chains within one flop, lockup latch at the clock change | 32 chains of 707 or 708 flops, one lockup latch, ordered by clock leaf driver, shift passes | route-8, `make scan-shift` |
 | Bench coverage | 90 % lines and branches | passed | `make ci` on commit 29119af |
 | Mutants | 26 of 30, 14 of 20 in control | passed: 28 of 30 and 19 of 20 (2 more of the control draw proved equivalent by the sign-off run); survivors 7 and 21 of the full draw, proved to change no output while test_mode is low (`make mutant-proofs` on commit ed16c7c); survivor 108 of the control draw (the map's uncorrectable flag without its reset) has no test and no proof, see Open items | `make ci` on commit 41fac76 |
 | Crossings | every crossing listed | 7 of 7 items passed | route-8 (sign-off) |
-| SLVT share | <= 32 % of cells | passed: 3.23 % of 137,685 routed cells | route-16, `make slvt-share` |
+| SLVT share | <= 32 % of cells | passed: 3.23 % of 137,685 routed cells | route-17, `make slvt-share` |
 | No control output unknown after reset | none | none | `make four-state` |
-| Static IR drop | <= 3 % per rail | VDD 1.81 %, VSS 1.98 %, ideal supplies at the M9 pins | route-16 (sign-off ir) |
-| Maximum transition | 75 ps data, 45 ps clock | data met: no pin over 75 ps at any corner, worst `place85717/A` 72.9 ps at SS (sign-off electrical, whose only failing item was its pending row, now removed); route-15 had 61 over at SS. Clock: sign-off reads register clock pins at most 38.3 ps at TT; `make clock-slew` could not measure every clock network pin, since 23 lifted clock nets have no parasitics from its extraction (it fails on that); the figure before the lift is route-15's (60 of 29,621 pins over 45 ps at SS, worst 69.2 ps) | route-16 (sign-off electrical and clocks, `make clock-slew`) |
-| Clock routing on M6 and M7 | every net ahead of the last buffer | fails: 13 of 1,111 trunk nets have wire below M6 beyond pin access on the final database (route-15: 313 of 1,106; route-14: 170 of 1,338); the clock trunk lift routed 311 such nets again, and 13 kept wire below M6 from its trunk router run (0.1 to 36.4 um, 75.0 um in all) | route-16 (`make clock-route`) |
-| Clock skew (project limit 100 ps) | none stated | not measured: `make clock-skew` stopped in its bad case on 23 lifted tree nets without parasitics; route-15 read 92.9 ps at SS | route-16, `make clock-skew` |
-| Clock port skew | 50 ps | met: 36.2 ps at SS, 27.9 ps at TT, 23.6 ps at FF, 24.3 ps at FF_aged, over 887 port registers (the same 23 nets partial) | route-16 (sign-off clocks) |
+| Static IR drop | <= 3 % per rail | VDD 1.81 %, VSS 1.98 %, ideal supplies at the M9 pins | route-17 (sign-off ir) |
+| Maximum transition | 75 ps data, 45 ps clock | data met: no pin over 75 ps at any corner, worst `place85717/A` 72.9 ps at SS (sign-off electrical passes, no pending row). Clock: sign-off reads register clock pins at most 38.3 ps at TT; `make clock-slew` reads 88 of 29,639 clock network pins over 45 ps at SS (worst `clktwin_0_373/A` 68.6 ps) and 12 at TT, FF and FF_aged | route-17 (sign-off electrical and clocks, `make clock-slew`) |
+| Clock routing on M6 and M7 | every net ahead of the last buffer | fails: 13 of 1,111 trunk nets have wire below M6 beyond pin access on the final database (route-14: 170 of 1,338); the clock trunk lift routed 311 such nets again, and 13 kept wire below M6 from its trunk router run (0.1 to 36.4 um) | route-17 (`make clock-route`) |
+| Clock skew (project limit 100 ps) | none stated | fails the project's limit: clk 103.1 ps at SS, 75.4 ps at TT, 61.3 ps at FF, 63.0 ps at FF_aged; apb_pclk within | route-17, `make clock-skew` |
+| Clock port skew | 50 ps | met: 36.6 ps at SS, 28.3 ps at TT, 24.0 ps at FF, 24.6 ps at FF_aged, over 887 port registers | route-17 (sign-off clocks) |
 | Global route overflow | none | none | route-8 |
-| DRC, LVS, antennas | clean | fail: the routing check finds 94 router rule violations on lifted clock nets (cut shorts on V4 to V6, M6 spacing, one M6 short), drc four M6.S.2, one V5 and one V6 spacing, and LVS the short `clktwin_0_28_net` to `clktwin_0_305_net` (route-15: all clean); the kit has no antenna rules | route-16 (sign-off) |
-| RTL against the routed netlist | every register | passes (sign-off rtl, 7 of 7 items) | route-16 (sign-off rtl) |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; routing, drc, lvs and parasitics fail on the lift's merge, and electrical on its pending row alone; `make signoff` fails | route-16 (`make signoff`, commit 6c494bd) |
+| DRC, LVS, antennas | clean | fail: the routing check finds 58 router rule violations on lifted clock nets (M6 end of line, keep-out and spacing, cut spacing on V4 to V6, one M6 short), drc four M6.S.2, one V5 and one V6 spacing, and LVS the short `clktwin_0_28_net` to `clktwin_0_305_net`; the kit has no antenna rules | route-17 (sign-off) |
+| RTL against the routed netlist | every register | passes (sign-off rtl, 7 of 7 items) | route-17 (sign-off rtl) |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; routing, drc and lvs fail on the lift's merged stubs; `make signoff` fails | route-17 (`make signoff`, commit a4b7be3) |
 
 `PEER_QUEUE_DEPTH` is 4, the smallest depth that keeps the peer rate. The
 placed count at depth 4 is about twice the plan's estimate, so the planned size
@@ -127,14 +124,14 @@ is redone when the content of its inputs changes, not their dates.
 The sign-off command judges most of the design. The project's own scripts cover
 the rest, and each has been seen to fail on a bad input in `tests/cases/`.
 
-| Check | Command | Result on run route-16 (6_final.odb, `make signoff` at commit 6c494bd) unless named |
+| Check | Command | Result on run route-17 (6_final.odb, `make signoff` at commit a4b7be3) unless named |
 |---|---|---|
 | Scan shift through all 32 chains, both clocks, Icarus on the final netlist | `make scan-shift` | passed, 32 chains of 710 or 711 flops, one lockup latch; a swapped and an open chain fail |
 | No control output unknown after reset (Icarus, RTL) | `make four-state` | passed |
-| Clock nets ahead of the last buffer on M6 and M7 only | `make clock-route` | fails: 13 of 1,111 trunk nets have wire below M6 beyond pin access (route-15: 313 of 1,106; route-14: 170 of 1,338); every trunk net with its wire per layer is written to `build/own/clock_route.csv` |
-| Clock skew, insertion delay and port registers at SS, TT, FF and FF_aged (limit 100 ps), from extracted wires, by tier | `make clock-skew` | fails: it stopped in its late-sink bad case, whose run found 22 tree nets of clk and one of apb_pclk (lifted ones) without parasitics, before it measured (route-15: clk 92.9 ps at SS, passed). On route-3 it gives sign-off's figures and fails (184.1 ps) |
-| Transition of every clock network pin from the clock ports to the register and macro clock pins at most 45 ps at SS, TT, FF and FF_aged, from extracted wires | `make clock-slew` | fails: 23 clock nets (lifted ones) have no parasitics from its extraction (route-15: 60 of 29,621 pins over at SS, worst 69.2 ps); its bad case, the leaf buffer with the most register clock pins swapped for HB1xp67, failed it at FF on route-15 (37 pins over, worst 131.5 ps); every pin with its transition is written to `build/own/clock_slew_CORNER.csv`, and `CLOCK_SLEW_PARASITICS=estimate` takes placement estimates for a database before routing |
-| Cells by class and unit, each cell in exactly one class | `make cell-classes` | failed in `make signoff`: the 13 buffers of the lift's repair (`tranbuf_N`) fell in no class; with that name added to the repair buffers (the commit after the run), `make cell-classes` on the same database passes: 137,685 standard cells in 17 classes, 22,743 scan flops, 61,783 logic, 34,882 repair buffers, 13,147 hold buffers, 736 input delay cells, 1,588 tree cells, 885 port buffers, and the rest in `build/own/cell_classes/6_final.txt` |
+| Clock nets ahead of the last buffer on M6 and M7 only | `make clock-route` | fails: 13 of 1,111 trunk nets have wire below M6 beyond pin access (route-14: 170 of 1,338); every trunk net with its wire per layer is written to `build/own/clock_route.csv` |
+| Clock skew, insertion delay and port registers at SS, TT, FF and FF_aged (limit 100 ps), from extracted wires, by tier | `make clock-skew` | fails: clk 103.1 ps at SS (75.4 TT, 61.3 FF, 63.0 FF_aged); apb_pclk within (route-15: clk 92.9 ps at SS). On route-3 it gives sign-off's figures and fails (184.1 ps) |
+| Transition of every clock network pin from the clock ports to the register and macro clock pins at most 45 ps at SS, TT, FF and FF_aged, from extracted wires | `make clock-slew` | fails: 88 of 29,639 pins over at SS (worst `clktwin_0_373/A` 68.6 ps), 12 at TT, FF and FF_aged; its bad case, the leaf buffer with the most register clock pins swapped for HB1xp67, failed it at FF on route-15 (37 pins over, worst 131.5 ps); every pin with its transition is written to `build/own/clock_slew_CORNER.csv`, and `CLOCK_SLEW_PARASITICS=estimate` takes placement estimates for a database before routing |
+| Cells by class and unit, each cell in exactly one class | `make cell-classes` | passed: 137,685 standard cells in 17 classes, none unclassified; the rest in `build/own/cell_classes/6_final.txt` |
 | SLVT share at most 32 % | `make slvt-share` | passed: 3.23 % of 137,685 routed cells |
 | Utilization, aspect, keep-outs, pin sides and order, macro orientation, chains, layers | `make check-floorplan` | passed |
 | Grade derates and clock limit in the SDC at SS and FF_aged | `make check-grade` | passed |
@@ -163,39 +160,40 @@ the rest, and each has been seen to fail on a bad input in `tests/cases/`.
 Each miss stands in `signoff/pending` with its figure; the run records give
 the causes. The main ones are:
 
-- The clock trunk lift's merge. In route-16 it left routing, drc, LVS and
-  parasitics failing: 94 router rule violations on lifted clock nets (cut
-  shorts on V4 to V6, M6 spacing, one M6 short between `clktwin_0_28_net`
-  and `clktwin_0_305_net`), four M6.S.2, one V5 and one V6 spacing in the
-  GDS, and 23 lifted nets that the extraction reads as partial, so `make
-  clock-skew` and `make clock-slew` measure nothing and sign-off times those
-  nets without their full wires. The likely causes, read from the step and
-  not yet proved: the stubs' wires are set aside during the trunk router
-  run, so that run can route across them (the short is 6 nm of overlap on
-  M6 between the two nets; which run drew each shape was not read), and
-  the merged wire joins a stub to its trunk only through the patch, which
-  the extraction may not follow. The next step is a router run on
-  the merged database, which sees every shape and repairs what overlaps,
-  or stubs that stay in place as obstacles in the trunk run. Each router run
-  of the lift takes 40 to 70 minutes at four threads.
-- The data transition limit is met in route-16 (worst 72.9 ps at SS) by
+- The clock trunk lift's stubs. In route-17 routing, drc and LVS fail on
+  58 router rule violations on lifted clock nets, one M6 short between
+  `clktwin_0_28_net` and `clktwin_0_305_net`, and six GDS spacings: the
+  stubs' wires are set aside during the trunk router run, which draws beside
+  them. A router run on the merged database (`flow/clock_lift_clean.tcl`,
+  outside the build; the Makefile of commit ad563b8 runs it) read 57, 56 and
+  56 markers in its first three passes and was killed for want of memory in
+  its fourth at four threads. The next step is to keep the stubs in place as
+  the trunk net's own fixed shapes during the trunk run. The merge's rewrite
+  of each merged net's wire (in the router's form) mends the partial
+  parasitics of route-16; `tests/cases/clock_lift/merged_extraction.sh`
+  shows it on a trunk-routed database (needs a routed database; not in CI).
+  `flow/clock_lift.tcl`'s merge phase is no longer run by the Makefile.
+- Clock skew: clk reads 103.1 ps at SS in `make clock-skew` against the
+  project's 100 ps (route-15: 92.9 ps); nothing in the flow bounds it.
+- The data transition limit is met in route-17 (worst 72.9 ps at SS) by
   the lift's repair, which buffered 13 nets whose wires ran round the west
   macro column; the row of `signoff/pending` for it is removed. The channel
   between the two west macro columns has no vertical track left, and any
   net routed again there may take the same detour.
 - The 45 ps clock limit. Sign-off holds only register clock pins to it, at
-  TT (38.3 ps in route-16). `make clock-slew` holds every clock network pin
-  to it at every corner; on route-15 it read 60 of 29,621 pins over at SS
-  (69.2 ps), the inputs of tree buffers whose nets the tree stage's twins
+  TT (38.3 ps in route-17). `make clock-slew` holds every clock network pin
+  to it at every corner; on route-17 it reads 88 of 29,639 pins over at SS
+  (68.6 ps), the inputs of tree buffers whose nets the tree stage's twins
   load and the SRAM leaf buffers, which the ECO stage's twins (tree level 2
   or below) do not reach.
 - Clock routing. 13 of 1,111 trunk nets keep wire below M6 after the lift,
   from its trunk router run (0.1 to 36.4 um each).
-- The build of route-16. Make keeps a stage whose inputs' content is
-  unchanged, so route-16 keeps route-15's databases from synthesis to pass 1
-  of the buffer step; route-15 ran the tree and global route stages at ten
-  threads where `make` runs eight. A clean build of commit 6c494bd was not
-  run, so the figures above are those of that mixed build.
+- The build of route-17. Make keeps a stage whose inputs' content is
+  unchanged, so route-17 keeps route-16's databases up to the lift's trunk
+  router run and, through them, route-15's from synthesis to pass 1 of the
+  buffer step; route-15 ran the tree and global route stages at ten threads
+  where `make` runs eight. A clean build of commit a4b7be3 was not run, so
+  the figures above are those of that mixed build.
 - The clock trunk lift. Its block pins keep 0.08 um from supply straps,
   clock wires and each other; signal wires under them are routed again by
   the router. The lift moves clock wire from M2 to M5 onto M6 and M7, which
